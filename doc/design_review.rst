@@ -1,0 +1,135 @@
+==========================
+KATSURA-BF design review
+==========================
+
+The plan was reviewed twice against the requirements, by working concrete cases through it and
+recomputing its budgets. The first review came before any design work and gave findings DR-1 to
+DR-9. The second came later, once design work was under way, and gave cases R2-1 to R2-6. Every
+finding below held for the plan as it then stood, and the fix is now part of the specification.
+Tests named here are ``+test=`` runs of the testbench, with their cases in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - At range 0 with a coarse delay of 5 a lane reads a delay-line slot that no write has reached
+       since reset, or that the last ping left, so ranges 0 to 10 and their records through the
+       16 taps are wrong.
+     - serious
+     - A lane reads zero when m < coarse, as the matched filter does for taps before range 0.
+     - ``dr1`` (first ping after reset, then a second ping with other data, coarse up to 11).
+       Netlist runs from random memory contents, not run yet
+   * - DR-2
+     - A stall aborts the ping while records and partial sums sit in the stopped regions, and an
+       old record appears among the next ping's first records.
+     - serious
+     - Held records are still delivered. Arming clears the engine with the G_DS and G_MF gates
+       open.
+     - ``overrun`` (pings aborted at many stop points, each followed by a new arm and checked)
+   * - DR-3
+     - A core or cfg reset in mid-handshake sends ``cfg_ack`` while the core is in reset, or loses
+       an acknowledge, or a request still lands after a cfg reset.
+     - serious
+     - A core-in-reset flag in clk_cfg blocks ``cfg_ack``. A request overlapping a core reset is
+       performed after the release, possibly twice, and every write is idempotent.
+     - ``reset_core``, ``reset_cfg`` (each reset alone at several phases, and an access in the
+       first cycle after it)
+   * - DR-4
+     - A delay bank turned by 90 degrees has its met4 supply stripes parallel to the met5 straps,
+       so one supply is left unconnected.
+     - serious
+     - The delay banks stand upright (N or FS) with 100 um channels between them.
+     - floorplan check in CI (macro orientation) and sign-off grid and LVS checks, not built yet
+   * - DR-5
+     - With the FIFO popped on ``ready_q``, a record shown with ``det_ready`` high at two edges is
+       taken twice.
+     - minor
+     - ``det_ready`` from the pin loads the output registers and the FIFO pointer, and
+       ``ready_q`` only stops the clocks. The 4.0 ns budget covers the load enable.
+     - port checker on every transfer with a random writer (``backpressure``). Setup at ss on
+       ``det_ready``, not run yet
+   * - DR-6
+     - The record valid frozen high by a stop is pushed into the always-on FIFO every cycle of the
+       stall, which overflows after 4 cycles.
+     - minor
+     - Always-on logic takes a G_DS or G_MF signal only in a cycle where that region's registered
+       enable is 1.
+     - ``stop_phases`` (``det_ready`` falling at all 16 phases of the record spacing, for stops of
+       1 to 20 cycles)
+   * - DR-7
+     - A geometry load giving tau = 13.2 samples gives coarse 13, beyond the lag and coarse rule.
+     - minor
+     - Coarse is saturated to 0..11 and a sticky STATUS.clip is set.
+     - ``dr7`` (case ``dr7_clip``, delays below 0 and above 11)
+   * - DR-8
+     - Five hypotheses need a ninth macro, and the east rows have no room for it.
+     - minor
+     - ``u_rep2`` exists only at ``DOPPLER_HYPS`` = 5, in the south row of the east half, and the
+       outline grows with it.
+     - trial synthesis and the floorplan run at the chosen value, not run yet
+   * - DR-9
+     - A 24-bit ripple carry takes 19 to 23 ns at ss, and the 32-bit final adds exceed the adder
+       rule anyway.
+     - minor
+     - Two-stage multipliers (carry-save tree, then a prefix adder), each stage budgeted by logic
+       depth against about 11 ns.
+     - placed timing at ss with scan, gates, OCV and uncertainty, not run yet
+   * - R2-1
+     - A writer that waits for ``det_valid`` before raising ``det_ready`` stops the engine for
+       good, and every ping overruns. A writer with ready one cycle in 20 fails as well.
+     - serious
+     - The port contract now states that ``det_ready`` must not wait for ``det_valid`` and must be
+       high at least 1,024 cycles in 1,280 on average.
+     - writer check in every run that expects no overrun, and ``backpressure``
+   * - R2-2
+     - After an overrun, the arm that opens the gates for the clear lets the FIFO take a record
+       valid (or a sample done) frozen at the abort, so the next ping starts with an old record.
+     - serious
+     - FIFO pushes and sample-done are blocked from the abort until the cycle after the gated
+       clear edge, whatever the registered enables say.
+     - ``overrun`` (stops at every phase of the record spacing and around the end of a sample,
+       each followed by a new arm)
+   * - R2-3
+     - A cfg reset clears the held request fields while the core samples them, so the abandoned
+       write lands with a mix of old and cleared bits.
+     - serious
+     - The request fields are held in clk_cfg registers without reset that load only when a new
+       request starts, in idle with the synchronized acknowledge at 0.
+     - ``reset_cfg`` (the abandoned write lands once or not at all, and nothing else changes),
+       and the sign-off clock-domain crossing check
+   * - R2-4
+     - A core reset during a table write can corrupt another table word, which the host believes
+       intact.
+     - serious
+     - The tables, delay lines and beam history are undefined after any core reset, and the host
+       loads the tables again before arming.
+     - ``reset_core`` (tables reloaded with other data after the reset, ping checked against the
+       model)
+   * - R2-5
+     - The core-in-reset flag changes between two clk_cfg flops, so ``cfg_ack`` is given while the
+       port keeps the request for a repeat, and the repeat's acknowledge is taken for the next
+       request.
+     - serious
+     - The flag passes two clk_cfg flops before any logic uses it, and one registered decision
+       drives both ``cfg_ack`` and the port state.
+     - ``reset_core`` (core resets at phases across the handshake)
+   * - R2-6
+     - An arm repeated after a cfg reset removed its acknowledge either restarts the running ping
+       or does nothing, depending on which rule is read.
+     - serious
+     - Every write except to STATUS is refused during a ping, ARM included, and changes nothing.
+     - ``reset_cfg`` (an arm whose acknowledge is lost, repeated later in the ping),
+       and ``registers`` (writes during a ping and its drain)
+
+The first review also recomputed these and found them sound: 1,280 cycles per sample, 1,024 busy
+cycles and 20 cycles per record, one access per port per cycle on every memory, the address layouts
+and the 40-bit record, the lag and coarse rule, the 3-cycle stop and restart, the port budgets
+(4.0, 6.5, 29.6 and 9.9 ns), the SRAM half-cycle read, the macro area of 1.713 mm2 and the
+2,680 x 1,790 um core, and the pin counts per edge. The IR drop (estimated under 1%) and the idle
+power (estimated at about 11% of full load) are still to be measured.

@@ -1,0 +1,1076 @@
+==========================
+KATSURA-BF specification
+==========================
+
+The design
+==========
+
+KATSURA-BF is the receive beamformer and Doppler matched-filter bank of a forward-looking sonar
+processor. It takes the 48 elements of the array as 16-bit complex baseband samples at 62.5 kS/s,
+forms 64 beams by delay-and-sum with a focus that follows range, correlates every beam against a
+16-tap LFM replica for each Doppler hypothesis, and sends out one 40-bit record per beam and range
+cell with the strongest hypothesis and its squared magnitude. It is a flat sky130hd block with eight
+SRAM macros. The core runs at 80 MHz, locked to the sample rate, and a register port on its own
+20 MHz clock loads the settings and tables.
+
+The data flow is a single pipeline::
+
+   in_* --> input stage --> u_dline0..2 --> sum lanes 0..2 --> beam combine --> u_hist0/1
+                                                  ^                                  |
+                              u_geo --> delay generator                              v
+                                                        u_rep0/1 --> matched-filter lanes
+                                                                                     |
+                                                                                     v
+                                            det_* <-- output FIFO <-- peak selector
+
+The input stage multiplies each element by its apodization weight and writes it into one of three
+delay banks, 16 elements per bank. For every range sample the delay generator works out the coarse
+delay (whole samples) and the fine phase of each element for each beam. The three sum lanes read
+the delayed samples, rotate them by the fine phase and add them up, and the beam combine adds the
+three lanes into one beam sample, which it writes to the beam history. The matched-filter lanes
+correlate the last 16 history samples of the beam against each hypothesis' replica, and the peak
+selector keeps the strongest one.
+
+The arithmetic is the delay-and-sum of "Medical Ultrasound Imaging: Ultrafast Beamforming
+Algorithms for Real-Time and High-Quality Imaging", section 2 (A.1B, equations 1 and 2), where the
+apodization weights W of equation 1 lower the sidelobes. The focusing delay is taken in the
+parabolic (Fresnel) form of equations 6 and 7 of its section 3. Dynamic receive focusing, with the
+delay updated along range and a fine phase correction per element, follows "Research on Beam
+Control Technology for Phased-Array Diagnostic Ultrasound Imaging" (a dissertation), abstract,
+contribution 5, and its contribution 2 on how phase-control accuracy and focusing set the dynamic
+range and resolution. The adaptive and synthetic-aperture schemes of both documents are not part
+of the design.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 40 10 10
+
+   * - unit
+     - instances
+     - job
+     - region
+     - planned cells
+   * - input stage
+     - ``u_input``
+     - capture ``in_*``, count elements from ``in_first``, apodize, write the delay banks
+     - G_IN
+     - 3,300
+   * - delay generator
+     - ``u_delay``
+     - coarse delay, fine phase and clip flag of three (element, beam) pairs per cycle
+     - G_DS
+     - 7,000
+   * - sum lanes
+     - ``u_lane0..2``
+     - read, rotate and accumulate 16 elements each
+     - G_DS
+     - 16,000
+   * - beam combine
+     - ``u_combine``
+     - add the lanes, shift, round, saturate, write the history
+     - G_DS
+     - 500
+   * - matched filter
+     - ``u_mf`` with ``DOPPLER_HYPS`` lanes
+     - 16-tap complex correlation per hypothesis
+     - G_MF
+     - 8,000 at 4
+   * - peak selector
+     - ``u_peak``
+     - squared magnitudes, best hypothesis, record
+     - G_MF
+     - 3,500
+   * - output FIFO
+     - ``u_fifo``
+     - four records behind the ``det_*`` output registers
+     - AON
+     - 400
+   * - sequencer
+     - ``u_seq``
+     - ping state, lag and overrun, engine start, gate enables, stall
+     - AON
+     - 800
+   * - register port
+     - ``u_cfg``, ``u_regs``
+     - clk_cfg side, handshake crossing, register file, table access
+     - AON, clk_cfg
+     - 1,200
+   * - total
+     -
+     - synthesized cells without buffers and ties, before scan
+     -
+     - about 40,700
+
+The unit figures are estimates from the plan. They add up to about 40,700 cells at
+``DOPPLER_HYPS`` = 4, against the requirement's figure of about 37,000 instances. The first
+synthesis replaces them (see `Size at first synthesis`_).
+
+Schedule and throughput
+=======================
+
+Sample period
+-------------
+
+The core clock is locked to the sample rate, so a sample period is exactly
+80 MHz / 62.5 kS/s = 1,280 cycles. The front end delivers the 48 elements of a sample one per
+cycle, each with ``in_valid``, and marks element 0 with ``in_first``.
+
+Engine schedule
+---------------
+
+The engine starts range sample m once its 48 elements are written and it has finished issuing
+sample m-1. It issues beams 0 to 63 in order, and within a beam the elements j = 0..15 of all three
+lanes together, one per cycle. A beam therefore takes 16 cycles and a range sample
+
+   64 beams x 16 cycles = 1,024 busy cycles,
+
+which leaves 256 spare cycles (20%) in every sample period. The spare cycles are what lets the
+engine catch up after a stall. The pipeline fill of sample m overlaps the drain of sample m-1, so
+the 1,024 cycles are the issue rate and not the latency.
+
+Beam b's record leaves the peak selector 16 cycles after beam b-1's, so while busy the block sends
+a record every 16 cycles, and over a sample period it sends 64 records in 1,280 cycles, one every
+20 cycles on average. The bench reports both figures:
+
+* ``busy_cycles``, from the first to the last record of a range sample plus one record interval,
+  is 63 x 16 + 16 = 1,024 when ``det_ready`` stays high.
+* ``cycles_per_record``, from the first to the last record of the workload divided by the records
+  less one, is ((N - 1) x 1,280 + 63 x 16) / (64N - 1) for a ping of N samples. This is just below
+  20 for every N (19.90 at N = 40), because the last sample's records come out in 1,008 cycles and
+  not 1,280.
+
+Delay-line slots, lag and coarse delay
+--------------------------------------
+
+Each delay bank holds 16 samples of its 16 elements. Sample n of element e is written to slot
+n mod 16 of bank e >> 4, and the lane that processes range m reads slot (m - coarse) mod 16. A read
+and a write meet on one slot only if the sample being written and the sample being read are 16
+apart.
+
+We call lag the number of samples that are completely written but not yet started by the engine.
+While the engine works on sample m, the samples m+1 to m+lag are waiting, and a new sample may only
+be written while the lag is below 3. The newest sample written is therefore at most m+3, and the
+oldest one read is m-11 when the coarse delay is 11. The two are at most 3 + 11 = 14 apart.
+
+The one slot left over (15 is the largest distance that still misses) covers the boundary between
+samples. When the engine starts m+1, the last reads of m are still in the lane pipeline for a few
+cycles, and the lag has dropped by one, so the input may already be writing m+4. Those late reads
+are at least m-11, and m+4 - (m-11) = 15, so they still miss the slot being written. That is why
+the lag limit is 3 and the coarse delay is saturated to 0..11, since 16 slots = 12 read positions
++ 3 waiting samples + 1 for the boundary.
+
+Stall
+-----
+
+``det_ready`` does two things. From the pin, it loads the ``det_*`` output registers and pops the
+FIFO in the same cycle (plain valid/ready). It is also captured in ``ready_q`` at the east port, and
+``ready_q`` low stops the G_DS and G_MF clocks together on the same edge, so the whole engine
+freezes and no partial beam is lost. The input stage keeps writing.
+
+.. list-table:: Stop timing, det_ready falling just before edge 1
+   :header-rows: 1
+   :widths: 14 14 14 24 34
+
+   * - edge
+     - ``det_ready``
+     - ``ready_q``
+     - ``ds_en_q``, ``mf_en_q``
+     - G_DS and G_MF
+   * - 1
+     - 0
+     - becomes 0
+     - 1
+     - clocked
+   * - 2
+     - 0
+     - 0
+     - becomes 0
+     - clocked
+   * - 3
+     - 0
+     - 0
+     - 0
+     - gated, and every later edge
+
+The restart is the same with the levels swapped, so both the stop and the restart take effect
+within 3 cycles of ``det_ready``, as required. The three cycles are fixed by the requirement and
+the FIFO is sized for them, so no register can be added on this path.
+
+Output FIFO depth
+-----------------
+
+At a stop the engine still gets edges 1 and 2. Records are at least 16 engine edges apart, so at
+most one new record can be pushed while the record at the output waits. The output registers and
+the FIFO then hold at most 2 records between them. The same holds while ``det_ready`` toggles.
+Every G_MF edge comes two cycles after a cycle with ``det_ready`` high, so between two pushes the
+writer has had at least 14 cycles in which it could take a record. The FIFO has four entries behind
+the output registers, which leaves three spare and keeps the pointers simple.
+
+A record that the last edge before a stop leaves in the peak selector's valid flop stays there,
+frozen, while the clock is stopped. The FIFO takes a G_MF signal only in a cycle where ``mf_en_q``
+is 1, so the frozen record is pushed exactly once, at the first edge after the restart.
+
+Overrun
+-------
+
+While the engine is stalled it falls behind the input, and it makes the time up at 256 spare
+cycles per sample. If a new sample starts (an accepted ``in_first``) while the lag is already 3, the
+ping is aborted. STATUS.overrun is set, that sample is not written, the input stage stops, no
+further record enters the FIFO, and the engine goes idle with its state frozen (G_DS and G_MF
+enables low). Records already in the FIFO are still delivered.
+
+From steady state the lag limit absorbs one stall of about 4,000 cycles. With the elements of each
+sample arriving at the start of its period, sample m starts about 48 cycles after its ``in_first``,
+and the ``in_first`` of m+4, which finds m+1 to m+3 waiting, comes 4 x 1,280 = 5,120 cycles after
+that of m. The engine needs 1,024 of those cycles for m, so the stall can last up to about
+5,120 - 48 - 1,024 = 4,048 cycles. A writer that keeps ``det_ready`` high less than 1,024 cycles in
+1,280 on average overruns in a long enough ping, whatever its pattern.
+
+Arming the next ping clears the engine's in-flight state (valid flags, counters, accumulator valid)
+with the G_DS and G_MF gates open for the clear. Between an abort and the cycle after that clear
+edge, the FIFO push and the sample-done count are blocked whatever the registered enables say.
+Without the block, a record valid or sample done that was frozen high at the abort would be taken
+in the clear cycle, when the enable is 1 again but the flop still holds the old value.
+
+Arithmetic
+==========
+
+The reference model (``model/katsura_model.py``) and the RTL agree bit for bit on every step
+below. Integers are two's complement unless marked uint, ``>>>`` is an arithmetic shift right
+(floor), and ``sat16`` clamps to -32,768..32,767.
+
+Input stage
+-----------
+
+Element e = 0..47 of a sample counts the ``in_valid`` cycles from the one with ``in_first``::
+
+   xI = in_data[31:16], xQ = in_data[15:0]            int16
+   w  = APOD[e]                                       uint16 Q1.15, 0x8000 = 1.0
+   yI = sat16((xI * w + 2^14) >>> 15), same for Q
+
+The result ``{yI, yQ}`` goes to bank ``u_dline<e >> 4>`` at address ``{m[3:0], e[3:0]}``. The
+format allows weights up to 1.99997, so the result is saturated. Elements past 47 are ignored, and a sample is complete when element 47 is written.
+
+Delay generator
+---------------
+
+The geometry table ``u_geo`` holds three 16-bit terms in the low half of its words (the upper half
+is stored and read back but not used)::
+
+   S_b   = geo[b][15:0]        b = 0..63   int16 Q2.14   steering, samples per unit of v
+   F_b   = geo[64+b][15:0]                 int16 Q1.15   focus coefficient
+   rho_z = geo[128+z][15:0]    z = m >> 5  uint16 Q0.16  inverse range of zone z
+
+A zone is 32 range samples, so 128 zones cover a ping of 4,096 samples. For element e of beam b
+at range m::
+
+   v    = 2e - 47                                      odd, -47..47
+   P    = (F_b * rho_z) >>> 8                          int24, 23 fraction bits
+   tau  = (S_b * v) * 4 + ((P * v*v) >>> 7) + D0 * 256 16 fraction bits, in samples
+   coarse_raw = tau >>> 16
+   coarse     = min(max(coarse_raw, 0), 11)            clip event if coarse_raw < 0 or > 11
+   phase      = ((tau * KAPPA) >>> 18) & 0x3FF         10 bits, 1/1024 of a carrier cycle
+
+D0 (int16 Q8.8) shifts every delay by the same amount, so the host can centre the spread of
+delays in 0..11. A clip sets the sticky STATUS.clip. KAPPA (uint16 Q4.12) is the carrier frequency
+over the sample rate, below 16, so the carrier may be up to 1 MHz. Only bits 27:18 of the phase
+product survive, so the multiplier forms only the low 28 bits of ``tau[27:0] * KAPPA``.
+
+For example, with a half-wavelength pitch at KAPPA = 2.0 (a 125 kHz carrier, 6 mm pitch) the
+steering at 45 degrees spans plus and minus 4.2 samples across the aperture, and D0 = 6.0 puts it
+in the middle of the coarse range.
+
+Sum lanes
+---------
+
+Lane l = 0..2 handles elements e = 16l + j, j = 0..15, from ``u_dline<l>``::
+
+   x = 0                                   when m < coarse
+   x = dline_l[{(m - coarse) mod 16, j}]   otherwise, the {yI, yQ} word
+
+   T[k] = floor(2047 * sin(2*pi*(k + 0.5)/1024) + 0.5)      k = 0..255, 6..2047
+   q = phase[9:8], k = phase[7:0], s0 = T[k], c0 = T[255 - k]
+   q = 0: (c, s) = ( c0,  s0)        q = 1: (c, s) = (-s0,  c0)
+   q = 2: (c, s) = (-c0, -s0)        q = 3: (c, s) = ( s0, -c0)
+
+   rI = xI*c + xQ*s,  rQ = xQ*c - xI*s          rotation by exp(-j*theta),
+                                                theta = 2*pi*(phase + 0.5)/1024
+   LI_l = sum of rI over j = 0..15, LQ_l likewise
+
+The zero for m < coarse keeps a lane from reading a slot that the ping has not written yet, so
+no record depends on an earlier ping or on memory contents after reset. The half step in the table
+index makes the quarter-wave table symmetric, so one table gives both sine and cosine. The half-step
+bias in theta is the same for every element and drops out of the magnitude.
+
+Beam combine
+------------
+
+::
+
+   BI = LI_0 + LI_1 + LI_2,  s = 11 + BEAM_SHIFT         BEAM_SHIFT = SCALE[3:0]
+   beamI = sat16((BI + 2^(s-1)) >>> s), same for Q
+
+The fixed 11 removes the phasor gain of 2047. For example, 48 full-scale elements adding in phase
+with unit weights reach 48 x 32,767, so BEAM_SHIFT = 6 (a divide by 64) keeps such a beam out of
+saturation. The beam sample ``{beamI, beamQ}`` is written to ``u_hist<b & 1>`` at
+``{b[5:1], m[3:0]}``.
+
+Matched filter
+--------------
+
+Hypothesis h = 0..DOPPLER_HYPS-1 with pulse type p = PULSE[3:0] reads tap k = 0..15 of its
+replica from ``u_rep<h >> 1>`` at ``{p, k}``. Even hypotheses use bits 15:0 of the word and odd
+ones bits 31:16. Within a half, R_I is bits 15:8 and R_Q bits 7:0, both int8. With B(n) the beam's
+history sample at range n, and zero for n < 0::
+
+   yI = sum over k of  bI*R_I + bQ*R_Q         (b = B(m - 15 + k))
+   yQ = sum over k of  bQ*R_I - bI*R_Q
+
+which is the correlation with the conjugate replica. The zero before range 0 plays the same part
+as the zero in the sum lanes.
+
+Peak selector and record
+------------------------
+
+::
+
+   a = yI >>> 8,  c = yQ >>> 8,  mag_h = a*a + c*c
+   best  = the h with the largest mag_h, the lowest h on a tie
+   mag19 = min(mag_best >> MAG_SHIFT, 2^19 - 1)          MAG_SHIFT = SCALE[12:8]
+   record = {m[11:0], b[5:0], best[2:0], mag19[18:0]}
+
+Records leave in order of range m, then beam 0 to 63.
+
+Widths
+------
+
+Every intermediate is wide enough for the extreme operands, so nothing wraps. The table gives the
+largest magnitude for each step and the width built. Where the built width is wider than needed
+we kept the plain width rule (for example 16 x 12 bits gives 28 bits, plus one for the sum).
+
+.. list-table:: Widths of the arithmetic stages
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - value
+     - largest magnitude
+     - needs
+     - built
+   * - ``xI * w``
+     - 32,768 x 65,535 = 2,147,450,880 < 2^31
+     - int32
+     - int33
+   * - ``(xI * w + 2^14) >>> 15``
+     - -65,535 to 65,533
+     - int17
+     - int17, then sat16
+   * - ``v*v``
+     - 2,209
+     - uint12
+     - uint12
+   * - ``F_b * rho_z``
+     - 2,147,450,880 < 2^31
+     - int32
+     - int32
+   * - ``P``
+     - 8,388,480 < 2^23
+     - int24
+     - int24
+   * - ``(S_b * v) * 4``
+     - 32,768 x 47 x 4 = 6,160,384 < 2^23
+     - int24
+     - int24
+   * - ``(P * v*v) >>> 7``
+     - 2^23 x 2,209 / 2^7 = 144,769,024 < 2^28
+     - int29
+     - int29 (product int36)
+   * - ``D0 * 256``
+     - 2^23
+     - int24
+     - int24
+   * - ``tau``
+     - 6,160,384 + 144,769,024 + 8,388,608 = 159,318,016 < 2^28
+     - int29
+     - int30
+   * - ``coarse_raw``
+     - 2,431 samples
+     - int13
+     - int14
+   * - ``c``, ``s``
+     - 2,047
+     - int12
+     - int12
+   * - ``rI``, ``rQ``
+     - 2 x 32,768 x 2,047 = 134,152,192 < 2^27
+     - int28
+     - int29
+   * - ``LI``, ``LQ`` (16 terms)
+     - 16 x 134,152,192 = 2,146,435,072 < 2^31
+     - int32
+     - int33
+   * - ``BI``, ``BQ`` (3 lanes)
+     - 3 x 2,146,435,072 = 6,439,305,216 < 2^33
+     - int34
+     - int35
+   * - ``BI + 2^(s-1)``
+     - 6,439,305,216 + 2^25 < 2^33
+     - int34
+     - int35
+   * - MF product (``bI*R_I`` and the other three)
+     - 32,768 x 128 = 2^22
+     - int24
+     - int24
+   * - ``yI``, ``yQ`` (16 taps, two products each)
+     - 16 x 2 x 2^22 = 2^27
+     - int29
+     - int29
+   * - ``a``, ``c``
+     - 2^27 / 2^8 = 524,288
+     - int21
+     - int21
+   * - ``mag_h``
+     - 524,288^2 + 524,280^2 = 549,747,425,344 < 2^39
+     - uint39
+     - uint41
+
+The matched filter is the one stage with no spare bit. yI reaches +2^27 only when every tap has
+b = -32,768 and R = -128 in both I and Q, and int29 holds that exactly. In ``mag_h`` the two squares
+cannot both be 2^38, because yQ tops out at 16 x 8,388,480, which gives the 524,280 above.
+
+The delay and its error
+=======================
+
+For an element at x on the array, a beam at angle theta and a point at range r, the receive delay
+of equations 6 and 7 (section 3 of the review) is, relative to the array centre, with the root
+taken over all three terms as the geometry requires,
+
+   tau(x) = (r - sqrt(r^2 - 2 x r sin(theta) + x^2)) / c.
+
+Expanding the root to second order in x/r gives the parabolic form
+
+   tau(x) = (x sin(theta) - x^2 cos^2(theta) / (2r)) / c,
+
+which is what the delay generator computes. With the element position x = v p / 2 (pitch p),
+delays in samples and a reference range r_ref, the table terms are
+
+   S_b = (p/2) sin(theta_b) fs / c,   F_b = -(p/2)^2 cos^2(theta_b) fs / (2 c r_ref),
+   rho_z = r_ref x (mean of 1/r at the first and last sample of zone z).
+
+The linear term steers the beam and the quadratic term focuses it. The focus moves with range
+because rho_z changes every zone of 32 samples, which is the dynamic receive focusing of the
+dissertation's contribution 5, done here with a coarse delay and a phase rotation per element.
+
+The error against the exact form comes from three sources. The parabolic form drops the higher
+terms of the root, the inverse range is held constant over a zone, and the terms are rounded to
+their formats. ``model/delay_error.py`` works out all three for a 48-element array at half a
+wavelength (6.00 mm at KAPPA = 2.0), beams from -45 to +45 degrees and the zone values that
+``model/sonar.py`` loads. The figures below are its output with its default settings.
+
+.. list-table:: Largest delay error over elements and beams, in samples (model/delay_error.py)
+   :header-rows: 1
+   :widths: 18 16 16 16 18
+
+   * - range (m)
+     - parabolic
+     - with zones
+     - as computed
+     - phase (degrees)
+   * - 0.5 to 1.0
+     - 0.0960
+     - 0.4233
+     - 0.4233
+     - 304.8, not focused
+   * - 1.0 to 2.0
+     - 0.0230
+     - 0.0578
+     - 0.0591
+     - 42.5
+   * - 2.0 to 5.0
+     - 0.0057
+     - 0.0205
+     - 0.0223
+     - 16.0
+   * - 5.0 to 10.0
+     - 0.0009
+     - 0.0033
+     - 0.0045
+     - 3.2
+   * - 10.0 to 20.0
+     - 0.0002
+     - 0.0008
+     - 0.0026
+     - 1.9
+   * - 20.0 to 49.1
+     - 0.0001
+     - 0.0002
+     - 0.0021
+     - 1.5
+
+One range sample is c / (2 fs) = 12 mm, so a zone is 0.384 m and a 4,096-sample ping reaches
+49.1 m. The parabolic form alone is within 0.023 samples from 1 m out. Near range the zone
+dominates, since 1/r falls by more than a quarter across the zone that starts at 1 m. The rounding
+of the terms adds about 0.002 samples (1.5 degrees at this carrier). The phase column is the error that the
+rotation sees (KAPPA times the delay error). Below 1 m the focus is not meaningful with 32-sample
+zones, and the geometry in the model starts its focused range there.
+
+Memories
+========
+
+All eight memories are sky130 SRAM macros with port 0 read/write and port 1 read-only, behind
+``sram_256x32`` and ``sram_512x32``. A read is captured at the next rising edge after the address
+edge, in a register beside the macro pins. Their Liberty models are typical-only, so every timing
+figure on their pins is an estimate.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 16 12 30 21 21
+
+   * - instance
+     - macro
+     - content
+     - port 0 (region)
+     - port 1 (region)
+   * - ``u_dline0..2``
+     - 32x256
+     - delay lines, ``{m[3:0], e[3:0]}``
+     - input stage writes (G_IN)
+     - sum lane reads (G_DS)
+   * - ``u_geo``
+     - 32x256
+     - S_b, F_b, rho_z
+     - table load and read (AON)
+     - delay generator reads (G_DS)
+   * - ``u_hist0``, ``u_hist1``
+     - 32x512
+     - beam history of even and odd beams, ``{b[5:1], m[3:0]}``
+     - beam combine writes (G_DS)
+     - MF lanes read (G_MF)
+   * - ``u_rep0``, ``u_rep1``
+     - 32x256
+     - replicas ``{p, k}``, hypotheses 0 and 1, 2 and 3
+     - table load and read (AON)
+     - MF lanes read (G_MF)
+   * - ``u_rep2``
+     - 32x256
+     - hypothesis 4, only at ``DOPPLER_HYPS`` = 5
+     - table load and read (AON)
+     - MF lane reads (G_MF)
+
+Every port makes at most one access per cycle. The macros give undefined read data when port 1
+reads the word that port 0 writes in the same cycle, and the design keeps that from happening on
+every memory:
+
+* ``u_dline``: the lag and coarse rule above keeps a read 1 to 15 samples away from the write.
+* ``u_hist``: beam b is read from one macro while beam b+1 is written to the other, and beam b+2
+  goes to other addresses of the first. Beam b's own words are next written one range sample
+  (1,024 cycles) later, and the history write of beam b comes before the ``beam_valid`` that starts
+  its read.
+* ``u_geo``, ``u_rep``: the host can write them only while no ping is active, and the engine reads
+  them only during a ping.
+
+The tables and the delay-line and history contents are undefined after any core reset, because a
+reset that asserts while a macro port is clocked can corrupt the word being addressed, and not only
+the word the host meant to write. The host loads the tables again after every core reset.
+
+Register port crossing
+======================
+
+clk_cfg and clk_core are asynchronous. The register port crosses with a four-phase level
+handshake, in which ``req_level`` goes from clk_cfg to clk_core and ``ack_level`` comes back, each
+through a ``sync_2ff``. The request fields are held in clk_cfg registers that have no reset and load only
+when a new request starts, in the idle state and with the synchronized acknowledge at 0. The core
+samples them only after its synchronized request rises, so they cross qualified, and a cfg reset
+cannot change them under the core. The core holds its reply (read data and error) until the request
+level falls, and the clk_cfg side captures it when its synchronized acknowledge rises.
+
+``rst_core_n`` low sets a core-in-reset flag in clk_cfg asynchronously. The flag is released
+synchronously and then passes two more clk_cfg flops before any logic uses it, so that every flop
+that reads it sees the same value. While it is set no ``cfg_ack`` is given, and one registered
+decision drives both ``cfg_ack`` and the port state. A request that overlaps a core reset is
+therefore performed after the release, possibly a second time, and is acknowledged once.
+
+Because a write can be performed twice, every accepted write must be idempotent. Writes other than
+to STATUS are refused while a ping is active (including ARM itself), STATUS writes only clear bits,
+and reads have no side effects, so this holds. The visible rules are in the interface
+specification (``doc/interface.rst``).
+
+Clocks, resets and regions
+==========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - clock
+     - period
+     - pin
+     - use
+   * - ``clk_core``
+     - 12.5 ns
+     - north, middle
+     - core, 80 MHz from the chip clock generator, locked to the sample rate
+   * - ``clk_cfg``
+     - 50 ns
+     - south, middle
+     - register port, asynchronous to ``clk_core``
+   * - ``clk_scan``
+     - 40 ns
+     - north, middle
+     - scan shift only
+
+Each reset is asserted asynchronously and released synchronously through a ``reset_sync`` in its
+own domain (``u_rst_core_sync``, ``u_rst_cfg_sync``). In scan mode the synchronizers pass the reset
+pin straight through. The timing modes are ``func`` and ``scan_shift``.
+
+Regions
+-------
+
+The core clock is split into one free-running region and three gated ones. Each gate is a
+``clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_4``, with GATE on the region's registered enable and
+SCE on ``scan_en``.
+
+.. list-table:: Clock regions
+   :header-rows: 1
+   :widths: 8 12 10 38 32
+
+   * - region
+     - clock
+     - gate
+     - contents
+     - registered enable (AON flop)
+   * - AON
+     - ``clk_core_root``
+     - none
+     - sequencer, register file, output FIFO, ``det_*`` registers, ``ready_q``, reset
+       synchronizers, ``u_geo`` and ``u_rep*`` port 0
+     - free running
+   * - G_IN
+     - ``clk_in``
+     - ``u_gate_in``
+     - input capture registers, element counter, apodization weights and multipliers,
+       ``u_dline*`` port 0
+     - ``in_en_q``: armed input phase, or an apodization write pending
+   * - G_DS
+     - ``clk_ds``
+     - ``u_gate_ds``
+     - delay generator, sum lanes, beam combine, ``u_geo`` port 1, ``u_dline*`` port 1,
+       ``u_hist*`` port 0
+     - ``ds_en_q``: (start pending or engine busy or clear) and (``ready_q`` or clear)
+   * - G_MF
+     - ``clk_mf``
+     - ``u_gate_mf``
+     - MF lanes, peak selector, ``u_hist*`` port 1, ``u_rep*`` port 1
+     - ``mf_en_q``: (engine busy or MF busy or clear) and (``ready_q`` or clear)
+
+Two rules make the gating safe. A signal out of a gated region into AON logic (record valid,
+sample done, the input stage's sample complete) is taken only in a cycle where that region's
+registered enable is 1. A signal from AON into a gated region counts as delivered only in a cycle
+where that region's registered enable is 1, and the AON sender holds it until then. Between pings
+all three gates are closed unless an apodization write opens G_IN.
+
+Both roots have a ``clock_mux``. ``u_clk_core_mux`` makes ``clk_core_root`` and ``u_clk_cfg_mux``
+makes ``clk_cfg_root``, and with ``scan_mode`` = 1 both select ``clk_scan``. In scan shift,
+``scan_en`` holds every regional gate open. The chains are split by domain (chains 0 to 7 in the
+clk_core domain, chain 8 in the clk_cfg domain), so no shift path crosses between the two trees.
+
+Clock trunk plan
+----------------
+
+This is the plan that the routed clock tree is held to. ``clk_core`` enters mid north. The root mux
+sits at the pin, and delay is added at the root, ahead of the gates, to bring the natural tree up to
+the planned latency. The three gates sit in one cluster just south of the clock pin, early on the
+trunk, and their clock inputs see about 1.0 ns. From the cluster each region has its own branch of
+about 2.2 ns. The AON branch leaves the trunk at the same point through a buffer, so all four
+branches start together.
+
+.. list-table:: Trunk plan at ss, 1.60 V, 100 C
+   :header-rows: 1
+   :widths: 9 13 20 20 13 12 13
+
+   * - region
+     - gate
+     - gate site
+     - tap point
+     - latency at the branch start
+     - planned sink latency
+     - measured sink latency
+   * - AON
+     - none
+     - cluster, south of the clock pin
+     - set at clock tree synthesis
+     - about 1.0 ns
+     - 3.2 ns
+     - to be measured
+   * - G_IN
+     - ``u_gate_in``
+     - cluster, south of the clock pin
+     - set at clock tree synthesis
+     - about 1.0 ns
+     - 3.2 ns
+     - to be measured
+   * - G_DS
+     - ``u_gate_ds``
+     - cluster, south of the clock pin
+     - set at clock tree synthesis
+     - about 1.0 ns
+     - 3.2 ns
+     - to be measured
+   * - G_MF
+     - ``u_gate_mf``
+     - cluster, south of the clock pin
+     - set at clock tree synthesis
+     - about 1.0 ns
+     - 3.2 ns
+     - to be measured
+
+Every clk_core sink, macro clock pins included, must land within 2.9 to 3.5 ns at ss, so the skew
+stays within 0.6 ns, and each region's mean latency must land within 0.2 ns of the 3.2 ns planned
+here. The top level balances our neighbours at 3.2 ns, and the port budgets assume it. The clk_cfg
+tree is small and has no latency target.
+
+The gate enables pay for the early gates. ``ds_en_q`` and the other enable registers are AON flops,
+so they launch at 3.2 ns, and the gate latch closes at its clock input's rising edge at about
+1.0 ns in the next cycle. That leaves
+
+   12.5 + 1.0 - 3.2 - 0.375 = 9.9 ns
+
+for clock-to-output, the wire to the cluster and the gate's setup. We place the enable flops next to
+the cluster, so the long wire from ``ready_q`` at the east edge sits on the flop-to-flop path
+before them, which has the full cycle. The stop path is fixed at three edges (see `Stall`_), so it
+cannot take an extra register. Hold on the enable is safe by construction, since the enable
+changes at about 3.6 ns while the latch is closed from 1.0 ns to the falling edge at 7.25 ns.
+
+Floorplan
+=========
+
+::
+
+    north:        scan pins        clk_core clk_scan rst_core_n
+    +--------------------------------------------------------------------+
+    |      | D0 |                     trunk root,      | R0 |    H0      |
+    | in   |----|   delay generator   gate cluster      +----+------------|
+    | stage| D1 |   and sum lanes        sequencer     MF lanes, peak,    |  det_*
+    |      |----|                                       FIFO, det_ regs  |
+    |      | D2 |      GEO                              | R1 |    H1      |
+    +--------------------------------------------------------------------+
+    south:              cfg_*, clk_cfg, rst_cfg_n, register port
+
+The floorplan follows the data from west to east. Element data enter at the west edge, the delay
+banks stand in a column next to the input stage, the delay generator and sum lanes fill the middle,
+and the matched filter sits between the history and replica macros in the east half, next to the
+``det_*`` port.
+
+Outline
+-------
+
+Utilization is counted as in the flow's CORE_UTILIZATION, as standard cells, taps and macros over
+the core area, measured at global placement with scan flops and before tree and repair.
+
+.. list-table:: Area
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - item
+     - derivation
+     - area
+   * - six 32x256 macros
+     - 6 x 479.78 x 397.50 um
+     - 1.144 mm2
+   * - two 32x512 macros
+     - 2 x 683.10 x 416.54 um
+     - 0.569 mm2
+   * - macros
+     -
+     - 1.713 mm2
+   * - standard cells
+     - about 40,700 cells with scan and taps at about 11 um2 each (estimate)
+     - 0.45 mm2
+   * - instances
+     -
+     - 2.16 mm2
+   * - core at 45%
+     - 2.16 / 0.45
+     - 4.8 mm2
+   * - core outline at 3:2
+     - sqrt(4.8 x 1.5) = 2.68 mm by 1.79 mm
+     - 2,680 x 1,790 um
+   * - outline after synthesis
+     - from the synthesized cell area
+     - to be measured
+
+At ``DOPPLER_HYPS`` = 5 the ninth macro and the fifth lane add about 0.21 mm2, and the core grows to
+about 5.3 mm2. The south row of the east half would then need about 1,880 um for three macros and
+their channels and would reach GEO, so the outline is derived again if that value is chosen.
+
+Macros
+------
+
+The delay banks stand upright, in N or FS and never turned by 90 degrees. Their supply stripes are
+vertical met4 and must cross the horizontal met5 straps, and a turned macro leaves one of
+``vccd1`` and ``vssd1`` unconnected at any offset. Port 0 (write) has its pins on the west and south
+faces and port 1 (read) on the north and east faces. The column stands 200 um in from the west
+core edge, which leaves room for the input stage. With D0 in FS, D1 in N and D2 in FS from the top,
+the two read faces share the channel between D0 and D1 and the two write faces the channel between
+D1 and D2. The column is 3 x 397.5 + 2 x 100 = 1,392.5 um tall and is centred, so about 199 um is
+left at each end for the edge channels, which carry D0's write face and D2's read face.
+
+GEO sits on the south edge just east of the delay-bank column, under the delay generator. It is
+mirrored east-west (FN), so its read port faces up and its load port faces south and east, toward
+the register port. The history and replica macros line the north and south edges of the east half,
+history at the east edge and replica west of it. The north row is flipped (FS) and the south row is
+in N, so that every read port faces the matched-filter band between them. A row needs
+683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,340 um east half, and the band between the rows is
+1,790 - 2 x (416.54 + 60) = 837 um tall.
+
+.. list-table:: Spacing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - between
+     - at least
+   * - facing macro pins
+     - 60 um (100 um as placed)
+   * - delay banks
+     - 100 um
+   * - macro and core edge
+     - 40 um, 60 um where a face carries a 32-bit bus
+   * - ``det_*`` registers and ``ready_q`` to their pins
+     - within 50 um
+   * - ``in_*`` capture registers to their pins
+     - within 50 um
+   * - SRAM read-data capture register to the macro pins
+     - beside the pins
+
+Pins
+----
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - ``clk_core``, ``clk_scan``, ``rst_core_n`` in the middle, ``scan_mode``, ``scan_en``,
+       ``scan_in[8:0]``, ``scan_out[8:0]`` in the west half
+     - 23
+   * - west
+     - ``in_valid``, ``in_first``, ``in_data[31:0]``, middle
+     - 34
+   * - east
+     - ``det_valid``, ``det_record[39:0]``, ``det_ready``, middle
+     - 42
+   * - south
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, middle
+     - 82
+
+The busiest edge, the south, has 82 pins on 2,680 um, so no edge is short of room.
+
+Power grid
+----------
+
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps 3.2 um wide on a 90 um
+pitch counted from the die's south edge, which is the chip grid. The met5 straps cross every macro
+to reach its ``vccd1`` and ``vssd1`` stripes. The chip grid reaches the block only on met5, so the
+IR drop is analysed with feed points at the west and east ends of the met5 straps and 5 mW in each
+SRAM. Signals use met1 to met4, and met1 to met4 are blocked over the macros, so the channels carry
+all routing.
+
+Budgets
+=======
+
+Ports and enables
+-----------------
+
+Port budgets are measured from the mean clock arrival of 3.2 ns, at which the top level balances
+our neighbours, with 375 ps setup uncertainty.
+
+.. list-table:: Timing budgets at ss
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - path
+     - derivation
+     - what it must cover
+   * - ``det_valid``, ``det_record`` out
+     - 12.5 - 8.1 - 0.375 = 4.0 ns
+     - clock-to-output, port buffer and wire
+   * - ``det_ready`` in
+     - 12.5 - 8.1 - 0.375 = 4.0 ns
+     - input buffer, load enable of the 41 output registers and the FIFO read pointer, setup
+   * - ``in_*`` in
+     - 12.5 - 5.6 - 0.375 = 6.5 ns
+     - wire to the capture register and setup
+   * - ``cfg_*`` in and out
+     - 50 - 20 - 0.375 = 29.6 ns
+     - port logic and wire
+   * - gate enable
+     - 12.5 + 1.0 - 3.2 - 0.375 = 9.9 ns
+     - clock-to-output, wire to the cluster, gate setup
+   * - SRAM read data
+     - 6.25 - 0.55 - 0.375 = 5.3 ns
+     - wire to the capture register and setup, from the falling-edge launch (estimate)
+
+The east edge is the tight one. The 4.0 ns must hold at the port registers' own latency, so the
+``det_*`` registers and ``ready_q`` sit within the latency window right at the pins. Every 0.1 ns by
+which such a register's clock lands later than 3.2 ns comes off the output budget, and every 0.1 ns
+earlier comes off the ``det_ready`` budget. The SRAM figure uses about 0.55 ns clock-to-output with
+derate, from the typical-only macro model.
+
+IR drop
+-------
+
+The limit is 3% per rail, which is 48 mV at 1.60 V. We estimate the load at 100 mW, 40 mW in the
+eight macros and a generous 60 mW in the standard cells, which is 62.5 mA. About 20 met5
+straps per net share it, 3.1 mA each, spread along 2,680 um and fed from both ends. At the worst-case
+met5 sheet resistance of 0.0358 ohm per square a strap is 0.0358 x 2,680 / 3.2 = 30 ohm, and the
+largest drop of a uniformly loaded strap fed at both ends is I R / 8 = 3.1 mA x 30 ohm / 8 = 12 mV.
+
+The layers below carry little. The 37.5 mA of the cells spread over about 3 mm2 is about
+12.5 mA per mm2, or 34 nA per um of met1 rail (one row is 2.72 um). A 0.48 um rail at the
+worst-case 0.145 ohm per square, fed from met4 straps up to 300 um apart, then drops
+34 nA x 0.30 ohm/um x 300^2 / 8 = 0.1 mV. The met4 straps and via stacks add a few mV at most.
+
+.. list-table:: IR drop budget per rail
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - budget
+     - estimate
+     - measured
+   * - met5 straps, feed to the middle of the die
+     - 16 mV (1.0%)
+     - 12 mV (0.7%)
+     - to be measured
+   * - met4 straps, vias and met1 rails
+     - 32 mV (2.0%)
+     - a few mV
+     - to be measured
+   * - total, from the met5 feed points
+     - 48 mV (3.0%)
+     - under 1%
+     - to be measured
+
+The drop on the chip grid up to the feed points belongs to the chip's share of its own limit, since
+the drops of the two levels add.
+
+Idle power
+----------
+
+Between pings all three gated regions are stopped, so idle power is the AON region's flops, the
+trunk up to the gates, the clk_cfg side and leakage. From the register counts of the units, AON
+holds about 430 of about 5,000 flops (register file about 60, core side of the register port about
+90, FIFO and output registers about 210, sequencer about 70). Adding the trunk and the 90 or so
+clk_cfg flops at a quarter of the core rate, that is about 9% of the full-load clock load, and the
+datapath switching at full load only makes the share smaller. Leakage at 100 C is 3 to 15 nW per
+flop-sized cell in the Liberty (tt to ss), about 0.5 mW for the block, or 1 to 2% of the 30 to
+60 mW we expect at full load. Together we expect about 11% against the limit of 15%.
+
+.. list-table:: Idle power
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - estimate
+     - measured
+   * - idle over full-load standard-cell power
+     - 15%
+     - about 11%
+     - to be measured
+
+The figure is measured from the workload run's activity, over the bench's inter-ping window
+(``idle_start_ns`` to ``idle_end_ns``) against its full-load window (``busy_start_ns`` to
+``busy_end_ns``).
+
+Pipelining and timing rules
+===========================
+
+The period is 12.5 ns at ss (1.60 V, 100 C). A full adder alone takes about 1.2 ns there, and a
+24-bit ripple carry takes 19 to 23 ns, so every stage is budgeted by its logic depth against about
+11 ns. Every multiplier has two register stages. The first forms the partial products and a carry-save
+tree down to two rows, and the second a prefix final adder (Kogge-Stone or Sklansky). Adders wider than about 12 bits use the
+prefix adder module. An SRAM read is captured in a register right at the macro pins at the next
+rising edge. No path runs combinationally from an input port to an output port. Every output except
+``scan_out`` is driven by a register.
+
+Size at first synthesis
+=======================
+
+The first synthesis at ``DOPPLER_HYPS`` = 4 fills in the right-hand column, and trial syntheses at
+3 and 5 set the value that is built.
+
+.. list-table:: Cells by unit (synthesized cells without buffers and ties, before scan)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit
+     - planned
+     - first synthesis
+   * - input stage
+     - 3,300
+     - to be measured
+   * - delay generator
+     - 7,000
+     - to be measured
+   * - sum lanes
+     - 16,000
+     - to be measured
+   * - beam combine
+     - 500
+     - to be measured
+   * - matched filter at 4
+     - 8,000
+     - to be measured
+   * - peak selector
+     - 3,500
+     - to be measured
+   * - output FIFO
+     - 400
+     - to be measured
+   * - sequencer
+     - 800
+     - to be measured
+   * - register port
+     - 1,200
+     - to be measured
+   * - total
+     - about 40,700
+     - to be measured
+
+.. list-table:: Results of the implementation
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - ``DOPPLER_HYPS`` chosen (3 to 5, one replica macro per two hypotheses)
+     - to be measured at trial synthesis (4 until then)
+   * - outline after synthesis
+     - to be measured
+   * - placed setup slack at ss, with scan, gates, OCV and uncertainty
+     - to be measured
+   * - trunk latencies per region
+     - to be measured (see `Clock trunk plan`_)
+
+Verification
+============
+
+The reference model ``model/katsura_model.py`` implements the arithmetic above bit for bit and the
+access rules of the register port. ``model/gen_cases.py`` writes the bench's cases into
+``tests/cases``. The self-checking testbench compares every record with the model, checks every
+transfer on the ``det_*`` port, and runs the sustained workload that gives ``busy_cycles``,
+``cycles_per_record`` and the activity for power. The test that covers each review finding is
+listed in ``doc/design_review.rst``.
+
+References
+==========
+
+* "Medical Ultrasound Imaging: Ultrafast Beamforming Algorithms for Real-Time and High-Quality
+  Imaging", section 2 (A.1B, delay-and-sum with apodization, equations 1 and 2) and section 3
+  (receive delays, equations 6 and 7).
+* "Research on Beam Control Technology for Phased-Array Diagnostic Ultrasound Imaging" (a
+  dissertation), abstract, contribution 2 (phase-control accuracy and focusing) and contribution 5
+  (48-channel receive path with dynamic focus).
