@@ -1,0 +1,24 @@
+# KATSURA-BF: model, bench, flow and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/katsura_bf.toml
+
+.PHONY: help ci signoff-quick signoff-early signoff
+
+help:
+	@echo "make bench | synth | place | ci | signoff"
+
+# what CI runs on every landing
+ci:
+	bash scripts/ci_checks.sh
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb

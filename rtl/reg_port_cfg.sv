@@ -1,0 +1,171 @@
+// Register port, clk_cfg side. The host request is held in registers and handed to the core with a
+// four-phase level handshake. The reply is captured when the acknowledge level arrives, and cfg_ack
+// is given three cycles later only if the core-in-reset flag stayed clear since the request went
+// out; otherwise the request is kept up and the core performs it again after its reset.
+module reg_port_cfg (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic        cfg_error,
+  output logic [31:0] cfg_rdata,
+  output logic        req_level,
+  output logic        req_write,
+  output logic [11:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack_level,
+  input  logic        reply_error,
+  input  logic [31:0] reply_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REQUEST,
+    WAIT1,
+    WAIT2,
+    DECIDE
+  } state_t;
+
+  state_t      state_q;
+  logic        req_level_q;
+  logic        cfg_ack_q;
+  logic        cfg_error_q;
+  logic [31:0] cfg_rdata_q;
+  logic        reset_seen_q;
+  logic [1:0]  settle_q;
+  logic        core_reset_flag_q;
+  logic        core_up_sync;
+  logic        core_in_reset;
+  logic        ack_busy_sync;
+  logic        ack_sync;
+  logic        start_request;
+  logic        capture_reply;
+  logic        give_ack;
+
+  // Core-in-reset flag
+  // Set asynchronously by the core reset. Nothing reads it before the two synchronizer flops below,
+  // so every flop of the port sees the same value.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_flag_q <= 1'b1;
+    end else begin
+      core_reset_flag_q <= 1'b0;
+    end
+  end
+
+  sync_2ff u_core_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (~core_reset_flag_q),
+    .q     (core_up_sync)
+  );
+
+  assign core_in_reset = ~core_up_sync;
+
+  // Acknowledge level
+  // Synchronized as "busy" so that it reads 1 out of a cfg reset, and a request cannot start
+  // before the core's real level has been sampled.
+  sync_2ff u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (~ack_level),
+    .q     (ack_busy_sync)
+  );
+
+  assign ack_sync = ~ack_busy_sync;
+
+  // Settle time after a cfg reset
+  // An abandoned request may still be caught by the core and acknowledged up to about eight core
+  // cycles after req_level fell, so new requests wait three more cycles after the reset ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= 2'd0;
+    end else if (settle_q != 2'd3) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
+  // Handshake control
+  assign start_request = (state_q == IDLE) && cfg_req && !ack_sync && !cfg_ack_q && (settle_q == 2'd3);
+  assign capture_reply = (state_q == REQUEST) && ack_sync;
+  assign give_ack = (state_q == DECIDE) && !reset_seen_q && !core_in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      req_level_q <= 1'b0;
+      cfg_ack_q <= 1'b0;
+      reset_seen_q <= 1'b0;
+    end else begin
+      cfg_ack_q <= give_ack;
+      case (state_q)
+        IDLE: begin
+          if (start_request) begin
+            state_q <= REQUEST;
+            req_level_q <= 1'b1;
+            reset_seen_q <= core_in_reset;
+          end
+        end
+        REQUEST: begin
+          reset_seen_q <= reset_seen_q | core_in_reset;
+          if (capture_reply) begin
+            state_q <= WAIT1;
+          end
+        end
+        WAIT1: begin
+          reset_seen_q <= reset_seen_q | core_in_reset;
+          state_q <= WAIT2;
+        end
+        WAIT2: begin
+          reset_seen_q <= reset_seen_q | core_in_reset;
+          state_q <= DECIDE;
+        end
+        DECIDE: begin
+          if (give_ack) begin
+            state_q <= IDLE;
+            req_level_q <= 1'b0;
+          end else begin
+            state_q <= REQUEST;
+            reset_seen_q <= core_in_reset;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+          req_level_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Held request fields
+  // No reset, so a cfg reset cannot disturb fields that the core may still be sampling. They load
+  // only when a new request starts, after the previous handshake has finished.
+  always_ff @(posedge clk) begin
+    if (start_request) begin
+      req_write <= cfg_write;
+      req_addr <= cfg_addr;
+      req_wdata <= cfg_wdata;
+    end
+  end
+
+  // Reply capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_error_q <= 1'b0;
+      cfg_rdata_q <= 32'd0;
+    end else if (capture_reply) begin
+      cfg_error_q <= reply_error;
+      cfg_rdata_q <= reply_rdata;
+    end
+  end
+
+  assign req_level = req_level_q;
+  assign cfg_ack = cfg_ack_q;
+  assign cfg_error = cfg_error_q;
+  assign cfg_rdata = cfg_rdata_q;
+
+endmodule

@@ -1,0 +1,372 @@
+// Register port, core side, with the register file. A request is taken once its level has passed
+// the synchronizer, decoded and performed on the registers, the apodization weights or port 0 of a
+// table macro, and the reply is held with the acknowledge level until the request level falls.
+// Writes other than STATUS are refused while a ping is active, so every accepted write is idempotent.
+module reg_port_core #(
+  parameter int DOPPLER_HYPS = 4,
+  parameter int REP_MACROS = (DOPPLER_HYPS + 1) / 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       req_level,
+  input  logic                       req_write,
+  input  logic [11:0]                req_addr,
+  input  logic [31:0]                req_wdata,
+  output logic                       ack_level,
+  output logic                       reply_error,
+  output logic [31:0]                reply_rdata,
+
+  output logic [11:0]                ping_len,
+  output logic [3:0]                 beam_shift,
+  output logic [4:0]                 mag_shift,
+  output logic [15:0]                d0,
+  output logic [15:0]                kappa,
+  output logic [3:0]                 pulse,
+  output logic                       arm,
+  input  logic                       ping_active,
+  input  logic                       engine_busy,
+  input  logic                       overrun_event,
+  input  logic                       clip_event,
+
+  output logic                       apod_we,
+  output logic [5:0]                 apod_index,
+  output logic [15:0]                apod_wdata,
+  input  logic                       in_en_q,
+  input  logic [15:0]                apod_rdata,
+
+  output logic                       geo_cs,
+  output logic                       geo_we,
+  input  logic [31:0]                geo_rdata,
+  output logic [REP_MACROS-1:0]      rep_cs,
+  output logic [REP_MACROS-1:0]      rep_we,
+  input  logic [REP_MACROS-1:0][31:0] rep_rdata,
+  output logic [7:0]                 table_addr,
+  output logic [31:0]                table_wdata
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4B42_0000 + 32'(DOPPLER_HYPS);
+
+  localparam logic [11:0] ADDR_ID       = 12'h000;
+  localparam logic [11:0] ADDR_CTRL     = 12'h001;
+  localparam logic [11:0] ADDR_STATUS   = 12'h002;
+  localparam logic [11:0] ADDR_PING_LEN = 12'h003;
+  localparam logic [11:0] ADDR_SCALE    = 12'h004;
+  localparam logic [11:0] ADDR_D0       = 12'h005;
+  localparam logic [11:0] ADDR_KAPPA    = 12'h006;
+  localparam logic [11:0] ADDR_PULSE    = 12'h007;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    EXECUTE,
+    TABLE_ISSUE,
+    TABLE_READ,
+    TABLE_REPLY,
+    APOD_WAIT,
+    DONE
+  } state_t;
+
+  state_t                       state_q;
+  logic                         req_sync;
+  logic                         ack_level_q;
+  logic                         cmd_write_q;
+  logic [11:0]                  cmd_addr_q;
+  logic [31:0]                  cmd_wdata_q;
+
+  logic [11:0]                  ping_len_q;
+  logic [3:0]                   beam_shift_q;
+  logic [4:0]                   mag_shift_q;
+  logic [15:0]                  d0_q;
+  logic [15:0]                  kappa_q;
+  logic [3:0]                   pulse_q;
+  logic                         overrun_q;
+  logic                         clip_q;
+  logic                         arm_q;
+  logic                         apod_we_q;
+
+  logic                         geo_cs_q;
+  logic [REP_MACROS-1:0]        rep_cs_q;
+  logic                         table_we_q;
+  logic                         geo_read_q;
+  logic [REP_MACROS-1:0]        rep_read_q;
+  logic [31:0]                  geo_capture_q;
+  logic [REP_MACROS-1:0][31:0]  rep_capture_q;
+
+  logic                         sel_id;
+  logic                         sel_ctrl;
+  logic                         sel_status;
+  logic                         sel_ping_len;
+  logic                         sel_scale;
+  logic                         sel_d0;
+  logic                         sel_kappa;
+  logic                         sel_pulse;
+  logic                         sel_apod;
+  logic                         sel_geo;
+  logic [REP_MACROS-1:0]        sel_rep;
+  logic                         sel_table;
+  logic                         sel_any;
+  logic                         refused;
+  logic                         register_write;
+  logic [31:0]                  register_rdata;
+  logic [31:0]                  table_rdata;
+
+  // Request level
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_level),
+    .q     (req_sync)
+  );
+
+  // Command registers
+  // The held fields are sampled once, on the first cycle the synchronized level is seen.
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE && req_sync) begin
+      cmd_write_q <= req_write;
+      cmd_addr_q <= req_addr;
+      cmd_wdata_q <= req_wdata;
+    end
+  end
+
+  // Address decode
+  assign sel_id = (cmd_addr_q == ADDR_ID);
+  assign sel_ctrl = (cmd_addr_q == ADDR_CTRL);
+  assign sel_status = (cmd_addr_q == ADDR_STATUS);
+  assign sel_ping_len = (cmd_addr_q == ADDR_PING_LEN);
+  assign sel_scale = (cmd_addr_q == ADDR_SCALE);
+  assign sel_d0 = (cmd_addr_q == ADDR_D0);
+  assign sel_kappa = (cmd_addr_q == ADDR_KAPPA);
+  assign sel_pulse = (cmd_addr_q == ADDR_PULSE);
+  assign sel_apod = (cmd_addr_q[11:6] == 6'h01) && (cmd_addr_q[5:0] < 6'd48);
+  assign sel_geo = (cmd_addr_q[11:8] == 4'h1);
+
+  for (genvar r = 0; r < REP_MACROS; r++) begin : g_rep_decode
+    assign sel_rep[r] = (cmd_addr_q[11:8] == 4'(r + 2));
+  end
+
+  assign sel_table = sel_geo || (|sel_rep);
+  assign sel_any = sel_id || sel_ctrl || sel_status || sel_ping_len || sel_scale || sel_d0 || sel_kappa
+                   || sel_pulse || sel_apod || sel_table;
+
+  // Writes to ID, to unmapped addresses and, during a ping, to anything but STATUS are refused.
+  assign refused = !sel_any || (cmd_write_q && sel_id) || (cmd_write_q && ping_active && !sel_status);
+  assign register_write = (state_q == EXECUTE) && cmd_write_q && !refused;
+
+  // Read data
+  always_comb begin
+    register_rdata = 32'd0;
+    if (sel_id) begin
+      register_rdata = ID_VALUE;
+    end
+    if (sel_ctrl) begin
+      register_rdata[0] = ping_active;
+    end
+    if (sel_status) begin
+      register_rdata[3:0] = {engine_busy, clip_q, overrun_q, ping_active};
+    end
+    if (sel_ping_len) begin
+      register_rdata[11:0] = ping_len_q;
+    end
+    if (sel_scale) begin
+      register_rdata[12:8] = mag_shift_q;
+      register_rdata[3:0] = beam_shift_q;
+    end
+    if (sel_d0) begin
+      register_rdata[15:0] = d0_q;
+    end
+    if (sel_kappa) begin
+      register_rdata[15:0] = kappa_q;
+    end
+    if (sel_pulse) begin
+      register_rdata[3:0] = pulse_q;
+    end
+    if (sel_apod) begin
+      register_rdata[15:0] = apod_rdata;
+    end
+  end
+
+  always_comb begin
+    table_rdata = 32'd0;
+    if (geo_read_q) begin
+      table_rdata = geo_capture_q;
+    end
+    for (int r = 0; r < REP_MACROS; r++) begin
+      if (rep_read_q[r]) begin
+        table_rdata = rep_capture_q[r];
+      end
+    end
+  end
+
+  // Access sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      ack_level_q <= 1'b0;
+      geo_cs_q <= 1'b0;
+      rep_cs_q <= '0;
+      table_we_q <= 1'b0;
+      geo_read_q <= 1'b0;
+      rep_read_q <= '0;
+      apod_we_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (req_sync) begin
+            state_q <= EXECUTE;
+          end
+        end
+        EXECUTE: begin
+          if (refused) begin
+            state_q <= DONE;
+            ack_level_q <= 1'b1;
+          end else if (sel_table) begin
+            state_q <= TABLE_ISSUE;
+            geo_cs_q <= sel_geo;
+            rep_cs_q <= sel_rep;
+            table_we_q <= cmd_write_q;
+            geo_read_q <= sel_geo && !cmd_write_q;
+            rep_read_q <= sel_rep & {REP_MACROS{!cmd_write_q}};
+          end else if (sel_apod && cmd_write_q) begin
+            state_q <= APOD_WAIT;
+            apod_we_q <= 1'b1;
+          end else begin
+            state_q <= DONE;
+            ack_level_q <= 1'b1;
+          end
+        end
+        TABLE_ISSUE: begin
+          state_q <= TABLE_READ;
+          geo_cs_q <= 1'b0;
+          rep_cs_q <= '0;
+          table_we_q <= 1'b0;
+        end
+        TABLE_READ: begin
+          state_q <= TABLE_REPLY;
+        end
+        TABLE_REPLY: begin
+          state_q <= DONE;
+          ack_level_q <= 1'b1;
+          geo_read_q <= 1'b0;
+          rep_read_q <= '0;
+        end
+        APOD_WAIT: begin
+          // the weight register is written on this edge when the input clock runs
+          if (in_en_q) begin
+            state_q <= DONE;
+            ack_level_q <= 1'b1;
+            apod_we_q <= 1'b0;
+          end
+        end
+        DONE: begin
+          if (!req_sync) begin
+            state_q <= IDLE;
+            ack_level_q <= 1'b0;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+          ack_level_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Table read capture, one register per macro beside its pins
+  always_ff @(posedge clk) begin
+    if (state_q == TABLE_READ && geo_read_q) begin
+      geo_capture_q <= geo_rdata;
+    end
+  end
+
+  for (genvar r = 0; r < REP_MACROS; r++) begin : g_rep_capture
+    always_ff @(posedge clk) begin
+      if (state_q == TABLE_READ && rep_read_q[r]) begin
+        rep_capture_q[r] <= rep_rdata[r];
+      end
+    end
+  end
+
+  // Reply, held until the request level falls
+  always_ff @(posedge clk) begin
+    if (state_q == EXECUTE && refused) begin
+      reply_error <= 1'b1;
+      reply_rdata <= 32'd0;
+    end else if (state_q == EXECUTE && !sel_table) begin
+      reply_error <= 1'b0;
+      reply_rdata <= cmd_write_q ? 32'd0 : register_rdata;
+    end else if (state_q == TABLE_REPLY) begin
+      reply_error <= 1'b0;
+      reply_rdata <= table_rdata;
+    end
+  end
+
+  // Configuration registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_len_q <= 12'd0;
+      beam_shift_q <= 4'd0;
+      mag_shift_q <= 5'd0;
+      d0_q <= 16'd0;
+      kappa_q <= 16'd0;
+      pulse_q <= 4'd0;
+    end else if (register_write) begin
+      if (sel_ping_len) begin
+        ping_len_q <= cmd_wdata_q[11:0];
+      end
+      if (sel_scale) begin
+        beam_shift_q <= cmd_wdata_q[3:0];
+        mag_shift_q <= cmd_wdata_q[12:8];
+      end
+      if (sel_d0) begin
+        d0_q <= cmd_wdata_q[15:0];
+      end
+      if (sel_kappa) begin
+        kappa_q <= cmd_wdata_q[15:0];
+      end
+      if (sel_pulse) begin
+        pulse_q <= cmd_wdata_q[3:0];
+      end
+    end
+  end
+
+  // Arm pulse and sticky status
+  // A new event wins over a clear written in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_q <= 1'b0;
+      overrun_q <= 1'b0;
+      clip_q <= 1'b0;
+    end else begin
+      arm_q <= register_write && sel_ctrl && cmd_wdata_q[0];
+      if (overrun_event) begin
+        overrun_q <= 1'b1;
+      end else if (register_write && sel_status && cmd_wdata_q[1]) begin
+        overrun_q <= 1'b0;
+      end
+      if (clip_event) begin
+        clip_q <= 1'b1;
+      end else if (register_write && sel_status && cmd_wdata_q[2]) begin
+        clip_q <= 1'b0;
+      end
+    end
+  end
+
+  assign ack_level = ack_level_q;
+  assign ping_len = ping_len_q;
+  assign beam_shift = beam_shift_q;
+  assign mag_shift = mag_shift_q;
+  assign d0 = d0_q;
+  assign kappa = kappa_q;
+  assign pulse = pulse_q;
+  assign arm = arm_q;
+  assign apod_we = apod_we_q;
+  assign apod_index = cmd_addr_q[5:0];
+  assign apod_wdata = cmd_wdata_q[15:0];
+  assign geo_cs = geo_cs_q;
+  assign geo_we = table_we_q;
+  assign rep_cs = rep_cs_q;
+  assign rep_we = {REP_MACROS{table_we_q}};
+  assign table_addr = cmd_addr_q[7:0];
+  assign table_wdata = cmd_wdata_q;
+
+endmodule
