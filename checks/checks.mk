@@ -1,0 +1,46 @@
+# Checks of our own beside signoff, on a gate netlist (NETLIST, and SPEF for a routed one)
+
+NETLIST ?= build/synth/katsura_bf.v
+SPEF ?=
+CHECKS_BUILD ?= build/checks
+BUSY_PERIODS ?= 2
+PYTHON ?= python3
+
+.PHONY: check-four-state check-idle-power check-stop-restart
+.PHONY: check-four-state-selftest check-idle-power-selftest check-stop-restart-selftest
+
+check-four-state:
+	@$(PYTHON) checks/four_state.py --netlist $(NETLIST) --build $(CHECKS_BUILD)/four_state
+
+check-idle-power:
+	@$(PYTHON) checks/idle_power.py --netlist $(NETLIST) $(if $(SPEF),--spef $(SPEF)) \
+	  --busy-periods $(BUSY_PERIODS) --build $(CHECKS_BUILD)/gate
+
+check-stop-restart:
+	@$(PYTHON) checks/stop_restart.py --netlist $(NETLIST) --build $(CHECKS_BUILD)/gate
+
+# Each check once on a bad input: it must report a miss (exit 1), not pass and not fail to run.
+define expect_miss
+	status=0; $(2) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$(1): the check failed on $(3), as it must: PASS"; \
+	else echo "$(1): the check gave exit $$status on $(3), not the expected miss: FAIL"; exit 1; fi
+endef
+
+# A netlist whose flops never reset
+check-four-state-selftest:
+	@test -f $(NETLIST) || { echo "check-four-state-selftest: cannot run, $(NETLIST) is missing: FAIL"; exit 2; }
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@sed -e "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" -e "s/\.SET_B([^)]*)/.SET_B(1'b1)/" $(NETLIST) \
+	  > $(CHECKS_BUILD)/selftest/no_reset.v
+	@$(call expect_miss,check-four-state-selftest,$(PYTHON) checks/four_state.py \
+	  --netlist $(CHECKS_BUILD)/selftest/no_reset.v --build $(CHECKS_BUILD)/selftest/four_state,a netlist without resets)
+
+# Full load measured as if it were the idle window
+check-idle-power-selftest:
+	@$(call expect_miss,check-idle-power-selftest,$(PYTHON) checks/idle_power.py --netlist $(NETLIST) \
+	  $(if $(SPEF),--spef $(SPEF)) --busy-periods $(BUSY_PERIODS) --build $(CHECKS_BUILD)/gate --idle-window busy,full load taken as idle)
+
+# G_IN, whose clock keeps running through a stall, in place of G_MF
+check-stop-restart-selftest:
+	@$(call expect_miss,check-stop-restart-selftest,$(PYTHON) checks/stop_restart.py --netlist $(NETLIST) \
+	  --build $(CHECKS_BUILD)/gate --watch-gate in,the G_IN clock)

@@ -1,0 +1,21 @@
+# Power of one activity window at the typical corner, for check-idle-power
+foreach lib $::env(POWER_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(POWER_NETLIST)
+link_design katsura_bf
+read_sdc $::env(POWER_SDC)
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+}
+
+# Activity
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+puts "ACTIVITY_BEGIN"
+report_activity_annotation
+puts "ACTIVITY_END"
+
+# Power by group
+puts "POWER_BEGIN"
+report_power -digits 6
+puts "POWER_END"

@@ -1,0 +1,52 @@
+# KATSURA-BF global placement and electrical repair
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(PDN_DIR)/$::env(DESIGN).odb
+set block [ord::get_db_block]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf*
+  */sky130_fd_sc_hd__clkdlybuf*}]
+
+# Constraints
+source $::env(FLOW_DIR)/read_sdc.tcl
+
+# Both scan controls are constant in every mode, so the timer sees no transition on their nets and repair would
+# leave the shift enable's thousands of loads unbuffered. Placement and repair see them free.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
+# One tie cell for each constant pin, so that the SRAM write masks are not wired to a single cell across the die
+repair_tie_fanout [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
+repair_tie_fanout [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
+
+# Global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+puts [format "Utilization at global placement %.2f%%" [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]]
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design
+
+set out $::env(PLACE_DIR)/$::env(DESIGN)
+write_db $out.odb
+write_def $out.def
+
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out.png
