@@ -5,6 +5,8 @@ SHELL := /bin/bash
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include checks/checks.mk
+-include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/katsura_bf.toml
 

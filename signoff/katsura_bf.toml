@@ -14,6 +14,23 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# drivers and loads of the plan: a buf_2 on every input, 10 fF on outputs, 30 fF on det_* across the die
+[[timing.port]]
+name = "det_*"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# scan shift: every port gets 40% of the clk_scan period on each side
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+modes = ["scan_shift"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
