@@ -262,7 +262,7 @@ def write_case(folder, config, samples, records, status):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="output folder")
-    parser.add_argument("--hyps", type=int, default=4, choices=(3, 4, 5), help="DOPPLER_HYPS")
+    parser.add_argument("--hyps", type=int, default=3, choices=(3, 4, 5), help="DOPPLER_HYPS")
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case")
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // KATSURA-BF top level: clock roots and regional gates, reset synchronizers, memories and units.
 module katsura_bf #(
-  parameter int DOPPLER_HYPS = 4
+  parameter int DOPPLER_HYPS = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_scan,
