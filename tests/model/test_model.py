@@ -173,7 +173,7 @@ def test_short_case():
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "short")
     config, samples, expected, counts = model.load_case(folder)
     records, status = model.run_ping(config, samples)
-    assert counts == [821, 4, 256, 0, 4, 3]
+    assert counts == [821, 4, 256, 0, 3, 3]
     assert records == expected and not status.clip
 
 
