@@ -24,3 +24,8 @@ signoff-quick:
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb
+
+# the README's picture, from the placed DEF
+layout-picture: $(PLACE_DIR)/$(DESIGN).odb
+	python3 flow/layout_picture.py $(PLACE_DIR)/$(DESIGN).def doc/images/katsura_bf_placed.png \
+	    $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))

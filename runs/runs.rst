@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at ss (ss_100C_1v60) in ``func`` unless the row says
+otherwise, with ideal clocks before clock tree synthesis. Area is the standard-cell area with scan
+flops and taps, without the macros. Records of each run are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-trial (DOPPLER_HYPS 3, 4, 5)
+     - ede7486
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - synth-trial.rst
+   * - place-h4
+     - 8e5ea81
+     - global placement
+     - -0.029
+     - -0.053
+     - +0.304
+     - not routed
+     - not routed
+     - 515,131
+     - place-h4.rst
+   * - place-h3
+     - ad14688
+     - global placement
+     - +0.643
+     - 0
+     - +0.309
+     - not routed
+     - not routed
+     - 486,534
+     - place-h3.rst

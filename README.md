@@ -1,0 +1,80 @@
+# KATSURA-BF
+
+KATSURA-BF is the receive beamformer and Doppler matched-filter bank of a forward-looking sonar
+processor. It takes a 48-element array as 16-bit complex baseband at 62.5 kS/s, forms 64 beams by
+delay-and-sum with a focus that follows range, correlates each beam against a 16-tap LFM replica
+for every Doppler hypothesis, and sends out one 40-bit detection record per beam and range cell.
+It is a flat sky130hd block with eight SRAM macros, running at 80 MHz (1,280 cycles per sample
+period) with a 20 MHz register port. The specification is `doc/spec.rst`, the ports and registers
+are in `doc/interface.rst`.
+
+![Placed KATSURA-BF, run place-h3](doc/images/katsura_bf_placed.png)
+
+The picture shows run place-h3 after global placement (macros red, standard-cell density grey),
+drawn by `flow/layout_picture.py` from the placed DEF.
+
+**Status: not signed off.** The design is placed but not yet stitched, clocked, routed or streamed
+to GDS, so `signoff run` has not been run whole. `DOPPLER_HYPS` is 3.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup at ss, `func`, after placement (ideal clocks) | no worse than -0.625 ns | +0.643 ns | place-h3, ad14688 |
+| setup at ss, `scan_shift`, after placement | timed with its own SDC | +15.291 ns | place-h3, ad14688 |
+| hold at ss after placement / at ff | 0 ns | +0.309 ns / not run | place-h3, ad14688 |
+| setup and hold in every mode and corner, routed | 0 ns | not run | |
+| busy cycles per range sample | at most 1,024 | 1,024 | signoff bench, ede7486 |
+| cycles per record | at most 20 | 19.9 | signoff bench, ede7486 |
+| idle standard-cell power | at most 15% of full load | 7.6% (estimate: synthesized netlist, no parasitics) | checks/idle_power.py, ad14688 |
+| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 (synthesized netlist) | checks/stop_restart.py, ad14688 |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | not built | |
+| clock skew / region latency against the trunk plan | 0.6 ns / 0.2 ns | not built | |
+| utilization at global placement | 45% within 1 point | 44.87% | place-h3, ad14688 |
+| outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um, mid north | place-h3, ad14688 |
+| logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 (flat) | synth-trial, ad14688 |
+| static IR drop per rail | at most 3% | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| RTL coverage (lines, branches) | 90% | passed | signoff coverage, ede7486 |
+| mutants caught | 85% of 30, 70% of 20 control | passed, 2 survivors | signoff mutants, ede7486 |
+
+Runs are recorded in `runs/` (`runs/runs.rst` is the table). The bench, coverage and mutant figures
+at ede7486 were taken at `DOPPLER_HYPS` = 4, before the switch to 3. The ten bench runs pass at 3 too.
+
+## Open items
+
+- Scan chains are not stitched yet: every flop is a scan flop, `scan_out` is still tied low.
+- The clock trunk, routing, GDS and the whole sign-off in both modes at every corner are still to do.
+- Two mutants survive the bench (a sum-lane range tag bit, and a case match in the register port's
+  reset-seen logic) and need better tests.
+- `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial), so the plan's ninth-macro site
+  would need a larger outline.
+- CI takes longer than the 20 minutes aimed at, mostly in global placement.
+
+## Using it
+
+The test command, which CI runs on every landing, is:
+
+    bash .ci/run
+
+It runs `make ci`: the model tests, the check that `tests/cases` matches the model, `signoff run
+signoff/katsura_bf.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff
+run --early` on the placed database, and `flow/check_floorplan.py`. Other targets:
+
+| target | does |
+|---|---|
+| `make bench` | builds the testbench with Verilator and runs its ten runs |
+| `make model-cases` | regenerates `tests/cases` from the reference model |
+| `make synth floorplan pdn place` | the flow stages, each with its checkpoint under `build/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-four-state check-idle-power check-stop-restart` | the project's own gate-level checks |
+
+`build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
+
+## Required tools
+
+- `signoff`, the installed sign-off command. Only its `SIGNOFF PASS` counts as signed off.
+- Yosys 0.69 with `read_slang`, OpenROAD and OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout.
+- Python 3.11 with NumPy.
+- The sky130A PDK at `$PDK_ROOT` (`sky130_fd_sc_hd` and `sky130_sram_macros`) and the sky130hd
+  platform of OpenROAD-flow-scripts at `$FLOW_HOME`, both read in place.
