@@ -6,7 +6,9 @@ The plan was reviewed twice against the requirements, by working concrete cases 
 recomputing its budgets. The first review came before any design work and gave findings DR-1 to
 DR-9. The second came later, once design work was under way, and gave cases R2-1 to R2-6. Every
 finding below held for the plan as it then stood, and the fix is now part of the specification.
-Tests named here are ``+test=`` runs of the testbench, with their cases in ``tests/cases``.
+Tests named here are ``+test=`` runs of the testbench, with their cases in ``tests/cases``. They
+are among the bench's ten runs, which all pass in signoff's bench check on the RTL of commit
+ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,8 @@ Tests named here are ``+test=`` runs of the testbench, with their cases in ``tes
        so one supply is left unconnected.
      - serious
      - The delay banks stand upright (N or FS) with 100 um channels between them.
-     - floorplan check in CI (macro orientation) and sign-off grid and LVS checks, not built yet
+     - floorplan check in CI (macro orientation), passing on the placed design of run place-h3.
+       Sign-off grid and LVS checks not run yet
    * - DR-5
      - With the FIFO popped on ``ready_q``, a record shown with ``det_ready`` high at two edges is
        taken twice.
@@ -53,7 +56,8 @@ Tests named here are ``+test=`` runs of the testbench, with their cases in ``tes
      - ``det_ready`` from the pin loads the output registers and the FIFO pointer, and
        ``ready_q`` only stops the clocks. The 4.0 ns budget covers the load enable.
      - port checker on every transfer with a random writer (``backpressure``). Setup at ss on
-       ``det_ready``, not run yet
+       ``det_ready`` after placement, met with the port budgets in, since the worst slack of any
+       path is +0.643 ns (run place-h3). Routed timing not run yet
    * - DR-6
      - The record valid frozen high by a stop is pushed into the always-on FIFO every cycle of the
        stall, which overflows after 4 cycles.
@@ -72,14 +76,21 @@ Tests named here are ``+test=`` runs of the testbench, with their cases in ``tes
      - minor
      - ``u_rep2`` exists only at ``DOPPLER_HYPS`` = 5, in the south row of the east half, and the
        outline grows with it.
-     - trial synthesis and the floorplan run at the chosen value, not run yet
+     - trial synthesis at 3, 4 and 5 (run synth-trial). At 5 the macro placer stops with
+       MPL-0041 (``u_geo`` overlaps ``u_rep2`` and ``u_dline2``), because the south row needs
+       about 3,050 um of a 2,865 um core, so the fix holds only with a re-derived outline and the
+       finding stays open for 5. The chosen value, 3, has no ``u_rep2`` and its floorplan passes
+       (run place-h3)
    * - DR-9
      - A 24-bit ripple carry takes 19 to 23 ns at ss, and the 32-bit final adds exceed the adder
        rule anyway.
      - minor
      - Two-stage multipliers (carry-save tree, then a prefix adder), each stage budgeted by logic
        depth against about 11 ns.
-     - placed timing at ss with scan, gates, OCV and uncertainty, not run yet
+     - placed timing at ss with scan, gates, OCV and uncertainty, within 5% of the period. The
+       worst setup slack is +0.643 ns at 3 (run place-h3). At 4 it was -0.029 ns (run place-h4),
+       on a matched-filter accumulator whose final add was mapped to a ripple chain. Routed timing
+       not run yet
    * - R2-1
      - A writer that waits for ``det_valid`` before raising ``det_ready`` stops the engine for
        good, and every ping overruns. A writer with ready one cycle in 20 fails as well.
@@ -131,5 +142,8 @@ The first review also recomputed these and found them sound: 1,280 cycles per sa
 cycles and 20 cycles per record, one access per port per cycle on every memory, the address layouts
 and the 40-bit record, the lag and coarse rule, the 3-cycle stop and restart, the port budgets
 (4.0, 6.5, 29.6 and 9.9 ns), the SRAM half-cycle read, the macro area of 1.713 mm2 and the
-2,680 x 1,790 um core, and the pin counts per edge. The IR drop (estimated under 1%) and the idle
-power (estimated at about 11% of full load) are still to be measured.
+2,680 x 1,790 um core, and the pin counts per edge. The core was derived again from the synthesized
+netlist and is 2,713.54 x 1,800.64 um (run place-h3). The idle power, estimated at about 11% of
+full load, came out at 7.6% on the synthesized netlist of run synth-trial without parasitics, which
+stays an estimate until the routed netlist is measured. The IR drop (estimated under 1%) is still to
+be measured.

@@ -2,11 +2,12 @@
 KATSURA-BF integration notes
 =============================
 
-KATSURA-BF is a flat sky130hd hard block with eight SRAM macros, a core of about
-2,680 x 1,790 um (3:2, long east-west) and 181 signal pins. Element data come in at the west edge,
-detection records leave at the east edge, the register port is on the south edge and the clocks
-enter mid north. The pins and registers are specified in ``doc/interface.rst`` and the design in
-``doc/spec.rst``. These notes cover what the chip must provide and what it gets back.
+KATSURA-BF is a flat sky130hd hard block with eight SRAM macros, built with three Doppler
+hypotheses (``DOPPLER_HYPS`` = 3). The die is 2,733.78 x 1,822.52 um (3:2, long east-west) and has
+181 signal pins. Element data come in at the west edge, detection records leave at the east edge,
+the register port is on the south edge and the clocks enter mid north. The pins and registers are
+specified in ``doc/interface.rst`` and the design in ``doc/spec.rst``. These notes cover what the
+chip must provide and what it gets back.
 
 Clocks
 ======
@@ -117,12 +118,14 @@ Scan
 resets come straight from their pins. ``scan_en`` holds every regional clock gate open. There are
 nine chains, 0 to 7 in the ``clk_core`` domain and 8 in the ``clk_cfg`` domain, with ``scan_in``
 and ``scan_out`` on the west half of the north edge. In functional operation ``scan_mode`` and
-``scan_en`` must be 0.
+``scan_en`` must be 0. Every flop is a mux-D scan flop from placement on. The flow stitches the
+chains in a later step, which has not been run yet.
 
 Hand-off views
 ==============
 
-``make`` builds the views from the repository. None has been built yet.
+``make`` builds the views from the repository. The flow has been run through global placement so
+far, and none of the views has been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -154,5 +157,6 @@ Hand-off views
        region
      - plan in ``doc/spec.rst``, latencies to be measured
 
-The outline is an estimate until the first synthesis, and every figure on the SRAM pins rests on
-the macros' typical-only model, so it is an estimate as well.
+The outline comes from the synthesized and placed design (run place-h3, recorded in
+``runs/place-h3.rst``), with a core of 2,713.54 x 1,800.64 um at 45% utilization. Every figure on
+the SRAM pins rests on the macros' typical-only model, so it is an estimate.

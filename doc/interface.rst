@@ -156,9 +156,8 @@ Ports
 
 Every output except ``scan_out`` comes straight from a register, and no path runs combinationally
 from an input to an output. The budgets at the pins are in the integration notes
-(``doc/integration.rst``). The design has one parameter, ``DOPPLER_HYPS`` (3 to 5, built at 4
-unless trial synthesis picks another value), which sets the number of matched-filter lanes and of
-replica macros.
+(``doc/integration.rst``). The design has one parameter, ``DOPPLER_HYPS`` (3 to 5), which sets the
+number of matched-filter lanes and of replica macros. The block is built with ``DOPPLER_HYPS`` = 3.
 
 Element input
 =============
@@ -210,7 +209,8 @@ transferred exactly once.
      - beam, 0 to 63
    * - [21:19]
      - best
-     - hypothesis with the largest squared magnitude, the lowest on a tie
+     - hypothesis with the largest squared magnitude, the lowest on a tie, 0 to
+       ``DOPPLER_HYPS`` - 1 (0 to 2 as built)
    * - [18:0]
      - mag19
      - its squared magnitude, shifted right by MAG_SHIFT and saturated to 2^19 - 1
@@ -326,7 +326,7 @@ Register map
      - ID
      - RO
      - 0x4B420000 + ``DOPPLER_HYPS``
-     - 0x4B420004 at 4
+     - 0x4B420003 as built
    * - 0x001
      - CTRL
      - RW
@@ -381,7 +381,8 @@ Register map
    * - 0x300 to 0x3FF
      - REP1[0..255]
      - RW
-     - hypotheses 2 and 3 (at ``DOPPLER_HYPS`` = 3 only [15:0] is used)
+     - hypotheses 2 and 3. At ``DOPPLER_HYPS`` = 3 only [15:0] is used, and [31:16] is stored and
+       read back
      - undefined
    * - 0x400 to 0x4FF
      - REP2[0..255]

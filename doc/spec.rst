@@ -43,67 +43,52 @@ of the design.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 18 22 40 10 10
+   :widths: 20 22 46 12
 
    * - unit
      - instances
      - job
      - region
-     - planned cells
    * - input stage
      - ``u_input``
      - capture ``in_*``, count elements from ``in_first``, apodize, write the delay banks
      - G_IN
-     - 3,300
    * - delay generator
      - ``u_delay``
      - coarse delay, fine phase and clip flag of three (element, beam) pairs per cycle
      - G_DS
-     - 7,000
    * - sum lanes
      - ``u_lane0..2``
      - read, rotate and accumulate 16 elements each
      - G_DS
-     - 16,000
    * - beam combine
      - ``u_combine``
      - add the lanes, shift, round, saturate, write the history
      - G_DS
-     - 500
    * - matched filter
      - ``u_mf`` with ``DOPPLER_HYPS`` lanes
      - 16-tap complex correlation per hypothesis
      - G_MF
-     - 8,000 at 4
    * - peak selector
      - ``u_peak``
      - squared magnitudes, best hypothesis, record
      - G_MF
-     - 3,500
    * - output FIFO
      - ``u_fifo``
      - four records behind the ``det_*`` output registers
      - AON
-     - 400
    * - sequencer
      - ``u_seq``
      - ping state, lag and overrun, engine start, gate enables, stall
      - AON
-     - 800
    * - register port
      - ``u_cfg``, ``u_regs``
      - clk_cfg side, handshake crossing, register file, table access
      - AON, clk_cfg
-     - 1,200
-   * - total
-     -
-     - synthesized cells without buffers and ties, before scan
-     -
-     - about 40,700
 
-The unit figures are estimates from the plan. They add up to about 40,700 cells at
-``DOPPLER_HYPS`` = 4, against the requirement's figure of about 37,000 instances. The first
-synthesis replaces them (see `Size at first synthesis`_).
+The number of Doppler hypotheses is set by the parameter ``DOPPLER_HYPS``, which can be 3, 4 or 5.
+The block is built with three. The size of each unit, as planned and as synthesized, is given in
+`Size and the number of hypotheses`_.
 
 Schedule and throughput
 =======================
@@ -547,7 +532,7 @@ figure on their pins is an estimate.
      - MF lanes read (G_MF)
    * - ``u_rep0``, ``u_rep1``
      - 32x256
-     - replicas ``{p, k}``, hypotheses 0 and 1, 2 and 3
+     - replicas ``{p, k}``, hypotheses 0 and 1 in ``u_rep0``, 2 and 3 in ``u_rep1``
      - table load and read (AON)
      - MF lanes read (G_MF)
    * - ``u_rep2``
@@ -555,6 +540,9 @@ figure on their pins is an estimate.
      - hypothesis 4, only at ``DOPPLER_HYPS`` = 5
      - table load and read (AON)
      - MF lane reads (G_MF)
+
+As built, with three hypotheses, ``u_rep1`` holds hypothesis 2 only. Its odd halves are stored and
+read back but not used, so the block still has eight macros.
 
 Every port makes at most one access per cycle. The macros give undefined read data when port 1
 reads the word that port 0 writes in the same cycle, and the design keeps that from happening on
@@ -764,15 +752,17 @@ Outline
 -------
 
 Utilization is counted as in the flow's CORE_UTILIZATION, as standard cells, taps and macros over
-the core area, measured at global placement with scan flops and before tree and repair.
+the core area, measured at global placement with scan flops and before tree and repair. The outline
+is derived from the synthesized netlist at ``DOPPLER_HYPS`` = 3 with its flops replaced by scan
+flops, and the areas below are those of run place-h3 (``runs/place-h3.rst``).
 
-.. list-table:: Area
+.. list-table:: Area and outline
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 34 44 22
 
    * - item
      - derivation
-     - area
+     - value
    * - six 32x256 macros
      - 6 x 479.78 x 397.50 um
      - 1.144 mm2
@@ -783,24 +773,39 @@ the core area, measured at global placement with scan flops and before tree and 
      -
      - 1.713 mm2
    * - standard cells
-     - about 40,700 cells with scan and taps at about 11 um2 each (estimate)
-     - 0.45 mm2
+     - synthesized netlist with scan flops
+     - 0.4355 mm2
+   * - tap cells
+     -
+     - 0.0511 mm2
    * - instances
      -
-     - 2.16 mm2
+     - 2.200 mm2
    * - core at 45%
-     - 2.16 / 0.45
-     - 4.8 mm2
-   * - core outline at 3:2
-     - sqrt(4.8 x 1.5) = 2.68 mm by 1.79 mm
-     - 2,680 x 1,790 um
-   * - outline after synthesis
-     - from the synthesized cell area
-     - to be measured
+     - 2.200 / 0.45
+     - 4.89 mm2
+   * - die
+     - 3:2, sized for that core
+     - 2,733.78 x 1,822.52 um
+   * - core
+     - the die less its margin
+     - 2,713.54 x 1,800.64 um (4.886 mm2)
+   * - utilization at the floorplan
+     - 2.200 / 4.886
+     - 45.02%
+   * - utilization after global placement
+     - the floorplan check on the placed DEF
+     - 44.87%
 
-At ``DOPPLER_HYPS`` = 5 the ninth macro and the fifth lane add about 0.21 mm2, and the core grows to
-about 5.3 mm2. The south row of the east half would then need about 1,880 um for three macros and
-their channels and would reach GEO, so the outline is derived again if that value is chosen.
+The plan had estimated 0.45 mm2 of standard cells and taps and a core of 2,680 x 1,790 um. Although
+synthesis gave about 44% more logic cells than planned, the cell area came out only about 8% larger,
+so the core grew by about 1% in each direction.
+
+At ``DOPPLER_HYPS`` = 5 the ninth macro, ``u_rep2``, goes in the south row of the east half. At 45%
+utilization that row would need about 3,050 um of core against the 2,865 um that the outline at 5
+gives, and the macro placer stops with MPL-0041 because ``u_geo`` overlaps ``u_rep2`` and
+``u_dline2`` (run synth-trial). Five hypotheses therefore need a larger outline or another site for
+``u_rep2``.
 
 Macros
 ------
@@ -811,7 +816,7 @@ vertical met4 and must cross the horizontal met5 straps, and a turned macro leav
 faces and port 1 (read) on the north and east faces. The column stands 200 um in from the west
 core edge, which leaves room for the input stage. With D0 in FS, D1 in N and D2 in FS from the top,
 the two read faces share the channel between D0 and D1 and the two write faces the channel between
-D1 and D2. The column is 3 x 397.5 + 2 x 100 = 1,392.5 um tall and is centred, so about 199 um is
+D1 and D2. The column is 3 x 397.5 + 2 x 100 = 1,392.5 um tall and is centred, so about 204 um is
 left at each end for the edge channels, which carry D0's write face and D2's read face.
 
 GEO sits on the south edge just east of the delay-bank column, under the delay generator. It is
@@ -819,8 +824,8 @@ mirrored east-west (FN), so its read port faces up and its load port faces south
 the register port. The history and replica macros line the north and south edges of the east half,
 history at the east edge and replica west of it. The north row is flipped (FS) and the south row is
 in N, so that every read port faces the matched-filter band between them. A row needs
-683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,340 um east half, and the band between the rows is
-1,790 - 2 x (416.54 + 60) = 837 um tall.
+683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,357 um east half, and the band between the rows is
+1,800.64 - 2 x (416.54 + 60) = 848 um tall.
 
 .. list-table:: Spacing
    :header-rows: 1
@@ -865,7 +870,8 @@ Pins
      - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, middle
      - 82
 
-The busiest edge, the south, has 82 pins on 2,680 um, so no edge is short of room.
+The busiest edge, the south, has 82 pins on 2,714 um, so no edge is short of room. In run place-h3
+the ``clk_core`` pin sits exactly at the middle of the north edge.
 
 Power grid
 ----------
@@ -923,8 +929,8 @@ IR drop
 
 The limit is 3% per rail, which is 48 mV at 1.60 V. We estimate the load at 100 mW, 40 mW in the
 eight macros and a generous 60 mW in the standard cells, which is 62.5 mA. About 20 met5
-straps per net share it, 3.1 mA each, spread along 2,680 um and fed from both ends. At the worst-case
-met5 sheet resistance of 0.0358 ohm per square a strap is 0.0358 x 2,680 / 3.2 = 30 ohm, and the
+straps per net share it, 3.1 mA each, spread along 2,714 um and fed from both ends. At the worst-case
+met5 sheet resistance of 0.0358 ohm per square a strap is 0.0358 x 2,714 / 3.2 = 30 ohm, and the
 largest drop of a uniformly loaded strap fed at both ends is I R / 8 = 3.1 mA x 30 ohm / 8 = 12 mV.
 
 The layers below carry little. The 37.5 mA of the cells spread over about 3 mm2 is about
@@ -979,11 +985,15 @@ flop-sized cell in the Liberty (tt to ss), about 0.5 mW for the block, or 1 to 2
    * - idle over full-load standard-cell power
      - 15%
      - about 11%
-     - to be measured
+     - 7.6% on the synthesized netlist (estimate)
 
 The figure is measured from the workload run's activity, over the bench's inter-ping window
 (``idle_start_ns`` to ``idle_end_ns``) against its full-load window (``busy_start_ns`` to
-``busy_end_ns``).
+``busy_end_ns``). So far it has been measured by our own check (``checks/idle_power.py``) on the
+synthesized netlist at ``DOPPLER_HYPS`` = 3 from run synth-trial, at ``tt_025C_1v80`` and without
+parasitics, so it stays an estimate until the routed netlist is measured. The idle window drew
+2.107 mW against 27.645 mW over two sample periods of full load, which gives 7.6%. Taken over the
+whole full-load window the ratio is 6.4%.
 
 Pipelining and timing rules
 ===========================
@@ -996,64 +1006,175 @@ prefix adder module. An SRAM read is captured in a register right at the macro p
 rising edge. No path runs combinationally from an input port to an output port. Every output except
 ``scan_out`` is driven by a register.
 
-Size at first synthesis
-=======================
+Size and the number of hypotheses
+=================================
 
-The first synthesis at ``DOPPLER_HYPS`` = 4 fills in the right-hand column, and trial syntheses at
-3 and 5 set the value that is built.
+Size is counted in logic cells, the synthesized cells without buffers and ties, before scan. The
+flow synthesizes the block flat with Yosys (``read_slang``, then a delay-driven ABC run at the ss
+corner), and a per-unit pass counts the cells of each unit. The trial synthesis (run synth-trial,
+recorded in ``runs/synth-trial.rst``) built the RTL of commit ede7486 at every allowed value of
+``DOPPLER_HYPS``.
 
-.. list-table:: Cells by unit (synthesized cells without buffers and ties, before scan)
+.. list-table:: Logic cells by unit
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 18 20 20 20
 
    * - unit
-     - planned
-     - first synthesis
+     - instances
+     - planned at 4
+     - synthesized at 4
+     - synthesized at 3, as built
    * - input stage
+     - ``u_input``
      - 3,300
-     - to be measured
+     - 8,472
+     - 8,472
    * - delay generator
+     - ``u_delay``
      - 7,000
-     - to be measured
+     - 12,528
+     - 12,528
    * - sum lanes
+     - ``u_lane0..2``
      - 16,000
-     - to be measured
+     - 18,688
+     - 18,726
    * - beam combine
+     - ``u_combine``
      - 500
-     - to be measured
-   * - matched filter at 4
+     - 1,631
+     - 1,631
+   * - matched filter
+     - ``u_mf``
      - 8,000
-     - to be measured
+     - 14,141
+     - 10,721
    * - peak selector
+     - ``u_peak``
      - 3,500
-     - to be measured
+     - 3,916
+     - 3,761
    * - output FIFO
+     - ``u_fifo``
      - 400
-     - to be measured
+     - 924
+     - 924
    * - sequencer
+     - ``u_seq``
      - 800
-     - to be measured
+     - 514
+     - 514
    * - register port
+     - ``u_regs``, ``u_cfg``
      - 1,200
-     - to be measured
-   * - total
-     - about 40,700
-     - to be measured
+     - 1,338
+     - 1,310
+   * - wrappers and glue
+     - top level
+     -
+     - 30
+     - 30
+   * - sum of the units
+     -
+     - 40,700
+     - 62,182
+     - 58,617
+   * - flat netlist
+     -
+     -
+     - 61,574
+     - 57,966
+
+The three sum lanes come to 6,196, 6,241 and 6,251 cells at 4 and to 6,243, 6,237 and 6,246 at 3.
+The register port is ``u_regs`` (1,070 at 4, 1,042 at 3) and ``u_cfg`` (268). The flat netlist is
+what gets placed, and it is about 1% smaller than the sum of the units. At 5 the sum is 65,839 and
+the flat netlist 65,117, with ``u_mf`` at 17,456 and ``u_peak`` at 4,143.
+
+Every value is far above the requirement's figure of about 37,000 instances. Three hypotheses come
+nearest, so ``DOPPLER_HYPS`` = 3 is the default in the RTL (commit ad14688) and the planned size of
+the block is corrected to about 58,600 logic cells. The design still accepts 3 to 5, but a fifth
+hypothesis also needs a larger outline (see `Outline`_).
+
+The plan's estimates were low mainly in four units:
+
+* the delay generator (12,528 against 7,000), which has three lanes of delay arithmetic, each with
+  a 24x12 focus multiply and a 30x16 phase multiply,
+* the input stage (8,472 against 3,300), with two 16x16 apodization multipliers, 768 weight bits and
+  two 48-to-1 read multiplexers,
+* the sum lanes, about 6,240 cells each against 5,300,
+* the matched-filter lanes, about 3,400 cells each against 2,000, each with four 16x8 multipliers
+  and two 29-bit accumulators.
+
+Implementation results
+======================
+
+The flow has been run through global placement at ``DOPPLER_HYPS`` = 3 (run place-h3, recorded in
+``runs/place-h3.rst``) and at 4 (run place-h4, ``runs/place-h4.rst``). Every flop is replaced by a
+mux-D scan flop before placement, and the chains are not stitched yet. The outline and utilization
+are in `Outline`_ and the idle power in `Idle power`_.
+
+Placed timing is taken at ss (``ss_100C_1v60``) with ideal clocks and placement parasitics, with the
+scan flops and clock gates in place, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every
+port budget. Paths through the SRAM pins rest on the typical-only macro model, so they are
+estimates.
 
 .. list-table:: Results of the implementation
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 22 26 18
 
    * - figure
-     - value
-   * - ``DOPPLER_HYPS`` chosen (3 to 5, one replica macro per two hypotheses)
-     - to be measured at trial synthesis (4 until then)
-   * - outline after synthesis
+     - target
+     - result
+     - source
+   * - ``func`` worst setup slack, placed
+     - -0.625 ns (5% of the period) or better
+     - +0.643 ns, TNS 0
+     - place-h3
+   * - ``func`` worst hold slack, placed
+     - at least 0
+     - +0.309 ns
+     - place-h3
+   * - ``scan_shift`` worst setup slack, placed
+     - timed with its own SDC (0 ns at sign-off)
+     - +15.291 ns
+     - place-h3
+   * - setup and hold, routed, at ss and ff
+     - at least 0
      - to be measured
-   * - placed setup slack at ss, with scan, gates, OCV and uncertainty
-     - to be measured
+     -
    * - trunk latencies per region
-     - to be measured (see `Clock trunk plan`_)
+     - see `Clock trunk plan`_
+     - to be measured
+     -
+   * - ``busy_cycles``
+     - at most 1,024
+     - 1,024
+     - signoff bench, RTL
+   * - ``cycles_per_record``
+     - at most 20
+     - 19.9
+     - signoff bench, RTL
+   * - G_MF edges after ``det_ready`` is first sampled low
+     - at most 3
+     - 2 at worst (estimate)
+     - own check, netlist
+   * - G_MF restart after ``det_ready`` is first sampled high
+     - by the 3rd edge
+     - on the 3rd edge at worst (estimate)
+     - own check, netlist
+   * - control outputs unknown after reset (four-state, Icarus)
+     - none
+     - none
+     - own check, netlist
+
+At 4 hypotheses the placed ``func`` worst setup slack was -0.029 ns (TNS -0.053 ns), within 5% of the
+period, and the ``scan_shift`` slack +15.245 ns. The worst path was a matched-filter accumulator
+whose final add had been mapped to a ripple chain by synthesis.
+
+The bench figures come from signoff's bench check on the RTL (see `Verification`_). The stop and
+restart figures and the four-state simulation come from our own checks in ``checks/`` on the
+synthesized netlist at 3 from run synth-trial. That netlist has no parasitics, so the stop and
+restart figures are estimates until the routed netlist is measured.
 
 Verification
 ============
@@ -1064,6 +1185,32 @@ access rules of the register port. ``model/gen_cases.py`` writes the bench's cas
 transfer on the ``det_*`` port, and runs the sustained workload that gives ``busy_cycles``,
 ``cycles_per_record`` and the activity for power. The test that covers each review finding is
 listed in ``doc/design_review.rst``.
+
+Signoff's checks on the RTL were run at commit ede7486, with ``DOPPLER_HYPS`` = 4, before the
+default moved to 3. The early checks were run on the placed database of run place-h4.
+
+.. list-table:: Sign-off checks run so far
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - result
+     - run on
+   * - bench
+     - pass, all ten runs, with all ten passing again at 3 when run locally
+     - RTL, ede7486
+   * - coverage
+     - pass, 90% of lines and branches reached
+     - RTL, ede7486
+   * - mutants
+     - pass, 28 of 30 and 19 of 20 caught
+     - RTL, ede7486
+   * - ``--early``
+     - lock, constrained, exceptions, sdc and placement (taps) pass
+     - placed database, place-h4
+
+The surviving mutants change a range tag bit of a sum lane and a case match in the register port's
+logic that records a seen reset.
 
 References
 ==========

@@ -42,3 +42,12 @@ matched-filter lanes (four 16x8 multipliers each).
 At 5 the floorplan step stops with MPL-0041: ``u_geo`` overlaps ``u_rep2`` and ``u_dline2``. The
 south row needs about 3,050 um of core against 2,865 um at 45%, so a fifth hypothesis would need a
 larger outline. This was not pursued further.
+
+The project's own gate-level checks then ran on the netlist at 3 hypotheses (``checks/``, typical
+corner, no parasitics). These are estimates until the routed netlist is measured.
+
+::
+
+   idle power ratio 7.6% (idle 2.107 mW, full load 27.645 mW over two busy sample periods)
+   worst stop 2 G_MF edges, worst restart on the 3rd edge (limit 3 each)
+   four-state: unknown at 0 of 804 sampled edges

@@ -1,0 +1,46 @@
+Clock trunk plan
+----------------
+
+``clk_core`` enters at the middle of the north edge, and ``u_clk_core_mux`` is placed right under
+the pin. Its output runs through the root delay cells (``trunk_delay*``), if the plan needs any, to a
+cluster 40 um south of the pin. The cluster holds the three regional gates (``u_gate_in``,
+``u_gate_ds``, ``u_gate_mf``), each followed by a strong tap buffer (``clk_in_tap``, ``clk_ds_tap``,
+``clk_mf_tap``), and the AON tap buffer (``clk_core_aon_tap``). The root delay is sized so that the
+clock inputs of the cluster see about 1.0 ns at ss, unless a region would then pass its plan. The
+output of each tap buffer is the tap net of one region, and clock tree synthesis builds one tree on
+each tap net. A region whose tree is shorter than the plan gets delay cells between its gate and
+its tap buffer.
+
+The tree builder would give the SRAM clock pins a short tree of their own, so they are taken off
+the tap nets for clock tree synthesis. Each then gets a leaf buffer of its own, driven from the same
+branch as the nearest register leaf, so it sits at the depth of the registers. The last branch level
+of a tree can drive a dozen leaf buffers, which costs up to 1 ns of slew at ss, so such a branch is
+split into buffers of at most four leaves each, placed beside the original one. A few registers that
+the tree builder hangs on an upper level, or a leaf that is more than 0.3 ns early, get delay cells
+in front of them.
+
+Every clk_core sink must see 2.9 to 3.5 ns at ss (1.60 V, 100 C), so the skew over all of them is
+at most 0.6 ns, and the mean of each region must lie within 0.2 ns of its plan. Latencies are the
+propagated clock arrival at the sink from the ``clk_core`` port, with the port's driving cell,
+without the timing derates. The gate enables are launched at about 3.2 ns by AON flops and are
+captured at about 1.0 ns, so that path gives up 2.2 ns of the cycle. The ``clk_cfg`` tree is
+built from ``u_clk_cfg_mux`` at the south edge and has no latency target.
+
+The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
+its extracted parasitics (max calibre rules) at ss.
+
+.. table:: Trunk plan and measured latency at ss
+
+   ======  =============  ================  =========  =========  ========  ========  ======
+   Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
+   ======  =============  ================  =========  =========  ========  ========  ======
+   Gates   clk_core_root  cluster           1.00       --         --        --        --
+   AON     clk_core_aon   clk_core_aon_tap  3.20       --         --        --        --
+   G_IN    clk_in         u_gate_in         3.20       --         --        --        --
+   G_DS    clk_ds         u_gate_ds         3.20       --         --        --        --
+   G_MF    clk_mf         u_gate_mf         3.20       --         --        --        --
+   All     clk_core       sinks             3.20       --         --        --        --
+   ======  =============  ================  =========  =========  ========  ========  ======
+
+The Gates row gives the arrival at the clock inputs of the cluster and is not judged. The All row
+holds every sink to the 2.9 to 3.5 ns window, and its result also covers the skew.
