@@ -113,7 +113,9 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
      - The request fields are held in clk_cfg registers without reset that load only when a new
        request starts, in idle with the synchronized acknowledge at 0.
      - ``reset_cfg`` (the abandoned write lands once or not at all, and nothing else changes),
-       and the sign-off clock-domain crossing check
+       and the sign-off clock-domain crossing check. Zero-delay simulation clears every field bit
+       at once, so the mixed-bit case itself is not reproduced and the fix rests on the structure
+       (no reset on the held fields)
    * - R2-4
      - A core reset during a table write can corrupt another table word, which the host believes
        intact.
@@ -129,7 +131,9 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
      - serious
      - The flag passes two clk_cfg flops before any logic uses it, and one registered decision
        drives both ``cfg_ack`` and the port state.
-     - ``reset_core`` (core resets at phases across the handshake)
+     - ``reset_core`` (core resets at phases across the handshake). Zero-delay simulation gives
+       every flop the same flag value, so the split decision itself is not reproduced and the fix
+       rests on the structure (the flag's two extra flops and the single decision register)
    * - R2-6
      - An arm repeated after a cfg reset removed its acknowledge either restarts the running ping
        or does nothing, depending on which rule is read.
