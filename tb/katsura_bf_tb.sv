@@ -812,6 +812,24 @@ module katsura_bf_tb;
     reg_expect(addr, expected, "access in the first cycle after a core reset");
   endtask
 
+  // Core reset on an idle port, then an access well after the release
+  // By then the release has long passed the port's synchronizers, so the access must be as quick
+  // as one made before the reset. One cycle of slack covers the drift of clk_cfg against clk_core.
+  task automatic core_reset_then_late_access(input real hold);
+    int settled_latency;
+    repeat (16) @(negedge clk_cfg);
+    reg_expect(ADDR_ID, 32'h4B42_0000 + hyps, "access before an idle core reset");
+    settled_latency = last_ack_latency;
+    repeat (4) @(negedge clk_cfg);
+    #(6.1);
+    core_reset_pulse(hold);
+    repeat (16) @(negedge clk_cfg);
+    reg_expect(ADDR_ID, 32'h4B42_0000 + hyps, "access well after an idle core reset");
+    if (last_ack_latency > settled_latency + 1)
+      fail($sformatf("an access well after an idle core reset took %0d clk_cfg cycles, %0d before the reset",
+                     last_ack_latency, settled_latency));
+  endtask
+
   // det_ready falls just before the next record is due, so that it waits at the port
   task automatic stall_with_record_waiting();
     for (int tries = 0; tries < 8; tries++) begin
@@ -858,6 +876,7 @@ module katsura_bf_tb;
     @(negedge clk_cfg);
     #(11.0);
     core_reset_then_access(88.8, ADDR_CTRL, 32'h0);
+    core_reset_then_late_access(63.4);
     check_reset_values("registers after core resets during requests");
 
     // During a ping, in the middle of an element sample
