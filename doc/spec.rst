@@ -1197,20 +1197,24 @@ default moved to 3. The early checks were run on the placed database of run plac
      - result
      - run on
    * - bench
-     - pass, all ten runs, with all ten passing again at 3 when run locally
-     - RTL, ede7486
+     - pass, all ten runs (busy_cycles 1,024, cycles_per_record 19.9)
+     - RTL, ad14688
    * - coverage
      - pass, 90% of lines and branches reached
-     - RTL, ede7486
+     - RTL, ede7486 (4 hypotheses)
    * - mutants
-     - pass, 28 of 30 and 19 of 20 caught
-     - RTL, ede7486
+     - pass, 29 of 30 and 20 of 20 caught
+     - RTL, 4084ea1
    * - ``--early``
      - lock, constrained, exceptions, sdc and placement (taps) pass
      - placed database, place-h4
 
-The surviving mutants change a range tag bit of a sum lane and a case match in the register port's
-logic that records a seen reset.
+One mutant survives: lane 0's range tag register (``u_lane0.sum_m_q[5]``) inverted. The inverted
+bit also feeds the register's own hold path, so it toggles on every G_DS edge while held, and the beam
+combine takes the tag exactly five edges after it is loaded, an odd count, which restores the true
+value. No output can differ, but the sign-off proof did not settle it within its time limit, so it
+stays listed as a survivor. A second survivor at ede7486 (the REQUEST match of the register port's
+reset-seen logic) is caught since 4084ea1 by a request made well after an idle core reset.
 
 References
 ==========

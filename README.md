@@ -24,8 +24,8 @@ to GDS, so `signoff run` has not been run whole. `DOPPLER_HYPS` is 3.
 | setup at ss, `scan_shift`, after placement | timed with its own SDC | +15.291 ns | place-h3, ad14688 |
 | hold at ss after placement / at ff | 0 ns | +0.309 ns / not run | place-h3, ad14688 |
 | setup and hold in every mode and corner, routed | 0 ns | not run | |
-| busy cycles per range sample | at most 1,024 | 1,024 | signoff bench, ede7486 |
-| cycles per record | at most 20 | 19.9 | signoff bench, ede7486 |
+| busy cycles per range sample | at most 1,024 | 1,024 | signoff bench, ad14688 |
+| cycles per record | at most 20 | 19.9 | signoff bench, ad14688 |
 | idle standard-cell power | at most 15% of full load | 7.6% (estimate: synthesized netlist, no parasitics) | checks/idle_power.py, ad14688 |
 | G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 (synthesized netlist) | checks/stop_restart.py, ad14688 |
 | clk_core insertion delay at every sink | 2.9 to 3.5 ns | not built | |
@@ -36,17 +36,17 @@ to GDS, so `signoff run` has not been run whole. `DOPPLER_HYPS` is 3.
 | static IR drop per rail | at most 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | RTL coverage (lines, branches) | 90% | passed | signoff coverage, ede7486 |
-| mutants caught | 85% of 30, 70% of 20 control | passed, 2 survivors | signoff mutants, ede7486 |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | signoff mutants, 4084ea1 |
 
-Runs are recorded in `runs/` (`runs/runs.rst` is the table). The bench, coverage and mutant figures
-at ede7486 were taken at `DOPPLER_HYPS` = 4, before the switch to 3. The ten bench runs pass at 3 too.
+Runs are recorded in `runs/` (`runs/runs.rst` is the table). The coverage figure at ede7486 was taken
+at `DOPPLER_HYPS` = 4, before the switch to 3.
 
 ## Open items
 
 - Scan chains are not stitched yet: every flop is a scan flop, `scan_out` is still tied low.
 - The clock trunk, routing, GDS and the whole sign-off in both modes at every corner are still to do.
-- Two mutants survive the bench (a sum-lane range tag bit, and a case match in the register port's
-  reset-seen logic) and need better tests.
+- One mutant survives the bench: an inverted range tag bit of sum lane 0, which by the reasoning in
+  the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial), so the plan's ninth-macro site
   would need a larger outline.
 - CI takes longer than the 20 minutes aimed at, mostly in global placement.
