@@ -49,7 +49,8 @@ at `DOPPLER_HYPS` = 4, before the switch to 3.
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial), so the plan's ninth-macro site
   would need a larger outline.
-- CI takes longer than the 20 minutes aimed at, mostly in global placement.
+- CI takes about 31 minutes on a clean clone (1,843 s at ad14688), longer than the 20 minutes aimed
+  at, mostly in the flow through global placement (1,646 s).
 
 ## Using it
 
