@@ -6,7 +6,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
--include flow/backend.mk
+include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/katsura_bf.toml
 

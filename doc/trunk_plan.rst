@@ -15,9 +15,9 @@ The tree builder would give the SRAM clock pins a short tree of their own, so th
 the tap nets for clock tree synthesis. Each then gets a leaf buffer of its own, driven from the same
 branch as the nearest register leaf, so it sits at the depth of the registers. The last branch level
 of a tree can drive a dozen leaf buffers, which costs up to 1 ns of slew at ss, so such a branch is
-split into buffers of at most four leaves each, placed beside the original one. A few registers that
-the tree builder hangs on an upper level, or a leaf that is more than 0.3 ns early, get delay cells
-in front of them.
+split into buffers of at most four leaves each, placed beside the original one. A leaf that sees
+the clock more than 0.3 ns before the latest leaf of its region gets delay cells in front of it, and
+so does each of the few registers that the tree builder hangs on an upper level.
 
 Every clk_core sink must see 2.9 to 3.5 ns at ss (1.60 V, 100 C), so the skew over all of them is
 at most 0.6 ns, and the mean of each region must lie within 0.2 ns of its plan. Latencies are the

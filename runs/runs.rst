@@ -49,3 +49,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - not routed
      - 486,534
      - place-h3.rst
+   * - backend-h4-trial
+     - 8e5ea81
+     - detailed route, stopped in iteration 1
+     - +0.03 (global route)
+     - n/a
+     - +0.10 at ff (func), -0.26 (scan_shift)
+     - 0
+     - 28,493 after iteration 0
+     - n/a
+     - backend-h4-trial.rst

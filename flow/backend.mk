@@ -1,0 +1,99 @@
+# KATSURA-BF back end from the placed design to GDS
+ifndef PLACE_DIR
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+CHECKS_DIR ?= checks
+DOC_DIR    ?= doc
+
+# scan stitch
+BACKEND_INPUT ?= $(PLACE_DIR)/$(DESIGN).odb
+
+# cts
+FAST_LIB           := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TRUNK_PLAN         ?= $(DOC_DIR)/trunk_plan.rst
+CTS_BUFFERS        ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_CLUSTER_SIZE   ?= 50
+CTS_CLUSTER_DIAMETER ?= 200
+HOLD_MARGIN        ?= 0.1
+SETUP_MARGIN       ?= 0.05
+
+# route
+LAYER_ADJUSTMENTS  ?= met1:0.45 met2:0.35 met3:0.2 met4:0.1
+ANTENNA_ITERATIONS ?= 5
+ANTENNA_MARGIN     ?= 30
+DRT_END_ITERATION  ?= 64
+
+# final
+RC_MAX     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# gds
+CELL_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS  := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+
+SCAN_STITCH_DIR := $(BUILD_DIR)/scan_stitch
+SCAN_DIR        := $(BUILD_DIR)/scan
+CTS_DIR         := $(BUILD_DIR)/cts
+ROUTE_DIR       := $(BUILD_DIR)/route
+FINAL_DIR       := $(BUILD_DIR)/final
+
+export BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
+export DRT_END_ITERATION FAST_LIB RC_MAX SCAN_STITCH_DIR SCAN_DIR CTS_DIR ROUTE_DIR FINAL_DIR
+
+.PHONY: scan-stitch cts route final gds check-clock-latency
+scan-stitch: $(SCAN_STITCH_DIR)/$(DESIGN).odb
+cts: $(CTS_DIR)/$(DESIGN).odb
+route: $(ROUTE_DIR)/$(DESIGN).odb
+final: $(FINAL_DIR)/$(DESIGN).odb
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+$(SCAN_STITCH_DIR)/inputs.md5: $(BACKEND_INPUT) $(FLOW_DIR)/scan_stitch.tcl \
+  $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(call record_inputs,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(SCAN_STITCH_DIR)/$(DESIGN).odb: $(SCAN_STITCH_DIR)/inputs.md5
+	@rm -f $(@D)/runtime.txt
+	SCAN_STITCH_INPUT=$(BACKEND_INPUT) MODE=func $(call timed,scan stitch) \
+	  $(OPENROAD) -log $(SCAN_STITCH_DIR)/scan_stitch.log $(FLOW_DIR)/scan_stitch.tcl
+
+$(CTS_DIR)/inputs.md5: $(SCAN_STITCH_DIR)/$(DESIGN).odb $(FLOW_DIR)/cts.tcl $(TRUNK_PLAN) \
+  $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIBS) FORCE
+	$(call record_inputs,$(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
+	@rm -f $(@D)/runtime.txt
+	CTS_INPUT=$(SCAN_STITCH_DIR)/$(DESIGN).odb MODE=func $(call timed,cts) $(OPENROAD) -log $(CTS_DIR)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/route.tcl \
+  $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(call record_inputs,$(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(DRT_END_ITERATION) \
+	  $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
+	@rm -f $(@D)/runtime.txt
+	ROUTE_INPUT=$(CTS_DIR)/$(DESIGN).odb MODE=func $(call timed,route) $(OPENROAD) -log $(ROUTE_DIR)/route.log $(FLOW_DIR)/route.tcl
+
+$(FINAL_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
+	$(call record_inputs,final)
+
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.md5
+	@rm -f $(@D)/runtime.txt
+	FINISH_INPUT=$(ROUTE_DIR)/$(DESIGN).odb QT_QPA_PLATFORM=offscreen $(call timed,finish) $(OPENROAD) -log $(FINAL_DIR)/finish.log $(FLOW_DIR)/finish.tcl
+
+# The kit's layer properties name their LEFs relative to the DEF and stream fill to met1, so a run-time copy
+# names every LEF by its full path and maps fill to met5.FILL.
+$(FINAL_DIR)/$(DESIGN).lyt: $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  -e "s|layer_map(|layer_map('met1.FILL : 72/28';|" $< > $@
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).lyt $(CELL_GDS) $(MACRO_GDS)
+	$(call timed,gds) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/$(DESIGN).lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
+
+# Clock latency of the routed block against the trunk plan
+check-clock-latency: $(FINAL_DIR)/$(DESIGN).odb
+	MODE=func LATENCY_DB=$< LATENCY_SPEF=$(FINAL_DIR)/$(DESIGN).spef $(OPENROAD) \
+	  -log $(FINAL_DIR)/clock_latency.log $(CHECKS_DIR)/clock_latency.tcl

@@ -1,0 +1,456 @@
+# KATSURA-BF clock trunk, regional trees and timing repair
+set_thread_count $::env(THREADS)
+
+define_corners ss ff
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_liberty -corner ss $::env(SLOW_LIB)
+read_liberty -corner ff $::env(FAST_LIB)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+read_db $::env(CTS_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc read_constraints {{free_scan 1}} {
+  read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+  # Shift paths are timed on the functional tree with both scan controls free, so that they get hold repair.
+  if {$free_scan} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+  }
+  # The functional constraints bound the chain outputs but not the chain inputs, which reach a flop each.
+  set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}[at_mean_arrival clk_core] -max 6.25 $core_chains
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_chains
+  set_input_delay {*}[at_mean_arrival clk_cfg] -max 25.0 [get_ports {scan_in[8]}]
+  set_input_delay {*}[at_mean_arrival clk_cfg] -min 0.0 [get_ports {scan_in[8]}]
+}
+read_constraints
+
+# Trunk plan
+# Region rows of the plan table give the tap net and the planned latency at ss.
+set plan {}
+set gate_plan 1.0
+foreach line [split [read [open $::env(TRUNK_PLAN)]] "\n"] {
+  if {[regexp {^\s*(AON|G_IN|G_DS|G_MF)\s+(\S+)\s+(\S+)\s+([0-9.]+)} $line -> region tap site latency]} {
+    dict set plan $region [list $tap $site $latency]
+  }
+  regexp {^\s*Gates\s+\S+\s+\S+\s+([0-9.]+)} $line -> gate_plan
+}
+if {[dict size $plan] != 4} {
+  error "$::env(TRUNK_PLAN) gives [dict size $plan] of the 4 regions"
+}
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc place_at {inst x y} {
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+}
+
+# A delay cell ahead of every load of a net, beside its driver. Returns the new cell.
+proc insert_ahead {net master_name name} {
+  set driver [driver_of $net]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  set head [odb::dbNet_create $::block ${name}_in]
+  $head setSigType CLOCK
+  $driver disconnect
+  $driver connect $head
+  [$inst findITerm A] connect $head
+  [$inst findITerm X] connect $net
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x [expr {$y - [um 5]}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A delay cell in front of one load pin, beside it
+proc insert_before {iterm master_name name} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  set net [odb::dbNet_create $::block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$inst findITerm X] connect $net
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Trunk cluster under the clock pin
+set pin_box [[$block findBTerm clk_core] getBBox]
+set trunk_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set cluster_y [expr {$core_top - 40}]
+
+# The root mux drives the whole trunk, so it takes the strongest mux of the library.
+set mux [$block findInst u_clk_core_mux.u_cell]
+$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+place_at $mux $trunk_x [expr {$core_top - 10}]
+set root_net [[$mux findITerm X] getNet]
+
+set gates {G_IN u_gate_in.u_cell G_DS u_gate_ds.u_cell G_MF u_gate_mf.u_cell}
+set offset -30
+dict for {region name} $gates {
+  place_at [$block findInst $name] [expr {$trunk_x + $offset}] $cluster_y
+  incr offset 15
+}
+
+# The always-on tap takes every sink of the root net but the gates.
+lassign [dict get $plan AON] aon_net aon_site
+set aon_tap [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] $aon_site]
+place_at $aon_tap [expr {$trunk_x + $offset}] $cluster_y
+set aon [odb::dbNet_create $block $aon_net]
+$aon setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [$inst getName] in [dict values $gates]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $aon
+}
+[$aon_tap findITerm A] connect $root_net
+[$aon_tap findITerm X] connect $aon
+
+# A gate alone would drive the long run from the cluster to its tree, so each gets a strong buffer beside it.
+set cluster [list $mux $aon_tap]
+set tap_buffers [dict create AON $aon_tap]
+dict for {region name} $gates {
+  set tap [lindex [dict get $plan $region] 0]
+  dict set tap_buffers $region [insert_ahead [$block findNet $tap] sky130_fd_sc_hd__clkbuf_16 ${tap}_tap]
+  lappend cluster [$block findInst $name] [dict get $tap_buffers $region]
+}
+detailed_placement
+foreach inst $cluster {
+  $inst setPlacementStatus FIRM
+}
+
+# The tree builder gives SRAM clock pins a tree of their own, which lands far from the register tree. They are
+# taken off the tap nets here and get leaf buffers of their own afterwards.
+set tap_nets [lmap region {AON G_IN G_DS G_MF} {lindex [dict get $plan $region] 0}]
+set macro_pins {}
+foreach region {AON G_IN G_DS G_MF} tap $tap_nets {
+  foreach iterm [[$block findNet $tap] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [list $region $iterm]
+      $iterm disconnect
+    }
+  }
+}
+
+# Regional trees
+set cfg_root [[[$block findInst u_clk_cfg_mux.u_cell] findITerm X] getNet]
+clock_tree_synthesis -clk_nets [concat $tap_nets [list [$cfg_root getName]]] \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc is_tree_cell {inst} {
+  return [regexp {__(clk)?(buf|inv|dlybuf)} [[$inst getMaster] getName]]
+}
+
+# Leaf buffers of a tree: tree cells that drive registers
+proc leaf_cells {net} {
+  set leaves {}
+  set drives_sink 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_cells $output]
+      }
+    } else {
+      set drives_sink 1
+    }
+  }
+  if {$drives_sink} {
+    lappend leaves [[driver_of $net] getInst]
+  }
+  return $leaves
+}
+set macro_count 0
+foreach entry $macro_pins {
+  lassign $entry region iterm
+  set leaves [leaf_cells [$block findNet [lindex [dict get $plan $region] 0]]]
+  set pin_x [[$iterm getBBox] xMin]
+  set pin_y [[$iterm getBBox] yMin]
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  # A buffer of its own, driven from the level above that leaf, gives the pin the depth of the registers.
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] \
+    clk_macro_leaf[incr macro_count]]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clk_macro_leaf${macro_count}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+write_db $::env(CTS_DIR)/$::env(DESIGN).tree.odb
+
+# Branch splitting
+# The last branch level of a tree can drive a dozen leaf buffers across the region, and its slew then adds up
+# to a nanosecond at ss. Such a branch gets a buffer of the same size beside it for each group of at most four
+# leaves, so the wire above it does not grow.
+proc bisect {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+proc split_branches {net} {
+  set loads {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_tree_cell [$iterm getInst]]} {
+      lappend loads $iterm
+    } else {
+      incr sinks
+    }
+  }
+  foreach iterm $loads {
+    set output [output_net [$iterm getInst]]
+    if {$output ne "NULL"} {
+      split_branches $output
+    }
+  }
+  if {$sinks || [llength $loads] <= 4} {
+    return
+  }
+  set driver [[driver_of $net] getInst]
+  set input [[$driver findITerm A] getNet]
+  set groups [bisect $loads 4]
+  foreach group [lrange $groups 1 end] {
+    set buffer [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_split[incr ::split_count]]
+    set branch [odb::dbNet_create $::block [$buffer getName]_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "  [$driver getName]: [llength $loads] branches in [llength $groups] groups"
+}
+set split_count 0
+foreach tap $tap_nets {
+  split_branches [$block findNet $tap]
+}
+detailed_placement
+
+# Latency at ss
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      # The tree builder's dummy loads drive nothing.
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Arrivals are read without the derates, so the figures are the tree's own delay at ss.
+proc region_latency {region} {
+  set sinks [tree_sinks [$::block findNet [lindex [dict get $::plan $region] 0]]]
+  set arrivals [lmap pin $sinks {arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $sinks $arrivals]
+}
+proc report_latency {title} {
+  estimate_parasitics -placement
+  unset_timing_derate
+  # Free scan controls would let unclocked arrivals through the root mux and the gates into the figures.
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  puts "$title"
+  set gate_pins [lmap name [dict values $::gates] {string cat $name /CLK}]
+  set gate_arrivals [lmap pin $gate_pins {arrival $pin}]
+  set ::gate_latency [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+  puts [format "  root mux at %.3f ns, gates at %.3f ns" [arrival u_clk_core_mux.u_cell/X] $::gate_latency]
+  foreach region {AON G_IN G_DS G_MF} {
+    dict set ::measured $region [region_latency $region]
+    lassign [dict get $::measured $region] mean low high sinks
+    puts [format "  %-4s %5d sinks, mean %.3f ns, %.3f to %.3f ns" $region [llength $sinks] $mean $low $high]
+    set order [lsort -real -indices [lindex [dict get $::measured $region] 4]]
+    foreach index [concat [lrange $order 0 2] [lrange $order end-2 end]] {
+      puts [format "       %s %.3f" [lindex $sinks $index] [lindex [dict get $::measured $region] 4 $index]]
+    }
+  }
+}
+report_latency "Latency at ss before the trunk delay"
+
+# Delay cells and the delay that each adds at ss in front of a clock buffer. A slow delay cell also slows the
+# buffer behind it, so fine steps are taken with plain clock buffers.
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18}
+proc pick_delay {need} {
+  foreach {master step} $::delay_cells {
+    if {$need >= 0.75 * $step} {
+      return $master
+    }
+  }
+  return ""
+}
+set count 0
+
+# Leaves that see the clock more than 0.3 ns before the latest one of their region get delay cells ahead of
+# their buffer. The tree builder also hangs a few registers near its root on an upper level, and those get a delay
+# cell each. SRAM clock pins have leaves of their own.
+foreach region {AON G_IN G_DS G_MF} {
+  lassign [dict get $measured $region] mean low high sinks arrivals
+  set groups {}
+  foreach pin $sinks value $arrivals {
+    lassign [split $pin /] name port
+    set iterm [[$block findInst $name] findITerm $port]
+    dict lappend groups [[driver_of [$iterm getNet]] getInst] $value
+  }
+  dict for {leaf values} $groups {
+    set need [expr {$high - 0.3 - [tcl::mathfunc::max {*}$values]}]
+    if {$need < 0.2} {
+      continue
+    }
+    puts [format "  %s: %d sinks %.3f ns early" [$leaf getName] [llength $values] $need]
+    # An upper-level buffer also drives the rest of the tree, so there each register gets its own delay.
+    set pins [list [$leaf findITerm A]]
+    foreach iterm [[output_net $leaf] getITerms] {
+      if {![$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
+        set pins [lmap iterm [[output_net $leaf] getITerms] {
+          expr {[$iterm isOutputSignal] || [is_tree_cell [$iterm getInst]] ? [continue] : $iterm}
+        }]
+        break
+      }
+    }
+    foreach pin $pins {
+      set remaining $need
+      while {[set master [pick_delay $remaining]] ne ""} {
+        insert_before $pin $master trunk_delay[incr count]
+        set remaining [expr {$remaining - [dict get $delay_cells $master]}]
+      }
+    }
+  }
+}
+detailed_placement
+report_latency "Latency at ss with the leaf delays"
+
+# Trunk delay
+# Delay goes in at the root until the gates reach their planned arrival, unless a region would then pass its own
+# plan. Each region then gets its own delay right behind its gate or tap.
+for {set round 0} {$round < 12} {incr round} {
+  set root_need [expr {$gate_plan - $gate_latency}]
+  foreach region {AON G_IN G_DS G_MF} {
+    set root_need [expr {min($root_need, [lindex [dict get $plan $region] 2] - [lindex [dict get $measured $region] 0])}]
+  }
+  set inserted 0
+  set master [pick_delay $root_need]
+  if {$master ne ""} {
+    insert_ahead $root_net $master trunk_delay[incr count]
+    set inserted 1
+  } else {
+    foreach region {AON G_IN G_DS G_MF} {
+      set master [pick_delay [expr {[lindex [dict get $plan $region] 2] - [lindex [dict get $measured $region] 0]}]]
+      if {$master ne ""} {
+        insert_before [[dict get $tap_buffers $region] findITerm A] $master trunk_delay[incr count]
+        set inserted 1
+      }
+    }
+  }
+  if {!$inserted} {
+    break
+  }
+  report_latency "Latency at ss after trunk round $round"
+}
+
+report_latency "Latency at ss with the trunk"
+
+# Timing repair after the tree
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_latency "Latency at ss after repair"
+read_constraints 0
+estimate_parasitics -placement
+puts [format "Worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 5 -format end -corner ss
+report_checks -path_delay min -group_path_count 5 -format end -corner ff
+
+write_db $::env(CTS_DIR)/$::env(DESIGN).odb

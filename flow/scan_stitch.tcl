@@ -1,0 +1,269 @@
+# KATSURA-BF scan chains, stitched in placement order
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(SCAN_STITCH_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Root clock of a register, through buffers and regional gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return unclocked
+    }
+    set inst [$driver getInst]
+    switch -glob [$inst getName] {
+      u_clk_core_mux.* { return clk_core }
+      u_clk_cfg_mux.* { return clk_cfg }
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return unclocked
+    }
+    set net [$input getNet]
+  }
+  return unclocked
+}
+
+proc flop_q {inst} {
+  return [[$inst findITerm Q] getNet]
+}
+
+# Scan flops by root clock
+set flops {clk_core {} clk_cfg {}}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $flops $root]} {
+      error "scan flop [$inst getName] has no clk_core or clk_cfg root ($root)"
+    }
+    dict lappend flops $root $inst
+  }
+}
+
+# A synchronizer's first stage is stitched right ahead of the flop that it feeds, so that its output reaches only
+# that flop and a chain never ends on it.
+proc is_first_stage {inst} {
+  return [regexp {\.stage1_q\$} [$inst getName]]
+}
+proc follower {inst} {
+  set found {}
+  foreach iterm [[flop_q $inst] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] ne $inst} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "synchronizer stage [$inst getName] feeds [llength $found] flops"
+  }
+  return [lindex $found 0]
+}
+
+# Units are single flops or synchronizer pairs, each with its place.
+proc make_units {insts} {
+  set paired {}
+  foreach inst $insts {
+    if {[is_first_stage $inst]} {
+      dict set paired [follower $inst] $inst
+    }
+  }
+  set units {}
+  foreach inst $insts {
+    if {[dict exists $paired $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set members [list $inst]
+    if {[is_first_stage $inst]} {
+      lappend members [follower $inst]
+    }
+    lappend units [list $x $y $members]
+  }
+  return $units
+}
+
+proc unit_count {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 2]]
+  }
+  return $count
+}
+
+# Serpentine order of one strip: down its west half in bands, back up its east half, so both ends stay north.
+proc strip_order {units} {
+  if {[llength $units] < 2} {
+    return $units
+  }
+  set by_x [lsort -integer -index 0 $units]
+  set half [expr {[llength $by_x] / 2}]
+  set order {}
+  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {down up} {
+    set xs [lmap unit $side {lindex $unit 0}]
+    set ys [lmap unit $side {lindex $unit 1}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set band [expr {max(10 * $::dbu, sqrt(double($width) * $height / [llength $side]))}]
+    set rows {}
+    foreach unit $side {
+      dict lappend rows [expr {int([lindex $unit 1] / $band)}] $unit
+    }
+    set bands [lsort -integer [dict keys $rows]]
+    if {$direction eq "down"} {
+      set bands [lreverse $bands]
+    }
+    set east 0
+    foreach index $bands {
+      set row [lsort -integer -index 0 [dict get $rows $index]]
+      if {$east} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      set east [expr {!$east}]
+    }
+  }
+  return $order
+}
+
+# Equal strips from west to east, cut by flop count
+proc split_strips {units count} {
+  set total [unit_count $units]
+  set strips {}
+  set strip {}
+  set taken 0
+  foreach unit [lsort -integer -index 0 $units] {
+    lappend strip $unit
+    incr taken [llength [lindex $unit 2]]
+    if {[llength $strips] < $count - 1 && $taken >= round(double($total) * ([llength $strips] + 1) / $count)} {
+      lappend strips $strip
+      set strip {}
+    }
+  }
+  lappend strips $strip
+  return $strips
+}
+
+# Chain ports
+# The RTL drives every scan output through a buffer from a tie cell. The buffer next to the tie takes the chain.
+proc chain_output {index} {
+  set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
+  while 1 {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    set source "NULL"
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {[[$source getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      [$inst findITerm A] disconnect
+      if {[llength [$input getITerms]] == 1} {
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $input
+      }
+      return [$inst findITerm A]
+    }
+    set net $input
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+proc chain_input {index} {
+  set port [$::block findBTerm "scan_in\[$index\]"]
+  set buffer [odb::dbInst_create $::block $::buffer_master "scan_input$index"]
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 20 * $::dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $::block "scan_chain_in$index"]
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
+proc stitch {index flops} {
+  set previous [chain_input $index]
+  foreach inst $flops {
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [flop_q $inst]
+  }
+  [chain_output $index] connect $previous
+}
+
+# Eight clk_core chains and one clk_cfg chain
+set chains {}
+set core_strips [split_strips [make_units [dict get $flops clk_core]] 8]
+foreach strip $core_strips {
+  lappend chains clk_core [strip_order $strip]
+}
+lappend chains clk_cfg [strip_order [make_units [dict get $flops clk_cfg]]]
+
+file mkdir $::env(SCAN_DIR)
+set listing [open $::env(SCAN_DIR)/chains.txt w]
+puts $listing "# chain index, root clock, length; then the flops from scan_in to scan_out"
+set index 0
+foreach {root units} $chains {
+  set members {}
+  foreach unit $units {
+    lappend members {*}[lindex $unit 2]
+  }
+  if {[is_first_stage [lindex $members end]]} {
+    error "chain $index ends on a synchronizer's first stage"
+  }
+  stitch $index $members
+  puts $listing "chain $index $root [llength $members]"
+  foreach inst $members {
+    puts $listing [string map {\\ {}} [$inst getName]]
+  }
+  puts [format "Chain %d on %s: %d flops" $index $root [llength $members]]
+  incr index
+}
+close $listing
+
+# Legalize and buffer the chain ends
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
+# The functional constraints bound the chain outputs but not the chain inputs, which now reach a flop each.
+set_input_delay {*}[at_mean_arrival clk_core] -max 6.25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk_cfg] -max 25.0 [get_ports {scan_in[8]}]
+set_input_delay {*}[at_mean_arrival clk_cfg] -min 0.0 [get_ports {scan_in[8]}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+write_db $::env(SCAN_STITCH_DIR)/$::env(DESIGN).odb
