@@ -13,8 +13,10 @@ are in `doc/interface.rst`.
 The picture shows run place-h3 after global placement (macros red, standard-cell density grey),
 drawn by `flow/layout_picture.py` from the placed DEF.
 
-**Status: not signed off.** The design is placed but not yet stitched, clocked, routed or streamed
-to GDS, so `signoff run` has not been run whole. `DOPPLER_HYPS` is 3.
+**Status: not signed off.** The design is placed. A first back-end pass on the 4-hypothesis
+placement (run backend-h4-trial) stitched the scan chains, built the clock trunk and routed globally,
+but detailed routing did not converge, so there is no GDS yet and `signoff run` has not been run
+whole. `DOPPLER_HYPS` is 3.
 
 ## Targets and results
 
@@ -28,8 +30,8 @@ to GDS, so `signoff run` has not been run whole. `DOPPLER_HYPS` is 3.
 | cycles per record | at most 20 | 19.9 | signoff bench, ad14688 |
 | idle standard-cell power | at most 15% of full load | 7.6% (estimate: synthesized netlist, no parasitics) | checks/idle_power.py, ad14688 |
 | G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 (synthesized netlist) | checks/stop_restart.py, ad14688 |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | not built | |
-| clock skew / region latency against the trunk plan | 0.6 ns / 0.2 ns | not built | |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.80 to 3.55 ns before routing, 150 of 6,333 sinks outside | backend-h4-trial, 853df01 |
+| clock skew / region latency against the trunk plan | 0.6 ns / 0.2 ns | 0.75 ns / every region within 0.2 ns, before routing | backend-h4-trial, 853df01 |
 | utilization at global placement | 45% within 1 point | 44.87% | place-h3, ad14688 |
 | outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um, mid north | place-h3, ad14688 |
 | logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 (flat) | synth-trial, ad14688 |
@@ -43,8 +45,13 @@ at `DOPPLER_HYPS` = 4, before the switch to 3.
 
 ## Open items
 
-- Scan chains are not stitched yet: every flop is a scan flop, `scan_out` is still tied low.
-- The clock trunk, routing, GDS and the whole sign-off in both modes at every corner are still to do.
+- Scan stitching and the trunk have run once, on the 4-hypothesis placement; the flow's placed
+  database at 3 hypotheses has scan flops but no chains yet.
+- Detailed routing: 28,493 violations after the first iteration, mostly met1 shorts (run
+  backend-h4-trial). Then fill, GDS and the whole sign-off in both modes at every corner.
+- Clock window and skew before routing: 0.75 ns skew, 150 sinks outside 2.9 to 3.5 ns.
+- `scan_shift` hold between the clk_cfg and clk_core trees (-0.26 ns before routing), and an input
+  delay for `scan_in` in `func`.
 - One mutant survives the bench: an inverted range tag bit of sum lane 0, which by the reasoning in
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial), so the plan's ninth-macro site
@@ -69,6 +76,8 @@ run --early` on the placed database, and `flow/check_floorplan.py`. Other target
 | `make synth floorplan pdn place` | the flow stages, each with its checkpoint under `build/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-four-state check-idle-power check-stop-restart` | the project's own gate-level checks |
+| `make scan-stitch cts route final gds` | the back end after placement (not yet run through) |
+| `make check-clock-latency` | the trunk's latencies on the routed database, into `doc/trunk_plan.rst` |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 
