@@ -56,6 +56,11 @@ set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[
 set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $core_chain_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_chain_outputs
 
+# clk_core: inputs of the core scan chains, which feed the first flop of each chain once stitched
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $core_chain_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_chain_inputs
+
 # clk_cfg: register port, south edge
 set cfg_outside [at_mean_arrival clk_cfg]
 set request_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
@@ -64,6 +69,10 @@ set_input_delay {*}$cfg_outside -min 0.0 $request_inputs
 set reply_outputs [get_ports {cfg_ack cfg_error cfg_rdata[*]}]
 set_output_delay {*}$cfg_outside -max 20.0 $reply_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $reply_outputs
+
+# clk_cfg: input of the register port's scan chain
+set_input_delay {*}$cfg_outside -max [expr {$cfg_period / 2}] [get_ports {scan_in[8]}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[8]}]
 
 # clk_cfg: output of the register port's scan chain
 set_output_delay {*}$cfg_outside -max [expr {$cfg_period / 2}] [get_ports {scan_out[8]}]
