@@ -78,5 +78,5 @@ shorts (met1 carries 965 mm of wire); iteration 1 was at 25,666 when it was stop
 (a derate near 0.6) or keep cells out of the channel mouths between the SRAMs.
 
 Not run: detailed routing to the end, fill, GDS, ``checks/clock_latency.tcl`` on a routed database,
-and the sign-off. ``constraints/func.sdc`` still gives ``scan_in`` no input delay, which the stitched
-design needs.
+and the sign-off. ``constraints/func.sdc`` then gave ``scan_in`` no input delay, which the stitched
+design needs; the scripts added one in their own session, and the SDC has it since.

@@ -50,8 +50,7 @@ at `DOPPLER_HYPS` = 4, before the switch to 3.
 - Detailed routing: 28,493 violations after the first iteration, mostly met1 shorts (run
   backend-h4-trial). Then fill, GDS and the whole sign-off in both modes at every corner.
 - Clock window and skew before routing: 0.75 ns skew, 150 sinks outside 2.9 to 3.5 ns.
-- `scan_shift` hold between the clk_cfg and clk_core trees (-0.26 ns before routing), and an input
-  delay for `scan_in` in `func`.
+- `scan_shift` hold between the clk_cfg and clk_core trees (-0.26 ns before routing).
 - One mutant survives the bench: an inverted range tag bit of sum lane 0, which by the reasoning in
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial), so the plan's ninth-macro site
