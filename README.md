@@ -55,8 +55,8 @@ at `DOPPLER_HYPS` = 4, before the switch to 3.
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial), so the plan's ninth-macro site
   would need a larger outline.
-- CI takes about 31 minutes on a clean clone (1,843 s at ad14688), longer than the 20 minutes aimed
-  at, mostly in the flow through global placement (1,646 s).
+- CI takes about 32 minutes on a clean clone (1,912 s at d6ff720, all six steps passing), longer than
+  the 20 minutes aimed at, mostly in the flow through global placement (1,736 s).
 
 ## Using it
 
