@@ -6,25 +6,32 @@ the pin. Its output runs through the root delay cells (``trunk_delay*``), if the
 cluster 40 um south of the pin. The cluster holds the three regional gates (``u_gate_in``,
 ``u_gate_ds``, ``u_gate_mf``), each followed by a strong tap buffer (``clk_in_tap``, ``clk_ds_tap``,
 ``clk_mf_tap``), and the AON tap buffer (``clk_core_aon_tap``). The root delay is sized so that the
-clock inputs of the cluster see about 1.0 ns at ss, unless a region would then pass its plan. The
-output of each tap buffer is the tap net of one region, and clock tree synthesis builds one tree on
-each tap net. A region whose tree is shorter than the plan gets delay cells between its gate and
-its tap buffer.
+clock inputs of the cluster see about 1.0 ns at ss, unless a region would then pass its plan or
+push its latest sink past 3.45 ns. The output of each tap buffer is the tap net of one region, and
+clock tree synthesis builds one tree on each tap net, in clusters of at most 30 sinks within
+150 um. A region whose tree is shorter than the plan gets delay cells between its gate and its tap
+buffer, under the same two bounds.
 
 The tree builder would give the SRAM clock pins a short tree of their own, so they are taken off
 the tap nets for clock tree synthesis. Each then gets a leaf buffer of its own, driven from the same
-branch as the nearest register leaf, so it sits at the depth of the registers. The last branch level
-of a tree can drive a dozen leaf buffers, which costs up to 1 ns of slew at ss, so such a branch is
-split into buffers of at most four leaves each, placed beside the original one. A leaf that sees
-the clock more than 0.3 ns before the latest leaf of its region gets delay cells in front of it, and
-so does each of the few registers that the tree builder hangs on an upper level.
+branch as the nearest register leaf, so it sits at the depth of the registers. A branch buffer can drive
+a dozen leaf buffers, which costs up to 0.8 ns of slew at ss and 0.3 ns more in each of its
+leaves, so such a branch is split into buffers of at most four leaves each, placed beside the
+original one. A leaf that sees the clock more than 0.3 ns before the 95th percentile of its region
+gets delay cells in front of it, and so does each of the few registers that the tree builder hangs
+on an upper level. After timing repair one more pass looks at all regions together: a leaf whose
+earliest sink is below 2.95 ns gets delay cells, as long as its own latest sink stays below 3.45 ns.
 
 Every clk_core sink must see 2.9 to 3.5 ns at ss (1.60 V, 100 C), so the skew over all of them is
 at most 0.6 ns, and the mean of each region must lie within 0.2 ns of its plan. Latencies are the
 propagated clock arrival at the sink from the ``clk_core`` port, with the port's driving cell,
 without the timing derates. The gate enables are launched at about 3.2 ns by AON flops and are
 captured at about 1.0 ns, so that path gives up 2.2 ns of the cycle. The ``clk_cfg`` tree is
-built from ``u_clk_cfg_mux`` at the south edge and has no latency target.
+built from ``u_clk_cfg_mux`` at the south edge and has no latency target in func. In scan shift
+both roots carry ``clk_scan``, and data from the ``clk_cfg`` registers reaches ``clk_core``
+registers, so the ``clk_cfg`` tree gets delay cells at its root until its mean lies about 0.1 ns
+below the AON mean. Without them the short tree launched about 2.5 ns early and 133 endpoints missed
+hold by up to 0.26 ns in shift (run backend-h4-trial).
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss.

@@ -13,19 +13,21 @@ BACKEND_INPUT ?= $(PLACE_DIR)/$(DESIGN).odb
 FAST_LIB           := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TRUNK_PLAN         ?= $(DOC_DIR)/trunk_plan.rst
 CTS_BUFFERS        ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CTS_CLUSTER_SIZE   ?= 50
-CTS_CLUSTER_DIAMETER ?= 200
+CTS_CLUSTER_SIZE   ?= 30
+CTS_CLUSTER_DIAMETER ?= 150
 HOLD_MARGIN        ?= 0.1
 SETUP_MARGIN       ?= 0.05
 
 # route
-LAYER_ADJUSTMENTS  ?= met1:0.45 met2:0.35 met3:0.2 met4:0.1
+LAYER_ADJUSTMENTS  ?= met1:0.6 met2:0.45 met3:0.2 met4:0.15
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN     ?= 30
 DRT_END_ITERATION  ?= 64
+ROUTE_THREADS      ?= 8
 
 # final
 RC_MAX     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_MIN     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # gds
 CELL_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -35,15 +37,18 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 SCAN_STITCH_DIR := $(BUILD_DIR)/scan_stitch
 SCAN_DIR        := $(BUILD_DIR)/scan
 CTS_DIR         := $(BUILD_DIR)/cts
+GRT_DIR         := $(BUILD_DIR)/grt
 ROUTE_DIR       := $(BUILD_DIR)/route
 FINAL_DIR       := $(BUILD_DIR)/final
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
 
 export BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
-export DRT_END_ITERATION FAST_LIB RC_MAX SCAN_STITCH_DIR SCAN_DIR CTS_DIR ROUTE_DIR FINAL_DIR
+export DRT_END_ITERATION ROUTE_THREADS FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
 
-.PHONY: scan-stitch cts route final gds check-clock-latency
+.PHONY: scan-stitch cts global-route route final gds handoff check-clock-latency
 scan-stitch: $(SCAN_STITCH_DIR)/$(DESIGN).odb
 cts: $(CTS_DIR)/$(DESIGN).odb
+global-route: $(GRT_DIR)/$(DESIGN).odb
 route: $(ROUTE_DIR)/$(DESIGN).odb
 final: $(FINAL_DIR)/$(DESIGN).odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -65,14 +70,24 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	CTS_INPUT=$(SCAN_STITCH_DIR)/$(DESIGN).odb MODE=func $(call timed,cts) $(OPENROAD) -log $(CTS_DIR)/cts.log $(FLOW_DIR)/cts.tcl
 
-$(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/route.tcl \
+$(GRT_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_route.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(DRT_END_ITERATION) \
+	$(call record_inputs,$(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
 	  $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(GRT_DIR)/$(DESIGN).odb: $(GRT_DIR)/inputs.md5
+	@rm -f $(@D)/runtime.txt
+	GRT_INPUT=$(CTS_DIR)/$(DESIGN).odb MODE=func $(call timed,global route) \
+	  $(OPENROAD) -log $(GRT_DIR)/global_route.log $(FLOW_DIR)/global_route.tcl
+
+# Detailed routing runs on its own thread count, pinned so that it repeats exactly.
+$(ROUTE_DIR)/inputs.md5: $(GRT_DIR)/$(DESIGN).odb $(FLOW_DIR)/route.tcl $(MACRO_LEFS) FORCE
+	$(call record_inputs,$(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
-	ROUTE_INPUT=$(CTS_DIR)/$(DESIGN).odb MODE=func $(call timed,route) $(OPENROAD) -log $(ROUTE_DIR)/route.log $(FLOW_DIR)/route.tcl
+	ROUTE_INPUT=$(GRT_DIR)/$(DESIGN).odb $(call timed,route) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(ROUTE_DIR)/route.log $(FLOW_DIR)/route.tcl
 
 $(FINAL_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
 	$(call record_inputs,final)
@@ -92,6 +107,14 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).ly
 	$(call timed,gds) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/$(DESIGN).lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
+
+# Hand-off views: GDS, abstract, timing models and parasitics at ss and ff, netlist and constraints
+handoff: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in ss ff; do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) -log $(HANDOFF_DIR)/handoff.$$corner.log $(FLOW_DIR)/handoff.tcl || exit 1; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 
 # Clock latency of the routed block against the trunk plan
 check-clock-latency: $(FINAL_DIR)/$(DESIGN).odb

@@ -269,11 +269,12 @@ proc split_branches {net} {
       split_branches $output
     }
   }
-  if {$sinks || [llength $loads] <= 4} {
+  if {[llength $loads] <= 4} {
     return
   }
   set driver [[driver_of $net] getInst]
   set input [[$driver findITerm A] getNet]
+  # Registers hung on this level stay with the first group.
   set groups [bisect $loads 4]
   foreach group [lrange $groups 1 end] {
     set buffer [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_split[incr ::split_count]]
@@ -358,7 +359,7 @@ report_latency "Latency at ss before the trunk delay"
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18}
 proc pick_delay {need} {
   foreach {master step} $::delay_cells {
-    if {$need >= 0.75 * $step} {
+    if {$need >= 0.9 * $step} {
       return $master
     }
   }
@@ -371,6 +372,8 @@ set count 0
 # cell each. SRAM clock pins have leaves of their own.
 foreach region {AON G_IN G_DS G_MF} {
   lassign [dict get $measured $region] mean low high sinks arrivals
+  # A few late sinks would pull the whole region up, so the reference is the 95th percentile.
+  set high [lindex [lsort -real $arrivals] [expr {int(0.95 * ([llength $arrivals] - 1))}]]
   set groups {}
   foreach pin $sinks value $arrivals {
     lassign [split $pin /] name port
@@ -407,11 +410,15 @@ report_latency "Latency at ss with the leaf delays"
 
 # Trunk delay
 # Delay goes in at the root until the gates reach their planned arrival, unless a region would then pass its own
-# plan. Each region then gets its own delay right behind its gate or tap.
+# plan or push its latest sink past 3.45 ns. Each region then gets its own delay right behind its gate or tap.
+proc region_need {region} {
+  lassign [dict get $::measured $region] mean low high
+  return [expr {min([lindex [dict get $::plan $region] 2] - $mean, 3.45 - $high)}]
+}
 for {set round 0} {$round < 12} {incr round} {
   set root_need [expr {$gate_plan - $gate_latency}]
   foreach region {AON G_IN G_DS G_MF} {
-    set root_need [expr {min($root_need, [lindex [dict get $plan $region] 2] - [lindex [dict get $measured $region] 0])}]
+    set root_need [expr {min($root_need, [region_need $region])}]
   }
   set inserted 0
   set master [pick_delay $root_need]
@@ -420,7 +427,7 @@ for {set round 0} {$round < 12} {incr round} {
     set inserted 1
   } else {
     foreach region {AON G_IN G_DS G_MF} {
-      set master [pick_delay [expr {[lindex [dict get $plan $region] 2] - [lindex [dict get $measured $region] 0]}]]
+      set master [pick_delay [region_need $region]]
       if {$master ne ""} {
         insert_before [[dict get $tap_buffers $region] findITerm A] $master trunk_delay[incr count]
         set inserted 1
@@ -435,6 +442,28 @@ for {set round 0} {$round < 12} {incr round} {
 
 report_latency "Latency at ss with the trunk"
 
+# clk_cfg tree
+# In scan shift both roots carry clk_scan, and the short clk_cfg tree then launches about 2.5 ns ahead of the
+# clk_core registers that its data reaches, which missed hold by 0.26 ns in the first routed trial. Delay at the
+# clk_cfg root brings its mean near the clk_core mean. The two clocks are asynchronous in func, so that costs nothing.
+proc cfg_latency {} {
+  set sinks [tree_sinks $::cfg_root]
+  set arrivals [lmap pin $sinks {arrival $pin}]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [llength $sinks]]
+}
+lassign [cfg_latency] cfg_mean cfg_low cfg_high cfg_sinks
+puts [format "clk_cfg tree: %d sinks, mean %.3f ns, %.3f to %.3f ns" $cfg_sinks $cfg_mean $cfg_low $cfg_high]
+set cfg_need [expr {[lindex [dict get $measured AON] 0] - 0.1 - $cfg_mean}]
+while {[set master [pick_delay $cfg_need]] ne ""} {
+  insert_ahead $cfg_root $master trunk_delay[incr count]
+  set cfg_need [expr {$cfg_need - [dict get $delay_cells $master]}]
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [cfg_latency] cfg_mean cfg_low cfg_high cfg_sinks
+puts [format "clk_cfg tree with root delay: mean %.3f ns, %.3f to %.3f ns" $cfg_mean $cfg_low $cfg_high]
+
 # Timing repair after the tree
 read_constraints
 estimate_parasitics -placement
@@ -446,6 +475,79 @@ check_placement
 
 estimate_parasitics -placement
 report_latency "Latency at ss after repair"
+
+# Window over all regions
+# Each region was balanced on its own, so a leaf can still sit below the window. Such a leaf gets delay cells up to
+# 2.95 ns, as long as its latest sink stays under 3.45 ns.
+proc drives_tree {inst} {
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Delay cells for a leaf that is early by need but may move by at most room. A step may overshoot by half, since
+# room bounds it.
+proc add_window_delay {iterm need room} {
+  set inserted 0
+  foreach {master step} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18} {
+    while {$need >= 0.5 * $step && $room >= $step} {
+      insert_before $iterm $master trunk_delay[incr ::count]
+      set need [expr {$need - $step}]
+      set room [expr {$room - $step}]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+proc balance_window {} {
+  set groups {}
+  dict for {region values} $::measured {
+    foreach pin [lindex $values 3] value [lindex $values 4] {
+      lassign [split $pin /] name port
+      set iterm [[$::block findInst $name] findITerm $port]
+      dict lappend groups [[driver_of [$iterm getNet]] getInst] $value
+    }
+  }
+  set inserted 0
+  dict for {leaf values} $groups {
+    if {![is_tree_cell $leaf]} {
+      continue
+    }
+    # Registers hung on an upper level get a delay each, since a delay at that buffer would move its subtree too.
+    if {[drives_tree $leaf]} {
+      foreach iterm [[output_net $leaf] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [is_tree_cell $inst]} {
+          continue
+        }
+        set value [arrival [$inst getName]/[[$iterm getMTerm] getName]]
+        incr inserted [add_window_delay $iterm [expr {2.95 - $value}] [expr {3.45 - $value}]]
+      }
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set added [add_window_delay [$leaf findITerm A] [expr {2.95 - $low}] [expr {3.45 - $high}]]
+    if {$added} {
+      puts [format "  %s: %d sinks from %.3f ns, %d delay cells" [$leaf getName] [llength $values] $low $added]
+    }
+    incr inserted $added
+  }
+  return $inserted
+}
+for {set round 0} {$round < 2} {incr round} {
+  if {[balance_window] == 0} {
+    break
+  }
+  detailed_placement
+  report_latency "Latency at ss after window round $round"
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+report_latency "Latency at ss after the window"
 read_constraints 0
 estimate_parasitics -placement
 puts [format "Worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" \

@@ -45,7 +45,7 @@ POWER_STRAP_WIDTH  ?= 3.2
 # place
 SIGNAL_LAYERS      ?= met1-met4
 CLOCK_LAYERS       ?= met3-met4
-PLACE_DENSITY      ?= 0.5
+PLACE_DENSITY      ?= 0.35
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan

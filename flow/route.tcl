@@ -1,77 +1,19 @@
-# KATSURA-BF global routing, antenna repair and detailed routing
-set_thread_count $::env(THREADS)
+# KATSURA-BF detailed routing
+set_thread_count $::env(ROUTE_THREADS)
 
-define_corners ss ff
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_liberty -corner ss $::env(SLOW_LIB)
-read_liberty -corner ff $::env(FAST_LIB)
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff $lib
-}
 read_db $::env(ROUTE_INPUT)
-set block [ord::get_db_block]
 set out $::env(ROUTE_DIR)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# Constraints with the built tree
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
-# Shift paths are timed on the functional tree with both scan controls free, so that they keep their hold repair.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-# The functional constraints bound the chain outputs but not the chain inputs, which reach a flop each.
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 6.25 $core_chains
-set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_chains
-set_input_delay {*}[at_mean_arrival clk_cfg] -max 25.0 [get_ports {scan_in[8]}]
-set_input_delay {*}[at_mean_arrival clk_cfg] -min 0.0 [get_ports {scan_in[8]}]
-
-proc report_slack {title} {
-  puts [format "%s: worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" $title \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-}
-
-# Global route
-# Signals stay on met1 to met4 and met5 carries only the power straps. The lower layers are derated harder than
-# the stock 0.2, because pin access on met1 and met2 is what slows detailed routing down.
+# The global router's guides are read back from the database, and signals stay below the met5 straps.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach adjustment $::env(LAYER_ADJUSTMENTS) {
-  lassign [split $adjustment :] layer value
-  set_global_routing_layer_adjustment $layer $value
-}
-global_route -guide_file $out/route.guide -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_slack "After global route"
-
-# Repair on global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-
-estimate_parasitics -global_routing
-report_slack "After repair at global route"
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-write_db $out/$::env(DESIGN).global.odb
-
-# Antennas
-# The SRAM views carry a gate area on every input, so the nets into the macros are repaired too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement
-
-# Detailed route
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(DRT_END_ITERATION) \
+  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$::env(DESIGN).odb
