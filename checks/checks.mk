@@ -2,12 +2,13 @@
 
 NETLIST ?= build/synth/katsura_bf.v
 SPEF ?=
+CHAINS ?= build/scan/chains.txt
 CHECKS_BUILD ?= build/checks
 BUSY_PERIODS ?= 2
 PYTHON ?= python3
 
-.PHONY: check-four-state check-idle-power check-stop-restart
-.PHONY: check-four-state-selftest check-idle-power-selftest check-stop-restart-selftest
+.PHONY: check-four-state check-idle-power check-stop-restart check-scan-shift
+.PHONY: check-four-state-selftest check-idle-power-selftest check-stop-restart-selftest check-scan-shift-selftest
 
 check-four-state:
 	@$(PYTHON) checks/four_state.py --netlist $(NETLIST) --build $(CHECKS_BUILD)/four_state
@@ -18,6 +19,10 @@ check-idle-power:
 
 check-stop-restart:
 	@$(PYTHON) checks/stop_restart.py --netlist $(NETLIST) --build $(CHECKS_BUILD)/gate
+
+# On a stitched netlist, from scan stitching onwards
+check-scan-shift:
+	@$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --build $(CHECKS_BUILD)/scan_shift
 
 # Each check once on a bad input: it must report a miss (exit 1), not pass and not fail to run.
 define expect_miss
@@ -44,3 +49,14 @@ check-idle-power-selftest:
 check-stop-restart-selftest:
 	@$(call expect_miss,check-stop-restart-selftest,$(PYTHON) checks/stop_restart.py --netlist $(NETLIST) \
 	  --build $(CHECKS_BUILD)/gate --watch-gate in,the G_IN clock)
+
+# SCD tied low mid chain 3, then chain 3 listed a flop short with its last flop put at the head of chain 4
+check-scan-shift-selftest:
+	@test -f $(CHAINS) || { echo "check-scan-shift-selftest: cannot run, $(CHAINS) is missing: FAIL"; exit 2; }
+	@$(call expect_miss,check-scan-shift-selftest,$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) \
+	  --chains $(CHAINS) --build $(CHECKS_BUILD)/scan_shift_tied --tie-scan-data 3,a netlist with SCD tied mid chain 3)
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@awk '/^chain 3 /{ $$4-- } /^chain 4 /{ $$4++; print; print held; held = ""; next } \
+	  { if (held != "") print held; held = $$0 } END { if (held != "") print held }' $(CHAINS) > $(CHECKS_BUILD)/selftest/short_chain.txt
+	@$(call expect_miss,check-scan-shift-selftest,$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) \
+	  --chains $(CHECKS_BUILD)/selftest/short_chain.txt --build $(CHECKS_BUILD)/scan_shift,a chain list with chain 3 a flop short)
