@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/katsura_bf.toml
 .PHONY: help ci signoff-quick signoff-early signoff
 
 help:
-	@echo "make bench | synth | place | ci | signoff"
+	@echo "make bench | synth | place | route | gds | ci | signoff"
 
 # what CI runs on every landing
 ci:
@@ -21,6 +21,10 @@ ci:
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# From a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: gds
+	bash scripts/signoff_all.sh
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb

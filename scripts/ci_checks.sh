@@ -34,7 +34,7 @@ run_step() {
 
 # function checks run beside the flow, which uses 4 threads
 function_start=$(date +%s)
-signoff run signoff/katsura_bf.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function \
+signoff run signoff/katsura_bf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function \
     >build/ci/signoff-function.log 2>&1 &
 function_pid=$!
 

@@ -3,10 +3,14 @@ include = "signoff/katsura_bf.limits.toml"
 design = "design.json"
 patience = 4
 
+# final = build/cts (signoff run ... -D final=build/cts) reads an earlier stage's database while working
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/katsura_bf.v"
-odb = "build/final/katsura_bf.odb"
-gds = "build/final/katsura_bf.gds"
+odb = "$final/katsura_bf.odb"
+gds = "$final/katsura_bf.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -57,3 +61,91 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "external resets, asserted asynchronously and released through reset synchronizers"
+
+# IR drop: the chip grid reaches the block only on met5, so the feed points are both ends of every met5 strap
+# (VDD every 90 um from the die's south edge, VSS halfway between), 1 um inside the die.
+[power]
+sources.VDD = [
+  ["met5", 1.0, 90.0],
+  ["met5", 2732.78, 90.0],
+  ["met5", 1.0, 180.0],
+  ["met5", 2732.78, 180.0],
+  ["met5", 1.0, 270.0],
+  ["met5", 2732.78, 270.0],
+  ["met5", 1.0, 360.0],
+  ["met5", 2732.78, 360.0],
+  ["met5", 1.0, 450.0],
+  ["met5", 2732.78, 450.0],
+  ["met5", 1.0, 540.0],
+  ["met5", 2732.78, 540.0],
+  ["met5", 1.0, 630.0],
+  ["met5", 2732.78, 630.0],
+  ["met5", 1.0, 720.0],
+  ["met5", 2732.78, 720.0],
+  ["met5", 1.0, 810.0],
+  ["met5", 2732.78, 810.0],
+  ["met5", 1.0, 900.0],
+  ["met5", 2732.78, 900.0],
+  ["met5", 1.0, 990.0],
+  ["met5", 2732.78, 990.0],
+  ["met5", 1.0, 1080.0],
+  ["met5", 2732.78, 1080.0],
+  ["met5", 1.0, 1170.0],
+  ["met5", 2732.78, 1170.0],
+  ["met5", 1.0, 1260.0],
+  ["met5", 2732.78, 1260.0],
+  ["met5", 1.0, 1350.0],
+  ["met5", 2732.78, 1350.0],
+  ["met5", 1.0, 1440.0],
+  ["met5", 2732.78, 1440.0],
+  ["met5", 1.0, 1530.0],
+  ["met5", 2732.78, 1530.0],
+  ["met5", 1.0, 1620.0],
+  ["met5", 2732.78, 1620.0],
+  ["met5", 1.0, 1710.0],
+  ["met5", 2732.78, 1710.0],
+  ["met5", 1.0, 1800.0],
+  ["met5", 2732.78, 1800.0],
+]
+sources.VSS = [
+  ["met5", 1.0, 45.0],
+  ["met5", 2732.78, 45.0],
+  ["met5", 1.0, 135.0],
+  ["met5", 2732.78, 135.0],
+  ["met5", 1.0, 225.0],
+  ["met5", 2732.78, 225.0],
+  ["met5", 1.0, 315.0],
+  ["met5", 2732.78, 315.0],
+  ["met5", 1.0, 405.0],
+  ["met5", 2732.78, 405.0],
+  ["met5", 1.0, 495.0],
+  ["met5", 2732.78, 495.0],
+  ["met5", 1.0, 585.0],
+  ["met5", 2732.78, 585.0],
+  ["met5", 1.0, 675.0],
+  ["met5", 2732.78, 675.0],
+  ["met5", 1.0, 765.0],
+  ["met5", 2732.78, 765.0],
+  ["met5", 1.0, 855.0],
+  ["met5", 2732.78, 855.0],
+  ["met5", 1.0, 945.0],
+  ["met5", 2732.78, 945.0],
+  ["met5", 1.0, 1035.0],
+  ["met5", 2732.78, 1035.0],
+  ["met5", 1.0, 1125.0],
+  ["met5", 2732.78, 1125.0],
+  ["met5", 1.0, 1215.0],
+  ["met5", 2732.78, 1215.0],
+  ["met5", 1.0, 1305.0],
+  ["met5", 2732.78, 1305.0],
+  ["met5", 1.0, 1395.0],
+  ["met5", 2732.78, 1395.0],
+  ["met5", 1.0, 1485.0],
+  ["met5", 2732.78, 1485.0],
+  ["met5", 1.0, 1575.0],
+  ["met5", 2732.78, 1575.0],
+  ["met5", 1.0, 1665.0],
+  ["met5", 2732.78, 1665.0],
+  ["met5", 1.0, 1755.0],
+  ["met5", 2732.78, 1755.0],
+]

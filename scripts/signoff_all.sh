@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Sign-off of the built block: the signoff command, then the project's own checks on the routed netlist
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff/all
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    "$@" >"$out/$name.log" 2>&1
+    local status=$?
+    local seconds=$(( $(date +%s) - start ))
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($seconds s), last lines of $out/$name.log:"
+    fi
+    tail -n 12 "$out/$name.log" | sed 's/^/    /'
+}
+
+# SIGNOFF OPEN (every miss is in signoff/pending) exits 0 and counts as a pass here; the README says which rows stand.
+run_step signoff signoff run signoff/katsura_bf.toml -j 8 --out build/signoff/katsura_bf
+
+final=build/final/katsura_bf
+run_step scan-shift make check-scan-shift NETLIST=$final.v
+run_step four-state make check-four-state NETLIST=$final.v
+run_step idle-power make check-idle-power NETLIST=$final.v SPEF=$final.spef
+run_step stop-restart make check-stop-restart NETLIST=$final.v
+run_step clock-latency make check-clock-latency
+run_step floorplan make check-floorplan
+
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
