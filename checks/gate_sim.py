@@ -108,7 +108,7 @@ def check_netlist(netlist):
     return netlist
 
 
-def gate_model(netlist, build_dir, timeout=900):
+def gate_model(netlist, build_dir, timeout=1800):
     """Builds (or reuses) the Verilator model of the testbench around the gate netlist."""
     need_tool("verilator")
     netlist = check_netlist(netlist)

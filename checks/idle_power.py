@@ -18,6 +18,7 @@ MIN_ANNOTATED = 0.95
 TRACED_SECONDS_PER_CYCLE = 0.015
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 OTHER_GROUPS = ("Macro", "Pad")
+PHYSICAL_ONLY = re.compile(r"^sky130_(?:fd|ef)_sc_hd__(?:fill|tap\w*|decap)_\d+$")
 
 
 def workload(model, log, extra, timeout):
@@ -69,8 +70,47 @@ def power(window, saif, args, build):
     return job, log
 
 
-def read_report(log):
+def check_models(text, log):
+    """Only physical-only cells may link without a Liberty model, since any other would draw no power."""
+    section = re.search(r"^UNMODELED_BEGIN$(.*?)^UNMODELED_END$", text, re.M | re.S)
+    if not section:
+        raise CannotRun(f"no list of unmodeled cells in {log}")
+    for line in section.group(1).split("\n"):
+        if not line.strip():
+            continue
+        match = re.match(r"^(\S+) (\d+)$", line.strip())
+        if not match:
+            raise CannotRun(f"unparsed line in the list of unmodeled cells in {log}: {line.strip()}")
+        if not PHYSICAL_ONLY.match(match.group(1)):
+            raise CannotRun(f"{match.group(2)} instances of {match.group(1)} have no Liberty model ({log})")
+
+
+def check_parasitics(text, log, spef):
+    """The SPEF must belong to the netlist: no reader warning, no partly annotated net, few nets left out."""
+    warnings = re.findall(r"^Warning \d+: " + re.escape(str(spef)) + r" line \d+, (.*)$", text, re.M)
+    if warnings:
+        raise CannotRun(f"{len(warnings)} warnings reading {spef}, so it does not match the netlist "
+                        f"(first: {warnings[0].strip()}, log {log})")
+    section = re.search(r"^PARASITICS_BEGIN$(.*?)^PARASITICS_END$", text, re.M | re.S)
+    if not section:
+        raise CannotRun(f"no parasitics annotation report in {log}")
+    nets = re.search(r"^nets (\d+)$", section.group(1), re.M)
+    missing = re.search(r"^Found (\d+) unannotated drivers\.$", section.group(1), re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", section.group(1), re.M)
+    if not nets or not missing or not partial:
+        raise CannotRun(f"unparsed parasitics annotation report in {log}")
+    if int(partial.group(1)) > 0:
+        raise CannotRun(f"{partial.group(1)} nets are only partly annotated by {spef} ({log})")
+    annotated = 1.0 - int(missing.group(1)) / max(int(nets.group(1)), 1)
+    if annotated < MIN_ANNOTATED:
+        raise CannotRun(f"{spef} annotates only {100 * annotated:.1f}% of the nets ({log})")
+
+
+def read_report(log, spef):
     text = log.read_text(errors="replace")
+    check_models(text, log)
+    if spef:
+        check_parasitics(text, log, spef)
     section = re.search(r"^POWER_BEGIN$(.*?)^POWER_END$", text, re.M | re.S)
     activity = re.search(r"^ACTIVITY_BEGIN$(.*?)^ACTIVITY_END$", text, re.M | re.S)
     if not section or not activity:
@@ -111,7 +151,9 @@ def main():
                         help="sample periods of full load from the start of the busy window, 0 for all of it")
     parser.add_argument("--idle-window", choices=("idle", "busy"), default="idle",
                         help="busy measures the busy window as if it were idle, which must fail")
-    parser.add_argument("--timeout", type=int, default=240)
+    parser.add_argument("--timeout", type=int, default=240, help="seconds for each workload run")
+    parser.add_argument("--power-timeout", type=int, default=600,
+                        help="seconds for each sta run, which a routed netlist's SPEF makes several times longer")
     args = parser.parse_args()
 
     try:
@@ -158,13 +200,14 @@ def main():
         results = {}
         for name, (job, log) in jobs.items():
             try:
-                code = job.wait(timeout=args.timeout)
+                code = job.wait(timeout=args.power_timeout)
             except subprocess.TimeoutExpired:
-                job.kill()
-                raise CannotRun(f"sta ran past {args.timeout} s ({log})")
+                for other, _ in jobs.values():
+                    other.kill()
+                raise CannotRun(f"sta ran past {args.power_timeout} s ({log})")
             if code != 0:
                 raise CannotRun(f"sta failed with exit {code} ({log})")
-            results[name] = read_report(log)
+            results[name] = read_report(log, ROOT / args.spef if args.spef else None)
     except CannotRun as problem:
         return cannot_run(NAME, problem)
 

@@ -4,9 +4,27 @@ foreach lib $::env(POWER_LIBS) {
 }
 read_verilog $::env(POWER_NETLIST)
 link_design katsura_bf
+
+# Cells without a Liberty model
+puts "UNMODELED_BEGIN"
+set unmodeled {}
+foreach cell [get_cells *] {
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    dict incr unmodeled [get_property $cell ref_name]
+  }
+}
+dict for {name count} $unmodeled {
+  puts "$name $count"
+}
+puts "UNMODELED_END"
+
 read_sdc $::env(POWER_SDC)
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+  puts "PARASITICS_BEGIN"
+  puts "nets [llength [get_nets *]]"
+  report_parasitic_annotation
+  puts "PARASITICS_END"
 }
 
 # Activity
