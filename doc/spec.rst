@@ -671,45 +671,10 @@ trunk, and their clock inputs see about 1.0 ns. From the cluster each region has
 about 2.2 ns. The AON branch leaves the trunk at the same point through a buffer, so all four
 branches start together.
 
-.. list-table:: Trunk plan at ss, 1.60 V, 100 C
-   :header-rows: 1
-   :widths: 9 13 20 20 13 12 13
+How the script builds this plan, and the measured latency of each region on the routed block, are
+in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from the routed database.
 
-   * - region
-     - gate
-     - gate site
-     - tap point
-     - latency at the branch start
-     - planned sink latency
-     - measured sink latency
-   * - AON
-     - none
-     - cluster, south of the clock pin
-     - set at clock tree synthesis
-     - about 1.0 ns
-     - 3.2 ns
-     - to be measured
-   * - G_IN
-     - ``u_gate_in``
-     - cluster, south of the clock pin
-     - set at clock tree synthesis
-     - about 1.0 ns
-     - 3.2 ns
-     - to be measured
-   * - G_DS
-     - ``u_gate_ds``
-     - cluster, south of the clock pin
-     - set at clock tree synthesis
-     - about 1.0 ns
-     - 3.2 ns
-     - to be measured
-   * - G_MF
-     - ``u_gate_mf``
-     - cluster, south of the clock pin
-     - set at clock tree synthesis
-     - about 1.0 ns
-     - 3.2 ns
-     - to be measured
+.. include:: trunk_plan.rst
 
 Every clk_core sink, macro clock pins included, must land within 2.9 to 3.5 ns at ss, so the skew
 stays within 0.6 ns, and each region's mean latency must land within 0.2 ns of the 3.2 ns planned

@@ -1,5 +1,5 @@
-Clock trunk plan
-----------------
+How the trunk is built
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk_core`` enters at the middle of the north edge, and ``u_clk_core_mux`` is placed right under
 the pin. Its output runs through the root delay cells (``trunk_delay*``), if the plan needs any, to a

@@ -12,6 +12,8 @@ BACKEND_INPUT ?= $(PLACE_DIR)/$(DESIGN).odb
 # cts
 FAST_LIB           := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TRUNK_PLAN         ?= $(DOC_DIR)/trunk_plan.rst
+# The tree reads only the planned columns; the measured ones are written into the same table later.
+TRUNK_PLAN_ROWS    := $(shell awk '$$1 ~ /^(Gates|AON|G_IN|G_DS|G_MF|All)$$/ {print $$1, $$2, $$3, $$4}' $(TRUNK_PLAN) 2>/dev/null)
 CTS_BUFFERS        ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_CLUSTER_SIZE   ?= 30
 CTS_CLUSTER_DIAMETER ?= 150
@@ -62,9 +64,9 @@ $(SCAN_STITCH_DIR)/$(DESIGN).odb: $(SCAN_STITCH_DIR)/inputs.md5
 	SCAN_STITCH_INPUT=$(BACKEND_INPUT) MODE=func $(call timed,scan stitch) \
 	  $(OPENROAD) -log $(SCAN_STITCH_DIR)/scan_stitch.log $(FLOW_DIR)/scan_stitch.tcl
 
-$(CTS_DIR)/inputs.md5: $(SCAN_STITCH_DIR)/$(DESIGN).odb $(FLOW_DIR)/cts.tcl $(TRUNK_PLAN) \
+$(CTS_DIR)/inputs.md5: $(SCAN_STITCH_DIR)/$(DESIGN).odb $(FLOW_DIR)/cts.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt

@@ -11,9 +11,8 @@ set out $::env(ROUTE_DIR)
 
 # The global router's guides are read back from the database, and signals stay below the met5 straps.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(DRT_END_ITERATION) \
-  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$::env(DESIGN).odb

@@ -46,14 +46,21 @@ sdc = ["constraints/scan_shift.sdc"]
 # register port request and acknowledge levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.req_level_q", "u_regs.ack_level_q"]
+from = ["req_level", "ack_level"]
 reason = "four-phase handshake levels, each through a two-flop synchronizer"
 
 # register port fields and reply, held while the handshake level is up
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.hold_*", "u_regs.reply_*"]
+from = ["req_write", "req_addr", "req_wdata", "reply_rdata", "reply_error"]
 reason = "request fields and reply data are held until the synchronized level that qualifies them has been seen"
+
+# core reset into the register port's core-in-reset flag
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core_sync.stage2_q"]
+modes = ["func"]
+reason = "the core reset sets the clk_cfg flag asynchronously and its release passes two clk_cfg flops"
 
 # resets
 [[crossing]]
@@ -61,6 +68,12 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "external resets, asserted asynchronously and released through reset synchronizers"
+
+# With three hypotheses the top bit of the record's hypothesis field is always 0.
+[[allow]]
+what = "constant_output"
+names = ["det_record[21]"]
+reason = "det_record[21:19] is the hypothesis index, which stays below 3 at DOPPLER_HYPS = 3"
 
 # IR drop: the chip grid reaches the block only on met5, so the feed points are both ends of every met5 strap
 # (VDD every 90 um from the die's south edge, VSS halfway between), 1 um inside the die.
@@ -149,3 +162,10 @@ sources.VSS = [
   ["met5", 1.0, 1755.0],
   ["met5", 2732.78, 1755.0],
 ]
+
+# scan flops are swapped in at the floorplan and stitched after placement, so the synthesized netlist has none
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace every flop at the floorplan and are stitched into chains after placement"
