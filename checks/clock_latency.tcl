@@ -81,6 +81,9 @@ proc trace {net region} {
       if {$output ne "NULL"} {
         trace $output $region
       }
+    } elseif {[string match *__diode_* [[$inst getMaster] getName]]} {
+      # Antenna diodes load the clock nets but clock nothing.
+      continue
     } elseif {[dict exists $::gate_region $wrapper]} {
       lappend ::gate_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       trace [[$inst findITerm GCLK] getNet] [dict get $::gate_region $wrapper]

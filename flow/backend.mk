@@ -27,6 +27,9 @@ ANTENNA_MARGIN     ?= 30
 DRT_END_ITERATION  ?= 64
 ROUTE_THREADS      ?= 8
 
+# eco
+ECO_ANTENNA_ROUNDS ?= 3
+
 # final
 RC_MAX     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RC_MIN     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
@@ -41,17 +44,19 @@ SCAN_DIR        := $(BUILD_DIR)/scan
 CTS_DIR         := $(BUILD_DIR)/cts
 GRT_DIR         := $(BUILD_DIR)/grt
 ROUTE_DIR       := $(BUILD_DIR)/route
+ECO_DIR         := $(BUILD_DIR)/eco
 FINAL_DIR       := $(BUILD_DIR)/final
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 
 export BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
-export DRT_END_ITERATION ROUTE_THREADS FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
+export DRT_END_ITERATION ROUTE_THREADS ECO_ANTENNA_ROUNDS ECO_DIR FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
 
-.PHONY: scan-stitch cts global-route route final gds handoff check-clock-latency
+.PHONY: scan-stitch cts global-route route eco final gds handoff check-clock-latency
 scan-stitch: $(SCAN_STITCH_DIR)/$(DESIGN).odb
 cts: $(CTS_DIR)/$(DESIGN).odb
 global-route: $(GRT_DIR)/$(DESIGN).odb
 route: $(ROUTE_DIR)/$(DESIGN).odb
+eco: $(ECO_DIR)/$(DESIGN).odb
 final: $(FINAL_DIR)/$(DESIGN).odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -91,12 +96,20 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	ROUTE_INPUT=$(GRT_DIR)/$(DESIGN).odb $(call timed,route) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(ROUTE_DIR)/route.log $(FLOW_DIR)/route.tcl
 
-$(FINAL_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
+$(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(call record_inputs,$(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
+	@rm -f $(@D)/runtime.txt
+	ECO_INPUT=$(ROUTE_DIR)/$(DESIGN).odb $(call timed,eco) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.log $(FLOW_DIR)/eco.tcl
+
+$(FINAL_DIR)/inputs.md5: $(ECO_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
 	$(call record_inputs,final)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
-	FINISH_INPUT=$(ROUTE_DIR)/$(DESIGN).odb QT_QPA_PLATFORM=offscreen $(call timed,finish) $(OPENROAD) -log $(FINAL_DIR)/finish.log $(FLOW_DIR)/finish.tcl
+	FINISH_INPUT=$(ECO_DIR)/$(DESIGN).odb QT_QPA_PLATFORM=offscreen $(call timed,finish) $(OPENROAD) -log $(FINAL_DIR)/finish.log $(FLOW_DIR)/finish.tcl
 
 # The kit's layer properties name their LEFs relative to the DEF and stream fill to met1, so a run-time copy
 # names every LEF by its full path and maps fill to met5.FILL.
