@@ -23,6 +23,27 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 name = "det_*"
 load_ff = 30
 
+# scan chain ports in func, where they carry no function: half a clk_core period, and half a clk_cfg period on chain 8
+[[timing.port]]
+name = "scan_in[8]"
+input_ns = [0.0, 25.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out[8]"
+output_ns = [0.0, 25.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 6.25]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 6.25]
+modes = ["func"]
+
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
@@ -68,6 +89,11 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "external resets, asserted asynchronously and released through reset synchronizers"
+
+# The SRAM views limit address and write-mask slew to 0.04 ns, which no cell meets; the SDC's 1.5 ns holds them.
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the typical-only SRAM view sets 0.04 ns on the address and mask pins, below any driver's output slew"
 
 # With three hypotheses the top bit of the record's hypothesis field is always 0.
 [[allow]]
