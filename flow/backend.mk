@@ -96,13 +96,23 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	ROUTE_INPUT=$(GRT_DIR)/$(DESIGN).odb $(call timed,route) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(ROUTE_DIR)/route.log $(FLOW_DIR)/route.tcl
 
-$(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+$(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc \
+  $(SLOW_LIB) $(FAST_LIB) $(RC_MAX) $(RC_MIN) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
-	ECO_INPUT=$(ROUTE_DIR)/$(DESIGN).odb $(call timed,eco) \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.log $(FLOW_DIR)/eco.tcl
+	input=$(ROUTE_DIR)/$(DESIGN).odb; \
+	for step in clock electrical shift_hold antenna; do \
+	  if [ $$step != antenna ]; then \
+	    ECO_STEP=extract ECO_NEXT=$$step ECO_INPUT=$$input $(call timed,eco extract) openroad -no_init -no_splash \
+	      -exit -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.extract.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
+	  fi; \
+	  ECO_STEP=$$step ECO_INPUT=$$input $(call timed,eco $$step) openroad -no_init -no_splash -exit \
+	    -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
+	  input=$(ECO_DIR)/$$step.odb; \
+	done
+	cp $(ECO_DIR)/antenna.odb $@
 
 $(FINAL_DIR)/inputs.md5: $(ECO_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
 	$(call record_inputs,final)

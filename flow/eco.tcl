@@ -1,35 +1,211 @@
-# KATSURA-BF ECO on the routed block: antenna repair by diodes, then incremental detailed routing
+# KATSURA-BF ECO on the routed block, one step a session (ECO_STEP): trunk delay to the plan, electrical and hold
+# repair in func, hold repair in scan shift, then antenna diodes, each followed by incremental routing, and the
+# extraction ahead of each repair
 set_thread_count $::env(ROUTE_THREADS)
+set step $::env(ECO_STEP)
 
+define_corners ss ff
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_liberty $::env(SLOW_LIB)
+read_liberty -corner ss $::env(SLOW_LIB)
+read_liberty -corner ff $::env(FAST_LIB)
 foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
 }
 read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
 
-# Antennas
-# Some long nets still break the ratio after the router's last iteration. Each round puts diodes beside the
-# gates and routes the touched nets again. Nothing else may move, since every other wire is final.
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set violations [check_antennas -report_file $out/antenna.$round.rpt]
-  puts "Antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  check_placement
-  detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+proc report_slack {title} {
+  puts [format "%s: worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" $title \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
-check_antennas -report_file $out/antenna.rpt
 
-write_db $out/$::env(DESIGN).odb
+# Parasitics of the routed wires, max rules at ss and min rules at ff. Extraction drops the router's patches, so
+# it runs in a session of its own, ahead of each repair, and the repair reads its SPEF files.
+if {$step eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RC_MAX)
+  write_spef $out/$::env(ECO_NEXT).ss.spef
+  extract_parasitics -ext_model_file $::env(RC_MIN)
+  write_spef $out/$::env(ECO_NEXT).ff.spef
+  exit
+}
+if {$step ne "antenna"} {
+  read_spef -corner ss $out/$step.ss.spef
+  read_spef -corner ff $out/$step.ff.spef
+  set ::clock_tree_built 1
+}
+
+# Every net's pins and their places, to find the nets that a repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set key {}
+    foreach iterm [$net getITerms] {
+      lappend key [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] [lsort $key]
+  }
+  return $pins
+}
+
+# Placed cells stay where they are while the new and resized ones are legalized, and every net whose pins
+# changed is routed again.
+proc start_repair {} {
+  set ::before [net_pins]
+  set ::placed {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend ::placed [list $inst [[$inst getMaster] getName]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+}
+proc finish_repair {} {
+  foreach entry $::placed {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach entry $::placed {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+  check_placement
+  set rerouted 0
+  dict for {name key} [net_pins] {
+    if {![dict exists $::before $name] || [dict get $::before $name] ne $key} {
+      set wire [[$::block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "Nets routed again after repair: $rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $::out/route_drc.$::step.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+}
+
+if {$step eq "clock"} {
+  # Region latency on the routed wires
+  # The tree was balanced on placement estimates, which put the clock wires about 0.35 ns slower at ss than the
+  # extracted routing. Each region gets delay cells in front of its tap buffer until its mean reaches the plan,
+  # as long as its latest sink stays under 3.45 ns.
+  read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+  unset_timing_derate
+  set plan {}
+  foreach line [split [read [open $::env(TRUNK_PLAN)]] "\n"] {
+    if {[regexp {^\s*(AON|G_IN|G_DS|G_MF)\s+(\S+)\s+(\S+)\s+([0-9.]+)} $line -> region tap site latency]} {
+      dict set plan $region [list $tap $latency]
+    }
+  }
+  proc is_tree_cell {inst} {
+    return [regexp {__(clk)?(buf|inv|dlybuf)} [[$inst getMaster] getName]]
+  }
+  proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match *__diode_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[is_tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[tree_sinks [$output getNet]]
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    return $sinks
+  }
+  start_repair
+  set count 0
+  dict for {region entry} $plan {
+    lassign $entry tap latency
+    set arrivals [lmap pin [tree_sinks [$block findNet $tap]] {get_property [get_pins $pin] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set need [expr {$latency - $mean}]
+    set room [expr {3.45 - $high}]
+    puts [format "%-4s routed mean %.3f ns, latest %.3f ns, short of the plan by %.3f ns" $region $mean $high $need]
+    set tap_buffer [$block findInst ${tap}_tap]
+    foreach {master step} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18} {
+      while {$need >= 0.5 * $step && $room >= $step} {
+        set iterm [$tap_buffer findITerm A]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_trunk_delay[incr count]]
+        set net [odb::dbNet_create $block eco_trunk_delay${count}_out]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$inst findITerm X] connect $net
+        $inst setLocation {*}[$tap_buffer getLocation]
+        $inst setPlacementStatus PLACED
+        set need [expr {$need - $step}]
+        set room [expr {$room - $step}]
+      }
+    }
+  }
+  puts "Trunk delay cells added: $count"
+  finish_repair
+}
+
+if {$step eq "electrical"} {
+  # Slew and capacitance on the routed wires
+  # The long nets into the SRAM inputs reach up to 2 ns of slew at ss once they carry antenna diodes, so they are
+  # buffered before any diode goes in.
+  read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+  report_slack "Routed, func"
+  start_repair
+  repair_design
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  report_slack "After repair"
+  finish_repair
+}
+
+if {$step eq "shift_hold"} {
+  # Shift hold
+  # In scan shift both roots carry clk_scan, and the held port inputs reach some clk_cfg registers too early.
+  read_sdc $::env(CONSTRAINTS_DIR)/scan_shift.sdc
+  report_slack "Routed, scan_shift"
+  start_repair
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  report_slack "After shift hold repair"
+  finish_repair
+}
+
+if {$step eq "antenna"} {
+  # Antennas
+  # Some long nets still break the ratio after the router's last iteration. Each round puts diodes beside the
+  # gates and routes the touched nets again. Nothing else may move, since every other wire is final.
+  for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas -report_file $out/antenna.$round.rpt]
+    puts "Antenna round $round: $violations nets"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement
+    detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  }
+  check_antennas -report_file $out/antenna.rpt
+}
+
+write_db $out/$step.odb
