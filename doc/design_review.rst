@@ -26,7 +26,8 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
      - serious
      - A lane reads zero when m < coarse, as the matched filter does for taps before range 0.
      - ``dr1`` (first ping after reset, then a second ping with other data, coarse up to 11).
-       Netlist runs from random memory contents, not run yet
+       The bench on the synthesized and the routed netlist from random starts passes (signoff
+       gatesim, run signoff-a)
    * - DR-2
      - A stall aborts the ping while records and partial sums sit in the stopped regions, and an
        old record appears among the next ping's first records.
@@ -47,8 +48,8 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
        so one supply is left unconnected.
      - serious
      - The delay banks stand upright (N or FS) with 100 um channels between them.
-     - floorplan check in CI (macro orientation), passing on the placed design of run place-h3.
-       Sign-off grid and LVS checks not run yet
+     - floorplan check in CI (macro orientation), passing on the placed design of run
+       place-h3-d35. Sign-off grid, macros and LVS pass on the routed block (run signoff-a)
    * - DR-5
      - With the FIFO popped on ``ready_q``, a record shown with ``det_ready`` high at two edges is
        taken twice.
@@ -56,8 +57,8 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
      - ``det_ready`` from the pin loads the output registers and the FIFO pointer, and
        ``ready_q`` only stops the clocks. The 4.0 ns budget covers the load enable.
      - port checker on every transfer with a random writer (``backpressure``). Setup at ss on
-       ``det_ready`` after placement, met with the port budgets in, since the worst slack of any
-       path is +0.643 ns (run place-h3). Routed timing not run yet
+       ``det_ready`` on the routed block, met with the port budgets in, since the worst slack of
+       any path is +0.252 ns at ss (run signoff-a)
    * - DR-6
      - The record valid frozen high by a stop is pushed into the always-on FIFO every cycle of the
        stall, which overflows after 4 cycles.
@@ -89,8 +90,8 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
        depth against about 11 ns.
      - placed timing at ss with scan, gates, OCV and uncertainty, within 5% of the period. The
        worst setup slack is +0.643 ns at 3 (run place-h3). At 4 it was -0.029 ns (run place-h4),
-       on a matched-filter accumulator whose final add was mapped to a ripple chain. Routed timing
-       not run yet
+       on a matched-filter accumulator whose final add was mapped to a ripple chain. Routed at 3,
+       the worst setup slack is +0.252 ns at ss (run signoff-a)
    * - R2-1
      - A writer that waits for ``det_valid`` before raising ``det_ready`` stops the engine for
        good, and every ping overruns. A writer with ready one cycle in 20 fails as well.
@@ -149,5 +150,5 @@ and the 40-bit record, the lag and coarse rule, the 3-cycle stop and restart, th
 2,680 x 1,790 um core, and the pin counts per edge. The core was derived again from the synthesized
 netlist and is 2,713.54 x 1,800.64 um (run place-h3). The idle power, estimated at about 11% of
 full load, came out at 7.6% on the synthesized netlist of run synth-trial without parasitics, which
-stays an estimate until the routed netlist is measured. The IR drop (estimated under 1%) is still to
-be measured.
+stays an estimate until the routed netlist is measured. The IR drop, estimated under 1%, is 0.43%
+with the feeds at the ends of the met5 straps (run signoff-a).

@@ -119,44 +119,39 @@ resets come straight from their pins. ``scan_en`` holds every regional clock gat
 nine chains, 0 to 7 in the ``clk_core`` domain and 8 in the ``clk_cfg`` domain, with ``scan_in``
 and ``scan_out`` on the west half of the north edge. In functional operation ``scan_mode`` and
 ``scan_en`` must be 0. Every flop is a mux-D scan flop from placement on. The flow stitches the
-chains in a later step, which has not been run yet.
+chains by placement after global placement, chains 0 to 7 with 741 or 742 flops and chain 8 with 95,
+and none ends on a synchronizer's first stage. The chain order is written to ``build/scan/chains.txt``.
 
 Hand-off views
 ==============
 
-``make`` builds the views from the repository. The flow has been run through global placement so
-far, and none of the views has been built yet.
+``make handoff`` builds the views from the routed database, each timing corner in an OpenROAD
+session of its own, so that the fast model does not take the slow corner's delays. They land in
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 30 70
 
    * - view
      - contents
-     - status
-   * - GDS
-     - full layout of the routed block
-     - not built yet
-   * - LEF abstract
-     - outline, pins, met5 supply straps, blockages on met1 to met4
-     - not built yet
-   * - Liberty timing model
-     - timing at the pins, ss 1.60 V 100 C and ff, with the clock insertion delay
-     - not built yet
-   * - netlist
+   * - ``katsura_bf.gds``
+     - full layout of the routed block, with fill cells
+   * - ``katsura_bf.lef``
+     - abstract: outline, pins, met5 supply straps, blockages on met1 to met4
+   * - ``katsura_bf.ss.lib``, ``katsura_bf.ff.lib``
+     - timing models at the pins, ss 1.60 V 100 C and ff 1.95 V -40 C, with the clock insertion delay
+   * - ``katsura_bf.v``
      - the routed block's gate-level Verilog
-     - not built yet
-   * - SPEF
-     - extracted parasitics of the routed block
-     - not built yet
-   * - SDC
+   * - ``katsura_bf.ss.spef``, ``katsura_bf.ff.spef``
+     - parasitics extracted with the max and min rules
+   * - ``katsura_bf.func.sdc``, ``constraints/scan_shift.sdc``
      - constraints for the ``func`` and ``scan_shift`` modes
-     - not built yet
-   * - trunk plan
+   * - ``doc/trunk_plan.rst``
      - regions, gate sites, tap points and planned latencies, with the measured latency of each
-       region
-     - plan in ``doc/spec.rst``, latencies to be measured
+       region on the routed block
 
-The outline comes from the synthesized and placed design (run place-h3, recorded in
-``runs/place-h3.rst``), with a core of 2,713.54 x 1,800.64 um at 45% utilization. Every figure on
-the SRAM pins rests on the macros' typical-only model, so it is an estimate.
+The timing models are written with the SDC's ``sky130_fd_sc_hd__buf_2`` driving cell on every input,
+so the clock arrival inside them includes that cell. The block is not signed off yet: the misses of
+run signoff-a are listed in ``signoff/pending``, and the routed trunk is early against its plan.
+Every figure on the SRAM pins rests on the macros' typical-only model, so it is an estimate.

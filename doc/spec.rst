@@ -1073,15 +1073,15 @@ The plan's estimates were low mainly in four units:
 Implementation results
 ======================
 
-The flow has been run through global placement at ``DOPPLER_HYPS`` = 3 (run place-h3, recorded in
-``runs/place-h3.rst``) and at 4 (run place-h4, ``runs/place-h4.rst``). Every flop is replaced by a
-mux-D scan flop before placement, and the chains are not stitched yet. The outline and utilization
-are in `Outline`_ and the idle power in `Idle power`_.
+The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 and signed off whole once (run signoff-a,
+recorded in ``runs/signoff-a.rst``). The flow places at a density of 0.35 (run place-h3-d35), builds
+the trunk as planned (run cts-h3), routes with no router violation (run route-h3) and then puts
+antenna diodes on the nets that still need them. Every flop is a mux-D scan flop, stitched into eight
+clk_core chains of 741 or 742 flops and one clk_cfg chain of 95.
 
-Placed timing is taken at ss (``ss_100C_1v60``) with ideal clocks and placement parasitics, with the
-scan flops and clock gates in place, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every
-port budget. Paths through the SRAM pins rest on the typical-only macro model, so they are
-estimates.
+Timing is taken by the signoff command at ss, tt and ff with parasitics extracted from the routed
+layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
+SRAM pins rest on the typical-only macro model, so they are estimates, and so are power and IR drop.
 
 .. list-table:: Results of the implementation
    :header-rows: 1
@@ -1091,26 +1091,38 @@ estimates.
      - target
      - result
      - source
-   * - ``func`` worst setup slack, placed
-     - -0.625 ns (5% of the period) or better
-     - +0.643 ns, TNS 0
-     - place-h3
-   * - ``func`` worst hold slack, placed
+   * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.309 ns
-     - place-h3
-   * - ``scan_shift`` worst setup slack, placed
-     - timed with its own SDC (0 ns at sign-off)
-     - +15.291 ns
-     - place-h3
-   * - setup and hold, routed, at ss and ff
+     - +0.252 / +2.231 / +2.924 ns
+     - signoff-a
+   * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - to be measured
-     -
-   * - trunk latencies per region
-     - see `Clock trunk plan`_
-     - to be measured
-     -
+     - +0.344 / +0.154 / +0.070 ns
+     - signoff-a
+   * - ``scan_shift`` worst setup / hold slack, ss
+     - at least 0
+     - +14.197 / -0.215 ns
+     - signoff-a
+   * - clk_core sinks, region means
+     - 2.9 to 3.5 ns, plan within 0.2 ns
+     - 2.57 to 3.18 ns, means 2.74 to 2.92 ns
+     - clock_latency on signoff-a
+   * - static IR drop, per rail
+     - at most 3%
+     - 0.43%
+     - signoff-a
+   * - power on the bench workload, tt
+     - none
+     - 103.05 mW (59.64 mW in the SRAMs)
+     - signoff-a
+   * - DRC markers, LVS
+     - none, clean
+     - 0, clean
+     - signoff-a
+   * - antenna nets
+     - none
+     - 23
+     - signoff-a
    * - ``busy_cycles``
      - at most 1,024
      - 1,024
@@ -1119,27 +1131,19 @@ estimates.
      - at most 20
      - 19.9
      - signoff bench, RTL
-   * - G_MF edges after ``det_ready`` is first sampled low
-     - at most 3
-     - 2 at worst (estimate)
-     - own check, netlist
-   * - G_MF restart after ``det_ready`` is first sampled high
-     - by the 3rd edge
-     - on the 3rd edge at worst (estimate)
-     - own check, netlist
-   * - control outputs unknown after reset (four-state, Icarus)
-     - none
-     - none
-     - own check, netlist
 
-At 4 hypotheses the placed ``func`` worst setup slack was -0.029 ns (TNS -0.053 ns), within 5% of the
-period, and the ``scan_shift`` slack +15.245 ns. The worst path was a matched-filter accumulator
-whose final add had been mapped to a ripple chain by synthesis.
+The trunk was balanced on placement estimates of the clock wires, which came out slower than the
+extracted routing, so every region sees its clock 0.28 to 0.46 ns before the plan. The routed trunk
+table in `Clock trunk plan`_ holds the measured figures. The misses of run signoff-a are listed in
+``signoff/pending`` with their figures, and ``runs/signoff-a.rst`` gives their causes.
 
-The bench figures come from signoff's bench check on the RTL (see `Verification`_). The stop and
-restart figures and the four-state simulation come from our own checks in ``checks/`` on the
-synthesized netlist at 3 from run synth-trial. That netlist has no parasitics, so the stop and
-restart figures are estimates until the routed netlist is measured.
+RTL freeze
+----------
+
+The RTL is frozen at commit ad14688: the files of ``rtl/`` and ``design.json`` as they stand there.
+The routed runs have called for no change to them, since every miss so far lies in the back end.
+Coverage on the frozen RTL is 99.45% of lines and 99.48% of branches, and the bench catches 29 of
+30 mutants and 20 of 20 in control logic (run signoff-a).
 
 Verification
 ============
@@ -1151,28 +1155,33 @@ transfer on the ``det_*`` port, and runs the sustained workload that gives ``bus
 ``cycles_per_record`` and the activity for power. The test that covers each review finding is
 listed in ``doc/design_review.rst``.
 
-Signoff's checks on the RTL were run at commit ede7486, with ``DOPPLER_HYPS`` = 4, before the
-default moved to 3. The early checks were run on the placed database of run place-h4.
+The whole sign-off ran once, on the routed block (run signoff-a). Its function and logic checks:
 
-.. list-table:: Sign-off checks run so far
+.. list-table:: Sign-off function and logic checks
    :header-rows: 1
    :widths: 22 48 30
 
    * - check
      - result
-     - run on
+     - run
    * - bench
-     - pass, all ten runs (busy_cycles 1,024, cycles_per_record 19.9)
-     - RTL, ad14688
+     - pass, every run (busy_cycles 1,024, cycles_per_record 19.9)
+     - signoff-a
    * - coverage
-     - pass, 90% of lines and branches reached
-     - RTL, ede7486 (4 hypotheses)
+     - pass, 99.45% of lines and 99.48% of branches
+     - signoff-a
    * - mutants
      - pass, 29 of 30 and 20 of 20 caught
-     - RTL, 4084ea1
-   * - ``--early``
-     - lock, constrained, exceptions, sdc and placement (taps) pass
-     - placed database, place-h4
+     - signoff-a
+   * - gatesim
+     - pass, the bench on the synthesized and the routed netlist from random starts and all ones
+     - signoff-a
+   * - equiv, rtl
+     - pass, with ``scan_en`` and ``scan_mode`` held at 0
+     - signoff-a
+   * - crossings, structure
+     - pass, 85 crossings, each under a listed entry
+     - signoff-a
 
 One mutant survives: lane 0's range tag register (``u_lane0.sum_m_q[5]``) inverted. The inverted
 bit also feeds the register's own hold path, so it toggles on every G_DS edge while held, and the beam

@@ -41,12 +41,12 @@ its extracted parasitics (max calibre rules) at ss.
    ======  =============  ================  =========  =========  ========  ========  ======
    Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
    ======  =============  ================  =========  =========  ========  ========  ======
-   Gates   clk_core_root  cluster           1.00       --         --        --        --
-   AON     clk_core_aon   clk_core_aon_tap  3.20       --         --        --        --
-   G_IN    clk_in         u_gate_in         3.20       --         --        --        --
-   G_DS    clk_ds         u_gate_ds         3.20       --         --        --        --
-   G_MF    clk_mf         u_gate_mf         3.20       --         --        --        --
-   All     clk_core       sinks             3.20       --         --        --        --
+   Gates   clk_core_root  cluster           1.00       0.38       0.38      0.38      --
+   AON     clk_core_aon   clk_core_aon_tap  3.20       2.82       2.70      3.01      fail
+   G_IN    clk_in         u_gate_in         3.20       2.74       2.57      2.99      fail
+   G_DS    clk_ds         u_gate_ds         3.20       2.92       2.69      3.14      fail
+   G_MF    clk_mf         u_gate_mf         3.20       2.84       2.73      3.18      fail
+   All     clk_core       sinks             3.20       2.85       2.57      3.18      fail
    ======  =============  ================  =========  =========  ========  ========  ======
 
 The Gates row gives the arrival at the clock inputs of the cluster and is not judged. The All row

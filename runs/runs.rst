@@ -59,3 +59,43 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 28,493 after iteration 0
      - n/a
      - backend-h4-trial.rst
+   * - place-h3-d35 (density 0.5 and 0.35)
+     - 0e796a9
+     - global placement
+     - +0.217 (0.35), +0.352 (0.5)
+     - 0
+     - +0.302
+     - 0 at global route
+     - not routed
+     - 487,226
+     - place-h3-d35.rst
+   * - cts-h3 (five tree runs)
+     - 8210522
+     - clock tree and repair
+     - +0.123 (propagated, placement parasitics)
+     - 0
+     - +0.074 at ff
+     - not routed
+     - not routed
+     - n/a
+     - cts-h3.rst
+   * - route-h3
+     - 0f70e32
+     - detailed route and antenna ECO
+     - +0.053 (global route)
+     - 0
+     - +0.119 at ff (global route)
+     - 0
+     - 0 router violations; 23 antenna nets left
+     - n/a
+     - route-h3.rst
+   * - signoff-a
+     - c42e2bd
+     - GDS, whole sign-off
+     - +0.252
+     - 0
+     - +0.070 at ff (func), -0.215 at ss (scan_shift)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 493,859
+     - signoff-a.rst
