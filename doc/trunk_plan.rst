@@ -33,8 +33,14 @@ registers, so the ``clk_cfg`` tree gets delay cells at its root until its mean l
 below the AON mean. Without them the short tree launched about 2.5 ns early and 133 endpoints missed
 hold by up to 0.26 ns in shift (run backend-h4-trial).
 
+The tree is balanced on placement estimates of the clock wires, and the extracted routing is faster.
+So the ECO on the routed block measures each region again from an extraction and puts delay cells
+in front of its tap buffer until the region's mean reaches the plan, as long as its latest sink stays
+under 3.45 ns.
+
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
-its extracted parasitics (max calibre rules) at ss.
+its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted
+as sinks. The figures now in the table are from run signoff-a, whose ECO had no clock step yet.
 
 .. table:: Trunk plan and measured latency at ss
 

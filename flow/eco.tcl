@@ -146,8 +146,8 @@ if {$step eq "clock"} {
     set room [expr {3.45 - $high}]
     puts [format "%-4s routed mean %.3f ns, latest %.3f ns, short of the plan by %.3f ns" $region $mean $high $need]
     set tap_buffer [$block findInst ${tap}_tap]
-    foreach {master step} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18} {
-      while {$need >= 0.5 * $step && $room >= $step} {
+    foreach {master delay} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18} {
+      while {$need >= 0.5 * $delay && $room >= $delay} {
         set iterm [$tap_buffer findITerm A]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_trunk_delay[incr count]]
         set net [odb::dbNet_create $block eco_trunk_delay${count}_out]
@@ -158,8 +158,8 @@ if {$step eq "clock"} {
         [$inst findITerm X] connect $net
         $inst setLocation {*}[$tap_buffer getLocation]
         $inst setPlacementStatus PLACED
-        set need [expr {$need - $step}]
-        set room [expr {$room - $step}]
+        set need [expr {$need - $delay}]
+        set room [expr {$room - $delay}]
       }
     }
   }
