@@ -30,11 +30,13 @@ runs has called for an RTL change: the misses above are in the back end.
 | setup / hold, `scan_shift`, ss | 0 ns | +14.197 / -0.215 ns (5 endpoints) | signoff-a, c42e2bd |
 | busy cycles per range sample | at most 1,024 | 1,024 | signoff-a (bench), c42e2bd |
 | cycles per record | at most 20 | 19.9 | signoff-a (bench), c42e2bd |
-| idle standard-cell power | at most 15% of full load | see `checks/idle_power.py` row below | |
-| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | see own checks below | |
+| idle standard-cell power over the inter-ping window | at most 15% of full load | 8.5% (tt, extracted parasitics) | checks/idle_power.py on signoff-a's netlist |
+| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | checks/stop_restart.py on signoff-a's netlist |
+| scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 mismatches | checks/scan_shift.py on signoff-a's netlist |
+| control outputs unknown after reset (four-state, Icarus) | none | `scan_out[7:4]` unknown at 646 of 804 sampled edges | checks/four_state.py on signoff-a's netlist |
 | clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.57 to 3.18 ns, 4,153 of 5,949 sinks below 2.9 | clock_latency on signoff-a |
 | skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.615 ns / 2.74 to 2.92 ns | clock_latency on signoff-a |
-| utilization at global placement | 45% within 1 point | 45.21% | place-h3-d35, 0e796a9 |
+| utilization at global placement | 45% within 1 point | 44.87% without repair buffers, 45.21% with them | place-h3-d35, 0e796a9 |
 | outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um, mid north | signoff-a |
 | logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 | signoff-a (size) |
 | static IR drop per rail, feeds at the met5 strap ends | at most 3% | 0.43% (7.8 mV), estimate (typical SRAM views) | signoff-a |
