@@ -1134,7 +1134,10 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
 
 The trunk was balanced on placement estimates of the clock wires, which came out slower than the
 extracted routing, so every region sees its clock 0.28 to 0.46 ns before the plan. The routed trunk
-table in `Clock trunk plan`_ holds the measured figures. The misses of run signoff-a are listed in
+table in `Clock trunk plan`_ holds the measured figures. An ECO step that adds delay at each
+region's tap on the routed wires brought every region within 0.2 ns of the plan in run eco-c, but
+that run lost setup on ``det_ready`` to a hold buffer, so the step is not yet part of the default
+flow. The misses of run signoff-a are listed in
 ``signoff/pending`` with their figures, and ``runs/signoff-a.rst`` gives their causes.
 
 RTL freeze

@@ -28,6 +28,9 @@ DRT_END_ITERATION  ?= 64
 ROUTE_THREADS      ?= 8
 
 # eco
+# The steps before the antenna rounds are left out until the func hold repair stops spending setup on the
+# det_ready path (run eco-c).
+ECO_STEPS          ?= antenna
 ECO_ANTENNA_ROUNDS ?= 3
 
 # final
@@ -98,12 +101,12 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 
 $(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc \
   $(SLOW_LIB) $(FAST_LIB) $(RC_MAX) $(RC_MIN) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_STEPS) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	input=$(ROUTE_DIR)/$(DESIGN).odb; \
-	for step in clock electrical shift_hold antenna; do \
+	for step in $(ECO_STEPS); do \
 	  if [ $$step != antenna ]; then \
 	    ECO_STEP=extract ECO_NEXT=$$step ECO_INPUT=$$input $(call timed,eco extract) openroad -no_init -no_splash \
 	      -exit -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.extract.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
@@ -111,8 +114,8 @@ $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
 	  ECO_STEP=$$step ECO_INPUT=$$input $(call timed,eco $$step) openroad -no_init -no_splash -exit \
 	    -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
 	  input=$(ECO_DIR)/$$step.odb; \
-	done
-	cp $(ECO_DIR)/antenna.odb $@
+	done; \
+	cp $$input $@
 
 $(FINAL_DIR)/inputs.md5: $(ECO_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
 	$(call record_inputs,final)

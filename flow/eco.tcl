@@ -192,6 +192,8 @@ if {$step eq "shift_hold"} {
 }
 
 if {$step eq "antenna"} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
   # Antennas
   # Some long nets still break the ratio after the router's last iteration. Each round puts diodes beside the
   # gates and routes the touched nets again. Nothing else may move, since every other wire is final.

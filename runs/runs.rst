@@ -99,3 +99,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean
      - 493,859
      - signoff-a.rst
+   * - eco-c (ECO steps before the antenna rounds)
+     - 823703c
+     - GDS, sign-off without DRC and LVS results
+     - -0.795 (det_ready, after a hold buffer)
+     - -14.56
+     - met in both modes
+     - 0
+     - 0 router violations; 22 antenna nets left
+     - n/a
+     - eco-c.rst

@@ -57,9 +57,12 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
   diodes of the ECO and reach 2.5 ns of slew at ss. 23 of them still break their antenna ratio.
 - `scan_shift` hold: five register-port input paths miss by up to 0.215 ns at ss.
 - Trunk latency: the tree was balanced on placement estimates of the clock wires, and the routed
-  regions come out 0.28 to 0.46 ns early. `flow/eco.tcl` now adds delay at each region's tap on the
-  routed wires, and repairs slew, capacitance and hold before the antenna rounds; those steps were not
-  in run signoff-a.
+  regions come out 0.28 to 0.46 ns early. `flow/eco.tcl` has steps that add delay at each region's tap
+  on the routed wires and repair slew, capacitance and hold before the antenna rounds. In run eco-c they
+  brought every region mean to within 0.2 ns of the plan (3.01 to 3.12 ns, skew 0.491 ns, 2 of 5,949
+  sinks below 2.9 ns), cut the slew misses from 1,448 to 467 pins and met `scan_shift` hold, but a hold
+  buffer on `det_ready` cost 1.2 ns of setup (-0.795 ns at ss). So `ECO_STEPS` defaults to the antenna
+  rounds alone, the flow of run signoff-a, until that is mended.
 - One AON clock leaf drives 27 sinks and misses the 150 ps clock slew at tt by 2.45 ps.
 - The four-state check sees `scan_out[7:4]` unknown after reset in func, since chains 4 to 7 end on
   G_MF flops that have no reset.
@@ -84,7 +87,7 @@ signoff/katsura_bf.toml --only lock,design,bench,coverage,mutants`, the flow thr
 | `make bench` | builds the testbench with Verilator and runs its ten runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan pdn place` | the flow stages, each with its checkpoint under `build/` |
-| `make scan-stitch cts global-route route eco final gds` | the back end after placement, each stage with its checkpoint |
+| `make scan-stitch cts global-route route eco final gds` | the back end after placement, each stage with its checkpoint; `ECO_STEPS="clock electrical shift_hold antenna"` adds the ECO steps of run eco-c |
 | `make signoff` | from a clean checkout to GDS, then `signoff run` whole and the project's own checks (`scripts/signoff_all.sh`); it takes about four hours |
 | `make handoff` | the hand-off views: GDS, abstract LEF, timing models and SPEF at ss and ff, netlist, SDC |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
