@@ -55,8 +55,8 @@ What each step did, from its own log:
      - 152.51 ps on 26 sinks
 
 Bench, coverage, mutants, gatesim, equiv, crossings, structure, grid, macros, placement, routing,
-power and IR passed again. DRC and LVS of this layout were started but their results are not in this
-record.
+power, IR and LVS passed again. The DRC deck was still running when this record was written, so its
+result on this layout is not known.
 
 **The setup loss.** Every failing path starts at ``det_ready``. The electrical step's hold repair,
 which runs with a margin of 0.1 ns, found four endpoints below that margin and put a

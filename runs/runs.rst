@@ -101,7 +101,7 @@ flops and taps, without the macros. Records of each run are in this folder.
      - signoff-a.rst
    * - eco-c (ECO steps before the antenna rounds)
      - 823703c
-     - GDS, sign-off without DRC and LVS results
+     - GDS, sign-off without the DRC result
      - -0.795 (det_ready, after a hold buffer)
      - -14.56
      - met in both modes
