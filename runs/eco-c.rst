@@ -55,8 +55,9 @@ What each step did, from its own log:
      - 152.51 ps on 26 sinks
 
 Bench, coverage, mutants, gatesim, equiv, crossings, structure, grid, macros, placement, routing,
-power, IR and LVS passed again. The DRC deck was still running when this record was written, so its
-result on this layout is not known.
+power, IR, LVS and DRC (0 markers) passed again. The run ended ``SIGNOFF FAIL`` with 25 checks
+passing: slack failed on the setup loss below, and record because its figures moved from those of
+run signoff-a, while antenna, clocks and electrical stayed within their pending rows.
 
 **The setup loss.** Every failing path starts at ``det_ready``. The electrical step's hold repair,
 which runs with a margin of 0.1 ns, found four endpoints below that margin and put a

@@ -101,11 +101,11 @@ flops and taps, without the macros. Records of each run are in this folder.
      - signoff-a.rst
    * - eco-c (ECO steps before the antenna rounds)
      - 823703c
-     - GDS, sign-off without the DRC result
+     - GDS, whole sign-off
      - -0.795 (det_ready, after a hold buffer)
      - -14.56
      - met in both modes
      - 0
-     - 0 router violations; 22 antenna nets left
+     - 0 (DRC deck), LVS clean; 22 antenna nets left
      - n/a
      - eco-c.rst
