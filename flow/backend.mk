@@ -15,12 +15,13 @@ TRUNK_PLAN         ?= $(DOC_DIR)/trunk_plan.rst
 # The tree reads only the planned columns; the measured ones are written into the same table later.
 TRUNK_PLAN_ROWS    := $(shell awk '$$1 ~ /^(Gates|AON|G_IN|G_DS|G_MF|All)$$/ {print $$1, $$2, $$3, $$4}' $(TRUNK_PLAN) 2>/dev/null)
 CTS_BUFFERS        ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CTS_CLUSTER_SIZE   ?= 30
-CTS_CLUSTER_DIAMETER ?= 150
+CTS_CLUSTER_SIZE   ?= 26
+CTS_CLUSTER_DIAMETER ?= 120
 HOLD_MARGIN        ?= 0.1
 SETUP_MARGIN       ?= 0.05
 
-# route
+# global route
+SRAM_PIN_REACH     ?= 50
 LAYER_ADJUSTMENTS  ?= met1:0.6 met2:0.45 met3:0.2 met4:0.15
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN     ?= 30
@@ -28,9 +29,8 @@ DRT_END_ITERATION  ?= 64
 ROUTE_THREADS      ?= 8
 
 # eco
-# The steps before the antenna rounds are left out until the func hold repair stops spending setup on the
-# det_ready path (run eco-c).
-ECO_STEPS          ?= antenna
+ECO_STEPS          ?= clock shift_hold electrical antenna
+SHIFT_HOLD_MARGIN  ?= 0.03
 ECO_ANTENNA_ROUNDS ?= 3
 
 # final
@@ -51,8 +51,8 @@ ECO_DIR         := $(BUILD_DIR)/eco
 FINAL_DIR       := $(BUILD_DIR)/final
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 
-export BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
-export DRT_END_ITERATION ROUTE_THREADS ECO_ANTENNA_ROUNDS ECO_DIR FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
+export SRAM_PIN_REACH BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
+export DRT_END_ITERATION ROUTE_THREADS SHIFT_HOLD_MARGIN ECO_ANTENNA_ROUNDS ECO_DIR FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
 
 .PHONY: scan-stitch cts global-route route eco final gds handoff check-clock-latency
 scan-stitch: $(SCAN_STITCH_DIR)/$(DESIGN).odb
@@ -82,7 +82,7 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 
 $(GRT_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_route.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
+	$(call record_inputs,$(SRAM_PIN_REACH) $(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
 	  $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(GRT_DIR)/$(DESIGN).odb: $(GRT_DIR)/inputs.md5
@@ -101,7 +101,7 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 
 $(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc \
   $(SLOW_LIB) $(FAST_LIB) $(RC_MAX) $(RC_MIN) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_STEPS) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_STEPS) $(SHIFT_HOLD_MARGIN) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt

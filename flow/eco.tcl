@@ -1,5 +1,5 @@
-# KATSURA-BF ECO on the routed block, one step a session (ECO_STEP): trunk delay to the plan, electrical and hold
-# repair in func, hold repair in scan shift, then antenna diodes, each followed by incremental routing, and the
+# KATSURA-BF ECO on the routed block, one step a session (ECO_STEP): trunk delay to the plan, electrical repair
+# in func, hold repair in scan shift, then antenna diodes, each followed by incremental routing, and the
 # extraction ahead of each repair
 set_thread_count $::env(ROUTE_THREADS)
 set step $::env(ECO_STEP)
@@ -169,13 +169,12 @@ if {$step eq "clock"} {
 
 if {$step eq "electrical"} {
   # Slew and capacitance on the routed wires
-  # The long nets into the SRAM inputs reach up to 2 ns of slew at ss once they carry antenna diodes, so they are
-  # buffered before any diode goes in.
+  # Func hold is left to the repair at global route, which met it at ff in run signoff-a. This step runs after the
+  # shift hold repair, so its first report also shows what that repair cost func setup.
   read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
   report_slack "Routed, func"
   start_repair
   repair_design
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   report_slack "After repair"
   finish_repair
 }
@@ -183,10 +182,13 @@ if {$step eq "electrical"} {
 if {$step eq "shift_hold"} {
   # Shift hold
   # In scan shift both roots carry clk_scan, and the held port inputs reach some clk_cfg registers too early.
+  # The margin stays small, since a delay cell on a port input serves func paths too. At 0.1 ns the repair put
+  # a 1.2 ns cell behind det_ready for 0.096 ns of shift hold at ready_q, and func setup at ss fell to -0.795 ns
+  # (run eco-c).
   read_sdc $::env(CONSTRAINTS_DIR)/scan_shift.sdc
   report_slack "Routed, scan_shift"
   start_repair
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
   report_slack "After shift hold repair"
   finish_repair
 }

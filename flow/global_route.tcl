@@ -38,6 +38,59 @@ proc report_slack {title} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+# Buffers at the SRAM pins
+# An SRAM input has a gate area of only 0.06 um2 and its pin is on met4, so about 80 um of met4 into it breaks the
+# antenna ratio. In the first routed runs the diodes that repaired such nets, up to 77 on one net, pushed their
+# slew past 1.5 ns at ss. A buffer beside every input pin whose driver is far away keeps that run short. A read
+# data pin drives at most 27.6 fF, so one whose net reaches a distant load gets a buffer too.
+set dbu [$block getDbUnitsPerMicron]
+set pin_reach [expr {$::env(SRAM_PIN_REACH) * $dbu}]
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc far_pins {iterm} {
+  lassign [pin_center $iterm] x y
+  set far 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other eq $iterm || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
+      continue
+    }
+    lassign [[$other getInst] getLocation] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) > $::pin_reach} {
+      incr far
+    }
+  }
+  return $far
+}
+set input_buffers 0
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [far_pins $iterm] == 0} {
+      continue
+    }
+    set location [lmap value [pin_center $iterm] {expr {double($value) / $dbu}}]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      incr input_buffers
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin -location $location \
+        -buffer_name sram_input$input_buffers -net_name sram_input${input_buffers}_net
+    } else {
+      incr output_buffers
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name sram_output$output_buffers -net_name sram_output${output_buffers}_net
+    }
+  }
+}
+puts "SRAM pin buffers: $input_buffers at inputs, $output_buffers at outputs"
+detailed_placement
+check_placement
+
 # Global route
 # Signals stay on met1 to met4 and met5 carries only the power straps. The lower layers are derated harder than
 # the stock 0.2, because pin access on met1 and met2 is what slows detailed routing down.

@@ -65,6 +65,12 @@ foreach inst [$block getInsts] {
 proc is_first_stage {inst} {
   return [regexp {\.stage1_q\$} [$inst getName]]
 }
+proc is_second_stage {inst} {
+  return [regexp {\.stage2_q\$} [$inst getName]]
+}
+proc has_reset {inst} {
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
 proc follower {inst} {
   set found {}
   foreach iterm [[flop_q $inst] getITerms] {
@@ -236,6 +242,30 @@ foreach {root units} $chains {
   }
   if {[is_first_stage [lindex $members end]]} {
     error "chain $index ends on a synchronizer's first stage"
+  }
+  # A flop without reset at the end of a chain leaves scan_out unknown after reset until its region's clock
+  # runs, which in G_MF is only once a ping starts. The flop with reset nearest to the end is moved there.
+  if {![has_reset [lindex $members end]]} {
+    lassign [[lindex $members end] getLocation] end_x end_y
+    set last -1
+    set best 0
+    for {set position 0} {$position < [llength $members]} {incr position} {
+      set inst [lindex $members $position]
+      if {[has_reset $inst] && ![is_first_stage $inst] && ![is_second_stage $inst]} {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$last < 0 || $distance < $best} {
+          set last $position
+          set best $distance
+        }
+      }
+    }
+    if {$last < 0} {
+      error "chain $index has no flop with reset to end on"
+    }
+    set inst [lindex $members $last]
+    set members [concat [lreplace $members $last $last] [list $inst]]
+    puts [format "Chain %d ends on %s, moved %.1f um" $index [$inst getName] [expr {double($best) / $dbu}]]
   }
   stitch $index $members
   puts $listing "chain $index $root [llength $members]"
