@@ -119,8 +119,10 @@ resets come straight from their pins. ``scan_en`` holds every regional clock gat
 nine chains, 0 to 7 in the ``clk_core`` domain and 8 in the ``clk_cfg`` domain, with ``scan_in``
 and ``scan_out`` on the west half of the north edge. In functional operation ``scan_mode`` and
 ``scan_en`` must be 0. Every flop is a mux-D scan flop from placement on. The flow stitches the
-chains by placement after global placement, chains 0 to 7 with 741 or 742 flops and chain 8 with 95,
-and none ends on a synchronizer's first stage. The chain order is written to ``build/scan/chains.txt``.
+chains by placement after global placement, chains 0 to 7 with 741 or 742 flops and chain 8 with 95.
+None ends on a synchronizer's first stage, and each ends on a flop with reset, so ``scan_out`` is
+known from reset on. That last flop is the one with reset nearest to the chain's tail, up to about
+0.7 mm away. The chain order is written to ``build/scan/chains.txt``.
 
 Hand-off views
 ==============

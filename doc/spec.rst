@@ -811,6 +811,12 @@ in N, so that every read port faces the matched-filter band between them. A row 
    * - SRAM read-data capture register to the macro pins
      - beside the pins
 
+At global route every SRAM input whose driver lies more than 50 um away gets a buffer beside its
+pin, and so does every read-data pin whose net reaches a load more than 50 um away. An SRAM input is
+a met4 pin with a gate area of only 0.06 um2, so about 80 um of met4 into it breaks the antenna
+ratio. In the first routed runs the diodes that repaired such nets, up to 77 on one net, pushed their
+slew past the 1.5 ns limit at ss (run signoff-a). A read-data pin may drive at most 27.6 fF.
+
 Pins
 ----
 

@@ -8,8 +8,8 @@ cluster 40 um south of the pin. The cluster holds the three regional gates (``u_
 ``clk_mf_tap``), and the AON tap buffer (``clk_core_aon_tap``). The root delay is sized so that the
 clock inputs of the cluster see about 1.0 ns at ss, unless a region would then pass its plan or
 push its latest sink past 3.45 ns. The output of each tap buffer is the tap net of one region, and
-clock tree synthesis builds one tree on each tap net, in clusters of at most 30 sinks within
-150 um. A region whose tree is shorter than the plan gets delay cells between its gate and its tap
+clock tree synthesis builds one tree on each tap net, in clusters of at most 26 sinks within
+120 um. A region whose tree is shorter than the plan gets delay cells between its gate and its tap
 buffer, under the same two bounds.
 
 The tree builder would give the SRAM clock pins a short tree of their own, so they are taken off

@@ -5,7 +5,7 @@ eco-c: trunk, electrical and shift-hold steps in the ECO
 This run tried the ECO steps that follow from run signoff-a, on the same routed database (run
 route-h3): ``make eco ECO_STEPS="clock electrical shift_hold antenna"`` (``flow/eco.tcl`` at commit
 823703c, 8 threads), then ``make gds`` and ``signoff run -D final=build/final3``. It is not the flow's
-default, because of the setup loss below.
+default at the time, because of the setup loss below.
 
 What each step did, from its own log:
 
@@ -59,14 +59,24 @@ power, IR, LVS and DRC (0 markers) passed again. The run ended ``SIGNOFF FAIL`` 
 passing: slack failed on the setup loss below, and record because its figures moved from those of
 run signoff-a, while antenna, clocks and electrical stayed within their pending rows.
 
-**The setup loss.** Every failing path starts at ``det_ready``. The electrical step's hold repair,
-which runs with a margin of 0.1 ns, found four endpoints below that margin and put a
-``dlygate4sd3_1`` (1.20 ns at ss) between the ``det_ready`` pin and its input buffer, in front of the
-load enable of the 41 output registers and the FIFO count. The hold of ``func`` was met before it
-(+0.075 ns at ff in the step's own report). The step's timing showed no setup loss after the
-insertion (+0.401 ns), so the session saw that path differently from the signoff command, and that
-is not understood yet.
+**The setup loss.** Every failing path starts at ``det_ready``, through a ``dlygate4sd3_1`` (1.20 ns at
+ss) between the ``det_ready`` pin and its input buffer, in front of the load enable of the 41 output
+registers and the FIFO count. Its first account here blamed the electrical step's hold repair. Reading
+the step databases afterwards showed otherwise. On ``electrical.odb``, timed with the parasitics
+extracted from it, ``det_ready`` still reaches ``u_fifo.count_q[2]`` through its buffer alone, with
++0.419 ns at ss. The cell came from the shift hold step. In ``scan_shift``, ``det_ready`` reaches
+``ready_q`` with 0.096 ns of hold at ff, which is under that step's margin of 0.1 ns, so the repair put
+the delay cell on the port, where every func path from ``det_ready`` passes too:
 
-**Next.** Leave hold repair out of the electrical step (``func`` hold was met without it), find why the
-session missed the loss on ``det_ready``, and make the clock step's default. Until then
-``ECO_STEPS`` defaults to the antenna rounds alone, which is the flow of run signoff-a.
+::
+
+   ready_q$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)    1.281    1.377    0.096 (MET)
+   req_addr[0]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)    1.443    1.390   -0.054 (VIOLATED)
+
+That session read only the ``scan_shift`` constraints, so no func report followed the insertion, and
+the electrical step had already run. (Its own +0.401 ns was right for its database.)
+
+**Fix.** The shift hold step repairs only below 0.03 ns (``SHIFT_HOLD_MARGIN``), which leaves the five
+register-port endpoints and nothing else, and it now runs ahead of the electrical step, whose first
+report then shows func setup after it. The electrical step no longer repairs hold, since func hold was
+met at ff by the repair at global route. All four steps are the default from commit a8ff4d0.
