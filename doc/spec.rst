@@ -1079,11 +1079,13 @@ The plan's estimates were low mainly in four units:
 Implementation results
 ======================
 
-The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 and signed off whole once (run signoff-a,
-recorded in ``runs/signoff-a.rst``). The flow places at a density of 0.35 (run place-h3-d35), builds
-the trunk as planned (run cts-h3), routes with no router violation (run route-h3) and then puts
-antenna diodes on the nets that still need them. Every flop is a mux-D scan flop, stitched into eight
-clk_core chains of 741 or 742 flops and one clk_cfg chain of 95.
+The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 by ``make signoff`` from a clean checkout, which
+also ran the whole signoff command and the project's own checks (run signoff-b, recorded in
+``runs/signoff-b.rst``). The flow places at a density of 0.35 (run place-h3-d35), builds the trunk as
+planned, buffers the distant SRAM pins at global route, routes with no router violation and then runs
+the ECO steps: trunk delay to the plan, hold in scan shift, antenna diodes and electrical repair. Every
+flop is a mux-D scan flop, stitched into eight clk_core chains of 741 or 742 flops and one clk_cfg
+chain of 95.
 
 Timing is taken by the signoff command at ss, tt and ff with parasitics extracted from the routed
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
@@ -1099,36 +1101,40 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - source
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.252 / +2.231 / +2.924 ns
-     - signoff-a
+     - +0.331 / +2.286 / +2.976 ns
+     - signoff-b
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.344 / +0.154 / +0.070 ns
-     - signoff-a
+     - +0.436 / +0.136 / +0.058 ns
+     - signoff-b
    * - ``scan_shift`` worst setup / hold slack, ss
      - at least 0
-     - +14.197 / -0.215 ns
-     - signoff-a
+     - +14.065 / +0.420 ns
+     - signoff-b
    * - clk_core sinks, region means
      - 2.9 to 3.5 ns, plan within 0.2 ns
-     - 2.57 to 3.18 ns, means 2.74 to 2.92 ns
-     - clock_latency on signoff-a
+     - 2.843 to 3.414 ns, means 3.138 to 3.163 ns
+     - clock_latency in signoff-b
    * - static IR drop, per rail
      - at most 3%
      - 0.43%
-     - signoff-a
+     - signoff-b
    * - power on the bench workload, tt
      - none
-     - 103.05 mW (59.64 mW in the SRAMs)
-     - signoff-a
+     - 103.69 mW
+     - signoff-b
    * - DRC markers, LVS
      - none, clean
      - 0, clean
-     - signoff-a
+     - signoff-b
    * - antenna nets
      - none
-     - 23
-     - signoff-a
+     - 0
+     - signoff-b
+   * - pins over the slew limit at ss
+     - none
+     - 244
+     - signoff-b
    * - ``busy_cycles``
      - at most 1,024
      - 1,024
@@ -1138,13 +1144,12 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - 19.9
      - signoff bench, RTL
 
-The trunk was balanced on placement estimates of the clock wires, which came out slower than the
-extracted routing, so every region sees its clock 0.28 to 0.46 ns before the plan. The routed trunk
-table in `Clock trunk plan`_ holds the measured figures. An ECO step that adds delay at each
-region's tap on the routed wires brought every region within 0.2 ns of the plan in run eco-c, but
-that run lost setup on ``det_ready`` to a hold buffer, so the step is not yet part of the default
-flow. The misses of run signoff-a are listed in
-``signoff/pending`` with their figures, and ``runs/signoff-a.rst`` gives their causes.
+The tree is balanced on placement estimates of the clock wires, which come out slower than the
+extracted routing, so the ECO's trunk step adds delay at each region's tap on the routed wires. In run
+signoff-b that brought every region within 0.07 ns of the plan, and one sink of 5,949 stayed below the
+window (2.843 ns). The slew misses sit on the long nets that end on the SRAM input buffers, where
+global route still hangs many diodes. Both misses are listed in ``signoff/pending`` with their figures,
+and ``runs/signoff-b.rst`` gives their causes.
 
 RTL freeze
 ----------

@@ -40,21 +40,21 @@ under 3.45 ns.
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted
-as sinks. The figures now in the table are from run signoff-a, whose ECO had no clock step. With the
-clock step (run eco-c) the region means came to 3.12 (AON), 3.08 (G_IN), 3.09 (G_DS) and 3.01 ns
-(G_MF), every sink but two lay in 2.9 to 3.5 ns, and the skew was 0.491 ns.
+as sinks. The figures now in the table are from run signoff-b. Every region lands within 0.07 ns of
+its plan and the skew is 0.572 ns, but one G_DS sink (``u_lane1.u_product_is.sum_row_q[9]``) sees
+2.843 ns, so the All row fails.
 
 .. table:: Trunk plan and measured latency at ss
 
    ======  =============  ================  =========  =========  ========  ========  ======
    Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
    ======  =============  ================  =========  =========  ========  ========  ======
-   Gates   clk_core_root  cluster           1.00       0.38       0.38      0.38      --
-   AON     clk_core_aon   clk_core_aon_tap  3.20       2.82       2.70      3.01      fail
-   G_IN    clk_in         u_gate_in         3.20       2.74       2.57      2.99      fail
-   G_DS    clk_ds         u_gate_ds         3.20       2.92       2.69      3.14      fail
-   G_MF    clk_mf         u_gate_mf         3.20       2.84       2.73      3.18      fail
-   All     clk_core       sinks             3.20       2.85       2.57      3.18      fail
+   Gates   clk_core_root  cluster           1.00       0.37       0.37      0.37      --
+   AON     clk_core_aon   clk_core_aon_tap  3.20       3.15       3.05      3.41      pass
+   G_IN    clk_in         u_gate_in         3.20       3.14       3.00      3.39      pass
+   G_DS    clk_ds         u_gate_ds         3.20       3.16       2.84      3.37      pass
+   G_MF    clk_mf         u_gate_mf         3.20       3.15       3.01      3.36      pass
+   All     clk_core       sinks             3.20       3.15       2.84      3.41      fail
    ======  =============  ================  =========  =========  ========  ========  ======
 
 The Gates row gives the arrival at the clock inputs of the cluster and is not judged. The All row

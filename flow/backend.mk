@@ -29,8 +29,10 @@ DRT_END_ITERATION  ?= 64
 ROUTE_THREADS      ?= 8
 
 # eco
-ECO_STEPS          ?= clock shift_hold electrical antenna
+# The electrical step goes after the diodes, and a second antenna pass mends what its buffers reroute.
+ECO_STEPS          ?= clock shift_hold antenna electrical antenna
 SHIFT_HOLD_MARGIN  ?= 0.03
+ELECTRICAL_MARGIN  ?= 10
 ECO_ANTENNA_ROUNDS ?= 3
 
 # final
@@ -52,7 +54,7 @@ FINAL_DIR       := $(BUILD_DIR)/final
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 
 export SRAM_PIN_REACH BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
-export DRT_END_ITERATION ROUTE_THREADS SHIFT_HOLD_MARGIN ECO_ANTENNA_ROUNDS ECO_DIR FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
+export DRT_END_ITERATION ROUTE_THREADS SHIFT_HOLD_MARGIN ELECTRICAL_MARGIN ECO_ANTENNA_ROUNDS ECO_DIR FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
 
 .PHONY: scan-stitch cts global-route route eco final gds handoff check-clock-latency
 scan-stitch: $(SCAN_STITCH_DIR)/$(DESIGN).odb
@@ -101,18 +103,20 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 
 $(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc \
   $(SLOW_LIB) $(FAST_LIB) $(RC_MAX) $(RC_MIN) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_STEPS) $(SHIFT_HOLD_MARGIN) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_STEPS) $(SHIFT_HOLD_MARGIN) $(ELECTRICAL_MARGIN) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	input=$(ROUTE_DIR)/$(DESIGN).odb; \
+	count=0; \
 	for step in $(ECO_STEPS); do \
+	  count=$$((count + 1)); \
 	  if [ $$step != antenna ]; then \
 	    ECO_STEP=extract ECO_NEXT=$$step ECO_INPUT=$$input $(call timed,eco extract) openroad -no_init -no_splash \
-	      -exit -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.extract.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
+	      -exit -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.$$count.extract.log $(FLOW_DIR)/eco.tcl || exit 1; \
 	  fi; \
 	  ECO_STEP=$$step ECO_INPUT=$$input $(call timed,eco $$step) openroad -no_init -no_splash -exit \
-	    -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
+	    -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.$$count.$$step.log $(FLOW_DIR)/eco.tcl || exit 1; \
 	  input=$(ECO_DIR)/$$step.odb; \
 	done; \
 	cp $$input $@

@@ -170,11 +170,13 @@ if {$step eq "clock"} {
 if {$step eq "electrical"} {
   # Slew and capacitance on the routed wires
   # Func hold is left to the repair at global route, which met it at ff in run signoff-a. This step runs after the
-  # shift hold repair, so its first report also shows what that repair cost func setup.
+  # shift hold repair, so its first report also shows what that repair cost func setup. It also runs after the
+  # antenna diodes, which load the long nets, and the margin covers the gap between this extraction and the
+  # signoff command's, which left 51 pins at 1.50 to 1.52 ns without it (run eco-d).
   read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
   report_slack "Routed, func"
   start_repair
-  repair_design
+  repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   report_slack "After repair"
   finish_repair
 }

@@ -109,3 +109,33 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean; 22 antenna nets left
      - n/a
      - eco-c.rst
+   * - pinbuf-trial (SRAM pin buffers on the tree of signoff-a)
+     - a8ff4d0
+     - fill, partial sign-off (timing, electrical, antenna)
+     - +0.286
+     - 0
+     - +0.063 at ff (scan_shift)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - n/a
+     - pinbuf-trial.rst
+   * - signoff-b (``make signoff``, clean checkout)
+     - a8ff4d0
+     - GDS, whole sign-off and own checks
+     - +0.331
+     - 0
+     - +0.058 at ff (both modes)
+     - 0
+     - 0 (DRC deck), LVS clean, 0 antenna nets
+     - 493,847
+     - signoff-b.rst
+   * - eco-d (electrical repair after the diodes, on signoff-b)
+     - a8ff4d0, then ELECTRICAL_MARGIN
+     - fill, partial sign-off (timing, electrical, antenna)
+     - +0.332
+     - 0
+     - +0.058 at ff
+     - 0
+     - 0 antenna nets, 0 slew and capacitance misses
+     - n/a
+     - eco-d.rst

@@ -8,15 +8,16 @@ It is a flat sky130hd block with eight SRAM macros, running at 80 MHz (1,280 cyc
 period) with a 20 MHz register port. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![Placed KATSURA-BF, run place-h3-d35](doc/images/katsura_bf_placed.png)
+![Routed KATSURA-BF, run signoff-b](doc/images/katsura_bf_routed.png)
 
-The picture shows run place-h3-d35 after global placement (macros red, standard cells grey), drawn by
-`flow/layout_picture.py` from the placed DEF.
+The picture shows the routed block of run signoff-b (SRAMs pink, the clock pin mid north), drawn by
+OpenROAD's `save_image` in `flow/finish.tcl`.
 
-**Status: not signed off.** The block has been taken to GDS and `signoff run` has run whole on it
-(run signoff-a): 25 checks pass, DRC and LVS among them, and four fail (electrical, slack in
-`scan_shift`, antenna, clocks). Each miss stands in `signoff/pending` with its figure. The trunk misses
-its planned latency on the routed wires. `DOPPLER_HYPS` is 3.
+**Status: not signed off.** `make signoff` has run from a clean checkout to GDS and through the whole
+signoff command and the project's own checks (run signoff-b, commit a8ff4d0, 3 h 16 min). Timing in
+both modes at every corner, DRC, LVS, antennas, clocks, IR drop and the own checks pass, except for two
+misses that stand in `signoff/pending` with their figures: 244 pins over the slew limit and one over a
+capacitance limit at ss, and one clock sink of 5,949 below 2.9 ns. `DOPPLER_HYPS` is 3.
 
 **RTL freeze.** The RTL (`rtl/`, `design.json`) is frozen at commit ad14688. Nothing in the routed
 runs has called for an RTL change: the misses above are in the back end.
@@ -25,47 +26,39 @@ runs has called for an RTL change: the misses above are in the back end.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.252 / +2.231 / +2.924 ns | signoff-a, c42e2bd |
-| hold, `func`, ss / tt / ff | 0 ns | +0.344 / +0.154 / +0.070 ns | signoff-a, c42e2bd |
-| setup / hold, `scan_shift`, ss | 0 ns | +14.197 / -0.215 ns (5 endpoints) | signoff-a, c42e2bd |
-| busy cycles per range sample | at most 1,024 | 1,024 | signoff-a (bench), c42e2bd |
-| cycles per record | at most 20 | 19.9 | signoff-a (bench), c42e2bd |
-| idle standard-cell power over the inter-ping window | at most 15% of full load | 8.5% (tt, extracted parasitics) | checks/idle_power.py on signoff-a's netlist |
-| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | checks/stop_restart.py on signoff-a's netlist |
-| scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 mismatches | checks/scan_shift.py on signoff-a's netlist |
-| control outputs unknown after reset (four-state, Icarus) | none | `scan_out[7:4]` unknown at 646 of 804 sampled edges | checks/four_state.py on signoff-a's netlist |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.57 to 3.18 ns, 4,153 of 5,949 sinks below 2.9 | clock_latency on signoff-a |
-| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.615 ns / 2.74 to 2.92 ns | clock_latency on signoff-a |
-| utilization at global placement | 45% within 1 point | 44.87% without repair buffers, 45.21% with them | place-h3-d35, 0e796a9 |
-| outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um, mid north | signoff-a |
-| logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 | signoff-a (size) |
-| static IR drop per rail, feeds at the met5 strap ends | at most 3% | 0.43% (7.8 mV), estimate (typical SRAM views) | signoff-a |
-| DRC, LVS | clean | 0 markers, LVS clean | signoff-a |
-| antennas | clean | 23 nets over their ratio | signoff-a |
-| slew, capacitance | Liberty and SDC limits | 1,448 pins over 1.5 ns at ss, 10 over capacitance | signoff-a |
-| clock slew at tt | at most 150 ps | 152.45 ps on 26 sinks | signoff-a |
-| RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | signoff-a |
-| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff-a |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | signoff-a |
+| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.331 / +2.286 / +2.976 ns | signoff-b, a8ff4d0 |
+| hold, `func`, ss / tt / ff | 0 ns | +0.436 / +0.136 / +0.058 ns | signoff-b, a8ff4d0 |
+| setup / hold, `scan_shift`, ss (hold at ff) | 0 ns | +14.065 / +0.420 ns (+0.058 ns) | signoff-b, a8ff4d0 |
+| busy cycles per range sample | at most 1,024 | 1,024 | signoff-b (bench) |
+| cycles per record | at most 20 | 19.9 | signoff-b (bench) |
+| idle standard-cell power over the inter-ping window | at most 15% of full load | 8.9% (tt, extracted parasitics) | checks/idle_power.py in signoff-b |
+| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | checks/stop_restart.py in signoff-b |
+| scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 mismatches | checks/scan_shift.py in signoff-b |
+| control outputs unknown after reset (four-state, Icarus) | none | none in 804 sampled edges | checks/four_state.py in signoff-b |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.843 to 3.414 ns, 1 of 5,949 sinks below 2.9 | clock_latency in signoff-b |
+| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.572 ns / 3.138 to 3.163 ns | clock_latency in signoff-b |
+| utilization at global placement | 45% within 1 point | 44.87% without repair buffers | floorplan check in signoff-b |
+| outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um, mid north | signoff-b |
+| logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 | signoff-b (size) |
+| static IR drop per rail, feeds at the met5 strap ends | at most 3% | 0.43% (7.82 mV), estimate (typical SRAM views) | signoff-b |
+| DRC, LVS | clean | 0 markers, LVS clean | signoff-b |
+| antennas | clean | 0 nets | signoff-b |
+| slew, capacitance | Liberty and SDC limits | 244 pins over 1.5 ns at ss (worst 1.662 ns), 1 over capacitance | signoff-b |
+| clock slew at tt | at most 150 ps | 134.43 ps | signoff-b |
+| RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | signoff-b |
+| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff-b |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | signoff-b |
 
 Figures on paths through the SRAM pins, and the power and IR figures, rest on the macros' typical-only
 views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the table).
 
 ## Open items
 
-- Electrical: the long nets into the SRAM inputs, mostly the delay-line write data, carry the antenna
-  diodes of the ECO and reach 2.5 ns of slew at ss. 23 of them still break their antenna ratio.
-- `scan_shift` hold: five register-port input paths miss by up to 0.215 ns at ss.
-- Trunk latency: the tree was balanced on placement estimates of the clock wires, and the routed
-  regions come out 0.28 to 0.46 ns early. `flow/eco.tcl` has steps that add delay at each region's tap
-  on the routed wires and repair slew, capacitance and hold before the antenna rounds. In run eco-c they
-  brought every region mean to within 0.2 ns of the plan (3.01 to 3.12 ns, skew 0.491 ns, 2 of 5,949
-  sinks below 2.9 ns), cut the slew misses from 1,448 to 467 pins and met `scan_shift` hold, but a hold
-  buffer on `det_ready` cost 1.2 ns of setup (-0.795 ns at ss). So `ECO_STEPS` defaults to the antenna
-  rounds alone, the flow of run signoff-a, until that is mended.
-- One AON clock leaf drives 27 sinks and misses the 150 ps clock slew at tt by 2.45 ps.
-- The four-state check sees `scan_out[7:4]` unknown after reset in func, since chains 4 to 7 end on
-  G_MF flops that have no reset.
+- Electrical: the long nets that end on the SRAM input buffers still carry up to 69 antenna diodes from
+  global route, and 244 pins, all on such nets, reach 1.5 to 1.66 ns of slew at ss (run signoff-b).
+  One small gate, `_074238_/Y`, drives 16.03 fF against its 15.57 fF limit.
+- Trunk: one G_DS sink (`u_lane1.u_product_is.sum_row_q[9]`) sees its clock at 2.843 ns, below the
+  2.9 ns window. The ECO's trunk step adds delay only at a region's tap.
 - One mutant survives the bench: an inverted range tag bit of sum lane 0, which by the reasoning in
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
@@ -87,8 +80,8 @@ signoff/katsura_bf.toml --only lock,design,bench,coverage,mutants`, the flow thr
 | `make bench` | builds the testbench with Verilator and runs its ten runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan pdn place` | the flow stages, each with its checkpoint under `build/` |
-| `make scan-stitch cts global-route route eco final gds` | the back end after placement, each stage with its checkpoint; `ECO_STEPS="clock electrical shift_hold antenna"` adds the ECO steps of run eco-c |
-| `make signoff` | from a clean checkout to GDS, then `signoff run` whole and the project's own checks (`scripts/signoff_all.sh`); it takes about four hours |
+| `make scan-stitch cts global-route route eco final gds` | the back end after placement, each stage with its checkpoint; `ECO_STEPS` lists the ECO's steps in order |
+| `make signoff` | from a clean checkout to GDS, then `signoff run` whole and the project's own checks (`scripts/signoff_all.sh`); it took 3 h 16 min in run signoff-b |
 | `make handoff` | the hand-off views: GDS, abstract LEF, timing models and SPEF at ss and ff, netlist, SDC |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-scan-shift check-four-state check-idle-power check-stop-restart` | the project's own gate-level checks (`NETLIST=`, and `SPEF=` for idle power) |
