@@ -29,7 +29,6 @@ signoff: gds
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb
 
-# the README's picture, from the placed DEF
-layout-picture: $(PLACE_DIR)/$(DESIGN).odb
-	python3 flow/layout_picture.py $(PLACE_DIR)/$(DESIGN).def doc/images/katsura_bf_placed.png \
-	    $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))
+# the README's picture, drawn by flow/finish.tcl from the routed block
+layout-picture: $(FINAL_DIR)/$(DESIGN).odb
+	cp $(FINAL_DIR)/$(DESIGN).png doc/images/katsura_bf_routed.png

@@ -36,7 +36,8 @@ hold by up to 0.26 ns in shift (run backend-h4-trial).
 The tree is balanced on placement estimates of the clock wires, and the extracted routing is faster.
 So the ECO on the routed block measures each region again from an extraction and puts delay cells
 in front of its tap buffer until the region's mean reaches the plan, as long as its latest sink stays
-under 3.45 ns.
+under 3.45 ns. A clock buffer whose registers still see less than 2.95 ns then gets a ``clkbuf_2``
+ahead of it, under the same bound. The ``clk_cfg`` tree is left as it is.
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted

@@ -1,6 +1,4 @@
-# KATSURA-BF ECO on the routed block, one step a session (ECO_STEP): trunk delay to the plan, electrical repair
-# in func, hold repair in scan shift, then antenna diodes, each followed by incremental routing, and the
-# extraction ahead of each repair
+# KATSURA-BF ECO on the routed block, one step a session (ECO_STEP)
 set_thread_count $::env(ROUTE_THREADS)
 set step $::env(ECO_STEP)
 
@@ -135,6 +133,18 @@ if {$step eq "clock"} {
     }
     return $sinks
   }
+  proc delay_ahead {buffer master name} {
+    set iterm [$buffer findITerm A]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm X] connect $net
+    $inst setLocation {*}[$buffer getLocation]
+    $inst setPlacementStatus PLACED
+  }
   start_repair
   set count 0
   dict for {region entry} $plan {
@@ -148,22 +158,62 @@ if {$step eq "clock"} {
     set tap_buffer [$block findInst ${tap}_tap]
     foreach {master delay} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.18} {
       while {$need >= 0.5 * $delay && $room >= $delay} {
-        set iterm [$tap_buffer findITerm A]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_trunk_delay[incr count]]
-        set net [odb::dbNet_create $block eco_trunk_delay${count}_out]
-        $net setSigType CLOCK
-        [$inst findITerm A] connect [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-        [$inst findITerm X] connect $net
-        $inst setLocation {*}[$tap_buffer getLocation]
-        $inst setPlacementStatus PLACED
+        delay_ahead $tap_buffer $master eco_trunk_delay[incr count]
         set need [expr {$need - $delay}]
         set room [expr {$room - $delay}]
       }
     }
   }
   puts "Trunk delay cells added: $count"
+
+  # Window over all sinks
+  # The tree's own window pass worked on placement estimates, and one G_DS leaf still came out at 2.843 ns
+  # on the routed wires (run signoff-b). A clock buffer that drives a register whose clock arrives below
+  # 2.95 ns gets a clock buffer ahead of it, as long as the latest sink below it stays under 3.45 ns. The
+  # clk_cfg tree has no window and keeps its own root delay.
+  set cfg_sinks {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clk_cfg_mux.* [$inst getName]]} {
+      foreach pin [tree_sinks [[$inst findITerm X] getNet]] {
+        dict set cfg_sinks $pin 1
+      }
+    }
+  }
+  if {[dict size $cfg_sinks] == 0} {
+    error "no clk_cfg sinks found below u_clk_cfg_mux"
+  }
+  set leaf_count 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {![is_tree_cell $inst] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+        [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set direct 0
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && ![is_tree_cell $load] && ![string match *__diode_* [[$load getMaster] getName]]} {
+        incr direct
+      }
+    }
+    if {$direct == 0} {
+      continue
+    }
+    set sinks [tree_sinks [$output getNet]]
+    if {[dict exists $cfg_sinks [lindex $sinks 0]]} {
+      continue
+    }
+    set arrivals [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    while {$low < 2.95 && $high + 0.18 < 3.45} {
+      delay_ahead $inst sky130_fd_sc_hd__clkbuf_2 eco_leaf_delay[incr leaf_count]
+      puts [format "%s: earliest sink %.3f ns, latest %.3f ns, one clock buffer ahead" [$inst getName] $low $high]
+      set low [expr {$low + 0.18}]
+      set high [expr {$high + 0.18}]
+    }
+  }
+  puts "Leaf delay cells added: $leaf_count"
   finish_repair
 }
 

@@ -58,5 +58,24 @@ command's put them just over. The margin takes them and the capacitance pin. The
 mends the few nets that the new buffers reroute.
 
 **Fix.** ``ECO_STEPS`` is now ``clock shift_hold antenna electrical antenna`` with ``ELECTRICAL_MARGIN``
-of 10%. DRC, LVS and the rest of the sign-off were not run on these trials. The flow as a whole with
-this order has not yet run through ``make signoff``.
+of 10%.
+
+**The early sink.** A third trial, eco-d3, ran only the trunk step on the routed database of run
+signoff-b, with a window pass added after the region delays: a clock buffer that drives a clk_core
+register seen below 2.95 ns gets a ``clkbuf_2`` ahead of it, as long as its latest sink stays under
+3.45 ns. ``checks/clock_latency.tcl`` then measured the result from a fresh extraction:
+
+::
+
+   clkbuf_4_4__f_clk_ds: earliest sink 2.824 ns, latest 3.203 ns, one clock buffer ahead
+   trunk_delay3: earliest sink 2.946 ns, latest 2.946 ns, one clock buffer ahead
+   PASS  G_DS mean 3.171 ns against a plan of 3.20 ns, 2661 sinks from 3.051 to 3.430 ns
+   PASS  every sink within 2.9 to 3.5 ns: 0 of 5949 outside
+   PASS  skew 0.429 ns, at most 0.6 ns
+
+Its first version also delayed the ``clk_cfg`` tree, which has no window and whose root delay is set
+for shift hold, so the pass now leaves every ``clk_cfg`` sink alone. The window pass is now part of the
+flow's trunk step.
+
+DRC, LVS and the rest of the sign-off were not run on these trials, and the flow as a whole with these
+changes has not yet run through ``make signoff``.

@@ -129,13 +129,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, 0 antenna nets
      - 493,847
      - signoff-b.rst
-   * - eco-d (electrical repair after the diodes, on signoff-b)
+   * - eco-d (electrical repair after the diodes, trunk window pass, on signoff-b)
      - a8ff4d0, then ELECTRICAL_MARGIN
      - fill, partial sign-off (timing, electrical, antenna)
      - +0.332
      - 0
      - +0.058 at ff
      - 0
-     - 0 antenna nets, 0 slew and capacitance misses
+     - 0 antenna nets, 0 slew and capacitance misses, 0 sinks outside the window
      - n/a
      - eco-d.rst

@@ -104,5 +104,9 @@ ns. The ECO's electrical step ran before the antenna rounds and found only 7 sle
 those diodes came later. The one early sink, ``u_lane1.u_product_is.sum_row_q[9]`` in G_DS, sits on a
 leaf that the trunk step cannot reach, since it only adds delay at a region's tap.
 
+The recording run ended ``SIGNOFF OPEN``: 28 checks passed, lock among them, and electrical stood open
+under its pending row.
+
 **Next.** Run eco-d moved the electrical step after the antenna rounds, on this run's routed database,
-with a 10% margin, and cleared every slew and capacitance miss.
+with a 10% margin, and cleared every slew and capacitance miss. Its third trial added a window pass to
+the trunk step, which brought the early sink into the window.

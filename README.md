@@ -15,9 +15,12 @@ OpenROAD's `save_image` in `flow/finish.tcl`.
 
 **Status: not signed off.** `make signoff` has run from a clean checkout to GDS and through the whole
 signoff command and the project's own checks (run signoff-b, commit a8ff4d0, 3 h 16 min). Timing in
-both modes at every corner, DRC, LVS, antennas, clocks, IR drop and the own checks pass, except for two
-misses that stand in `signoff/pending` with their figures: 244 pins over the slew limit and one over a
-capacitance limit at ss, and one clock sink of 5,949 below 2.9 ns. `DOPPLER_HYPS` is 3.
+both modes at every corner, DRC, LVS, antennas, clock slew, IR drop and the own checks pass, except for
+two misses that stand in `signoff/pending` with their figures: 244 pins over the slew limit and one
+over a capacitance limit at ss, and one clock sink of 5,949 below 2.9 ns. A second signoff run on the
+same build, with that pending list, ended `SIGNOFF OPEN` (28 checks passed, electrical open) and wrote
+`runs/signoff.csv`. The flow has since changed in its ECO (run eco-d), which cleared both misses in
+partial checks on the routed database of signoff-b. That flow has not yet run whole. `DOPPLER_HYPS` is 3.
 
 **RTL freeze.** The RTL (`rtl/`, `design.json`) is frozen at commit ad14688. Nothing in the routed
 runs has called for an RTL change: the misses above are in the back end.
@@ -54,11 +57,16 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
 
 ## Open items
 
-- Electrical: the long nets that end on the SRAM input buffers still carry up to 69 antenna diodes from
-  global route, and 244 pins, all on such nets, reach 1.5 to 1.66 ns of slew at ss (run signoff-b).
-  One small gate, `_074238_/Y`, drives 16.03 fF against its 15.57 fF limit.
-- Trunk: one G_DS sink (`u_lane1.u_product_is.sum_row_q[9]`) sees its clock at 2.843 ns, below the
-  2.9 ns window. The ECO's trunk step adds delay only at a region's tap.
+- Electrical: in run signoff-b the long nets that end on the SRAM input buffers still carry up to 69
+  antenna diodes from global route, and 244 pins, all on such nets, reach 1.5 to 1.66 ns of slew at
+  ss. One small gate, `_074238_/Y`, drives 16.03 fF against its 15.57 fF limit. The ECO now repairs
+  slew and capacitance after the diodes with a 10% margin, which cleared both in run eco-d (timing,
+  electrical and antenna checks only).
+- Trunk: in run signoff-b one G_DS sink (`u_lane1.u_product_is.sum_row_q[9]`) sees its clock at
+  2.843 ns, below the 2.9 ns window. The ECO's trunk step now also delays such a leaf, which put every
+  sink in the window in run eco-d (skew 0.429 ns), measured on the trunk step's output alone.
+- The SRAM input buffers are `buf_2`, whose gate area (0.159 um2) still calls for many diodes on a
+  0.7 mm net. A larger buffer there, or a repeater on such nets, would need fewer.
 - One mutant survives the bench: an inverted range tag bit of sum lane 0, which by the reasoning in
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
