@@ -155,5 +155,5 @@ session of its own, so that the fast model does not take the slow corner's delay
 
 The timing models are written with the SDC's ``sky130_fd_sc_hd__buf_2`` driving cell on every input,
 so the clock arrival inside them includes that cell. The block is not signed off yet: the misses of
-run signoff-a are listed in ``signoff/pending``, and the routed trunk is early against its plan.
-Every figure on the SRAM pins rests on the macros' typical-only model, so it is an estimate.
+run signoff-b are listed in ``signoff/pending``. Every figure on the SRAM pins rests on the macros'
+typical-only model, so it is an estimate.

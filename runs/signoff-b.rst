@@ -105,7 +105,8 @@ those diodes came later. The one early sink, ``u_lane1.u_product_is.sum_row_q[9]
 leaf that the trunk step cannot reach, since it only adds delay at a region's tap.
 
 The recording run ended ``SIGNOFF OPEN``: 28 checks passed, lock among them, and electrical stood open
-under its pending row.
+under its pending row. ``make handoff`` on the same build then wrote every hand-off view (GDS, abstract
+LEF, timing models and SPEF at ss and ff, netlist, SDC) without rebuilding a stage.
 
 **Next.** Run eco-d moved the electrical step after the antenna rounds, on this run's routed database,
 with a 10% margin, and cleared every slew and capacitance miss. Its third trial added a window pass to
