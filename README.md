@@ -70,8 +70,8 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
 - One mutant survives the bench: an inverted range tag bit of sum lane 0, which by the reasoning in
   the specification can change no output, but which the sign-off proof did not settle.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI takes about 30 minutes on a clean clone (1,785 s at eed5ca6 with an empty HOME, all six steps
-  passing; the flow through global placement took 1,612 s of it), longer than the 20 minutes aimed at.
+- CI takes about 27 minutes on a clean clone (1,605 s at f5b0d34 with an empty HOME, all six steps
+  passing; the flow through global placement took 1,422 s of it), longer than the 20 minutes aimed at.
 
 ## Using it
 
