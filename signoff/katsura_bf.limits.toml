@@ -66,3 +66,8 @@ max = 1024
 [[goal]]
 figure = "bench_cycles_per_record"
 max = 20.0
+
+# outline at RTL freeze: the 3:2 die that 45% starting utilization gives, 2,733.78 x 1,822.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 4983000
