@@ -126,7 +126,13 @@ set failed 0
 if {[llength $gate_pins] != 3} {
   fail_run "found [llength $gate_pins] of the 3 regional gates on the clk_core trunk"
 }
-dict set measured Gates [list {*}[summary [arrivals $gate_pins]] --]
+lassign [summary [arrivals $gate_pins]] mean low high
+set target [lindex [dict get $plan Gates] 1]
+set pass [expr {abs($mean - $target) <= $mean_tolerance}]
+puts [format "%s  Gates mean %.3f ns against a plan of %.2f ns, 3 gates from %.3f to %.3f ns" \
+  [expr {$pass ? "PASS" : "FAIL"}] $mean $target $low $high]
+dict set measured Gates [list $mean $low $high [expr {$pass ? "pass" : "fail"}]]
+set failed [expr {$failed || !$pass}]
 
 set all_pins {}
 set all_values {}

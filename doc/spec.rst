@@ -667,8 +667,8 @@ Clock trunk plan
 This is the plan that the routed clock tree is held to. ``clk_core`` enters mid north. The root mux
 sits at the pin, and delay is added at the root, ahead of the gates, to bring the natural tree up to
 the planned latency. The three gates sit in one cluster just south of the clock pin, early on the
-trunk, and their clock inputs see about 1.0 ns. From the cluster each region has its own branch of
-about 2.2 ns. The AON branch leaves the trunk at the same point through a buffer, so all four
+trunk, and their clock inputs see about 0.4 ns. From the cluster each region has its own branch of
+about 2.8 ns, delay cells behind its gate included. The AON branch leaves the trunk at the same point through a buffer, so all four
 branches start together.
 
 How the script builds this plan, and the measured latency of each region on the routed block, are
@@ -683,15 +683,18 @@ tree is small and has no latency target.
 
 The gate enables pay for the early gates. ``ds_en_q`` and the other enable registers are AON flops,
 so they launch at 3.2 ns, and the gate latch closes at its clock input's rising edge at about
-1.0 ns in the next cycle. That leaves
+0.4 ns in the next cycle. That leaves
 
-   12.5 + 1.0 - 3.2 - 0.375 = 9.9 ns
+   12.5 + 0.4 - 3.2 - 0.375 = 9.3 ns
 
-for clock-to-output, the wire to the cluster and the gate's setup. We place the enable flops next to
+for clock-to-output, the wire to the cluster and the gate's setup. The plan first put the gates at
+1.0 ns (9.9 ns for this path), but delay ahead of the gates delays every region with them, and the
+regions' latest sinks bound it long before that (see the trunk plan table). The Gates row is held
+within 0.2 ns of its 0.40 ns plan, so this budget stays between 9.1 and 9.5 ns. We place the enable flops next to
 the cluster, so the long wire from ``ready_q`` at the east edge sits on the flop-to-flop path
 before them, which has the full cycle. The stop path is fixed at three edges (see `Stall`_), so it
 cannot take an extra register. Hold on the enable is safe by construction, since the enable
-changes at about 3.6 ns while the latch is closed from 1.0 ns to the falling edge at 7.25 ns.
+changes at about 3.6 ns while the latch is closed from 0.4 ns to the falling edge at 6.65 ns.
 
 Floorplan
 =========
@@ -811,11 +814,28 @@ in N, so that every read port faces the matched-filter band between them. A row 
    * - SRAM read-data capture register to the macro pins
      - beside the pins
 
-At global route every SRAM input whose driver lies more than 50 um away gets a buffer beside its
-pin, and so does every read-data pin whose net reaches a load more than 50 um away. An SRAM input is
-a met4 pin with a gate area of only 0.06 um2, so about 80 um of met4 into it breaks the antenna
-ratio. In the first routed runs the diodes that repaired such nets, up to 77 on one net, pushed their
-slew past the 1.5 ns limit at ss (run signoff-a). A read-data pin may drive at most 27.6 fF.
+At global route every SRAM input whose driver lies more than 50 um away gets a ``buf_8`` beside its
+pin, and every read-data pin whose net reaches a load more than 50 um away gets a ``buf_4``. An SRAM
+input is a met4 pin with a gate area of only 0.06 um2, so about 80 um of met4 into it breaks the
+antenna ratio. In the first routed runs the diodes that repaired such nets, up to 77 on one net,
+pushed their slew past the 1.5 ns limit at ss (run signoff-a). With a ``buf_2`` at the pin (gate
+area 0.16 um2) the same happened one step earlier, on nets of up to 0.7 mm that carried up to 69
+diodes in front of the buffer (run signoff-b). The ``buf_8`` has an input gate of 0.74 um2, so the
+net in front of it can be nearly five times as long before it needs a diode. A read-data pin may
+drive at most 27.6 fF.
+
+The other cause was length. Repair at placement only buffered a net where its slew or load
+demanded it, so many two-pin nets ran 0.5 to 1.8 mm between a repair buffer and one gate, and global
+route hung a diode on them every 10 to 20 um. So every repair step (placement, scan stitch, the tree
+step and global route) now also splits any net longer than 400 um. The length follows from the slew
+limit. A ``buf_2``, the weakest driver that repair leaves on a long net, reaches 1.5 ns at ss at
+about 200 fF. 400 um of met3 costs at most 86 fF (0.215 fF/um), and at one diode (0.98 fF) per
+10 um another 40 fF, which leaves a third of the load for the pins and the extracted wire's excess.
+In the global-route trial of this change (run wire-trial) the longest net into any macro was 626 um
+(``table_wdata``, which fans out to three macros), at most 16 diodes sat on one net against 55
+before, 92 nets carried more than four, and 10 pins were over the slew limit at ss on global-route
+parasitics with the diodes, against 209 with the ``buf_8`` alone. The electrical repair after the
+antenna rounds in the ECO stays in the flow behind this, with its 10% margin.
 
 Pins
 ----

@@ -5,9 +5,9 @@ How the trunk is built
 the pin. Its output runs through the root delay cells (``trunk_delay*``), if the plan needs any, to a
 cluster 40 um south of the pin. The cluster holds the three regional gates (``u_gate_in``,
 ``u_gate_ds``, ``u_gate_mf``), each followed by a strong tap buffer (``clk_in_tap``, ``clk_ds_tap``,
-``clk_mf_tap``), and the AON tap buffer (``clk_core_aon_tap``). The root delay is sized so that the
-clock inputs of the cluster see about 1.0 ns at ss, unless a region would then pass its plan or
-push its latest sink past 3.45 ns. The output of each tap buffer is the tap net of one region, and
+``clk_mf_tap``), and the AON tap buffer (``clk_core_aon_tap``). Delay goes in at the root only
+while the clock inputs of the cluster are short of the Gates row's plan and no region would then
+pass its own plan or push its latest sink past 3.45 ns. The output of each tap buffer is the tap net of one region, and
 clock tree synthesis builds one tree on each tap net, in clusters of at most 26 sinks within
 120 um. A region whose tree is shorter than the plan gets delay cells between its gate and its tap
 buffer, under the same two bounds.
@@ -26,7 +26,7 @@ Every clk_core sink must see 2.9 to 3.5 ns at ss (1.60 V, 100 C), so the skew ov
 at most 0.6 ns, and the mean of each region must lie within 0.2 ns of its plan. Latencies are the
 propagated clock arrival at the sink from the ``clk_core`` port, with the port's driving cell,
 without the timing derates. The gate enables are launched at about 3.2 ns by AON flops and are
-captured at about 1.0 ns, so that path gives up 2.2 ns of the cycle. The ``clk_cfg`` tree is
+captured at the gates' own arrival in the next cycle, so that path gives up the difference. The ``clk_cfg`` tree is
 built from ``u_clk_cfg_mux`` at the south edge and has no latency target in func. In scan shift
 both roots carry ``clk_scan``, and data from the ``clk_cfg`` registers reaches ``clk_core``
 registers, so the ``clk_cfg`` tree gets delay cells at its root until its mean lies about 0.1 ns
@@ -50,7 +50,7 @@ its plan and the skew is 0.572 ns, but one G_DS sink (``u_lane1.u_product_is.sum
    ======  =============  ================  =========  =========  ========  ========  ======
    Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
    ======  =============  ================  =========  =========  ========  ========  ======
-   Gates   clk_core_root  cluster           1.00       0.37       0.37      0.37      --
+   Gates   clk_core_root  cluster           0.40       0.37       0.37      0.37      --
    AON     clk_core_aon   clk_core_aon_tap  3.20       3.15       3.05      3.41      pass
    G_IN    clk_in         u_gate_in         3.20       3.14       3.00      3.39      pass
    G_DS    clk_ds         u_gate_ds         3.20       3.16       2.84      3.37      pass
@@ -58,5 +58,11 @@ its plan and the skew is 0.572 ns, but one G_DS sink (``u_lane1.u_product_is.sum
    All     clk_core       sinks             3.20       3.15       2.84      3.41      fail
    ======  =============  ================  =========  =========  ========  ========  ======
 
-The Gates row gives the arrival at the clock inputs of the cluster and is not judged. The All row
+The Gates row gives the arrival at the clock inputs of the cluster. The plan first put it at
+1.0 ns, but the tree step never got there: in run signoff-b it added no delay ahead of the gates,
+because a region's latest sink would have passed 3.45 ns first, and the gates saw 0.37 ns. So the
+plan now takes the arrival that the root mux and the 40 um to the cluster give, 0.40 ns, and the row
+is judged like a region, within 0.2 ns of its plan. What that arrival sets is the enable path from
+the AON flops (see the clock gate budget in the specification): at 0.2 to 0.6 ns it leaves 9.1 to
+9.5 ns for clock-to-output, wire and the gate's setup, and the hold margin stays above 2.9 ns. The All row
 holds every sink to the 2.9 to 3.5 ns window, and its result also covers the skew.

@@ -67,7 +67,7 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 
 $(SCAN_STITCH_DIR)/inputs.md5: $(BACKEND_INPUT) $(FLOW_DIR)/scan_stitch.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call record_inputs,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_WIRE_LENGTH))
 
 $(SCAN_STITCH_DIR)/$(DESIGN).odb: $(SCAN_STITCH_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
@@ -76,16 +76,16 @@ $(SCAN_STITCH_DIR)/$(DESIGN).odb: $(SCAN_STITCH_DIR)/inputs.md5
 
 $(CTS_DIR)/inputs.md5: $(SCAN_STITCH_DIR)/$(DESIGN).odb $(FLOW_DIR)/cts.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_WIRE_LENGTH))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	CTS_INPUT=$(SCAN_STITCH_DIR)/$(DESIGN).odb MODE=func $(call timed,cts) $(OPENROAD) -log $(CTS_DIR)/cts.log $(FLOW_DIR)/cts.tcl
 
-$(GRT_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_route.tcl \
+$(GRT_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/net_report.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
 	$(call record_inputs,$(SRAM_PIN_REACH) $(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
-	  $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	  $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_WIRE_LENGTH))
 
 $(GRT_DIR)/$(DESIGN).odb: $(GRT_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
@@ -121,7 +121,7 @@ $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.md5
 	done; \
 	cp $$input $@
 
-$(FINAL_DIR)/inputs.md5: $(ECO_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
+$(FINAL_DIR)/inputs.md5: $(ECO_DIR)/$(DESIGN).odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/net_report.tcl $(RC_MAX) $(MACRO_LEFS) FORCE
 	$(call record_inputs,final)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.md5

@@ -467,7 +467,7 @@ puts [format "clk_cfg tree with root delay: mean %.3f ns, %.3f to %.3f ns" $cfg_
 # Timing repair after the tree
 read_constraints
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

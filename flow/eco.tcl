@@ -239,10 +239,42 @@ if {$step eq "shift_hold"} {
   # (run eco-c).
   read_sdc $::env(CONSTRAINTS_DIR)/scan_shift.sdc
   report_slack "Routed, scan_shift"
+  puts "Hold from the input ports before the repair:"
+  report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format end
+
+  # The port nets and the nets behind the port buffers carry func paths with the tightest budgets (det_ready has
+  # 4.0 ns), so no hold cell may go on them.
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend port_nets $net
+    foreach iterm [$net getITerms] {
+      if {![string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend port_nets [$output getNet]
+      }
+    }
+  }
+  foreach net $port_nets {
+    $net setDoNotTouch 1
+  }
+  puts "Nets held out of hold repair at the input ports: [llength $port_nets]"
+
   start_repair
   repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
   report_slack "After shift hold repair"
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
   finish_repair
+  puts "Hold from the input ports after the repair:"
+  report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format end
 }
 
 if {$step eq "antenna"} {

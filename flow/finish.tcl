@@ -37,5 +37,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $out.func.ss.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $out.func.ss.rpt
 puts [format "func at ss, extracted: worst setup slack %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+source $::env(FLOW_DIR)/net_report.tcl
+report_macro_nets "Final, extracted at ss"
 
 save_image -resolution 4.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out.png

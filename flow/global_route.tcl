@@ -41,8 +41,10 @@ proc report_slack {title} {
 # Buffers at the SRAM pins
 # An SRAM input has a gate area of only 0.06 um2 and its pin is on met4, so about 80 um of met4 into it breaks the
 # antenna ratio. In the first routed runs the diodes that repaired such nets, up to 77 on one net, pushed their
-# slew past 1.5 ns at ss. A buffer beside every input pin whose driver is far away keeps that run short. A read
-# data pin drives at most 27.6 fF, so one whose net reaches a distant load gets a buffer too.
+# slew past 1.5 ns at ss. A buffer beside every input pin whose driver is far away keeps that run short. It is a
+# buf_8, whose input gate (0.74 um2) is nearly five times that of a buf_2, so the long net in front of it needs
+# few diodes or none. A read data pin drives at most 27.6 fF, so one whose net reaches a distant load gets a
+# buffer too.
 set dbu [$block getDbUnitsPerMicron]
 set pin_reach [expr {$::env(SRAM_PIN_REACH) * $dbu}]
 proc pin_center {iterm} {
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     if {[$iterm isInputSignal]} {
       incr input_buffers
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin -location $location \
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -location $location \
         -buffer_name sram_input$input_buffers -net_name sram_input${input_buffers}_net
     } else {
       incr output_buffers
@@ -106,7 +108,7 @@ report_slack "After global route"
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -114,6 +116,8 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_slack "After repair at global route"
+source $::env(FLOW_DIR)/net_report.tcl
+report_macro_nets "Before antenna repair"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
@@ -122,5 +126,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement
 report_slack "After antenna repair"
+estimate_parasitics -global_routing
+report_macro_nets "After antenna repair"
 
 write_db $out/$::env(DESIGN).odb

@@ -41,9 +41,11 @@ set core [$block getCoreArea]
 puts [format "Utilization at global placement %.2f%%" [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]]
 
 # Electrical repair
+# Long nets get repeaters here, not only where slew demands them, because global route later hangs antenna
+# diodes on every long run and their load broke the slew limit on nets of 0.5 to 0.7 mm (run signoff-b).
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 set out $::env(PLACE_DIR)/$::env(DESIGN)
 write_db $out.odb

@@ -292,7 +292,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 check_placement
 

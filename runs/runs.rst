@@ -139,3 +139,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 antenna nets, 0 slew and capacitance misses, 0 sinks outside the window
      - n/a
      - eco-d.rst
+   * - wire-trial (``buf_8`` at the SRAM inputs, 400 um wire limit in every repair)
+     - f5b0d34, then the flow change
+     - global route
+     - +0.040
+     - 0
+     - +0.100 at ff
+     - 0
+     - not routed; 10 slew misses at ss on global-route parasitics
+     - 506,232 (without taps)
+     - wire-trial.rst

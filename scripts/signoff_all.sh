@@ -14,8 +14,13 @@ run_step() {
     shift
     local start=$(date +%s)
     "$@" >"$out/$name.log" 2>&1
-    local status=$?
-    local seconds=$(( $(date +%s) - start ))
+    echo "$? $(( $(date +%s) - start ))" >"$out/$name.status"
+}
+
+report_step() {
+    local name=$1
+    local status=1 seconds=0
+    [ -s "$out/$name.status" ] && read -r status seconds <"$out/$name.status"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS $name ($seconds s)"
@@ -27,16 +32,29 @@ run_step() {
     tail -n 12 "$out/$name.log" | sed 's/^/    /'
 }
 
+rm -f "$out"/*.status
+
+# The signoff command runs beside the own checks, which read only the routed netlist and database.
 # SIGNOFF OPEN (every miss is in signoff/pending) exits 0 and counts as a pass here; the README says which rows stand.
-run_step signoff signoff run signoff/katsura_bf.toml -j 8 --out build/signoff/katsura_bf
+run_step signoff signoff run signoff/katsura_bf.toml -j 8 --out build/signoff/katsura_bf &
+signoff_job=$!
 
 final=build/final/katsura_bf
+own_checks=(scan-shift four-state idle-power stop-restart clock-latency floorplan)
 run_step scan-shift make check-scan-shift NETLIST=$final.v
 run_step four-state make check-four-state NETLIST=$final.v
 run_step idle-power make check-idle-power NETLIST=$final.v SPEF=$final.spef
 run_step stop-restart make check-stop-restart NETLIST=$final.v
 run_step clock-latency make check-clock-latency
 run_step floorplan make check-floorplan
+wait $signoff_job
+
+# Worst paths for the run's record, from the signoff command's own reports and parasitics
+run_step path-excerpts make path-excerpts
+
+for name in signoff "${own_checks[@]}" path-excerpts; do
+    report_step "$name"
+done
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
