@@ -7,6 +7,7 @@ include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/excerpts.mk
 
 SIGNOFF_CONFIG := signoff/katsura_bf.toml

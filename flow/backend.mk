@@ -56,7 +56,7 @@ HANDOFF_DIR     := $(BUILD_DIR)/handoff
 export SRAM_PIN_REACH BACKEND_INPUT TRUNK_PLAN CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN
 export DRT_END_ITERATION ROUTE_THREADS SHIFT_HOLD_MARGIN ELECTRICAL_MARGIN ECO_ANTENNA_ROUNDS ECO_DIR FAST_LIB RC_MAX RC_MIN SCAN_STITCH_DIR SCAN_DIR CTS_DIR GRT_DIR ROUTE_DIR FINAL_DIR HANDOFF_DIR
 
-.PHONY: scan-stitch cts global-route route eco final gds handoff check-clock-latency
+.PHONY: scan-stitch cts global-route route eco final gds check-clock-latency
 scan-stitch: $(SCAN_STITCH_DIR)/$(DESIGN).odb
 cts: $(CTS_DIR)/$(DESIGN).odb
 global-route: $(GRT_DIR)/$(DESIGN).odb
@@ -139,14 +139,6 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).ly
 	$(call timed,gds) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/$(DESIGN).lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
-
-# Hand-off views: GDS, abstract, timing models and parasitics at ss and ff, netlist and constraints
-handoff: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	for corner in ss ff; do \
-	  HANDOFF_CORNER=$$corner $(OPENROAD) -log $(HANDOFF_DIR)/handoff.$$corner.log $(FLOW_DIR)/handoff.tcl || exit 1; \
-	done
-	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 
 # Clock latency of the routed block against the trunk plan
 check-clock-latency: $(FINAL_DIR)/$(DESIGN).odb
