@@ -1217,11 +1217,83 @@ The whole sign-off ran once, on the routed block (run signoff-a). Its function a
      - pass, 85 crossings, each under a listed entry
      - signoff-a
 
-One mutant survives: lane 0's range tag register (``u_lane0.sum_m_q[5]``) inverted. The inverted
-bit also feeds the register's own hold path, so it toggles on every G_DS edge while held, and the beam
-combine takes the tag exactly five edges after it is loaded, an odd count, which restores the true
-value. No output can differ, but the sign-off proof did not settle it within its time limit, so it
-stays listed as a survivor. A second survivor at ede7486 (the REQUEST match of the register port's
+One mutant survives: lane 0's range tag register (``u_lane0.sum_m_q[5]``) inverted at its output.
+The inverted bit also feeds the register's own hold path, so it toggles on every G_DS edge while the
+tag is held. The beam combine loads the tag into ``beam_m_q`` on the sixth G_DS edge after the lane
+loads it, so the lane register holds it through five edges, an odd count, and the combine receives
+the true value. No output can then differ. The sign-off proof does not decide this within its time
+limit, so the testbench checks the premise on the RTL. Probes bound into the sequencer, the sum
+lanes and the beam combine count, for every load of each lane's tag register, the G_DS edges that it
+holds before the combine takes it. They assert that the count is five, that the tag taken is the one
+loaded, and that neither the lane's nor the combine's tag register changes between its loads. A tag
+that the clear of the next arm drops after an overrun abort, or that a core reset drops, is counted
+as dropped. A run fails if a lane has no tag taken. ``backpressure`` and ``stop_phases`` must also
+hold a tag across a G_DS stop, ``overrun`` must meet one at an abort, and ``reset_core`` at a core
+reset, which it gets from a reset 4 cycles after a record while the engine runs. The probes are
+compiled only by ``make bench`` (define ``RTL_PROBES``), because sign-off builds the same bench on
+the gate-level and mutated netlists, which have no such names, and accepts no bench that reaches
+inside the design. Those builds print that the check is not run, and so does sign-off's bench check
+on the RTL. In run bench-tag every load in the ten runs was taken after exactly five held edges or
+dropped, in each of the three lanes alike:
+
+.. list-table:: Range tag loads per lane, run bench-tag
+   :header-rows: 1
+   :widths: 22 13 13 26 26
+
+   * - run
+     - loads
+     - taken
+     - taken after a stop (longest)
+     - dropped
+   * - ``workload``
+     - 4,096
+     - 4,096
+     - 0
+     - 0
+   * - ``backpressure``
+     - 1,536
+     - 1,536
+     - 82 (40 cycles)
+     - 0
+   * - ``stop_phases``
+     - 1,024
+     - 1,024
+     - 28 (20 cycles)
+     - 0
+   * - ``overrun``
+     - 2,344
+     - 2,326
+     - 3, on the clear edge after an abort (543 cycles)
+     - 18 by aborts
+   * - ``reset_core``
+     - 601
+     - 600
+     - 0
+     - 1 by a core reset
+   * - ``reset_cfg``
+     - 1,280
+     - 1,280
+     - 0
+     - 0
+   * - ``registers``
+     - 256
+     - 256
+     - 0
+     - 0
+   * - ``dr1``
+     - 3,072
+     - 3,072
+     - 0
+     - 0
+   * - ``dr7``, ``saturation``
+     - 1,024 each
+     - 1,024 each
+     - 0
+     - 0
+
+The premise held for every load, so we treat the mutant as equivalent, and no test can kill it. The
+sign-off proof still leaves it undecided, so it stays listed as a survivor (run mutants-tag, 29 of 30
+and 20 of 20 caught). A second survivor at ede7486 (the REQUEST match of the register port's
 reset-seen logic) is caught since 4084ea1 by a request made well after an idle core reset.
 
 References

@@ -38,6 +38,11 @@ signoff run signoff/katsura_bf.toml --only lock,design,bench,coverage,mutants -j
     >build/ci/signoff-function.log 2>&1 &
 function_pid=$!
 
+# the RTL bench with its range tag probes, which the signoff command's bench builds leave out
+bench_start=$(date +%s)
+make bench >build/ci/bench.log 2>&1 &
+bench_pid=$!
+
 run_step model-test make model-test
 run_step model-check make model-check
 run_step flow-place make place
@@ -46,6 +51,9 @@ run_step signoff-early bash -c 'signoff run signoff/katsura_bf.toml --early buil
     cat build/ci/early.out
     [ $status -eq 0 ] && tail -n 1 build/ci/early.out | grep -q "^SIGNOFF PARTIAL"'
 run_step floorplan-check make check-floorplan
+
+wait "$bench_pid"
+record bench $? $(( $(date +%s) - bench_start ))
 
 wait "$function_pid"
 function_status=$?

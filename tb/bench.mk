@@ -16,8 +16,9 @@ BENCH_MODELS := $(BENCH_CELL_DIR)/primitives.v \
                 $(BENCH_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_SOURCES := $(wildcard rtl/*.sv) tb/katsura_bf_tb.sv
 
+# RTL_PROBES binds the bench's range tag probes into the RTL, which only these builds may do.
 BENCH_FLAGS := --binary --timing -j 4 --top-module katsura_bf_tb --timescale 1ns/1ps \
-               -DFUNCTIONAL -DUNIT_DELAY= -Wno-fatal -Wno-lint -Wno-style
+               -DFUNCTIONAL -DUNIT_DELAY= -DRTL_PROBES -Wno-fatal -Wno-lint -Wno-style
 
 BENCH_SIM := $(BENCH_DIR)/obj/katsura_bf_tb
 BENCH_RANDOM_SIM := $(BENCH_DIR)/random/katsura_bf_tb

@@ -2,6 +2,56 @@
 // compared bit-exactly with the reference model's cases in tests/cases.
 `timescale 1ns/1ps
 
+// Range tag hand-over between the sum lanes and the beam combine, filled by the probes bound
+// into the RTL at the end of this file. RTL_PROBES is defined by tb/bench.mk alone, because
+// sign-off builds this bench on the RTL, the gate-level netlists and mutated netlists, where no
+// bench may reach inside the design.
+`ifdef RTL_PROBES
+package range_tag;
+
+  // Lane 0's tag register also feeds its own hold path, so an inverted output would toggle on
+  // every G_DS edge it holds. The tag comes through intact only after an odd count.
+  localparam int HELD_EDGES = 5;
+  localparam int LANES = 3;
+
+  // a tag is {range, beam}
+  typedef struct {
+    realtime at;
+    logic [17:0] tag;
+  } take_t;
+
+  function automatic string describe(input logic [17:0] tag);
+    return $sformatf("range %0d beam %0d", tag[17:6], tag[5:0]);
+  endfunction
+
+  int lanes_bound = 0;
+  int combines_bound = 0;
+  int sequencers_bound = 0;
+  realtime core_period = 12.5;
+  realtime last_abort = -1.0;
+
+  // every edge at which the beam combine takes lane 0's tag, with the tag it takes
+  take_t takes [$];
+
+  // tag in flight and the fate of every load, per lane
+  bit in_flight [LANES] = '{default: 1'b0};
+  int held [LANES] = '{default: 0};
+  logic [17:0] tag [LANES] = '{default: '0};
+  realtime loaded_at [LANES] = '{default: 0.0};
+  realtime last_clear [LANES] = '{default: -1.0};
+  int next_take [LANES] = '{default: 0};
+  int loads [LANES] = '{default: 0};
+  int taken [LANES] = '{default: 0};
+  int taken_stopped [LANES] = '{default: 0};
+  int taken_at_clear [LANES] = '{default: 0};
+  int longest_stop [LANES] = '{default: 0};
+  int dropped_abort [LANES] = '{default: 0};
+  int dropped_reset [LANES] = '{default: 0};
+  int frozen [LANES] = '{default: 0};
+
+endpackage
+`endif
+
 module katsura_bf_tb;
 
   localparam int ELEMENTS = 48;
@@ -847,6 +897,8 @@ module katsura_bf_tb;
     fail("no record could be kept waiting at the port");
   endtask
 
+  int tag_reset_phase = 4;
+
   task automatic test_reset_core();
     watchdog_cycles = 100000;
     fe_filler = 1'b1;
@@ -865,6 +917,22 @@ module katsura_bf_tb;
     host_start_now = 1'b1;
     reg_expect(ADDR_PING_LEN, 32'h0, "access in the first cycle after a core reset");
     check_reset_values("registers after a core reset in a ping");
+
+    // While the engine runs, with a range tag between its load in the sum lanes and its take at
+    // the beam combine. The lanes hold one in flight from 1 to 6 cycles after a record, so the
+    // reset comes at 4.
+    void'($value$plusargs("tag_reset_phase=%d", tag_reset_phase));
+    start_ping("short", 1'b0);
+    wait_records(BEAMS + 8, 3 * SAMPLE_CYCLES);
+    while (cycle < record_cycle[BEAMS + 7] + tag_reset_phase) @(posedge clk_core);
+    #(2.9);
+    fork
+      core_reset_pulse(71.3);
+      expect_no_more();
+    join
+    fe_queue(0, 0, SAMPLE_CYCLES);
+    host_start_now = 1'b1;
+    reg_expect(ADDR_STATUS, 32'h0, "access in the first cycle after a core reset");
 
     // During register requests, at phases across the handshake
     for (int i = 0; i < 8; i++) core_reset_during_access(i);
@@ -1141,11 +1209,66 @@ module katsura_bf_tb;
     run_ping("saturation", 1'b1);
   endtask
 
+  // Range tag hand-over
+  // Every run that arms a ping must see tags taken in each lane, and the runs that stop, abort
+  // or reset the engine must meet a tag in flight there.
+  task automatic range_tag_summary();
+`ifdef RTL_PROBES
+    int stopped;
+    int aborted;
+    int reset;
+    if (range_tag::lanes_bound != range_tag::LANES || range_tag::combines_bound != 1 || range_tag::sequencers_bound != 1)
+      fail($sformatf("range tag: probes bound to %0d sum lanes, %0d beam combines and %0d sequencers, expected 3, 1 and 1",
+                     range_tag::lanes_bound, range_tag::combines_bound, range_tag::sequencers_bound));
+    stopped = 0;
+    aborted = 0;
+    reset = 0;
+    for (int lane = 0; lane < range_tag::LANES; lane++) begin
+      if (range_tag::in_flight[lane]) begin
+        if (range_tag::last_abort < range_tag::loaded_at[lane])
+          fail($sformatf("range tag: lane %0d, %s loaded at %0.1f ns was never taken", lane,
+                         range_tag::describe(range_tag::tag[lane]), range_tag::loaded_at[lane]));
+        range_tag::frozen[lane]++;
+      end
+      $display("%s%s", $sformatf("range tag: lane %0d, %0d loads: %0d taken after %0d held G_DS edges ", lane,
+                                 range_tag::loads[lane], range_tag::taken[lane], range_tag::HELD_EDGES),
+               $sformatf("(%0d across a stop, longest %0d cycles, %0d on a clear edge), %0d dropped by abort (%0d still frozen), %0d by reset",
+                         range_tag::taken_stopped[lane], range_tag::longest_stop[lane], range_tag::taken_at_clear[lane],
+                         range_tag::dropped_abort[lane] + range_tag::frozen[lane], range_tag::frozen[lane],
+                         range_tag::dropped_reset[lane]));
+      if (range_tag::loads[lane] != range_tag::taken[lane] + range_tag::dropped_abort[lane] + range_tag::frozen[lane]
+                                    + range_tag::dropped_reset[lane])
+        fail($sformatf("range tag: lane %0d, loads do not add up", lane));
+      if (range_tag::taken[lane] == 0) fail($sformatf("range tag: lane %0d, no tag was taken", lane));
+      if (range_tag::next_take[lane] != range_tag::takes.size())
+        fail($sformatf("range tag: lane %0d judged %0d of the beam combine's %0d takes", lane, range_tag::next_take[lane],
+                       range_tag::takes.size()));
+      stopped += range_tag::taken_stopped[lane];
+      aborted += range_tag::dropped_abort[lane] + range_tag::frozen[lane];
+      reset += range_tag::dropped_reset[lane];
+    end
+    case (test_name)
+      "backpressure", "stop_phases":
+        if (stopped == 0) fail("range tag: no tag was held across a G_DS stop");
+      "overrun":
+        if (aborted == 0) fail("range tag: no abort met a tag in flight");
+      "reset_core":
+        if (reset == 0) fail("range tag: no core reset met a tag in flight");
+      default: ;
+    endcase
+`else
+    $display("range tag: distance check not run, the bench is built without RTL_PROBES");
+`endif
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     full_tables = $test$plusargs("full_tables");
     verbose = $test$plusargs("verbose");
     power_up();
+`ifdef RTL_PROBES
+    range_tag::core_period = core_period;
+`endif
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
@@ -1163,6 +1286,7 @@ module katsura_bf_tb;
     // no record may follow
     repeat (200) @(negedge clk_core);
     if (received != expect_total) fail($sformatf("%0d records arrived, %0d expected", received, expect_total));
+    range_tag_summary();
     $display("SUMMARY test=%s pings=%0d records=%0d cfg_accesses=%0d cycles=%0d notes=%0d", test_name,
              pings_checked, records_checked, cfg_accesses, cycle, bench_notes);
     $display("FIGURE cycles %0d", cycle);
@@ -1232,3 +1356,218 @@ module det_checker (
   end
 
 endmodule
+
+// Range tag probes
+`ifdef RTL_PROBES
+bind sequencer range_tag_abort u_range_tag (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .abort (abort)
+);
+
+bind beam_combine range_tag_take u_range_tag (
+  .clk       (clk),
+  .sum_valid (sum_valid),
+  .sum_m     (sum_m),
+  .sum_beam  (sum_beam),
+  .beam_m_q  (beam_m_q),
+  .beam_b_q  (beam_b_q)
+);
+
+bind sum_lane range_tag_lane #(
+  .LANE (LANE)
+) u_range_tag (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .clear       (clear),
+  .issue_valid (issue_valid),
+  .issue_last  (issue_last),
+  .issue_m     (issue_m),
+  .issue_beam  (issue_beam),
+  .sum_m_q     (sum_m_q),
+  .sum_beam_q  (sum_beam_q)
+);
+
+module range_tag_abort (
+  input logic clk,
+  input logic rst_n,
+  input logic abort
+);
+
+  initial range_tag::sequencers_bound++;
+
+  always @(posedge clk) begin
+    if (rst_n && abort) range_tag::last_abort = $realtime;
+  end
+
+endmodule
+
+// The beam combine loads lane 0's tag into beam_m_q and beam_b_q at every G_DS edge with
+// sum_valid high, and takes the sums of lanes 1 and 2 on the same edge.
+module range_tag_take (
+  input logic        clk,
+  input logic        sum_valid,
+  input logic [11:0] sum_m,
+  input logic [5:0]  sum_beam,
+  input logic [11:0] beam_m_q,
+  input logic [5:0]  beam_b_q
+);
+
+  range_tag::take_t take;
+  bit taken_once = 1'b0;
+
+  initial range_tag::combines_bound++;
+
+  always @(posedge clk) begin
+    // The tag registers may change only on the takes seen here.
+    if (taken_once) begin
+      a_take_steady: assert ({beam_m_q, beam_b_q} == take.tag)
+        else $error("range tag: the beam combine holds %s at %0.1f ns, but its last take at %0.1f ns was %s",
+                    range_tag::describe({beam_m_q, beam_b_q}), $realtime, take.at, range_tag::describe(take.tag));
+    end
+
+    if (sum_valid) begin
+      take.at = $realtime;
+      take.tag = {sum_m, sum_beam};
+      range_tag::takes.push_back(take);
+      taken_once = 1'b1;
+    end
+  end
+
+endmodule
+
+// One sum lane: the G_DS edges that sum_m_q holds between each load and its take.
+// The edge is sampled on the rise and judged on the fall, when the beam combine's take of the
+// same edge has been posted whatever order the simulator ran the two probes in.
+module range_tag_lane #(
+  parameter int LANE = 0
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        clear,
+  input logic        issue_valid,
+  input logic        issue_last,
+  input logic [11:0] issue_m,
+  input logic [5:0]  issue_beam,
+  input logic [11:0] sum_m_q,
+  input logic [5:0]  sum_beam_q
+);
+
+  import range_tag::*;
+
+  bit edge_seen = 1'b0;
+  bit reset_seen = 1'b0;
+  realtime edge_at;
+  bit clear_at_edge;
+  bit load_at_edge;
+  logic [17:0] load_tag;
+  logic [17:0] held_tag;
+  bit take_at_edge;
+  logic [17:0] take_tag;
+  bit loaded_once = 1'b0;
+  logic [17:0] last_loaded;
+  realtime last_load_at;
+  int stop;
+
+  initial lanes_bound++;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      edge_seen = 1'b1;
+      edge_at = $realtime;
+      clear_at_edge = clear;
+      load_at_edge = issue_valid && issue_last;
+      load_tag = {issue_m, issue_beam};
+      held_tag = {sum_m_q, sum_beam_q};
+    end
+  end
+
+  always @(negedge rst_n) reset_seen = 1'b1;
+
+  always @(negedge clk) begin
+    // takes posted since the last edge
+    take_at_edge = 1'b0;
+    while (next_take[LANE] < takes.size()) begin
+      if (edge_seen && takes[next_take[LANE]].at == edge_at) begin
+        take_at_edge = 1'b1;
+        take_tag = takes[next_take[LANE]].tag;
+      end else begin
+        $error("range tag: lane %0d, the beam combine takes a tag at %0.1f ns, which is no G_DS edge of the lane", LANE,
+               takes[next_take[LANE]].at);
+      end
+      next_take[LANE]++;
+    end
+
+    if (edge_seen) begin
+      // The register may change only on the loads seen here, or the count below misses one.
+      if (loaded_once) begin
+        a_tag_steady: assert (held_tag == last_loaded)
+          else $error("range tag: lane %0d holds %s at %0.1f ns, but its last load at %0.1f ns was %s", LANE,
+                      describe(held_tag), edge_at, last_load_at, describe(last_loaded));
+      end
+
+      // take, counting the edges held before this one
+      if (take_at_edge) begin
+        if (!in_flight[LANE]) begin
+          $error("range tag: lane %0d, the beam combine takes %s at %0.1f ns with no load in flight", LANE,
+                 describe(take_tag), edge_at);
+        end else begin
+          a_tag_held: assert (held[LANE] == HELD_EDGES)
+            else $error("range tag: lane %0d, %s loaded at %0.1f ns is taken at %0.1f ns after %0d held G_DS edges, not %0d",
+                        LANE, describe(tag[LANE]), loaded_at[LANE], edge_at, held[LANE], HELD_EDGES);
+          a_tag_value: assert (held_tag == tag[LANE] && (LANE != 0 || take_tag == tag[LANE]))
+            else $error("range tag: lane %0d, %s loaded at %0.1f ns reads %s in the lane and %s at the beam combine when taken",
+                        LANE, describe(tag[LANE]), loaded_at[LANE], describe(held_tag), describe(take_tag));
+          stop = int'((edge_at - loaded_at[LANE]) / core_period) - (HELD_EDGES + 1);
+          if (stop > 0) taken_stopped[LANE]++;
+          if (stop > longest_stop[LANE]) longest_stop[LANE] = stop;
+          if (clear_at_edge) taken_at_clear[LANE]++;
+          taken[LANE]++;
+          in_flight[LANE] = 1'b0;
+        end
+      end
+
+      // The clear of an arm finds a tag in flight only after an abort froze the engine. A load
+      // on the clear edge itself comes from the issue stage that the abort froze.
+      if (clear_at_edge) begin
+        if (in_flight[LANE] || load_at_edge) begin
+          a_tag_abort: assert (last_abort > last_clear[LANE])
+            else $error("range tag: lane %0d, the clear at %0.1f ns drops a tag with no abort since the last clear",
+                        LANE, edge_at);
+          dropped_abort[LANE] += int'(in_flight[LANE]) + int'(load_at_edge);
+        end
+        in_flight[LANE] = 1'b0;
+        last_clear[LANE] = edge_at;
+      end
+
+      if (in_flight[LANE]) held[LANE]++;
+
+      if (load_at_edge) begin
+        loads[LANE]++;
+        loaded_once = 1'b1;
+        last_loaded = load_tag;
+        last_load_at = edge_at;
+        if (!clear_at_edge) begin
+          a_tag_free: assert (!in_flight[LANE])
+            else $error("range tag: lane %0d, %s loaded at %0.1f ns is overwritten at %0.1f ns before it is taken",
+                        LANE, describe(tag[LANE]), loaded_at[LANE], edge_at);
+          in_flight[LANE] = 1'b1;
+          held[LANE] = 0;
+          tag[LANE] = load_tag;
+          loaded_at[LANE] = edge_at;
+        end
+      end
+    end
+
+    // The valid flags reset under the tag, so it is never taken.
+    if (reset_seen && in_flight[LANE]) begin
+      dropped_reset[LANE]++;
+      in_flight[LANE] = 1'b0;
+    end
+
+    edge_seen = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+endmodule
+`endif
