@@ -41,21 +41,20 @@ ahead of it, under the same bound. The ``clk_cfg`` tree is left as it is.
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted
-as sinks. The figures now in the table are from run signoff-b. Every region lands within 0.07 ns of
-its plan and the skew is 0.572 ns, but one G_DS sink (``u_lane1.u_product_is.sum_row_q[9]``) sees
-2.843 ns, so the All row fails.
+as sinks. The figures now in the table are from run signoff-c (commit 7c79667). Every region lands
+within 0.12 ns of its plan, all 5,949 sinks lie within 2.97 to 3.44 ns, and the skew is 0.467 ns.
 
 .. table:: Trunk plan and measured latency at ss
 
    ======  =============  ================  =========  =========  ========  ========  ======
    Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
    ======  =============  ================  =========  =========  ========  ========  ======
-   Gates   clk_core_root  cluster           0.40       0.37       0.37      0.37      --
-   AON     clk_core_aon   clk_core_aon_tap  3.20       3.15       3.05      3.41      pass
-   G_IN    clk_in         u_gate_in         3.20       3.14       3.00      3.39      pass
-   G_DS    clk_ds         u_gate_ds         3.20       3.16       2.84      3.37      pass
-   G_MF    clk_mf         u_gate_mf         3.20       3.15       3.01      3.36      pass
-   All     clk_core       sinks             3.20       3.15       2.84      3.41      fail
+   Gates   clk_core_root  cluster           0.40       0.37       0.37      0.37      pass
+   AON     clk_core_aon   clk_core_aon_tap  3.20       3.08       2.97      3.28      pass
+   G_IN    clk_in         u_gate_in         3.20       3.14       3.00      3.37      pass
+   G_DS    clk_ds         u_gate_ds         3.20       3.17       3.06      3.44      pass
+   G_MF    clk_mf         u_gate_mf         3.20       3.09       3.00      3.28      pass
+   All     clk_core       sinks             3.20       3.13       2.97      3.44      pass
    ======  =============  ================  =========  =========  ========  ========  ======
 
 The Gates row gives the arrival at the clock inputs of the cluster. The plan first put it at
