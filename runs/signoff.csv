@@ -9,7 +9,7 @@ katsura_bf,bench_idle_start_ns,768788
 katsura_bf,cell_area_um2,507243
 katsura_bf,core_area_um2,4.88611e+06
 katsura_bf,die_area_um2,4.98237e+06
-katsura_bf,excepted_endpoints,2382
+katsura_bf,excepted_endpoints,2388
 katsura_bf,exceptions,12
 katsura_bf,hold_slack_ns,0.03777
 katsura_bf,max_delays_ns,52.5
@@ -17,5 +17,5 @@ katsura_bf,period_ns,12.5
 katsura_bf,power_mw,104.691
 katsura_bf,setup_slack_ns,0.0891
 katsura_bf,synth_cells,60572
-katsura_bf,timed_endpoints,25731
+katsura_bf,timed_endpoints,25734
 katsura_bf,wire_length_um,2.70122e+06
