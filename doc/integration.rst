@@ -2,158 +2,714 @@
 KATSURA-BF integration notes
 =============================
 
-KATSURA-BF is a flat sky130hd hard block with eight SRAM macros, built with three Doppler
-hypotheses (``DOPPLER_HYPS`` = 3). The die is 2,733.78 x 1,822.52 um (3:2, long east-west) and has
-181 signal pins. Element data come in at the west edge, detection records leave at the east edge,
-the register port is on the south edge and the clocks enter mid north. The pins and registers are
-specified in ``doc/interface.rst`` and the design in ``doc/spec.rst``. These notes cover what the
-chip must provide and what it gets back.
+The block
+=========
+
+KATSURA-BF is the receive beamformer and Doppler matched-filter bank of the sonar processor. It takes
+the 48 elements of the array as 16-bit complex samples at 62.5 kS/s on its west edge, forms 64 beams
+by delay-and-sum, correlates every beam against the replicas of three Doppler hypotheses
+(``DOPPLER_HYPS`` = 3) and sends one 40-bit detection record per beam and range cell out of its east
+edge. A register port on the south edge loads the settings and tables and arms each ping. The core
+runs at 80 MHz, which is exactly 1,280 cycles per sample period.
+
+It comes as a flat sky130hd hard block with eight SRAM macros inside. These notes give what the chip
+has to provide and what it gets back. The behaviour at the pins in full is in the interface
+specification (KATSURA-BF interface), and the design in the specification (KATSURA-BF
+specification).
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die, which is also the abstract's outline
+     - 2,733.78 x 1,822.52 um (3:2, long east-west), origin at the south-west corner
+   * - core
+     - 2,713.54 x 1,800.64 um, 10.12 um in from the west and east edges, 10.88 um from the south
+       edge and 11.00 um from the north edge
+   * - signal pins
+     - 181, on met2 at the north and south edges and on met3 at the west and east edges
+   * - supply pins
+     - ``VDD`` and ``VSS``, horizontal met5 straps across the whole width
+   * - layers used inside
+     - met1 to met4 for signals and clocks, met5 for the supply straps only
+   * - logic cells
+     - 57,966 (run signoff-c)
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - place
+   * - north
+     - ``clk_core``
+     - 1
+     - met2
+     - at the middle of the edge (x = 1,366.89 um)
+   * - north
+     - ``clk_scan``, ``rst_core_n``
+     - 2
+     - met2
+     - 10 to 60 um east of ``clk_core``
+   * - north
+     - ``scan_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - met2
+     - in order, 410 to 1,230 um from the west edge
+   * - west
+     - ``in_valid``, ``in_first``, ``in_data[31:0]``
+     - 34
+     - met3
+     - in order, 638 to 1,185 um from the south edge
+   * - east
+     - ``det_ready``, ``det_valid``, ``det_record[39:0]``
+     - 42
+     - met3
+     - in order, 638 to 1,185 um from the south edge
+   * - south
+     - ``cfg_rdata[31:0]``, ``cfg_error``, ``cfg_ack``, ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
+     - 82
+     - met2
+     - in order, 957 to 1,777 um from the west edge
+
+The spans are those within which the flow places each group. The abstract gives every pin's exact
+place.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 24 7 7 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_valid``, ``in_first``
+     - in
+     - 1, 1
+     - clk_core
+     - element valid, and element 0 of a sample (read only with ``in_valid``)
+   * - ``in_data``
+     - in
+     - 32
+     - clk_core
+     - I in [31:16], Q in [15:0], two's complement
+   * - ``det_valid``, ``det_record``
+     - out
+     - 1, 40
+     - clk_core
+     - detection record and its valid
+   * - ``det_ready``
+     - in
+     - 1
+     - clk_core
+     - image-memory writer ready, which also runs the engine
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - register port clock, 20 MHz
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - clk_cfg
+     - request with its fields, held until ``cfg_ack``
+   * - ``cfg_ack``, ``cfg_error``, ``cfg_rdata``
+     - out
+     - 1, 1, 32
+     - clk_cfg
+     - one-cycle acknowledge with error flag and read data
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_scan
+     - shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - clk_scan
+     - chains 0 to 7 in the clk_core domain, chain 8 in the clk_cfg domain
+
+Every input goes to a register and every output except ``scan_out`` comes straight from one, so no
+path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
+output registers and the ``det_ready`` register (``ready_q``) sit within 50 um of their pins.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 12 40 35
+   :widths: 12 16 36 36
 
    * - clock
-     - frequency
-     - source and relation
-     - what the chip provides
+     - period
+     - source
+     - inside the block
    * - ``clk_core``
-     - 80 MHz
-     - chip clock generator, locked to the 62.5 kS/s sample rate (1,280 cycles per sample)
-     - balanced arrival of 3.2 ns at the neighbours' flops
+     - 12.5 ns (80 MHz)
+     - chip clock generator, locked to the 62.5 kS/s sample rate
+     - one free-running region (AON) and three gated ones (G_IN, G_DS, G_MF), gates in one cluster
+       40 um south of the pin
    * - ``clk_cfg``
-     - 20 MHz
+     - 50 ns (20 MHz)
      - register port, asynchronous to ``clk_core``
-     - no latency target
+     - register port only, with no latency target in functional operation
    * - ``clk_scan``
-     - 25 MHz
-     - scan shift only
-     - used only with ``scan_mode`` = 1
+     - 40 ns (25 MHz)
+     - tester, scan shift only
+     - drives both roots while ``scan_mode`` is 1
 
-Inside the block every ``clk_core`` sink, macro clock pins included, must land within 2.9 to
-3.5 ns at ss from the pin, and each region's mean within 0.2 ns of the planned 3.2 ns. The trunk plan and its measured latencies come with the
-hand-off views. The block's clock tree for ``clk_core`` starts at its pin, so the chip should treat
-the pin as a sink of its own tree with the block's insertion delay from the timing model.
+The chip balances the neighbours' flops at 3.2 ns, and the block's port budgets assume that its own
+registers see each ``clk_core`` edge at the same moment as theirs. The block's tree therefore takes
+the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
+where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
+the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
+delay is 2.879 to 3.349 ns at ss, 1.610 to 1.871 ns at tt and 1.074 to 1.252 ns at ff (run signoff-c), measured without a driving cell on the pin.
 
-Resets
-======
+We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
+``clk_core`` sink, the SRAM clock pins included, within 2.9 to 3.5 ns at ss, which keeps the skew
+within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
+``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and released
-synchronously inside the block, each in its own domain. The chip may assert either one alone at any
-time, including in mid-traffic. After a core reset the host must load the geometry and replica
-tables again before arming a ping, because their contents are undefined then. A cfg reset alone
-leaves processing running. The exact outcomes are in the interface specification (Resets).
+.. list-table:: clk_core latency at ss, run signoff-c
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - region
+     - plan (ns)
+     - mean (ns)
+     - earliest (ns)
+     - latest (ns)
+   * - AON
+     - 3.20
+     - 3.08
+     - 2.97
+     - 3.28
+   * - G_IN
+     - 3.20
+     - 3.14
+     - 3.00
+     - 3.37
+   * - G_DS
+     - 3.20
+     - 3.17
+     - 3.06
+     - 3.44
+   * - G_MF
+     - 3.20
+     - 3.09
+     - 3.00
+     - 3.28
+   * - all 5,949 sinks
+     - 3.20
+     - 3.13
+     - 2.97
+     - 3.44
+
+The exact region means of run signoff-c are 3.079 to 3.169 ns, and the skew over all sinks is
+0.467 ns. The gate cluster sees the edge at 0.375 ns against its 0.40 ns plan.
+
+The block was closed against fixed external delays, so any difference between the block's mean
+arrival and the neighbours' comes out of the chip's side. If the block's registers see the edge
+0.1 ns later than the neighbours, the chip has 0.1 ns less for its part of every ``det_*`` output
+path and must give every input 0.1 ns more minimum delay for hold. If they see it 0.1 ns earlier,
+the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops lose 0.1 ns of hold.
+The east edge has the least room, so that is where a late block clock shows first.
+
+``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
+``clk_cfg`` arrival, which is 2.498 to 2.528 ns at ss, 1.333 to 1.353 ns at tt and 0.879 to 0.893 ns at ff (run signoff-c)
+in the models. At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
+that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
 Port budgets
 ============
 
-The top level balances our neighbours at 3.2 ns, and every port budget is measured from that
-arrival. The external delay is the chip side's share of the 12.5 ns (or 50 ns) period. The block's
-share is what is left after the 375 ps setup uncertainty, and it holds as long as the block's own
-port registers are clocked at 3.2 ns.
+Every budget counts from the block's mean clock arrival at its registers, with 375 ps setup and
+50 ps hold uncertainty and 5% on-chip variation (10% on the SRAMs). The external delay is the chip's
+share of the period, and the block's share is what is left after the setup uncertainty. For the
+detection output that is 12.5 - 8.1 - 0.375 = 4.0 ns for clock-to-output, port buffer and wire.
 
-.. list-table::
+.. list-table:: What the chip must hold, func mode
    :header-rows: 1
-   :widths: 28 10 16 16 30
+   :widths: 28 8 10 18 14 22
 
    * - ports
      - edge
-     - chip side
+     - clock
+     - chip side, max and min
      - block side
-     - block registers
+     - drive or load at the pin
    * - ``in_valid``, ``in_first``, ``in_data``
      - west
-     - 5.6 ns input delay
+     - clk_core
+     - input delay 5.6 ns (45%), 0 ns
      - 6.5 ns
-     - capture registers within 50 um of the pins
-   * - ``det_valid``, ``det_record``
-     - east
-     - 8.1 ns output delay
-     - 4.0 ns
-     - output registers within 50 um of the pins
+     - ``buf_2``
    * - ``det_ready``
      - east
-     - 8.1 ns input delay
+     - clk_core
+     - input delay 8.1 ns (65%), 0 ns
      - 4.0 ns
-     - ``ready_q`` and the output register load enable
-   * - ``cfg_*``
+     - ``buf_2``
+   * - ``det_valid``, ``det_record``
+     - east
+     - clk_core
+     - output delay 8.1 ns (65%), 0 ns
+     - 4.0 ns
+     - 30 fF
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - south
-     - 20 ns on ``clk_cfg``
+     - clk_cfg
+     - input delay 20 ns, 0 ns
      - 29.6 ns
-     - register port
+     - ``buf_2``
+   * - ``cfg_ack``, ``cfg_error``, ``cfg_rdata``
+     - south
+     - clk_cfg
+     - output delay 20 ns, 0 ns
+     - 29.6 ns
+     - 10 fF
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - clk_core
+     - 6.25 ns, 0 ns
+     - 5.9 ns
+     - ``buf_2``, 10 fF
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - north
+     - clk_cfg
+     - 25 ns, 0 ns
+     - 24.6 ns
+     - ``buf_2``, 10 fF
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - north, south
+     - none
+     - asynchronous
+     -
+     - ``buf_2``
+   * - ``clk_core``, ``clk_cfg``, ``clk_scan``, ``scan_mode``, ``scan_en``
+     - north, south
+     -
+     -
+     -
+     - ``buf_2``
 
-The constraints drive every input with ``sky130_fd_sc_hd__buf_2`` (clocks too) and load every
-output with 10 fF, except the ``det_*`` outputs with 30 fF because the image-memory writer sits
-across the die. If the chip's balanced arrival moves away from 3.2 ns, the difference comes straight
-out of the east-edge budgets, which have the least room.
+``buf_2`` is ``sky130_fd_sc_hd__buf_2``. The chip must drive each input no more weakly than a
+``buf_2`` at the pin, and load each output with at most 10 fF, or 30 fF on ``det_valid`` and
+``det_record``. The image-memory writer sits across the die, so the ``det_*`` nets need a repeater
+close to the block, whose input and wire up to it stay within the 30 fF. The block's figures in the
+models hold for this drive and load.
+
+For hold the block assumes a minimum delay of 0 ns on the chip's side of every port. An input may
+change right at the balanced edge, and the chip must meet the hold time of each flop that takes a
+block output from the block's earliest clock-to-output in the fast model.
+
+The scan chain ports carry no function in func mode, but they are driven by flops once the chains
+are stitched, so they keep a budget of half the period of their domain. The chip can tie
+``scan_in`` low in functional operation and leave ``scan_out`` open. Both resets are asynchronous
+and are released through a synchronizer inside the block, so the chip needs no timing relation
+between a reset and a clock. In scan shift every port gets 16 ns (40% of the ``clk_scan`` period) on
+the tester's side and the block keeps 23.6 ns.
+
+.. list-table:: Pin timing in the models
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports and figure
+     - ss
+     - tt
+     - ff
+   * - ``in_*`` setup, hold
+     - -0.996, 1.787
+     - -0.620, 1.061
+     - -0.446, 0.696
+   * - ``det_ready`` setup, hold
+     - -0.067, 1.850
+     - -0.211, 1.080
+     - -0.205, 0.746
+   * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
+     - 4.001 to 4.935
+     - 2.215 to 2.686
+     - 1.470 to 1.753
+   * - ``cfg_*`` inputs setup, hold
+     - 2.654, 0.735
+     - 1.249, 0.430
+     - 0.759, 0.307
+   * - ``cfg_*`` outputs clock-to-output, earliest and latest
+     - 3.467 to 4.030
+     - 1.826 to 2.088
+     - 1.192 to 1.361
+
+The figures are in ns and count from the clock pin, so they contain the block's insertion delay. A
+``det_*`` clock-to-output of 7.2 ns at ss would use the whole 4.0 ns budget on top of a 3.2 ns tree,
+and the latest in the block is 4.935 ns. A negative setup time means that the data may arrive after
+the edge reaches the pin. The figures come from the full static timing that ``make
+check-timing-model`` runs on the handed-off views at the planned loads (10 fF, 30 fF on ``det_*``),
+which the models match within 5 ps (run signoff-c). No port arc passes through an SRAM macro, so
+these figures do not rest on the macros' typical-only model. The models are written without the
+SDC's driving cells and output loads, so the chip's own driver at ``clk_core`` and its own loads take
+their place.
 
 The image-memory writer
 =======================
 
-``det_valid`` and ``det_record`` follow valid/ready, but ``det_ready`` also runs the block's engine.
-The writer must meet the ``det_ready`` contract in the interface specification (Detection output).
-In short, it must not wait for ``det_valid`` before raising ``det_ready``, and it must keep
-``det_ready`` high for most of every sample period. A writer that does not will see every ping overrun.
+A record is transferred at a ``clk_core`` edge where ``det_valid`` and ``det_ready`` are both 1. The
+pin ``det_ready`` goes straight to the load enable of the 41 output registers and to the FIFO's read
+pointer, so at that edge the output registers take the next record, if there is one, and the FIFO
+pops in the same cycle. While ``det_valid`` is 1 and ``det_ready`` is 0, ``det_record`` holds still.
+``det_valid`` falls only after a transfer or when ``rst_core_n`` asserts, and every record is
+transferred exactly once. With ``det_ready`` high the records of one range sample come 16 cycles
+apart, and a long ping averages one record every 20 cycles.
 
-Power
-=====
+``det_ready`` is also the engine's run signal. It is registered in ``ready_q`` at the port, and
+``ready_q`` low stops the G_DS and G_MF clocks together, so the whole engine freezes and the input
+stage keeps writing.
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, which also feeds the SRAM macros. Its
-supply pins are horizontal met5 straps, 3.2 um wide on a 90 um pitch counted from the die's south
-edge, so the block must be placed with its south edge on the chip's 90 um met5 grid. The chip
-connects to the straps at their west and east ends. The block uses met1 to met4 for its signals and
-blocks them over its whole area, and met5 carries power only.
+.. list-table:: Stop, det_ready falling just before edge 1
+   :header-rows: 1
+   :widths: 12 14 14 26 34
 
-Static IR drop inside the block is held to 3% per rail, measured from the met5 feed points with
-5 mW in each SRAM. The chip grid's own drop up to those points adds to it and must come out of the
-chip's share of the limit.
+   * - edge
+     - ``det_ready``
+     - ``ready_q``
+     - region enables
+     - G_DS and G_MF
+   * - 1
+     - 0
+     - becomes 0
+     - 1
+     - clocked
+   * - 2
+     - 0
+     - 0
+     - become 0
+     - clocked
+   * - 3
+     - 0
+     - 0
+     - 0
+     - gated, and every later edge
+
+A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
+of ``det_ready``. On the routed netlist of run signoff-c the stop took 2 cycles and the restart 3
+(``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
+register can be added on this path inside the block. At a stop the block holds at most 2 records,
+one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
+``det_record`` between the writer and the block without registers, because a transfer is decided by
+both signals at the block's pins in one cycle.
+
+The writer must therefore:
+
+* raise ``det_ready`` without waiting for ``det_valid``, since no record can form while the engine's
+  clock is stopped,
+* keep ``det_ready`` high for at least 1,024 of every 1,280 cycles on average over a ping, and
+* keep a single stall below about 4,000 cycles. From steady state the block absorbs one stall of up
+  to 5,120 - 48 - 1,024 = 4,048 cycles.
+
+A lower duty or a longer stall lets the engine fall behind the input until an ``in_first`` finds 3
+samples waiting. The ping is then aborted, STATUS.overrun is set, the records that the block already
+holds are still delivered, and no further record of the ping is sent. A writer that holds
+``det_ready`` low at the end of a ping keeps that ping active, and until it ends the host cannot arm
+the next one.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and released synchronously,
+each in its own domain. Either may be asserted alone at any time, in mid-traffic too, or both
+together. No port accepts a transfer while the logic behind it is in reset. The release needs the
+clock of its domain running, and the core leaves reset on the second ``clk_core`` edge after
+``rst_core_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - while asserted
+     - ``rst_core_n`` alone
+     - ``rst_cfg_n`` alone
+     - both
+   * - ``in_*``
+     - ignored
+     - taken as usual
+     - ignored
+   * - ``det_*``
+     - ``det_valid`` 0, the records held in the block are lost
+     - as usual
+     - as with ``rst_core_n``
+   * - ``cfg_*``
+     - no ``cfg_ack``. A request in flight, or made now, waits
+     - ``cfg_ack`` and ``cfg_error`` 0. A request in flight is abandoned, and the core may still
+       perform it once, exactly as requested
+     - both effects
+   * - registers, tables, ping
+     - registers go to their reset values, every GEO and REP word becomes undefined, the ping ends
+     - unchanged, a running ping goes on
+     - as with ``rst_core_n``
+
+After a core reset, CTRL, STATUS, PING_LEN, SCALE, D0, KAPPA and PULSE read 0 and every
+apodization weight reads 0x8000. The delay lines, the beam history and the whole of the GEO and REP
+tables are undefined, not only a word that was being written. The host must load the tables again
+before it arms. Input samples are ignored until a ping is armed and its first ``in_first``
+arrives, and ``det_valid`` stays 0 until the new ping sends a record. A request that was in flight
+or made during the reset is performed after the release, possibly a second time, and acknowledged
+once with the reply of its last performance. A request raised in the first ``clk_cfg`` cycle after
+the release waits until the release has passed the port's synchronizers and is then performed once.
+An ARM that is in flight across a core reset is performed after the release and starts a ping on
+undefined tables. The host must let that ping end, or reset the core again, before it can load the
+tables.
+
+After a cfg reset alone, processing has gone on throughout. A request raised in the first cycle
+after the release is taken a few cycles later, once the port's reset synchronizer has let go and the
+core has finished any abandoned handshake. It is performed once and never merged with the abandoned
+one. If the abandoned request was an ARM, a repeat is refused with ``cfg_error`` when the first one
+took effect and arms the ping otherwise, and the host can read CTRL to tell which.
+
+After both resets, no request is pending and the block is as after power-up, with undefined tables.
+Every accepted write is idempotent and no read has a side effect, so repeating an unacknowledged
+request after any reset is safe.
+
+The assertion reaches ``det_valid`` and ``cfg_ack`` without waiting for a clock edge, so the writer
+and the host can see them fall at any point of a cycle. The chip should reset the writer together
+with the core and the host's port together with the register port, so that neither samples a
+falling output.
 
 Scan
 ====
 
-``scan_mode`` must be static. With ``scan_mode`` = 1 both clock roots take ``clk_scan`` and the
-resets come straight from their pins. ``scan_en`` holds every regional clock gate open. There are
-nine chains, 0 to 7 in the ``clk_core`` domain and 8 in the ``clk_cfg`` domain, with ``scan_in``
-and ``scan_out`` on the west half of the north edge. In functional operation ``scan_mode`` and
-``scan_en`` must be 0. Every flop is a mux-D scan flop from placement on. The flow stitches the
-chains by placement after global placement, chains 0 to 7 with 741 or 742 flops and chain 8 with 95.
-None ends on a synchronizer's first stage, and each ends on a flop with reset, so ``scan_out`` is
-known from reset on. That last flop is the one with reset nearest to the chain's tail, up to about
-0.7 mm away. The chain order is written to ``build/scan/chains.txt``.
+Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
+domain so that no shift path crosses between the two trees. In run signoff-c the chains held 6,028
+flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,913
+bits (``checks/scan_shift.py``).
+
+.. list-table:: Chains, run signoff-c
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - chain
+     - domain
+     - flops
+   * - 0 to 7
+     - clk_core
+     - 741 or 742 each, 5,933 together
+   * - 8
+     - clk_cfg
+     - 95
+
+With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` and both resets go
+straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
+clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
+functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
+of run signoff-c found no control output unknown after reset in 804 sampled edges
+(``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
+``scan_mode`` must not change.
+
+The root multiplexers are plain ``sky130_fd_sc_hd__mux2_2`` cells, so a change of ``scan_mode``
+while a clock is high can send a runt pulse to every flop. We enter and leave test mode in this
+order:
+
+#. Stop ``clk_core``, ``clk_cfg`` and ``clk_scan`` low.
+#. Hold ``rst_core_n`` and ``rst_cfg_n`` high, because in test mode a low reset clears the flops
+   directly.
+#. Set ``scan_mode`` to 1, then ``scan_en`` to 1.
+#. Shift all nine chains together with ``clk_scan`` at 25 MHz, holding ``in_*``, ``det_ready`` and
+   ``cfg_*`` steady. The longest chain fills in 742 cycles, about 29.7 us.
+#. To leave, stop ``clk_scan`` low, set ``scan_en`` and then ``scan_mode`` to 0, start ``clk_core``
+   and ``clk_cfg``, and reset both domains as after power-up.
+
+The shift conditions of step 4 are those of the shift simulation. The entry and exit steps have not
+been simulated. The block is timed in two modes, func and scan_shift, so a capture cycle
+(``scan_en`` = 0 under ``scan_mode`` = 1) has no signed-off timing.
+
+Power
+=====
+
+The block has one supply pair for its cells and its SRAM macros. Its pins ``VDD`` and ``VSS`` are
+the met5 straps themselves, 3.2 um wide and running the whole width of the die from 0 to
+2,733.78 um. Below them are met4 straps 1.6 um wide on a 27.14 um pitch and the met1 rails, and the
+met5 straps cross every macro to reach its ``vccd1`` and ``vssd1``.
+
+.. list-table:: met5 straps, counted from the die's south edge to the strap centre
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - net
+     - centres
+     - straps
+     - width
+   * - ``VDD``
+     - 90, 180, ... 1,800 um (every multiple of 90 um)
+     - 20
+     - 3.2 um
+   * - ``VSS``
+     - 45, 135, ... 1,755 um (halfway between)
+     - 20
+     - 3.2 um
+
+The chip grid reaches the block only on met5. Its straps, at the same heights and width, must join
+every block strap at both its west and its east end, 80 feed points in all. The block's IR drop was
+analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
+middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
+
+On the bench's workload at tt the block draws 104.69 mW (run signoff-c), about 58 mA at 1.80 V. With
+5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 7.88 mV,
+0.44% of the supply, against its limit of 3% per rail (run signoff-c). Both figures are estimates,
+because the macros' views are typical-only.
+
+Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
+chip decides the split. The share it gives the block must cover the block's 0.44%, and what is left
+is the chip grid's up to the strap ends. With a chip limit of 3% per rail, for example, the chip
+grid may drop 2.56% up to the feed points. Keeping the block's full 3% in reserve would leave the
+chip grid nothing.
+
+Placement
+=========
+
+* Place the block unrotated and unmirrored (R0).
+* Put its south edge on a line where the chip grid centres a ``VDD`` strap, that is on a multiple of
+  90 um of the chip's met5 grid. The block's straps then continue the chip's.
+* A north-south mirror or any rotation moves the straps off the chip grid. An east-west mirror keeps
+  them, but it puts ``in_*`` on the east edge and ``det_*`` on the west, against the neighbours that
+  the port budgets assume. Neither is supported.
+* The front-end neighbour must sit next to the west edge, because the ``in_*`` budget leaves the chip
+  5.6 ns. The image-memory writer may be across the die, within its 8.1 ns.
+* Keep chip routing off the block. Its met1 to met4 are obstructed over the whole die, and its met5
+  carries the straps.
+
+The pins sit on the block's own tracks (met2 at 0.23 um plus multiples of 0.46 um, met3 at 0.34 um
+plus multiples of 0.68 um, from the block's origin). A west edge on a multiple of 0.46 um keeps the
+north and south pins on the chip's met2 tracks. The 90 um rule puts the west and east pins on the
+chip's met3 tracks only where the south edge also falls on a multiple of 0.68 um, which happens every
+1,530 um, so elsewhere the chip's router reaches them off its track grid.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed database, each timing corner in an OpenROAD
-session of its own, so that the fast model does not take the slow corner's delays. They land in
-``build/handoff``.
+``make handoff`` writes the views from the routed database of one run into ``build/handoff``. The
+views of this hand-off come from run signoff-c, the build of commit 7c79667, and were written at commit f53aa4d.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 50 28
 
    * - view
      - contents
-   * - ``katsura_bf.gds``
-     - full layout of the routed block, with fill cells
-   * - ``katsura_bf.lef``
-     - abstract: outline, pins, met5 supply straps, blockages on met1 to met4
-   * - ``katsura_bf.ss.lib``, ``katsura_bf.ff.lib``
-     - timing models at the pins, ss 1.60 V 100 C and ff 1.95 V -40 C, with the clock insertion delay
-   * - ``katsura_bf.v``
-     - the routed block's gate-level Verilog
-   * - ``katsura_bf.ss.spef``, ``katsura_bf.ff.spef``
-     - parasitics extracted with the max and min rules
-   * - ``katsura_bf.func.sdc``, ``constraints/scan_shift.sdc``
-     - constraints for the ``func`` and ``scan_shift`` modes
-   * - ``doc/trunk_plan.rst``
-     - regions, gate sites, tap points and planned latencies, with the measured latency of each
-       region on the routed block
+     - corners
+   * - layout (GDS)
+     - the routed block with its filler cells and SRAM macros
+     - none
+   * - abstract (LEF)
+     - outline equal to the die, signal pins on their planned edges and layers, ``VDD`` and ``VSS``
+       pins on the met5 straps, met1 to met4 obstructed over the whole die
+     - none
+   * - timing models (Liberty)
+     - setup, hold and clock-to-output at every pin and the clock insertion delay, each corner written
+       in an OpenROAD session of its own so that no model takes another corner's delays
+     - ss 1.60 V 100 C, tt 1.80 V 25 C, ff 1.95 V -40 C
+   * - parasitics (SPEF)
+     - the routed block, extracted with the rules of its corner
+     - ss, tt, ff
+   * - gate-level netlist
+     - the routed block in Verilog, with its scan chains and clock tree
+     - none
+   * - constraints (SDC)
+     - the sign-off constraints of func and scan_shift, without the input drivers and output loads
+     - all
+   * - trunk plan
+     - regions, gate sites, tap points and planned latency, with each region's measured latency on
+       the routed block (KATSURA-BF specification, Clock trunk plan)
+     - ss
+   * - manifest
+     - every view above with its size, checksum, corner, source run and commit, written by its
+       generator into ``runs/handoff_manifest.rst``
+     -
 
-The timing models are written with the SDC's ``sky130_fd_sc_hd__buf_2`` driving cell on every input,
-so the clock arrival inside them includes that cell. The block is not signed off yet: the misses of
-run signoff-b are listed in ``signoff/pending``. Every figure on the SRAM pins rests on the macros'
-typical-only model, so it is an estimate.
+The constraints count every port delay from the clock pin of a register near the block's mean
+arrival, which is how the block's budgets were set. They describe the block alone, and the chip's own
+constraints take the chip side of each budget from the table in `Port budgets`_.
+
+The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
+with its layout, and a fault in an abstract shows there only in the chip's LVS. Two checks of the
+project compare both views with the routed block.
+
+``make check-timing-model`` runs full static timing on the routed block with the extracted
+parasitics and the same constraints, and compares every port group's setup, hold and clock-to-output
+with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
+trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
+Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss, 0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.879 to 3.349 ns) 0.091 ns below the measured trunk (run signoff-c).
+
+``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
+the database's name, layer, edge and position, the supply pins must be met5 straps at the 90 um
+pitch, and the outline must equal the die. Its result on these views is
+a pass: 181 signal pins and 40 planned met5 straps, with the off-grid supply stripes listed under `Open items`_ reported as notes (run signoff-c).
+
+In run signoff-c the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
+with the RTL and the crossing check.
+
+Open items
+==========
+
+Run signoff-c passed every check of the block and every own check, and ended ``SIGNOFF FAIL`` only
+on its records (stale pending rows and moved figures), which were then renewed. The block counts as
+signed off once a clean ``make signoff`` of the renewed commit ends ``SIGNOFF PASS`` (run signoff-d,
+see the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - effect on the chip
+   * - The SRAM macros have typical-only Liberty.
+     - Every timing figure on an SRAM pin inside the block, the power and the IR drop are estimates.
+       No port arc passes through a macro.
+   * - The block is built with ``DOPPLER_HYPS`` = 3. Five hypotheses do not fit the 45% outline (run
+       synth-trial).
+     - Records carry hypotheses 0 to 2, ``det_record[21]`` is always 0, ID reads 0x4B420003 and
+       the REP2 range is refused. A build with more hypotheses would be a new block with new views.
+   * - One mutant survives the testbench, an inverted range tag bit of sum lane 0
+       (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
+       specification's argument true in every run: each tag is held exactly five G_DS edges.
+     - None expected at the pins.
+   * - The abstract carries no antenna figures for the block's pins.
+     - The chip's antenna check cannot see the gates behind the block's inputs. Every input goes
+       to a port buffer placed near its pin.
+   * - Two rows of met5 supply stripes lie off the 90 um grid, over the south and north macro rows:
+       ``VDD`` at y = 35.7 um (x = 796 to 2,698 um) and ``VSS`` at y = 1,786.7 um (x = 1,434 to
+       2,711 um), run signoff-c. They are pins in the abstract. Their origin in the power-grid
+       script has not been traced.
+     - The chip must keep its own met5 wiring clear of them, as of any supply pin.
+   * - CI takes about 31 minutes on a clean clone, against the 20 aimed at.
+     - None.

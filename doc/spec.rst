@@ -1100,12 +1100,12 @@ Implementation results
 ======================
 
 The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 by ``make signoff`` from a clean checkout, which
-also ran the whole signoff command and the project's own checks (run signoff-b, recorded in
-``runs/signoff-b.rst``). The flow places at a density of 0.35 (run place-h3-d35), builds the trunk as
-planned, buffers the distant SRAM pins at global route, routes with no router violation and then runs
-the ECO steps: trunk delay to the plan, hold in scan shift, antenna diodes and electrical repair. Every
-flop is a mux-D scan flop, stitched into eight clk_core chains of 741 or 742 flops and one clk_cfg
-chain of 95.
+also ran the whole signoff command and the project's own checks (run signoff-c, commit 7c79667,
+recorded in ``runs/signoff-c.rst``). The flow places at a density of 0.35 (run place-h3-d35), splits
+every net longer than 400 um in each repair, builds the trunk as planned, buffers the distant SRAM
+pins at global route, routes with no router violation and then runs the ECO steps: trunk delay to the
+plan, hold in scan shift, antenna diodes, electrical repair and a last antenna pass. Every flop is a
+mux-D scan flop, stitched into eight clk_core chains of 741 or 742 flops and one clk_cfg chain of 95.
 
 Timing is taken by the signoff command at ss, tt and ff with parasitics extracted from the routed
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
@@ -1121,40 +1121,44 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - source
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.331 / +2.286 / +2.976 ns
-     - signoff-b
+     - +0.089 / +2.271 / +2.914 ns
+     - signoff-c
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.436 / +0.136 / +0.058 ns
-     - signoff-b
-   * - ``scan_shift`` worst setup / hold slack, ss
+     - +0.469 / +0.188 / +0.088 ns
+     - signoff-c
+   * - ``scan_shift`` worst setup slack at ss, hold at ss / tt / ff
      - at least 0
-     - +14.065 / +0.420 ns
-     - signoff-b
+     - +13.826, +0.173 / +0.099 / +0.038 ns
+     - signoff-c
    * - clk_core sinks, region means
      - 2.9 to 3.5 ns, plan within 0.2 ns
-     - 2.843 to 3.414 ns, means 3.138 to 3.163 ns
-     - clock_latency in signoff-b
+     - 2.972 to 3.439 ns, means 3.079 to 3.169 ns
+     - clock_latency in signoff-c
+   * - skew over all clk_core sinks
+     - at most 0.6 ns
+     - 0.467 ns
+     - clock_latency in signoff-c
    * - static IR drop, per rail
      - at most 3%
-     - 0.43%
-     - signoff-b
+     - 0.44% (7.88 mV)
+     - signoff-c
    * - power on the bench workload, tt
      - none
-     - 103.69 mW
-     - signoff-b
+     - 104.69 mW
+     - signoff-c
    * - DRC markers, LVS
      - none, clean
      - 0, clean
-     - signoff-b
+     - signoff-c
    * - antenna nets
      - none
      - 0
-     - signoff-b
-   * - pins over the slew limit at ss
+     - signoff-c
+   * - pins over the slew or capacitance limit, every corner
      - none
-     - 244
-     - signoff-b
+     - 0
+     - signoff-c
    * - ``busy_cycles``
      - at most 1,024
      - 1,024
@@ -1165,11 +1169,12 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - signoff bench, RTL
 
 The tree is balanced on placement estimates of the clock wires, which come out slower than the
-extracted routing, so the ECO's trunk step adds delay at each region's tap on the routed wires. In run
-signoff-b that brought every region within 0.07 ns of the plan, and one sink of 5,949 stayed below the
-window (2.843 ns). The slew misses sit on the long nets that end on the SRAM input buffers, where
-global route still hangs many diodes. Both misses are listed in ``signoff/pending`` with their figures,
-and ``runs/signoff-b.rst`` gives their causes.
+extracted routing, so the ECO's trunk step adds delay at each region's tap on the routed wires and
+then at any leaf whose registers still see less than 2.95 ns. In run signoff-c that left every region
+within 0.12 ns of the plan and every sink inside the window. The slew misses of run signoff-b came
+from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
+inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
+The worst setup path is an SRAM read of ``u_rep0`` into the register port's replica capture.
 
 RTL freeze
 ----------

@@ -149,3 +149,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - not routed; 10 slew misses at ss on global-route parasitics
      - 506,232 (without taps)
      - wire-trial.rst
+   * - signoff-c (``make signoff``, clean checkout, wire limit and ``buf_8`` at the SRAM inputs)
+     - 7c79667
+     - GDS, whole sign-off and own checks
+     - +0.089
+     - 0
+     - +0.038 at ff (scan_shift), +0.088 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
+     - 507,243
+     - signoff-c.rst
