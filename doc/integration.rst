@@ -711,5 +711,5 @@ see the README).
        2,711 um), run signoff-c. They are pins in the abstract. Their origin in the power-grid
        script has not been traced.
      - The chip must keep its own met5 wiring clear of them, as of any supply pin.
-   * - CI takes about 31 minutes on a clean clone, against the 20 aimed at.
+   * - CI takes about 32 minutes on a clean clone, against the 20 aimed at.
      - None.

@@ -65,8 +65,9 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
   stops, aborts and resets, which is the premise of the argument in the specification that it can
   change no output (run bench-tag). The sign-off proof has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI takes about 31 minutes on a clean clone (1,879 s at 3558cfd with an empty HOME, all seven steps
-  passing; the flow through global placement took 1,695 s of it), longer than the 20 minutes aimed at.
+- CI takes about 32 minutes on a clean clone (1,894 s at f53aa4d with an empty HOME, all seven steps
+  passing; the flow through global placement takes about 1,700 s of it), longer than the 20 minutes
+  aimed at.
 - The worst setup path (+0.089 ns at ss) is an SRAM read of `u_rep0` into the register port's
   replica capture, an estimate on the macro's typical view.
 - `flow/net_report.tcl` also counts the diodes' supply pins, so its "most on one net" figure on the
