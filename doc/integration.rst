@@ -682,9 +682,9 @@ Open items
 ==========
 
 Run signoff-c passed every check of the block and every own check, and ended ``SIGNOFF FAIL`` only
-on its records (stale pending rows and moved figures), which were then renewed. The block counts as
-signed off once a clean ``make signoff`` of the renewed commit ends ``SIGNOFF PASS`` (run signoff-d,
-see the README).
+on its records (stale pending rows and moved figures). With them renewed, ``signoff run`` at commit
+f53aa4d on the same build ended ``SIGNOFF PASS`` (run signoff-c2). A clean ``make signoff`` of
+f53aa4d, which the release waits for, has not finished yet (see the README).
 
 .. list-table::
    :header-rows: 1

@@ -1101,7 +1101,10 @@ Implementation results
 
 The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 by ``make signoff`` from a clean checkout, which
 also ran the whole signoff command and the project's own checks (run signoff-c, commit 7c79667,
-recorded in ``runs/signoff-c.rst``). The flow places at a density of 0.35 (run place-h3-d35), splits
+recorded in ``runs/signoff-c.rst``). That run passed every check of the block and ended ``SIGNOFF
+FAIL`` only on its records; with them renewed, ``signoff run`` at commit f53aa4d on the same build
+ended ``SIGNOFF PASS`` with the locked limits compared (run signoff-c2), with the figures below
+unchanged. The flow places at a density of 0.35 (run place-h3-d35), splits
 every net longer than 400 um in each repair, builds the trunk as planned, buffers the distant SRAM
 pins at global route, routes with no router violation and then runs the ECO steps: trunk delay to the
 plan, hold in scan shift, antenna diodes, electrical repair and a last antenna pass. Every flop is a

@@ -159,3 +159,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
      - 507,243
      - signoff-c.rst
+   * - signoff-c2 (``signoff run`` whole at f53aa4d on the build of signoff-c)
+     - f53aa4d (build of 7c79667)
+     - whole sign-off, ``SIGNOFF PASS``
+     - +0.089
+     - 0
+     - +0.038 at ff (scan_shift), +0.088 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
+     - 507,243
+     - signoff-c.rst

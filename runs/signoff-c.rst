@@ -52,6 +52,21 @@ the excepted endpoints from 2,382 to 2,388, which it compares exactly::
 Every own check passed. So ``signoff/pending`` was emptied (1630404), and ``signoff run --record
 --only`` on this build wrote the moved figures into ``runs/signoff.csv`` (d3f2fe3 and f53aa4d).
 
+Run signoff-c2 then ran ``signoff run`` whole at commit f53aa4d, in a clone beside the locked limits,
+on this run's build. Commit f53aa4d changes no file that the build reads (only the bench, the
+hand-off scripts and checks, ``signoff/pending`` and the records), so its build is this one, and its
+bench, coverage and mutant checks ran with the range tag probes' reset case::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 428 s
+   PASS  drc          3 of 3 items passed, 2960 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS katsura_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A clean ``make signoff`` of f53aa4d (run signoff-d) was started to repeat the whole run from that
+commit. It had reached detailed routing, with the same figures as this run at global route, when
+the session ended, and its verdict is not recorded.
+
 .. list-table:: Against run signoff-b
    :header-rows: 1
 
