@@ -167,3 +167,7 @@ views were written from this build afterwards, at commit f53aa4d (``runs/handoff
 both view checks passed on them: ``make check-abstract`` (181 signal pins, 40 planned met5 straps)
 and ``make check-timing-model`` (six models, largest difference 0.7 ps, ``clk_core`` insertion in the
 ss model 2.879 to 3.349 ns, 0.091 ns below the measured trunk, which counts the port's ``buf_2``).
+On the same views each check failed, as it must, on its selftest's damaged copy: the abstract with
+``in_data[0]`` one met3 track north and with one ``VDD`` strap left out, and the ss model with the
+setup of ``in_data[0]`` raised by 0.2 ns (-1.5072 against -1.7072 ns). The path excerpts refused a
+setup report cut inside its second path.
