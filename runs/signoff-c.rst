@@ -64,8 +64,9 @@ bench, coverage and mutant checks ran with the range tag probes' reset case::
    SIGNOFF PASS katsura_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 A clean ``make signoff`` of f53aa4d (run signoff-d) was started to repeat the whole run from that
-commit. It had reached detailed routing, with the same figures as this run at global route, when
-the session ended, and its verdict is not recorded.
+commit. Its synthesized netlist and its placed, clock-tree, global-route and detailed-route
+databases are byte for byte those of this run (equal md5 sums; detailed routing took 1,902 s and
+ended with 0 violations). It was stopped at the start of the ECO, so its verdict is not recorded.
 
 .. list-table:: Against run signoff-b
    :header-rows: 1

@@ -21,8 +21,8 @@ and the cell area had moved by 2.7% from the recorded figures. Both records were
 build, and `signoff run` whole at commit f53aa4d on the same build, with the locked limits compared,
 ended `SIGNOFF PASS` (30 checks passed, run signoff-c2). Commit f53aa4d differs from 7c79667 in no file
 that the build reads, only in the bench, the hand-off scripts, the checks of the views and the records.
-A clean `make signoff` of f53aa4d itself (run signoff-d) was started but had not finished when this
-landed, so release 1.0 is not declared yet. `DOPPLER_HYPS` is 3.
+A clean `make signoff` of f53aa4d itself (run signoff-d) rebuilt the same databases byte for byte up
+to detailed routing but was stopped before the ECO, so release 1.0 is not declared yet. `DOPPLER_HYPS` is 3.
 
 **RTL freeze.** The RTL (`rtl/`, `design.json`) is frozen at commit ad14688. Nothing in the routed
 runs has called for an RTL change: every miss so far lay in the back end.
