@@ -169,3 +169,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
      - 507,243
      - signoff-c.rst
+   * - signoff-e (``make signoff``, clean checkout of the release commit)
+     - 8de45ea (v1.0)
+     - GDS, whole sign-off and own checks, ``SIGNOFF PASS``
+     - +0.089
+     - 0
+     - +0.038 at ff (scan_shift), +0.088 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
+     - 507,243
+     - signoff-e.rst

@@ -67,6 +67,8 @@ A clean ``make signoff`` of f53aa4d (run signoff-d) was started to repeat the wh
 commit. Its synthesized netlist and its placed, clock-tree, global-route and detailed-route
 databases are byte for byte those of this run (equal md5 sums; detailed routing took 1,902 s and
 ended with 0 violations). It was stopped at the start of the ECO, so its verdict is not recorded.
+Run signoff-e then repeated the whole run from a clean clone of commit 8de45ea, which builds the same
+flow, and ended ``SIGNOFF PASS`` (``runs/signoff-e.rst``).
 
 .. list-table:: Against run signoff-b
    :header-rows: 1
