@@ -35,7 +35,7 @@ specification).
    * - layers used inside
      - met1 to met4 for signals and clocks, met5 for the supply straps only
    * - logic cells
-     - 57,966 (run signoff-c)
+     - 57,966 (run signoff-e)
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -195,14 +195,14 @@ registers see each ``clk_core`` edge at the same moment as theirs. The block's t
 the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
 where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
 the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
-delay is 2.879 to 3.349 ns at ss, 1.610 to 1.871 ns at tt and 1.074 to 1.252 ns at ff (run signoff-c), measured without a driving cell on the pin.
+delay is 2.879 to 3.349 ns at ss, 1.610 to 1.871 ns at tt and 1.074 to 1.252 ns at ff (run signoff-e), measured without a driving cell on the pin.
 
 We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
 ``clk_core`` sink, the SRAM clock pins included, within 2.9 to 3.5 ns at ss, which keeps the skew
 within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
 ``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-.. list-table:: clk_core latency at ss, run signoff-c
+.. list-table:: clk_core latency at ss, run signoff-e
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -237,7 +237,7 @@ within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60
      - 2.97
      - 3.44
 
-The exact region means of run signoff-c are 3.079 to 3.169 ns, and the skew over all sinks is
+The exact region means of run signoff-e are 3.079 to 3.169 ns, and the skew over all sinks is
 0.467 ns. The gate cluster sees the edge at 0.375 ns against its 0.40 ns plan.
 
 The block was closed against fixed external delays, so any difference between the block's mean
@@ -248,7 +248,7 @@ the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops
 The east edge has the least room, so that is where a late block clock shows first.
 
 ``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
-``clk_cfg`` arrival, which is 2.498 to 2.528 ns at ss, 1.333 to 1.353 ns at tt and 0.879 to 0.893 ns at ff (run signoff-c)
+``clk_cfg`` arrival, which is 2.498 to 2.528 ns at ss, 1.333 to 1.353 ns at tt and 0.879 to 0.893 ns at ff (run signoff-e)
 in the models. At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
 that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
@@ -376,7 +376,7 @@ The figures are in ns and count from the clock pin, so they contain the block's 
 and the latest in the block is 4.935 ns. A negative setup time means that the data may arrive after
 the edge reaches the pin. The figures come from the full static timing that ``make
 check-timing-model`` runs on the handed-off views at the planned loads (10 fF, 30 fF on ``det_*``),
-which the models match within 5 ps (run signoff-c). No port arc passes through an SRAM macro, so
+which the models match within 5 ps (run signoff-e). No port arc passes through an SRAM macro, so
 these figures do not rest on the macros' typical-only model. The models are written without the
 SDC's driving cells and output loads, so the chip's own driver at ``clk_core`` and its own loads take
 their place.
@@ -422,7 +422,7 @@ stage keeps writing.
      - gated, and every later edge
 
 A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
-of ``det_ready``. On the routed netlist of run signoff-c the stop took 2 cycles and the restart 3
+of ``det_ready``. On the routed netlist of run signoff-e the stop took 2 cycles and the restart 3
 (``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
 register can be added on this path inside the block. At a stop the block holds at most 2 records,
 one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
@@ -509,11 +509,11 @@ Scan
 ====
 
 Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
-domain so that no shift path crosses between the two trees. In run signoff-c the chains held 6,028
+domain so that no shift path crosses between the two trees. In run signoff-e the chains held 6,028
 flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,913
 bits (``checks/scan_shift.py``).
 
-.. list-table:: Chains, run signoff-c
+.. list-table:: Chains, run signoff-e
    :header-rows: 1
    :widths: 20 30 50
 
@@ -531,7 +531,7 @@ With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` a
 straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
 clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
 functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
-of run signoff-c found no control output unknown after reset in 804 sampled edges
+of run signoff-e found no control output unknown after reset in 804 sampled edges
 (``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
 ``scan_mode`` must not change.
 
@@ -582,9 +582,9 @@ every block strap at both its west and its east end, 80 feed points in all. The 
 analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
 middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
 
-On the bench's workload at tt the block draws 104.69 mW (run signoff-c), about 58 mA at 1.80 V. With
+On the bench's workload at tt the block draws 104.69 mW (run signoff-e), about 58 mA at 1.80 V. With
 5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 7.88 mV,
-0.44% of the supply, against its limit of 3% per rail (run signoff-c). Both figures are estimates,
+0.44% of the supply, against its limit of 3% per rail (run signoff-e). Both figures are estimates,
 because the macros' views are typical-only.
 
 Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
@@ -617,7 +617,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database of one run into ``build/handoff``. The
-views of this hand-off come from run signoff-c, the build of commit 7c79667, and were written at commit f53aa4d.
+views of this hand-off come from run signoff-e, the build of commit 8de45ea (release 1.0), and were
+written at that commit.
 
 .. list-table::
    :header-rows: 1
@@ -667,24 +668,23 @@ project compare both views with the routed block.
 parasitics and the same constraints, and compares every port group's setup, hold and clock-to-output
 with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
 trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
-Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss, 0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.879 to 3.349 ns) 0.091 ns below the measured trunk (run signoff-c).
+Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss, 0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.879 to 3.349 ns) 0.091 ns below the measured trunk (run signoff-e).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
 the database's name, layer, edge and position, the supply pins must be met5 straps at the 90 um
 pitch, and the outline must equal the die. Its result on these views is
-a pass: 181 signal pins and 40 planned met5 straps, with the off-grid supply stripes listed under `Open items`_ reported as notes (run signoff-c).
+a pass: 181 signal pins and 40 planned met5 straps, with the off-grid supply stripes listed under `Open items`_ reported as notes (run signoff-e).
 
-In run signoff-c the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+In run signoff-e the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
 was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
 with the RTL and the crossing check.
 
 Open items
 ==========
 
-Run signoff-c passed every check of the block and every own check, and ended ``SIGNOFF FAIL`` only
-on its records (stale pending rows and moved figures). With them renewed, ``signoff run`` at commit
-f53aa4d on the same build ended ``SIGNOFF PASS`` (run signoff-c2). A clean ``make signoff`` of
-f53aa4d, which the release waits for, has not finished yet (see the README).
+The block is signed off. Run signoff-e, a clean ``make signoff`` of commit 8de45ea (release 1.0),
+ended ``SIGNOFF PASS`` with the locked limits compared and ``signoff/pending`` empty, and every own
+check passed. The items below stay open without blocking the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -706,10 +706,16 @@ f53aa4d, which the release waits for, has not finished yet (see the README).
    * - The abstract carries no antenna figures for the block's pins.
      - The chip's antenna check cannot see the gates behind the block's inputs. Every input goes
        to a port buffer placed near its pin.
-   * - Two rows of met5 supply stripes lie off the 90 um grid, over the south and north macro rows:
-       ``VDD`` at y = 35.7 um (x = 796 to 2,698 um) and ``VSS`` at y = 1,786.7 um (x = 1,434 to
-       2,711 um), run signoff-c. They are pins in the abstract. Their origin in the power-grid
-       script has not been traced.
-     - The chip must keep its own met5 wiring clear of them, as of any supply pin.
-   * - CI takes about 32 minutes on a clean clone, against the 20 aimed at.
+   * - Two short met5 supply stripes lie off the 90 um grid: ``VDD`` at y = 35.7 um (x = 796 to
+       1,314 um and 1,448 to 2,698 um) and ``VSS`` at y = 1,786.7 um (x = 1,434 to 2,711 um). They
+       sit in the channels between the core edge and the south and north macro rows, where the
+       planned straps fall inside the macros' halos, so those channels' met4 straps reach only one
+       of the two nets. The power-grid generator repairs such channels with a strap of the missing
+       net on its own. Without it, the cells in the channels would be fed only along their met1
+       rails. Rerunning the grid script on the floorplan of run signoff-c without the macro grid
+       moved the ``VDD`` stripe to y = 25.5 um, which confirms the cause.
+     - They are supply pins in the abstract, at least 6.1 um from the nearest planned strap, so they break no
+       met5 spacing against a chip strap on the 90 um grid. The chip must keep its own met5 wiring
+       clear of them, as of any supply pin.
+   * - CI takes 27 to 32 minutes on a clean clone, against the 20 aimed at.
      - None.

@@ -1100,12 +1100,13 @@ Implementation results
 ======================
 
 The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 by ``make signoff`` from a clean checkout, which
-also ran the whole signoff command and the project's own checks (run signoff-c, commit 7c79667,
-recorded in ``runs/signoff-c.rst``). That run passed every check of the block and ended ``SIGNOFF
-FAIL`` only on its records; with them renewed, ``signoff run`` at commit f53aa4d on the same build
-ended ``SIGNOFF PASS`` with the locked limits compared (run signoff-c2), with the figures below
-unchanged. The flow places at a density of 0.35 (run place-h3-d35), splits
-every net longer than 400 um in each repair, builds the trunk as planned, buffers the distant SRAM
+also ran the whole signoff command and the project's own checks. Run signoff-e, the clean ``make
+signoff`` of commit 8de45ea beside the locked limits, ended ``SIGNOFF PASS`` with every own check
+passing (``runs/signoff-e.rst``), and that commit is release 1.0. Its databases are byte for byte those
+of run signoff-c, the same flow at commit 7c79667.
+
+The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
+repair, builds the trunk as planned, buffers the distant SRAM
 pins at global route, routes with no router violation and then runs the ECO steps: trunk delay to the
 plan, hold in scan shift, antenna diodes, electrical repair and a last antenna pass. Every flop is a
 mux-D scan flop, stitched into eight clk_core chains of 741 or 742 flops and one clk_cfg chain of 95.
@@ -1125,43 +1126,43 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
      - +0.089 / +2.271 / +2.914 ns
-     - signoff-c
+     - signoff-e
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
      - +0.469 / +0.188 / +0.088 ns
-     - signoff-c
+     - signoff-e
    * - ``scan_shift`` worst setup slack at ss, hold at ss / tt / ff
      - at least 0
      - +13.826, +0.173 / +0.099 / +0.038 ns
-     - signoff-c
+     - signoff-e
    * - clk_core sinks, region means
      - 2.9 to 3.5 ns, plan within 0.2 ns
      - 2.972 to 3.439 ns, means 3.079 to 3.169 ns
-     - clock_latency in signoff-c
+     - clock_latency in signoff-e
    * - skew over all clk_core sinks
      - at most 0.6 ns
      - 0.467 ns
-     - clock_latency in signoff-c
+     - clock_latency in signoff-e
    * - static IR drop, per rail
      - at most 3%
      - 0.44% (7.88 mV)
-     - signoff-c
+     - signoff-e
    * - power on the bench workload, tt
      - none
      - 104.69 mW
-     - signoff-c
+     - signoff-e
    * - DRC markers, LVS
      - none, clean
      - 0, clean
-     - signoff-c
+     - signoff-e
    * - antenna nets
      - none
      - 0
-     - signoff-c
+     - signoff-e
    * - pins over the slew or capacitance limit, every corner
      - none
      - 0
-     - signoff-c
+     - signoff-e
    * - ``busy_cycles``
      - at most 1,024
      - 1,024
@@ -1173,7 +1174,7 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
 
 The tree is balanced on placement estimates of the clock wires, which come out slower than the
 extracted routing, so the ECO's trunk step adds delay at each region's tap on the routed wires and
-then at any leaf whose registers still see less than 2.95 ns. In run signoff-c that left every region
+then at any leaf whose registers still see less than 2.95 ns. In run signoff-e that left every region
 within 0.12 ns of the plan and every sink inside the window. The slew misses of run signoff-b came
 from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).

@@ -41,8 +41,9 @@ ahead of it, under the same bound. The ``clk_cfg`` tree is left as it is.
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted
-as sinks. The figures now in the table are from run signoff-c (commit 7c79667). Every region lands
-within 0.12 ns of its plan, all 5,949 sinks lie within 2.97 to 3.44 ns, and the skew is 0.467 ns.
+as sinks. The figures now in the table are from run signoff-e (commit 8de45ea, release 1.0), the
+same as those of run signoff-c (commit 7c79667). Every region lands within 0.12 ns of its plan, all
+5,949 sinks lie within 2.97 to 3.44 ns, and the skew is 0.467 ns.
 
 .. table:: Trunk plan and measured latency at ss
 

@@ -8,73 +8,75 @@ It is a flat sky130hd block with eight SRAM macros, running at 80 MHz (1,280 cyc
 period) with a 20 MHz register port. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![Routed KATSURA-BF, run signoff-c](doc/images/katsura_bf_routed.png)
+![Routed KATSURA-BF, run signoff-e](doc/images/katsura_bf_routed.png)
 
-The picture shows the routed block of run signoff-c (SRAMs pink, the clock pin mid north), drawn by
+The picture shows the routed block of run signoff-e (SRAMs pink, the clock pin mid north), drawn by
 OpenROAD's `save_image` in `flow/finish.tcl`.
 
-**Status: `SIGNOFF PASS` on the build of run signoff-c, at commit f53aa4d.** `make signoff` ran from a
-clean checkout of commit 7c79667 to GDS and through the whole signoff command and the project's own
-checks (run signoff-c, 3 h 4 min). Every check of the block and every own check passed, and the command
-ended `SIGNOFF FAIL` on its records alone: two rows in `signoff/pending` had nothing left under them,
-and the cell area had moved by 2.7% from the recorded figures. Both records were renewed from that
-build, and `signoff run` whole at commit f53aa4d on the same build, with the locked limits compared,
-ended `SIGNOFF PASS` (30 checks passed, run signoff-c2). Commit f53aa4d differs from 7c79667 in no file
-that the build reads, only in the bench, the hand-off scripts, the checks of the views and the records.
-A clean `make signoff` of f53aa4d itself (run signoff-d) rebuilt the same databases byte for byte up
-to detailed routing but was stopped before the ECO, so release 1.0 is not declared yet. `DOPPLER_HYPS` is 3.
+**Release 1.0, signed off: `SIGNOFF PASS` from a clean `make signoff` of commit 8de45ea (run
+signoff-e), tagged `v1.0`.** The run went from an empty `build/` in a fresh clone beside the locked
+limits to GDS, through the whole signoff command with the limits compared and `signoff/pending`
+empty, and through every own check. The hand-off views were written from that build at the same
+commit and both view checks passed on them (`runs/handoff_manifest.rst`). The release notes are
+`doc/release_notes.rst`, and the integration notes for the chip are `doc/integration.rst`.
+`DOPPLER_HYPS` is 3.
 
 **RTL freeze.** The RTL (`rtl/`, `design.json`) is frozen at commit ad14688. Nothing in the routed
 runs has called for an RTL change: every miss so far lay in the back end.
 
 ## Targets and results
 
+Every figure below comes from run signoff-e, the clean `make signoff` of commit 8de45ea.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.089 / +2.271 / +2.914 ns | signoff-c, 7c79667 |
-| hold, `func`, ss / tt / ff | 0 ns | +0.469 / +0.188 / +0.088 ns | signoff-c, 7c79667 |
-| setup / hold, `scan_shift`, ss (hold at ff) | 0 ns | +13.826 / +0.173 ns (+0.038 ns) | signoff-c, 7c79667 |
-| busy cycles per range sample | at most 1,024 | 1,024 | signoff-c (bench) |
-| cycles per record | at most 20 | 19.9 | signoff-c (bench) |
-| idle standard-cell power over the inter-ping window | at most 15% of full load | 8.9% (tt, extracted parasitics) | checks/idle_power.py in signoff-c |
-| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | checks/stop_restart.py in signoff-c |
-| scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 mismatches | checks/scan_shift.py in signoff-c |
-| control outputs unknown after reset (four-state, Icarus) | none | none in 804 sampled edges | checks/four_state.py in signoff-c |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.972 to 3.439 ns, all 5,949 sinks | clock_latency in signoff-c |
-| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.467 ns / 3.079 to 3.169 ns | clock_latency in signoff-c |
-| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.375 ns | clock_latency in signoff-c |
-| utilization at global placement | 45% within 1 point | 44.87% without repair buffers | floorplan check in signoff-c |
-| outline | 3:2, clk_core mid north, at most 4,983,000 um2 | 2,733.78 x 1,822.52 um (4,982,369 um2), mid north | signoff-c |
-| logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 | signoff-c (size) |
-| static IR drop per rail, feeds at the met5 strap ends | at most 3% | 0.44% (7.88 mV), estimate (typical SRAM views) | signoff-c |
-| DRC, LVS | clean | 0 markers, LVS clean | signoff-c |
-| antennas | clean | 0 nets | signoff-c |
-| slew, capacitance | Liberty and SDC limits | 0 pins over, every corner | signoff-c |
-| clock slew at tt | at most 150 ps | 134.42 ps | signoff-c |
-| RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | signoff-c |
-| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff-c |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | signoff-c |
+| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.089 / +2.271 / +2.914 ns | signoff-e, 8de45ea |
+| hold, `func`, ss / tt / ff | 0 ns | +0.469 / +0.188 / +0.088 ns | signoff-e, 8de45ea |
+| setup / hold, `scan_shift`, ss (hold at ff) | 0 ns | +13.826 / +0.173 ns (+0.038 ns) | signoff-e, 8de45ea |
+| busy cycles per range sample | at most 1,024 | 1,024 | signoff-e (bench) |
+| cycles per record | at most 20 | 19.9 | signoff-e (bench) |
+| idle standard-cell power over the inter-ping window | at most 15% of full load | 8.9% (tt, extracted parasitics) | checks/idle_power.py in signoff-e |
+| G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | checks/stop_restart.py in signoff-e |
+| scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 mismatches | checks/scan_shift.py in signoff-e |
+| control outputs unknown after reset (four-state, Icarus) | none | none in 804 sampled edges | checks/four_state.py in signoff-e |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.972 to 3.439 ns, all 5,949 sinks | clock_latency in signoff-e |
+| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.467 ns / 3.079 to 3.169 ns | clock_latency in signoff-e |
+| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.375 ns | clock_latency in signoff-e |
+| utilization at global placement | 45% within 1 point | 44.87% without repair buffers | floorplan check in signoff-e |
+| outline | 3:2, clk_core mid north, at most 4,983,000 um2 | 2,733.78 x 1,822.52 um (4,982,369 um2), mid north | signoff-e |
+| logic cells (planned about 58,600 at 3 hypotheses) | at most 1.5 x 74,000 | 57,966 | signoff-e (size) |
+| static IR drop per rail, feeds at the met5 strap ends | at most 3% | 0.44% (7.88 mV), estimate (typical SRAM views) | signoff-e |
+| DRC, LVS | clean | 0 markers, LVS clean | signoff-e |
+| antennas | clean | 0 nets | signoff-e |
+| slew, capacitance | Liberty and SDC limits | 0 pins over, every corner | signoff-e |
+| clock slew at tt | at most 150 ps | 134.42 ps | signoff-e |
+| RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | signoff-e |
+| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff-e |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | signoff-e |
 
 Figures on paths through the SRAM pins, and the power and IR figures, rest on the macros' typical-only
 views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the table).
 
 ## Open items
 
-- Release: a clean `make signoff` of f53aa4d (run signoff-d) has to end `SIGNOFF PASS` before that
-  commit is released as 1.0; run signoff-d was stopped unfinished.
 - One mutant survives the bench: an inverted range tag bit of sum lane 0. The testbench's range tag
   probes (`make bench` only, since the signoff command accepts no bench that reaches inside the
   design) found every lane tag held exactly five G_DS edges before the beam combine takes it, across
   stops, aborts and resets, which is the premise of the argument in the specification that it can
   change no output (run bench-tag). The sign-off proof has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI takes about 32 minutes on a clean clone (1,894 s at f53aa4d with an empty HOME, all seven steps
-  passing; the flow through global placement takes about 1,700 s of it), longer than the 20 minutes
-  aimed at.
+- CI takes 27 to 32 minutes on a clean clone (1,616 s at 8de45ea and 1,894 s at f53aa4d, all seven
+  steps passing; the flow through global placement takes about 1,700 s of it), longer than the 20
+  minutes aimed at.
 - The worst setup path (+0.089 ns at ss) is an SRAM read of `u_rep0` into the register port's
   replica capture, an estimate on the macro's typical view.
+- The abstract carries no antenna figures for the block's pins, so the chip's antenna check cannot
+  see the gates behind them. Every input drives a port buffer placed by its pin.
+- Two short met5 supply stripes lie off the 90 um grid, in the channels between the core edge and
+  the south and north macro rows. The power-grid generator adds them where the planned straps fall
+  inside the macros' halos (see the integration notes). They are supply pins in the abstract.
 - `flow/net_report.tcl` also counts the diodes' supply pins, so its "most on one net" figure on the
-  final database is the `VSS` net's; the signal-net figures are in `runs/signoff-c.rst`.
+  final database is the `VSS` net's; the signal-net figures are in `runs/signoff-e.rst`.
 
 ## Using it
 
@@ -93,7 +95,7 @@ the flow through global placement, `signoff run --early` on the placed database,
 | `make model-cases` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan pdn place` | the flow stages, each with its checkpoint under `build/` |
 | `make scan-stitch cts global-route route eco final gds` | the back end after placement, each stage with its checkpoint; `ECO_STEPS` lists the ECO's steps in order |
-| `make signoff` | from a clean checkout to GDS, then `signoff run` whole beside the project's own checks, and the worst-path excerpts (`scripts/signoff_all.sh`); it took 3 h 4 min in run signoff-c |
+| `make signoff` | from a clean checkout to GDS, then `signoff run` whole beside the project's own checks, and the worst-path excerpts (`scripts/signoff_all.sh`); it took 3 h 9 min in run signoff-e |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of the routed build: GDS, abstract LEF, timing models per mode at ss, tt and ff, SPEF at ss, tt and ff, netlist, both SDCs, trunk plan, and a manifest (`make handoff-record` copies it to `runs/handoff_manifest.rst`) |
 | `make check-timing-model check-abstract` | the timing models and the abstract against the routed block |
 | `make path-excerpts` | the worst paths of a signoff run for its record |
