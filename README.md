@@ -73,8 +73,9 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
 - The abstract carries no antenna figures for the block's pins, so the chip's antenna check cannot
   see the gates behind them. Every input drives a port buffer placed by its pin.
 - Two short met5 supply stripes lie off the 90 um grid, in the channels between the core edge and
-  the south and north macro rows. The power-grid generator adds them where the planned straps fall
-  inside the macros' halos (see the integration notes). They are supply pins in the abstract.
+  the south and north macro rows, which only one planned strap crosses. They appear to be the
+  power-grid generator's channel repair (see the integration notes). They are supply pins in the
+  abstract.
 - `flow/net_report.tcl` also counts the diodes' supply pins, so its "most on one net" figure on the
   final database is the `VSS` net's; the signal-net figures are in `runs/signoff-e.rst`.
 
