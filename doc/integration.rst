@@ -709,14 +709,15 @@ check passed. The items below stay open without blocking the hand-off.
    * - Two short met5 supply stripes lie off the 90 um grid: ``VDD`` at y = 35.7 um (x = 796 to
        1,314 um and 1,448 to 2,698 um) and ``VSS`` at y = 1,786.7 um (x = 1,434 to 2,711 um). They
        sit in the channels between the core edge and the south and north macro rows. Only one
-       planned strap crosses each channel (``VSS`` at 45 um in the south, ``VDD`` at 1,800 um in
-       the north), so the channel's met4 straps reach only one of the two nets. We read them as
-       the power-grid generator's own channel repair, which adds a strap of the missing net there. Its log names no such step, even with ``-verbose``, but
-       rerunning the grid script on the floorplan of run signoff-c without the macro grid moved the
-       ``VDD`` stripe to y = 25.5 um, which fits that reading. Without the strap, the cells in the
-       channels would be fed only along their met1 rails.
-     - They are supply pins in the abstract, at least 6.1 um from the nearest planned strap, so
-       they break no met5 spacing against a chip strap on the 90 um grid. The chip must keep its own met5 wiring
-       clear of them, as of any supply pin.
+       planned strap crosses each channel (``VSS`` at 45 um in the south, ``VDD`` at 1,800 um in the
+       north), so the channel's met4 straps reach only one of the two nets. We read them as the
+       power-grid generator's own channel repair, which adds a strap of the missing net there. Its
+       log names no such step, even with ``-verbose``, but rerunning the grid script on the
+       floorplan of run signoff-c without the macro grid moved the ``VDD`` stripe to y = 25.5 um,
+       which fits that reading. Without the strap, the cells in the channels would be fed only along
+       their met1 rails.
+     - They are supply pins in the abstract, at least 6.1 um from the nearest planned strap, so they
+       break no met5 spacing against a chip strap on the 90 um grid. The chip must keep its own met5
+       wiring clear of them, as of any supply pin.
    * - CI takes 27 to 32 minutes on a clean clone, against the 20 aimed at.
      - None.
