@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Hold a placed KATSURA-BF DEF and the flow settings to the floorplan and scan targets."""
+"""Hold a placed KATSURA-BF DEF and the flow settings to the floorplan and scan targets.
+
+With --grid-only, only the met5 supply shapes of a DEF (power grid or final) are held to the chip grid.
+Via enclosures on met5 are not checked."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -51,7 +55,8 @@ def read_lef_sizes(paths):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": [], "pins": [], "rows": [], "power_layers": set(), "signal_wires": set()}
+    design = {"components": [], "pins": [], "rows": [], "power_layers": set(), "signal_wires": set(),
+              "straps": [], "unparsed": []}
     design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = [float(value) / design["dbu"] for value in die.groups()]
@@ -85,6 +90,17 @@ def read_def(path):
         use = re.search(r"\+ USE (\S+)", rest)
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", rest)
+        net = re.search(r"\+ NET (\S+)", rest)
+        for port in re.split(r"\+ PORT\b", rest):
+            origin = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", port)
+            for shape in re.finditer(r"\+ LAYER met5 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                if not origin:
+                    design["unparsed"].append(f"pin {name}: a met5 shape without a placement")
+                    continue
+                left, bottom, right, top = (float(value) / design["dbu"] for value in shape.groups())
+                origin_x, origin_y = (float(value) / design["dbu"] for value in origin.groups())
+                design["straps"].append((net.group(1) if net else name, "pin",
+                                         origin_x + left, origin_y + bottom, origin_x + right, origin_y + top))
         design["pins"].append({
             "name": name.replace("\\", ""),
             "use": use.group(1) if use else "SIGNAL",
@@ -97,6 +113,23 @@ def read_def(path):
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if special:
         design["power_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+", special.group(1)))
+        wire = re.compile(r"(?:ROUTED|NEW) met5 (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+        for entry in re.finditer(r"^\s*- (\S+)(.*?);", special.group(1), re.M | re.S):
+            net, rest = entry.groups()
+            for statement in re.finditer(r"(?:ROUTED|NEW|RECT|POLYGON)[^\n]*?met5[^\n]*", rest):
+                match = wire.match(statement.group(0))
+                if not match:
+                    design["unparsed"].append(f"{net}: {statement.group(0).strip()}")
+                    continue
+                half = float(match.group(1)) / design["dbu"] / 2
+                x_a, y_a = (float(value) / design["dbu"] for value in match.group(2, 3))
+                x_b = x_a if match.group(4) == "*" else float(match.group(4)) / design["dbu"]
+                y_b = y_a if match.group(5) == "*" else float(match.group(5)) / design["dbu"]
+                if y_a == y_b:
+                    box = (min(x_a, x_b), y_a - half, max(x_a, x_b), y_a + half)
+                else:
+                    box = (x_a - half, min(y_a, y_b), x_a + half, max(y_a, y_b))
+                design["straps"].append((net, "stripe", *box))
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if nets:
         design["signal_wires"] = set(re.findall(r"(?:ROUTED|NEW) (\w+) ", nets.group(1)))
@@ -106,6 +139,42 @@ def read_def(path):
 def layer_span(text):
     low, high = text.split("-")
     return [f"met{index}" for index in range(int(low[3:]), int(high[3:]) + 1)]
+
+
+def check_grid(design, pitch, width):
+    failures = [f"unparsed met5 statement, {text}" for text in design["unparsed"]]
+    x0, y0, x1, y1 = design["die"]
+    offsets = {"VDD": 0.0, "VSS": pitch / 2}
+    across = set()
+    stripes = 0
+    for net, kind, left, bottom, right, top in design["straps"]:
+        centre = (bottom + top) / 2 - y0
+        label = f"{net} {kind} at y = {centre:.2f} um, x = {left:.2f} to {right:.2f} um, {top - bottom:.2f} um wide"
+        if net not in offsets:
+            failures.append(f"met5 {label} is on no supply net of the grid")
+            continue
+        steps = (centre - offsets[net]) / pitch
+        if abs(top - bottom - width) > 0.005 or abs(steps - round(steps)) * pitch > 0.005:
+            failures.append(f"met5 {label} is off the chip grid, which wants {width:.1f} um {net} straps centred on "
+                            f"{offsets[net]:.0f} um plus multiples of {pitch:.0f} um")
+            continue
+        if kind == "stripe":
+            stripes += 1
+            if left <= x0 + 0.005 and right >= x1 - 0.005:
+                across.add((net, round(steps)))
+
+    # Every grid position inside the die carries a strap from edge to edge.
+    for net, offset in offsets.items():
+        step = math.ceil((width / 2 - offset) / pitch)
+        while offset + step * pitch + width / 2 <= y1 - y0:
+            if (net, step) not in across:
+                failures.append(f"no {net} strap across the die at y = {offset + step * pitch:.0f} um")
+            step += 1
+    if not design["straps"]:
+        failures.append("no met5 supply shapes")
+    print(f"met5: {stripes} stripes and {len(design['straps']) - stripes} pin shapes checked against the "
+          f"{pitch:.0f} um chip grid")
+    return failures
 
 
 def check(design, settings, sizes):
@@ -263,20 +332,31 @@ def check(design, settings, sizes):
         failures.append(f"signal wires on {POWER_LAYER}")
     if POWER_LAYER not in design["power_layers"]:
         failures.append(f"no power straps on {POWER_LAYER}")
+    failures += check_grid(design, float(settings.get("POWER_PITCH", 0)), float(settings.get("POWER_STRAP_WIDTH", 0)))
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("def_file", help="placed DEF, or with --grid-only any DEF of the block")
     parser.add_argument("settings", help="flow settings (flow/flow.mk)")
-    parser.add_argument("lefs", nargs="+", help="cell and macro LEF files")
+    parser.add_argument("lefs", nargs="*", help="cell and macro LEF files")
+    parser.add_argument("--grid-only", action="store_true", help="check only the met5 supply shapes")
     args = parser.parse_args()
 
-    failures = check(read_def(args.def_file), read_settings(args.settings), read_lef_sizes(args.lefs))
+    design = read_def(args.def_file)
+    settings = read_settings(args.settings)
+    if args.grid_only:
+        failures = check_grid(design, float(settings.get("POWER_PITCH", 0)), float(settings.get("POWER_STRAP_WIDTH", 0)))
+        name = "power grid check"
+    elif not args.lefs:
+        parser.error("the floorplan check needs the cell and macro LEF files")
+    else:
+        failures = check(design, settings, read_lef_sizes(args.lefs))
+        name = "floorplan check"
     for failure in failures:
         print(f"FAIL {failure}")
-    print("floorplan check " + ("failed" if failures else "passed"))
+    print(f"{name} " + ("failed" if failures else "passed"))
     return 1 if failures else 0
 
 

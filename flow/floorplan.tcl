@@ -140,11 +140,20 @@ foreach unit {u_dline2 u_dline1 u_dline0} orient {FS N FS} {
   set column_y [snap_y [expr {$column_y + $dline_height + $dline_channel}] up]
 }
 
+# Edge channels
+# The channels between the core edge and the north and south macro rows must each be crossed by a met5 strap of
+# both nets, or their met4 straps of one net reach no met5 strap and pdngen repairs the channel with an extra met5
+# stripe off the chip grid. Each channel is grown until it holds a whole VDD and a whole VSS strap.
+set half_pitch [expr {$::env(POWER_PITCH) / 2.0}]
+set strap_half [expr {$::env(POWER_STRAP_WIDTH) / 2.0}]
+set south_top [expr {(ceil(($core_y0 + $strap_half) / $half_pitch) + 1) * $half_pitch + $strap_half + 0.5}]
+set north_bottom [expr {(floor(($core_y1 - $strap_half) / $half_pitch) - 1) * $half_pitch - $strap_half - 0.5}]
+set south_y [snap_y [expr {max($core_y0 + $bus_gap, $south_top + $halo)}] up]
+set north_y [expr {min($core_y1 - $bus_gap, $north_bottom - $halo)}]
+
 # History and replica macros line the east half, read ports toward the matched-filter band.
 lassign [macro_size [find_macro u_hist0]] hist_width hist_height
 lassign [macro_size [find_macro u_rep0]] rep_width rep_height
-set north_y [expr {$core_y1 - $bus_gap}]
-set south_y [snap_y [expr {$core_y0 + $bus_gap}] up]
 set hist_x [snap_x [expr {$core_x1 - $edge_gap - $hist_width}] down]
 set rep_x [snap_x [expr {$hist_x - $macro_channel - $rep_width}] down]
 put_macro [find_macro u_hist0] $hist_x [snap_y [expr {$north_y - $hist_height}] down] FS

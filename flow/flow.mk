@@ -128,6 +128,23 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	done
 
 # Floorplan and scan targets on the placed design
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-power-grid check-power-grid-selftest
 check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	python3 $(FLOW_DIR)/check_floorplan.py $(PLACE_DIR)/$(DESIGN).def $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS)
+
+# met5 supply shapes of the power grid and of the final block on the chip grid
+check-power-grid:
+	@for stage in $(PDN_DIR) $(FINAL_DIR); do \
+	  test -f $$stage/$(DESIGN).def || { echo "check-power-grid: $$stage/$(DESIGN).def is missing: FAIL"; exit 2; }; \
+	  echo "$$stage/$(DESIGN).def"; \
+	  python3 $(FLOW_DIR)/check_floorplan.py --grid-only $$stage/$(DESIGN).def $(FLOW_DIR)/flow.mk || exit 1; \
+	done
+
+# The power grid with its VSS strap at 45 um moved 1 um north
+check-power-grid-selftest:
+	@test -f $(PDN_DIR)/$(DESIGN).def || { echo "check-power-grid-selftest: $(PDN_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
+	@mkdir -p $(BUILD_DIR)/checks/selftest
+	@awk '/(ROUTED|NEW) met5 [0-9]+ \+ SHAPE STRIPE \( 0 45000 \)/ && !changed { gsub(/ 45000 /, " 46000 "); changed = 1 } \
+	  { print } END { exit !changed }' $(PDN_DIR)/$(DESIGN).def > $(BUILD_DIR)/checks/selftest/strap_moved.def
+	@$(call expect_miss,check-power-grid-selftest,python3 $(FLOW_DIR)/check_floorplan.py --grid-only \
+	  $(BUILD_DIR)/checks/selftest/strap_moved.def $(FLOW_DIR)/flow.mk,a power grid with one strap moved)

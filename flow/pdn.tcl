@@ -57,3 +57,4 @@ foreach net {VDD VSS} {
 }
 
 write_db $::env(PDN_DIR)/$::env(DESIGN).odb
+write_def $::env(PDN_DIR)/$::env(DESIGN).def
