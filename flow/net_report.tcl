@@ -40,17 +40,22 @@ proc report_macro_nets {title} {
     puts [format "%s: longest net into %s %.0f um (%s)" $title [$inst getName] $longest $longest_net]
   }
 
-  # Diodes per net
+  # Diodes per signal net
+  set diodes 0
   set most 0
   set over_four 0
   set with_diodes 0
   foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
     set count 0
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
         incr count
       }
     }
+    incr diodes $count
     if {$count > 0} {
       incr with_diodes
     }
@@ -59,6 +64,7 @@ proc report_macro_nets {title} {
     }
     set most [expr {max($most, $count)}]
   }
-  puts [format "%s: %d nets carry diodes, %d carry more than four, at most %d on one net" $title $with_diodes $over_four $most]
+  puts [format "%s: %d diodes on %d signal nets, %d nets carry more than four, at most %d on one net" \
+    $title $diodes $with_diodes $over_four $most]
   puts [format "%s: %d slew and %d capacitance misses" $title [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
