@@ -26,3 +26,10 @@ path-excerpts-selftest:
 	if [ $$status -eq 1 ] && [ ! -e $(EXCERPTS_OUT)/selftest/out/excerpts.txt ]; then \
 	  echo "path-excerpts-selftest: no excerpts from a cut setup report, as it must be: PASS"; \
 	else echo "path-excerpts-selftest: exit $$status on a cut setup report: FAIL"; exit 1; fi
+
+# Worst IR drop in the edge channels under the south and over the north macro rows, from the run's IR analysis
+.PHONY: channel-drop
+channel-drop:
+	@mkdir -p $(EXCERPTS_OUT)
+	@$(PYTHON) scripts/channel_drop.py build/final/katsura_bf.def $(EXCERPTS_RUN)/ir $(wildcard build/macros/*.lef) \
+	  > $(EXCERPTS_OUT)/channel_drop.txt; status=$$?; cat $(EXCERPTS_OUT)/channel_drop.txt; exit $$status

@@ -40,19 +40,21 @@ run_step signoff signoff run signoff/katsura_bf.toml -j 8 --out build/signoff/ka
 signoff_job=$!
 
 final=build/final/katsura_bf
-own_checks=(scan-shift four-state idle-power stop-restart clock-latency floorplan)
+own_checks=(scan-shift four-state idle-power stop-restart clock-latency floorplan power-grid)
 run_step scan-shift make check-scan-shift NETLIST=$final.v
 run_step four-state make check-four-state NETLIST=$final.v
 run_step idle-power make check-idle-power NETLIST=$final.v SPEF=$final.spef
 run_step stop-restart make check-stop-restart NETLIST=$final.v
 run_step clock-latency make check-clock-latency
 run_step floorplan make check-floorplan
+run_step power-grid make check-power-grid
 wait $signoff_job
 
 # Worst paths for the run's record, from the signoff command's own reports and parasitics
 run_step path-excerpts make path-excerpts
+run_step channel-drop make channel-drop
 
-for name in signoff "${own_checks[@]}" path-excerpts; do
+for name in signoff "${own_checks[@]}" path-excerpts channel-drop; do
     report_step "$name"
 done
 
