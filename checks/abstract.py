@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The hand-off abstract (LEF) against the routed database: outline, pins, supply straps and blockages."""
+"""The hand-off abstract (LEF) against the routed database: outline, pins, antenna figures, supply straps and
+blockages."""
 
 import argparse
 import re
@@ -18,6 +19,10 @@ POWER_LAYER = "met5"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 DIRECTIONS = {"INPUT": "INPUT", "OUTPUT": "OUTPUT", "INOUT": "INOUT"}
 TIMEOUT = 900
+# The abstract gives areas to six decimals.
+AREA_TOLERANCE = 0.5e-6 + 1e-9
+ANTENNA_KINDS = ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA",
+                 "ANTENNADIFFAREA", "ANTENNAGATEAREA")
 
 STATEMENTS = [
     ("version", re.compile(r"^VERSION \S+ ;$")),
@@ -39,6 +44,8 @@ STATEMENTS = [
     ("obs", re.compile(r"^OBS$")),
     ("layer", re.compile(r"^LAYER (\S+) ;$")),
     ("rect", re.compile(r"^RECT (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;$")),
+    ("antenna", re.compile(r"^(ANTENNA[A-Z]+AREA) ([\d.]+)(?: LAYER (\S+))? ;$")),
+    ("antenna_model", re.compile(r"^ANTENNAMODEL (\S+) ;$")),
     ("end_library", re.compile(r"^END LIBRARY$")),
     ("end", re.compile(r"^END(?: (\S+))?$")),
 ]
@@ -87,12 +94,25 @@ def read_lef(path, design):
         elif kind == "pin" and where == "macro":
             if match.group(1) in lef["pins"]:
                 raise CannotRun(f"{path}, line {number}: pin {match.group(1)} appears twice")
-            pin = lef["pins"][match.group(1)] = {"direction": None, "use": None, "shapes": set()}
+            pin = lef["pins"][match.group(1)] = {"direction": None, "use": None, "shapes": set(),
+                                                 "antenna": {}, "model": None, "antenna_faults": []}
             stack.append("pin")
         elif kind in ("direction", "use") and where == "pin":
             pin[kind] = match.group(1)
         elif kind == "shape" and where == "pin":
             continue
+        elif kind == "antenna_model" and where == "pin":
+            pin["model"] = match.group(1)
+        elif kind == "antenna" and where == "pin":
+            statement, value, layer_name = match.groups()
+            if statement not in ANTENNA_KINDS:
+                pin["antenna_faults"].append(f"{statement} is not an antenna figure of a pin")
+            elif statement == "ANTENNAGATEAREA" and pin["model"] != "OXIDE1":
+                pin["antenna_faults"].append("ANTENNAGATEAREA does not follow ANTENNAMODEL OXIDE1")
+            elif (statement, layer_name) in pin["antenna"]:
+                pin["antenna_faults"].append(f"{statement} {layer_name or ''} is given twice")
+            else:
+                pin["antenna"][(statement, layer_name)] = float(value)
         elif kind == "port" and where == "pin":
             stack.append("port")
             layer = None
@@ -127,7 +147,7 @@ def read_lef(path, design):
 
 
 def read_database(text, path):
-    database = {"pins": {}, "straps": [], "master_met5": set()}
+    database = {"pins": {}, "straps": [], "master_met5": set(), "net_terms": {}, "net_shapes": {}}
     lines = text.splitlines()
     if not lines or lines[-1] != "end":
         raise CannotRun(f"{path} is incomplete")
@@ -144,6 +164,11 @@ def read_database(text, path):
                 database["pins"][words[1]]["shapes"].add((words[2], *(int(value) for value in words[3:])))
             elif words[0] == "strap" and len(words) == 6:
                 database["straps"].append((words[1], *(int(value) for value in words[2:])))
+            elif words[0] == "net_term" and len(words) == 4:
+                database["net_terms"].setdefault(words[1], []).append((words[2], words[3]))
+            elif words[0] == "net_shape" and len(words) == 7:
+                shapes = database["net_shapes"].setdefault(words[1], {}).setdefault(words[2], [])
+                shapes.append(tuple(int(value) for value in words[3:]))
             elif words[0] == "master_met5" and len(words) == 2:
                 database["master_met5"].add(words[1])
             else:
@@ -172,6 +197,97 @@ def signal_layers_in_def(path):
     return layers
 
 
+def read_tech(path):
+    """Type and thickness (um) of every layer of the technology LEF."""
+    layers, name = {}, None
+    for line in need_file(path, "technology LEF").read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "LAYER":
+            name = words[1]
+            layers[name] = {"type": None, "thickness": None}
+        elif name and words[:1] == ["END"] and words[1:] == [name]:
+            name = None
+        elif name and len(words) == 3 and words[0] == "TYPE":
+            layers[name]["type"] = words[1]
+        elif name and len(words) == 3 and words[0] == "THICKNESS":
+            layers[name]["thickness"] = float(words[1])
+    if not layers:
+        raise CannotRun(f"{path} defines no layers")
+    return layers
+
+
+def read_pin_antenna(paths):
+    """Gate and diffusion area of every cell and macro pin that has one, by (master, pin)."""
+    figures = {}
+    for path in paths:
+        master = pin = None
+        for line in need_file(path, "cell LEF").read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                master, pin = words[1], None
+            elif len(words) == 2 and words[0] == "PIN":
+                pin = words[1]
+            elif words[:1] in (["ANTENNAGATEAREA"], ["ANTENNADIFFAREA"]):
+                if master is None or pin is None or len(words) != 3:
+                    raise CannotRun(f"{path}: cannot place '{line.strip()}'")
+                entry = figures.setdefault((master, pin), {"ANTENNAGATEAREA": 0.0, "ANTENNADIFFAREA": 0.0})
+                entry[words[0]] += float(words[1])
+    if not figures:
+        raise CannotRun(f"no antenna figures in {' '.join(str(path) for path in paths)}")
+    return figures
+
+
+def union_measure(rects):
+    """Area and outline length of the union of rectangles, on the grid of their own edges."""
+    rects = [rect for rect in rects if rect[0] < rect[2] and rect[1] < rect[3]]
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    column = {x: index for index, x in enumerate(xs)}
+    row = {y: index for index, y in enumerate(ys)}
+    filled = [[False] * max(len(ys) - 1, 0) for _ in range(max(len(xs) - 1, 0))]
+    for x0, y0, x1, y1 in rects:
+        for i in range(column[x0], column[x1]):
+            for j in range(row[y0], row[y1]):
+                filled[i][j] = True
+
+    def inside(i, j):
+        return 0 <= i < len(filled) and 0 <= j < len(filled[i]) and filled[i][j]
+
+    area = outline = 0
+    for i, cells in enumerate(filled):
+        width = xs[i + 1] - xs[i]
+        for j, full in enumerate(cells):
+            if not full:
+                continue
+            height = ys[j + 1] - ys[j]
+            area += width * height
+            outline += height * ((not inside(i - 1, j)) + (not inside(i + 1, j)))
+            outline += width * ((not inside(i, j - 1)) + (not inside(i, j + 1)))
+    return area, outline
+
+
+def expected_antenna(database, name, tech, pin_figures):
+    """The figures that the abstract must give for one signal pin, zero figures left out."""
+    scale = database["dbu"]
+    figures = {}
+    for master, term in database["net_terms"].get(name, []):
+        for kind, value in pin_figures.get((master, term), {}).items():
+            figures[(kind, None)] = figures.get((kind, None), 0.0) + value
+    for layer, rects in database["net_shapes"].get(name, {}).items():
+        if layer not in tech:
+            raise CannotRun(f"net of pin {name} has metal on {layer}, which the technology LEF lacks")
+        area, outline = union_measure(rects)
+        if tech[layer]["type"] == "CUT":
+            figures[("ANTENNAPARTIALCUTAREA", layer)] = area / scale ** 2
+        elif tech[layer]["type"] == "ROUTING" and tech[layer]["thickness"]:
+            figures[("ANTENNAPARTIALMETALAREA", layer)] = area / scale ** 2
+            figures[("ANTENNAPARTIALMETALSIDEAREA", layer)] = outline / scale * tech[layer]["thickness"]
+        else:
+            raise CannotRun(f"{layer} on the net of pin {name} is neither a cut layer nor a routing layer "
+                            f"with a thickness")
+    return {key: value for key, value in figures.items() if value > 0}
+
+
 def side_of(box, die):
     layer, x0, y0, x1, y1 = box
     touches = [name for name, hit in (("west", x0 == die[0]), ("east", x1 == die[2]),
@@ -179,7 +295,7 @@ def side_of(box, die):
     return touches[0] if len(touches) == 1 else None
 
 
-def check(lef, database, args, def_layers, notes):
+def check(lef, database, args, def_layers, notes, tech, pin_figures):
     misses = []
     scale = database["dbu"]
     if lef["dbu"] != scale:
@@ -219,6 +335,17 @@ def check(lef, database, args, def_layers, notes):
         if DIRECTIONS.get(pin["direction"]) != record["direction"] or pin["use"] != record["use"]:
             misses.append(f"pin {name} is {pin['direction']} {pin['use']} in the abstract, "
                           f"{record['direction']} {record['use']} in the database")
+        # Antenna figures
+        misses.extend(f"pin {name}: {fault}" for fault in pin["antenna_faults"])
+        if not pin["antenna"]:
+            misses.append(f"pin {name} has no antenna figures")
+        else:
+            wanted = expected_antenna(database, name, tech, pin_figures)
+            for key in sorted(set(wanted) | set(pin["antenna"]), key=str):
+                given, due = pin["antenna"].get(key, 0.0), wanted.get(key, 0.0)
+                if abs(given - due) > AREA_TOLERANCE:
+                    misses.append(f"pin {name}: {key[0]}{' on ' + key[1] if key[1] else ''} is {given:.6f} "
+                                  f"in the abstract, {due:.6f} from the database")
         if shapes != record["shapes"]:
             misses.append(f"pin {name}: abstract {sorted(shapes)}, database {sorted(record['shapes'])}")
             continue
@@ -322,6 +449,8 @@ def main():
     parser.add_argument("--strap-width", type=float, required=True, help="met5 strap width, um")
     parser.add_argument("--horizontal-layer", required=True, help="pin layer of the west and east edges")
     parser.add_argument("--vertical-layer", required=True, help="pin layer of the north and south edges")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for layer types and thickness")
+    parser.add_argument("--cell-lefs", nargs="+", required=True, help="cell and macro LEFs, for pin antenna areas")
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
 
@@ -341,7 +470,9 @@ def main():
         if code != 0 or not out.is_file():
             raise CannotRun(f"openroad stopped reading the database (exit {code}, log {build / 'database.log'})")
         database = read_database(out.read_text(), out)
-        misses, signal_pins, straps = check(lef, database, args, signal_layers_in_def(args.def_file), notes)
+        tech, pin_figures = read_tech(args.tech_lef), read_pin_antenna(args.cell_lefs)
+        misses, signal_pins, straps = check(lef, database, args, signal_layers_in_def(args.def_file), notes,
+                                            tech, pin_figures)
     except CannotRun as reason:
         return cannot_run(NAME, reason)
 
@@ -351,8 +482,8 @@ def main():
         print(f"FAIL {miss}")
     if len(misses) > 40:
         print(f"FAIL and {len(misses) - 40} more")
-    return verdict(f"{NAME}: {signal_pins} signal pins and {straps} planned met5 straps against "
-                   f"{Path(args.database).name}", not misses)
+    return verdict(f"{NAME}: {signal_pins} signal pins with their antenna figures and {straps} planned met5 "
+                   f"straps against {Path(args.database).name}", not misses)
 
 
 if __name__ == "__main__":

@@ -29,6 +29,50 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Cell pins and metal on each signal pin's net, via pads and the pin's own shapes included
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    figure net_term $name [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      figure net_shape $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        figure net_shape $name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] \
+          [$shape yMax]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set point [$path_shape cget -point]
+      foreach box [$via getBoxes] {
+        figure net_shape $name [[$box getTechLayer] getName] [expr {[$point x] + [$box xMin]}] \
+          [expr {[$point y] + [$box yMin]}] [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]
+      }
+    }
+  }
+}
+
 # Supply metal on met5
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {

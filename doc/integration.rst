@@ -631,8 +631,8 @@ written at that commit.
      - the routed block with its filler cells and SRAM macros
      - none
    * - abstract (LEF)
-     - outline equal to the die, signal pins on their planned edges and layers, ``VDD`` and ``VSS``
-       pins on the met5 straps, met1 to met4 obstructed over the whole die
+     - outline equal to the die, signal pins on their planned edges and layers with their antenna
+       figures, ``VDD`` and ``VSS`` pins on the met5 straps, met1 to met4 obstructed over the whole die
      - none
    * - timing models (Liberty)
      - setup, hold and clock-to-output at every pin and the clock insertion delay, each corner written
@@ -660,6 +660,25 @@ The constraints count every port delay from the clock pin of a register near the
 arrival, which is how the block's budgets were set. They describe the block alone, and the chip's own
 constraints take the chip side of each budget from the table in `Port budgets`_.
 
+The abstract also gives every signal pin the antenna figures of its net inside the block, in the
+units and statements of the sky130 technology LEF. ``ANTENNAGATEAREA``, under ``ANTENNAMODEL
+OXIDE1``, is the gate area of the cell and SRAM inputs on the net, and ``ANTENNADIFFAREA`` the
+diffusion of the cell output that drives it and of any diode on it. The partial areas are the block's
+own metal on the net, with the pin shape and the via pads, merged per layer:
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA`` for li1 to met4, and
+``ANTENNAPARTIALCUTAREA`` for mcon to via3. The side area is the outline of the metal times the
+layer's thickness, because the technology states its metal rules as side-area ratios and its cut
+rules as area ratios. Every input carries a gate area, and three of them (``in_first``, ``clk_cfg``
+and ``cfg_wdata[6]``) also the diffusion of a diode. Every output carries its driver's diffusion and
+no gate area. The largest gate area is 1.485 um2 on ``scan_mode`` (run signoff-e).
+
+The chip's antenna check adds its own wiring on each layer to the block's partial area of that
+layer and divides the sum by the gate area. The diffusion area raises the allowed ratio along the
+technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 4.84 um2 of met3 side
+area in the block. With no diffusion on the net the met3 limit is a side-area ratio of 400, so the
+chip's met3 on that net can add up to 400 x 0.126 - 4.84 = 45.6 um2 of side area, about 28 um of
+wire, before it needs a diode.
+
 The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
 with its layout, and a fault in an abstract shows there only in the chip's LVS. Two checks of the
 project compare both views with the routed block.
@@ -671,8 +690,10 @@ trunk as measured. A figure passes within 2 ps for setup, hold and insertion del
 Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss, 0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.879 to 3.349 ns) 0.091 ns below the measured trunk (run signoff-e).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
-the database's name, layer, edge and position, the supply pins must be met5 straps at the 90 um
-pitch, and the outline must equal the die. Its result on these views is
+the database's name, layer, edge and position, and antenna figures that equal those recomputed from
+the database and the cell and macro LEFs to the six decimals that the abstract gives. A pin without
+antenna figures fails. The supply pins must be met5 straps at the 90 um pitch, and the outline must
+equal the die. Its result on these views is
 a pass: 181 signal pins and 40 planned met5 straps, with the off-grid supply stripes listed under `Open items`_ reported as notes (run signoff-e).
 
 In run signoff-e the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
@@ -703,9 +724,6 @@ check passed. The items below stay open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - The abstract carries no antenna figures for the block's pins.
-     - The chip's antenna check cannot see the gates behind the block's inputs. Every input goes
-       to a port buffer placed near its pin.
    * - Two short met5 supply stripes lie off the 90 um grid: ``VDD`` at y = 35.7 um (x = 796 to
        1,314 um and 1,448 to 2,698 um) and ``VSS`` at y = 1,786.7 um (x = 1,434 to 2,711 um). They
        sit in the channels between the core edge and the south and north macro rows. Only one

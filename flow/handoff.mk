@@ -47,7 +47,8 @@ check-timing-model:
 
 # Abstract against the routed database
 ABSTRACT_ARGS = $(FINAL_DIR)/$(DESIGN).odb --def $(FINAL_DIR)/$(DESIGN).def --pitch $(POWER_PITCH) \
-  --strap-width $(POWER_STRAP_WIDTH) --horizontal-layer $(HORIZONTAL_PIN_LAYER) --vertical-layer $(VERTICAL_PIN_LAYER)
+  --strap-width $(POWER_STRAP_WIDTH) --horizontal-layer $(HORIZONTAL_PIN_LAYER) --vertical-layer $(VERTICAL_PIN_LAYER) \
+  --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEF) $(MACRO_LEFS)
 
 check-abstract:
 	@$(PYTHON) checks/abstract.py $(HANDOFF_DIR)/$(DESIGN).lef $(ABSTRACT_ARGS) --build $(HANDOFF_CHECKS)/abstract
@@ -69,7 +70,8 @@ check-timing-model-selftest:
 	  --corners ss --modes func $(TIMING_MODEL_ARGS) \
 	  --build $(HANDOFF_CHECKS)/selftest/timing_model,a model with one arc changed)
 
-# The abstract with in_data[0] one met3 track north, then with one VDD strap left out
+# The abstract with in_data[0] one met3 track north, then with one VDD strap left out, then with the gate area
+# of in_data[0] 0.01 um2 larger
 check-abstract-selftest:
 	@test -f $(HANDOFF_DIR)/$(DESIGN).lef || \
 	  { echo "check-abstract-selftest: cannot run, no abstract in $(HANDOFF_DIR): FAIL"; exit 2; }
@@ -84,3 +86,8 @@ check-abstract-selftest:
 	  { print } END { exit !changed }' $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CHECKS)/selftest/strap_missing.lef
 	@$(call expect_miss,check-abstract-selftest,$(PYTHON) checks/abstract.py $(HANDOFF_CHECKS)/selftest/strap_missing.lef \
 	  $(ABSTRACT_ARGS) --build $(HANDOFF_CHECKS)/selftest/abstract,an abstract with one strap missing)
+	@awk '$$1 == "PIN" && $$2 == "in_data[0]" { inside = 1 } \
+	  inside && $$1 == "ANTENNAGATEAREA" { $$2 = sprintf("%.6f", $$2 + 0.01); inside = 0; changed = 1 } \
+	  { print } END { exit !changed }' $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CHECKS)/selftest/gate_area_changed.lef
+	@$(call expect_miss,check-abstract-selftest,$(PYTHON) checks/abstract.py $(HANDOFF_CHECKS)/selftest/gate_area_changed.lef \
+	  $(ABSTRACT_ARGS) --build $(HANDOFF_CHECKS)/selftest/abstract,an abstract with one gate area changed)
