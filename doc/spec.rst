@@ -792,8 +792,18 @@ mirrored east-west (FN), so its read port faces up and its load port faces south
 the register port. The history and replica macros line the north and south edges of the east half,
 history at the east edge and replica west of it. The north row is flipped (FS) and the south row is
 in N, so that every read port faces the matched-filter band between them. A row needs
-683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,357 um east half, and the band between the rows is
-1,800.64 - 2 x (416.54 + 60) = 848 um tall.
+683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,357 um east half.
+
+The channel between the core edge and each of these rows must be crossed by a met5 strap of both
+nets. Its met4 straps end at the macros' keep-out, so with only one met5 strap across the channel the
+straps of the other net reach no met5 at all. The power-grid generator then repairs the channel with
+a met5 stripe of its own, off the chip grid, which release 1.0 had: ``VDD`` at y = 35.7 um under the
+south row and ``VSS`` at y = 1,786.7 um over the north row, each 1.3 to 1.8 mm long. The floorplan
+therefore grows each channel from its 60 um minimum until it holds a whole strap of each net. The
+south channel must reach past the ``VDD`` strap at 90 um, so the row starts at 103.36 um
+(92.48 um of channel), and the north channel must reach down past the ``VSS`` strap at 1,755 um, so
+the row ends at 1,741.18 um (70.34 um of channel). The band between the rows is then
+1,324.64 - 519.90 = 804.7 um tall.
 
 .. list-table:: Spacing
    :header-rows: 1
@@ -806,7 +816,7 @@ in N, so that every read port faces the matched-filter band between them. A row 
    * - delay banks
      - 100 um
    * - macro and core edge
-     - 40 um, 60 um where a face carries a 32-bit bus
+     - 40 um, 60 um where a face carries a 32-bit bus, and a strap of each net across the channel
    * - ``det_*`` registers and ``ready_q`` to their pins
      - within 50 um
    * - ``in_*`` capture registers to their pins

@@ -47,6 +47,39 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
+# East-edge repeaters
+# Repair leaves a buf_1 or buf_2 between a det_* register and its port buffer where the register also feeds its
+# own enable mux. In run signoff-e such a buf_1 took 0.68 ns of the 4 ns that the output budget leaves, so every
+# repeater on these paths becomes a buf_4.
+set resized 0
+foreach port [get_ports {det_valid det_record[*]}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set stage 0
+  while {$stage < 4} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__buf_(\d+)$} $master -> drive]} {
+      break
+    }
+    if {$drive < 4} {
+      replace_cell [$inst getName] sky130_fd_sc_hd__buf_4
+      incr resized
+    }
+    set net [[$inst findITerm A] getNet]
+    incr stage
+  }
+}
+puts "East-edge repeaters sized up to buf_4: $resized"
+
 set out $::env(PLACE_DIR)/$::env(DESIGN)
 write_db $out.odb
 write_def $out.def
