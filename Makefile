@@ -25,7 +25,7 @@ signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # From a clean checkout to GDS, then the whole sign-off and the project's own checks
-signoff: gds
+signoff: gds $(SYNTH_DIR)/units.rpt
 	bash scripts/signoff_all.sh
 
 signoff-early: place

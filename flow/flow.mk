@@ -70,7 +70,7 @@ timed     = /usr/bin/time -a -o $(@D)/runtime.txt -f "$(1): %e s, %M kB peak"
 
 .PHONY: synth floorplan pdn place FORCE
 .DELETE_ON_ERROR:
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rpt
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
 pdn: $(PDN_DIR)/$(DESIGN).odb
 place: $(PLACE_DIR)/$(DESIGN).odb
@@ -91,12 +91,17 @@ $(MACRO_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-$(SYNTH_DIR)/inputs.md5: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(SLOW_LIB) $(MACRO_LIBS) FORCE
+$(SYNTH_DIR)/inputs.md5: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth_flat.tcl $(SLOW_LIB) $(MACRO_LIBS) FORCE
 	$(call record_inputs,$(DOPPLER_HYPS) $(ABC_DELAY_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	$(call timed,synth) yosys -q -l $(SYNTH_DIR)/synth.log -c $(FLOW_DIR)/synth.tcl
+
+# The unit report is a second synthesis that no stage reads, so it stays off the path to placement. It repeats
+# the flat run first because the per-unit counts depend on the state that run leaves in Yosys.
+$(SYNTH_DIR)/units.rpt: $(SYNTH_NETLIST) $(FLOW_DIR)/synth_units.tcl
+	$(call timed,units) yosys -q -l $(SYNTH_DIR)/synth_units.log -c $(FLOW_DIR)/synth_units.tcl
 
 $(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(TECH_LEF) $(CELL_LEF) \
   $(MACRO_LEFS) $(MACRO_LIBS) FORCE
@@ -122,10 +127,12 @@ $(PLACE_DIR)/inputs.md5: $(PDN_DIR)/$(DESIGN).odb $(FLOW_DIR)/place.tcl $(FLOW_D
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	MODE=func QT_QPA_PLATFORM=offscreen $(call timed,place) $(OPENROAD) -log $(PLACE_DIR)/place.log $(FLOW_DIR)/place.tcl
+	status=0; \
 	for mode in func scan_shift; do \
-	  MODE=$$mode TIMING_DB=$@ $(call timed,timing $$mode) $(OPENROAD) -log $(PLACE_DIR)/timing.$$mode.log $(FLOW_DIR)/timing.tcl \
-	  || exit 1; \
-	done
+	  MODE=$$mode TIMING_DB=$@ $(call timed,timing $$mode) $(OPENROAD) -log $(PLACE_DIR)/timing.$$mode.log $(FLOW_DIR)/timing.tcl & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 .PHONY: check-floorplan check-power-grid check-power-grid-selftest

@@ -179,3 +179,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
      - 507,243
      - signoff-e.rst
+   * - ci-time (CI steps timed one at a time, placement with time marks)
+     - 8de45ea (v1.0) flow inputs
+     - global placement
+     - +0.217
+     - 0
+     - +0.302
+     - not routed
+     - not routed
+     - 517,275
+     - ci-time.rst

@@ -1,0 +1,123 @@
+=====================================
+ci-time: where the CI time goes
+=====================================
+
+CI took 1,825 to 1,930 s against the 20 minutes aimed at. We timed its steps one at a time instead
+of running it whole, on the flow inputs of 8de45ea (v1.0). The synthesis, floorplan and power-grid
+databases of run signoff-e were reused, since their inputs' checksums matched. Placement ran at 4
+threads with a time mark after each step of ``flow/place.tcl`` and a time stamp on every tool line.
+It wrote a database and DEF identical byte for byte to those of signoff-e, so the stage repeats
+exactly at 4 threads.
+
+Placement
+=========
+
+The stage took 931 s here against 1,237 s in signoff-e, on a quieter machine. Almost all of it is
+the resizer inside the two timing-driven passes of ``global_placement``, which runs on one thread.
+
+::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO RSZ-0038] Inserted 1109 buffers in 457 nets.
+       final |     -0.5% |    3698 |     3153 |         0
+   [INFO GPL-0100] Timing-driven iteration 2/2, virtual: false.
+   [INFO GPL-1001] Global placement finished at iteration 445
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - reading, constraints, tie cells
+     - 8
+   * - initial placement, Nesterov to iteration 283
+     - 52
+   * - timing-driven pass 1: ``repair_design``
+     - 181
+   * - timing-driven pass 1: no output, before the rebuffering
+     - 136
+   * - timing-driven pass 1: rebuffering (3,698 buffers removed, 3,153 inserted)
+     - 444
+   * - Nesterov to iteration 397
+     - 14
+   * - timing-driven pass 2
+     - 66
+   * - Nesterov to iteration 445
+     - 6
+   * - ``buffer_ports`` and ``repair_design``
+     - 18
+   * - writing the database, DEF and picture
+     - 5
+   * - total
+     - 931
+
+Only the Nesterov and initial placement steps use more than one thread. With 8 threads, the same
+iterations 0 to 280 took 47.3 s against 42.3 s at 4, and the initial placement 6.3 s against 7.2 s,
+so ``THREADS`` stays at 4. That probe ran ``global_placement`` without timing-driven mode and was
+stopped at iteration 280, where its HPWL column still matched the 4-thread run.
+
+Other steps
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - before
+     - after
+   * - ``make model-test``, ``make model-check``
+     - 2, 11
+     - ahead of the flow
+     - beside the flow
+   * - ``make bench``
+     - 147
+     - beside the flow
+     - beside the flow
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` at ``-j 4``
+     - 273
+     - beside the flow
+     - beside the flow
+   * - synthesis, flat netlist
+     - 114 to 154 (166 in signoff-e)
+     - on the path
+     - on the path
+   * - synthesis, unit report
+     - 127 to 142
+     - on the path
+     - ``make synth`` and ``make signoff`` only
+   * - floorplan, power grid (signoff-e)
+     - 56, 26
+     - on the path
+     - on the path
+   * - timing reports after placement, both modes
+     - 37 one after the other, 15 side by side
+     - on the path
+     - on the path, side by side
+   * - ``signoff run --early`` at ``-j 4``
+     - 173
+     - after the flow
+     - after the flow
+   * - ``flow/check_floorplan.py``
+     - 6
+     - after the early run
+     - beside the early run
+
+The side jobs end within five minutes, long before the flow, so the flow and the early run set
+the CI time.
+
+The unit report now runs in its own Yosys session. It repeats the flat synthesis first, because
+the per-unit counts depend on the state that run leaves behind. A session with the unit pass alone
+moved the counts by up to 1.1%. With the flat run first the report matched signoff-e exactly, and
+so did the netlist and ``stat.rpt``. The timing reports side by side matched those of signoff-e.
+
+Estimate
+========
+
+With the stage times of signoff-e, the path through CI comes to 1,856 s before (which fits the
+1,825 to 1,930 s seen) and 1,673 s after. With the quieter times of this run it comes to about
+1,355 s. Either way CI stays above 20 minutes, by about 150 to 470 s, because of the timing-driven passes
+of global placement. Their settings set the design's closure, so they were left alone.
+
+Not run: the whole CI, and floorplan and power grid again. The side jobs were timed with fewer
+cores than CI gives them (``-j 4`` instead of ``-j 6`` for the signoff command).
