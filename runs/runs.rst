@@ -189,3 +189,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - not routed
      - 517,275
      - ci-time.rst
+   * - grid-trial (edge channels that hold a strap of each net, to global route)
+     - 5a69c2d
+     - global route, repair (stopped in the antenna repair)
+     - +0.022
+     - 0
+     - +0.112 (ff)
+     - 0
+     - not routed
+     - n/a
+     - grid-trial.rst
