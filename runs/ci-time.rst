@@ -119,5 +119,26 @@ With the stage times of signoff-e, the path through CI comes to 1,856 s before (
 1,355 s. Either way CI stays above 20 minutes, by about 150 to 470 s, because of the timing-driven passes
 of global placement. Their settings set the design's closure, so they were left alone.
 
-Not run: the whole CI, and floorplan and power grid again. The side jobs were timed with fewer
-cores than CI gives them (``-j 4`` instead of ``-j 6`` for the signoff command).
+The side jobs in this estimate were timed with fewer cores than CI gives them (``-j 4`` instead of
+``-j 6`` for the signoff command).
+
+Measured
+========
+
+CI then ran whole, as ``bash .ci/run`` on a clean clone of commit 01046f8 (these changes, with the
+new floorplan and the met5 check) with an empty ``HOME`` and an empty ``build/``. The machine was
+shared with the synthesis and placement of the signing run, so the steps ran slower than alone::
+
+   PASS model-test (1 s)
+   PASS model-check (7 s)
+   PASS bench (189 s)
+   PASS signoff-function (254 s)
+   PASS flow-place (1365 s)
+   PASS signoff-early (120 s)
+   PASS floorplan-check (6 s)
+   CI time: 1485 s
+   7 passed, 0 failed
+
+The flow took synthesis 151 s, floorplan 67 s, power grid 28 s and placement 1,104 s, with 14 s
+of timing reports. CI took 1,485 s, 285 s over the 20 minutes aimed at, and placement is still
+three quarters of it.

@@ -65,10 +65,11 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
   stops, aborts and resets, which is the premise of the argument in the specification that it can
   change no output (run bench-tag). The sign-off proof has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI is estimated at 23 to 28 minutes from the times of its steps (run ci-time), longer than the 20
-  minutes aimed at. Global placement alone takes 930 to 1,240 s, and about 830 s of that is the
-  resizer inside the two timing-driven passes, which runs on one thread. Only other timing-driven or
-  repair settings would shorten it, and those set the design's closure.
+- CI took 1,485 s (24.8 minutes) on a clean clone of commit 01046f8 with an empty `HOME`, with
+  another build running beside it, 285 s over the 20 minutes aimed at (run ci-time). Global
+  placement took 1,104 s of it, most of which is the resizer inside the two timing-driven passes,
+  which runs on one thread. Only other timing-driven or repair settings would shorten it, and those
+  set the design's closure.
 - The worst setup path (+0.089 ns at ss) is an SRAM read of `u_rep0` into the register port's
   replica capture, an estimate on the macro's typical view.
 - The abstract carries no antenna figures for the block's pins, so the chip's antenna check cannot
