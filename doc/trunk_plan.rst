@@ -41,21 +41,21 @@ ahead of it, under the same bound. The ``clk_cfg`` tree is left as it is.
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted
-as sinks. The figures now in the table are from run signoff-e (commit 8de45ea, release 1.0), the
-same as those of run signoff-c (commit 7c79667). Every region lands within 0.12 ns of its plan, all
-5,949 sinks lie within 2.97 to 3.44 ns, and the skew is 0.467 ns.
+as sinks. The figures now in the table are from run signoff-f (commit 01046f8, release 1.1). Every
+region lands within 0.06 ns of its plan, all 5,949 sinks lie within 2.99 to 3.37 ns, and the skew is
+0.382 ns.
 
 .. table:: Trunk plan and measured latency at ss
 
    ======  =============  ================  =========  =========  ========  ========  ======
    Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
    ======  =============  ================  =========  =========  ========  ========  ======
-   Gates   clk_core_root  cluster           0.40       0.37       0.37      0.37      pass
-   AON     clk_core_aon   clk_core_aon_tap  3.20       3.08       2.97      3.28      pass
-   G_IN    clk_in         u_gate_in         3.20       3.14       3.00      3.37      pass
-   G_DS    clk_ds         u_gate_ds         3.20       3.17       3.06      3.44      pass
-   G_MF    clk_mf         u_gate_mf         3.20       3.09       3.00      3.28      pass
-   All     clk_core       sinks             3.20       3.13       2.97      3.44      pass
+   Gates   clk_core_root  cluster           0.40       0.38       0.38      0.38      pass
+   AON     clk_core_aon   clk_core_aon_tap  3.20       3.18       3.02      3.34      pass
+   G_IN    clk_in         u_gate_in         3.20       3.18       3.03      3.33      pass
+   G_DS    clk_ds         u_gate_ds         3.20       3.19       3.06      3.37      pass
+   G_MF    clk_mf         u_gate_mf         3.20       3.15       2.99      3.24      pass
+   All     clk_core       sinks             3.20       3.17       2.99      3.37      pass
    ======  =============  ================  =========  =========  ========  ========  ======
 
 The Gates row gives the arrival at the clock inputs of the cluster. The plan first put it at
