@@ -35,7 +35,7 @@ specification).
    * - layers used inside
      - met1 to met4 for signals and clocks, met5 for the supply straps only
    * - logic cells
-     - 57,966 (run signoff-e)
+     - 57,966 (run signoff-f)
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -195,14 +195,14 @@ registers see each ``clk_core`` edge at the same moment as theirs. The block's t
 the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
 where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
 the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
-delay is 2.879 to 3.349 ns at ss, 1.610 to 1.871 ns at tt and 1.074 to 1.252 ns at ff (run signoff-e), measured without a driving cell on the pin.
+delay is 2.898 to 3.282 ns at ss, 1.603 to 1.831 ns at tt and 1.060 to 1.229 ns at ff (run signoff-f), measured without a driving cell on the pin.
 
 We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
 ``clk_core`` sink, the SRAM clock pins included, within 2.9 to 3.5 ns at ss, which keeps the skew
 within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
 ``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-.. list-table:: clk_core latency at ss, run signoff-e
+.. list-table:: clk_core latency at ss, run signoff-f
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -213,32 +213,32 @@ within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60
      - latest (ns)
    * - AON
      - 3.20
-     - 3.08
-     - 2.97
-     - 3.28
+     - 3.18
+     - 3.02
+     - 3.34
    * - G_IN
      - 3.20
-     - 3.14
-     - 3.00
-     - 3.37
+     - 3.18
+     - 3.03
+     - 3.33
    * - G_DS
      - 3.20
-     - 3.17
+     - 3.19
      - 3.06
-     - 3.44
+     - 3.37
    * - G_MF
      - 3.20
-     - 3.09
-     - 3.00
-     - 3.28
+     - 3.15
+     - 2.99
+     - 3.24
    * - all 5,949 sinks
      - 3.20
-     - 3.13
-     - 2.97
-     - 3.44
+     - 3.17
+     - 2.99
+     - 3.37
 
-The exact region means of run signoff-e are 3.079 to 3.169 ns, and the skew over all sinks is
-0.467 ns. The gate cluster sees the edge at 0.375 ns against its 0.40 ns plan.
+The exact region means of run signoff-f are 3.145 to 3.187 ns, and the skew over all sinks is
+0.382 ns. The gate cluster sees the edge at 0.376 ns against its 0.40 ns plan.
 
 The block was closed against fixed external delays, so any difference between the block's mean
 arrival and the neighbours' comes out of the chip's side. If the block's registers see the edge
@@ -248,7 +248,7 @@ the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops
 The east edge has the least room, so that is where a late block clock shows first.
 
 ``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
-``clk_cfg`` arrival, which is 2.498 to 2.528 ns at ss, 1.333 to 1.353 ns at tt and 0.879 to 0.893 ns at ff (run signoff-e)
+``clk_cfg`` arrival, which is 2.484 to 2.499 ns at ss, 1.327 to 1.337 ns at tt and 0.876 to 0.882 ns at ff (run signoff-f)
 in the models. At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
 that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
@@ -351,32 +351,32 @@ the tester's side and the block keeps 23.6 ns.
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.996, 1.787
-     - -0.620, 1.061
-     - -0.446, 0.696
+     - -0.774, 1.802
+     - -0.501, 1.083
+     - -0.376, 0.704
    * - ``det_ready`` setup, hold
-     - -0.067, 1.850
-     - -0.211, 1.080
-     - -0.205, 0.746
+     - 0.022, 1.554
+     - -0.151, 0.920
+     - -0.193, 0.628
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 4.001 to 4.935
-     - 2.215 to 2.686
-     - 1.470 to 1.753
+     - 3.987 to 4.679
+     - 2.199 to 2.544
+     - 1.460 to 1.668
    * - ``cfg_*`` inputs setup, hold
-     - 2.654, 0.735
-     - 1.249, 0.430
-     - 0.759, 0.307
+     - 3.234, 0.656
+     - 1.554, 0.386
+     - 0.954, 0.280
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 3.467 to 4.030
-     - 1.826 to 2.088
-     - 1.192 to 1.361
+     - 3.446 to 3.988
+     - 1.815 to 2.065
+     - 1.186 to 1.346
 
 The figures are in ns and count from the clock pin, so they contain the block's insertion delay. A
 ``det_*`` clock-to-output of 7.2 ns at ss would use the whole 4.0 ns budget on top of a 3.2 ns tree,
-and the latest in the block is 4.935 ns. A negative setup time means that the data may arrive after
+and the latest in the block is 4.679 ns. A negative setup time means that the data may arrive after
 the edge reaches the pin. The figures come from the full static timing that ``make
 check-timing-model`` runs on the handed-off views at the planned loads (10 fF, 30 fF on ``det_*``),
-which the models match within 5 ps (run signoff-e). No port arc passes through an SRAM macro, so
+which the models match within 5 ps (run signoff-f). No port arc passes through an SRAM macro, so
 these figures do not rest on the macros' typical-only model. The models are written without the
 SDC's driving cells and output loads, so the chip's own driver at ``clk_core`` and its own loads take
 their place.
@@ -422,7 +422,7 @@ stage keeps writing.
      - gated, and every later edge
 
 A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
-of ``det_ready``. On the routed netlist of run signoff-e the stop took 2 cycles and the restart 3
+of ``det_ready``. On the routed netlist of run signoff-f the stop took 2 cycles and the restart 3
 (``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
 register can be added on this path inside the block. At a stop the block holds at most 2 records,
 one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
@@ -509,11 +509,11 @@ Scan
 ====
 
 Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
-domain so that no shift path crosses between the two trees. In run signoff-e the chains held 6,028
+domain so that no shift path crosses between the two trees. In run signoff-f the chains held 6,028
 flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,913
 bits (``checks/scan_shift.py``).
 
-.. list-table:: Chains, run signoff-e
+.. list-table:: Chains, run signoff-f
    :header-rows: 1
    :widths: 20 30 50
 
@@ -531,7 +531,7 @@ With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` a
 straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
 clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
 functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
-of run signoff-e found no control output unknown after reset in 804 sampled edges
+of run signoff-f found no control output unknown after reset in 804 sampled edges
 (``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
 ``scan_mode`` must not change.
 
@@ -558,7 +558,8 @@ Power
 The block has one supply pair for its cells and its SRAM macros. Its pins ``VDD`` and ``VSS`` are
 the met5 straps themselves, 3.2 um wide and running the whole width of the die from 0 to
 2,733.78 um. Below them are met4 straps 1.6 um wide on a 27.14 um pitch and the met1 rails, and the
-met5 straps cross every macro to reach its ``vccd1`` and ``vssd1``.
+met5 straps cross every macro to reach its ``vccd1`` and ``vssd1``. The block has no other met5
+shape, which ``make check-power-grid`` confirms on the power-grid and final databases.
 
 .. list-table:: met5 straps, counted from the die's south edge to the strap centre
    :header-rows: 1
@@ -582,15 +583,17 @@ every block strap at both its west and its east end, 80 feed points in all. The 
 analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
 middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
 
-On the bench's workload at tt the block draws 104.69 mW (run signoff-e), about 58 mA at 1.80 V. With
-5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 7.88 mV,
-0.44% of the supply, against its limit of 3% per rail (run signoff-e). Both figures are estimates,
-because the macros' views are typical-only.
+On the bench's workload at tt the block draws 105.96 mW (run signoff-f), about 59 mA at 1.80 V. With
+5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.07 mV,
+0.45% of the supply, against its limit of 3% per rail (run signoff-f). The worst drop lies at the
+SRAMs. In the channels between the core edge and the south and north macro rows, which are crossed
+by a strap of each net, no cell drops more than 6.58 mV (0.37%). Both figures are estimates, because
+the macros' views are typical-only.
 
 Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
-chip decides the split. The share it gives the block must cover the block's 0.44%, and what is left
+chip decides the split. The share it gives the block must cover the block's 0.45%, and what is left
 is the chip grid's up to the strap ends. With a chip limit of 3% per rail, for example, the chip
-grid may drop 2.56% up to the feed points. Keeping the block's full 3% in reserve would leave the
+grid may drop 2.55% up to the feed points. Keeping the block's full 3% in reserve would leave the
 chip grid nothing.
 
 Placement
@@ -617,8 +620,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database of one run into ``build/handoff``. The
-views of this hand-off come from run signoff-e, the build of commit 8de45ea (release 1.0), and were
-written at that commit.
+views of this hand-off come from run signoff-f, the build of commit 01046f8, and were written at
+commit 7377aac (release 1.1), which adds the run's record and measured trunk latencies and changes no
+input of the build.
 
 .. list-table::
    :header-rows: 1
@@ -668,16 +672,17 @@ own metal on the net, with the pin shape and the via pads, merged per layer:
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA`` for li1 to met4, and
 ``ANTENNAPARTIALCUTAREA`` for mcon to via3. The side area is the outline of the metal times the
 layer's thickness, because the technology states its metal rules as side-area ratios and its cut
-rules as area ratios. Every input carries a gate area, and three of them (``in_first``, ``clk_cfg``
-and ``cfg_wdata[6]``) also the diffusion of a diode. Every output carries its driver's diffusion and
-no gate area. The largest gate area is 1.485 um2 on ``scan_mode`` (run signoff-e).
+rules as area ratios. Every input carries a gate area, and five of them (``in_valid``, ``in_first``,
+``in_data[3]``, ``in_data[5]`` and ``clk_cfg``) also the diffusion of a diode. Every output carries
+its driver's diffusion and no gate area. The largest gate area is 1.485 um2, on ``scan_mode`` and
+``scan_en`` (run signoff-f).
 
 The chip's antenna check adds its own wiring on each layer to the block's partial area of that
 layer and divides the sum by the gate area. The diffusion area raises the allowed ratio along the
-technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 4.84 um2 of met3 side
-area in the block. With no diffusion on the net the met3 limit is a side-area ratio of 400, so the
-chip's met3 on that net can add up to 400 x 0.126 - 4.84 = 45.6 um2 of side area, about 28 um of
-wire, before it needs a diode.
+technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 2.63 um2 of met3 side
+area in the block (run signoff-f). With no diffusion on the net the met3 limit is a side-area ratio
+of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 2.63 = 47.8 um2 of side area,
+about 30 um of wire at the layer's 0.8 um thickness, before it needs a diode.
 
 The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
 with its layout, and a fault in an abstract shows there only in the chip's LVS. Two checks of the
@@ -687,25 +692,29 @@ project compare both views with the routed block.
 parasitics and the same constraints, and compares every port group's setup, hold and clock-to-output
 with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
 trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
-Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss, 0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.879 to 3.349 ns) 0.091 ns below the measured trunk (run signoff-e).
+Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss,
+0.5 ps at tt and 0.5 ps at ff, and the ss model's ``clk_core`` insertion (2.898 to 3.282 ns) 0.088 to
+0.092 ns below the measured trunk (run signoff-f).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
 the database's name, layer, edge and position, and antenna figures that equal those recomputed from
 the database and the cell and macro LEFs to the six decimals that the abstract gives. A pin without
 antenna figures fails. The supply pins must be met5 straps at the 90 um pitch, and the outline must
-equal the die. Its result on these views is
-a pass: 181 signal pins and 40 planned met5 straps, with the off-grid supply stripes listed under `Open items`_ reported as notes (run signoff-e).
+equal the die. Its result on these views is a pass: 181 signal pins with their antenna figures and
+40 planned met5 straps, with no supply shape off the grid (run signoff-f).
 
-In run signoff-e the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+In run signoff-f the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
 was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
 with the RTL and the crossing check.
 
 Open items
 ==========
 
-The block is signed off. Run signoff-e, a clean ``make signoff`` of commit 8de45ea (release 1.0),
-ended ``SIGNOFF PASS`` with the locked limits compared and ``signoff/pending`` empty, and every own
-check passed. The items below stay open without blocking the hand-off.
+The block is signed off. Run signoff-f, the clean ``make signoff`` of commit 01046f8, passed every
+own check and every check of the signoff command but the record, on one endpoint count that the new
+placement moved. With that figure recorded, ``make signoff`` at commit 7377aac (release 1.1) ended
+``SIGNOFF PASS`` on the same build, with the locked limits compared and ``signoff/pending`` empty.
+The items below stay open without blocking the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -724,18 +733,5 @@ check passed. The items below stay open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - Two short met5 supply stripes lie off the 90 um grid: ``VDD`` at y = 35.7 um (x = 796 to
-       1,314 um and 1,448 to 2,698 um) and ``VSS`` at y = 1,786.7 um (x = 1,434 to 2,711 um). They
-       sit in the channels between the core edge and the south and north macro rows. Only one
-       planned strap crosses each channel (``VSS`` at 45 um in the south, ``VDD`` at 1,800 um in the
-       north), so the channel's met4 straps reach only one of the two nets. We read them as the
-       power-grid generator's own channel repair, which adds a strap of the missing net there. Its
-       log names no such step, even with ``-verbose``, but rerunning the grid script on the
-       floorplan of run signoff-c without the macro grid moved the ``VDD`` stripe to y = 25.5 um,
-       which fits that reading. Without the strap, the cells in the channels would be fed only along
-       their met1 rails.
-     - They are supply pins in the abstract, at least 6.1 um from the nearest planned strap, so they
-       break no met5 spacing against a chip strap on the 90 um grid. The chip must keep its own met5
-       wiring clear of them, as of any supply pin.
-   * - CI takes 27 to 32 minutes on a clean clone, against the 20 aimed at.
+   * - CI takes about 25 minutes on a clean clone, against the 20 aimed at.
      - None.

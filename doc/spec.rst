@@ -1110,10 +1110,13 @@ Implementation results
 ======================
 
 The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 by ``make signoff`` from a clean checkout, which
-also ran the whole signoff command and the project's own checks. Run signoff-e, the clean ``make
-signoff`` of commit 8de45ea beside the locked limits, ended ``SIGNOFF PASS`` with every own check
-passing (``runs/signoff-e.rst``), and that commit is release 1.0. Its databases are byte for byte those
-of run signoff-c, the same flow at commit 7c79667.
+also ran the whole signoff command and the project's own checks. Release 1.0 is commit 8de45ea, whose
+clean ``make signoff`` (run signoff-e) ended ``SIGNOFF PASS``. Release 1.1 moved the macro rows so
+that every met5 shape lies on the chip grid (see Macros above). Its clean ``make signoff`` of commit
+01046f8 (run signoff-f, ``runs/signoff-f.rst``) passed every own check and every check of the signoff
+command but the record, on the endpoint count that the new scan chain order moved, which was then
+recorded on that build. ``make signoff`` at commit 7377aac (release 1.1), which adds that record,
+then ended ``SIGNOFF PASS`` on the same build. The figures below are from run signoff-f.
 
 The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
 repair, builds the trunk as planned, buffers the distant SRAM
@@ -1135,44 +1138,44 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - source
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.089 / +2.271 / +2.914 ns
-     - signoff-e
+     - +0.025 / +2.196 / +2.897 ns
+     - signoff-f
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.469 / +0.188 / +0.088 ns
-     - signoff-e
+     - +0.479 / +0.188 / +0.097 ns
+     - signoff-f
    * - ``scan_shift`` worst setup slack at ss, hold at ss / tt / ff
      - at least 0
-     - +13.826, +0.173 / +0.099 / +0.038 ns
-     - signoff-e
+     - +13.758, +0.142 / +0.091 / +0.032 ns
+     - signoff-f
    * - clk_core sinks, region means
      - 2.9 to 3.5 ns, plan within 0.2 ns
-     - 2.972 to 3.439 ns, means 3.079 to 3.169 ns
-     - clock_latency in signoff-e
+     - 2.990 to 3.373 ns, means 3.145 to 3.187 ns
+     - clock_latency in signoff-f
    * - skew over all clk_core sinks
      - at most 0.6 ns
-     - 0.467 ns
-     - clock_latency in signoff-e
+     - 0.382 ns
+     - clock_latency in signoff-f
    * - static IR drop, per rail
      - at most 3%
-     - 0.44% (7.88 mV)
-     - signoff-e
+     - 0.45% (8.07 mV), edge channels at most 0.37%
+     - signoff-f
    * - power on the bench workload, tt
      - none
-     - 104.69 mW
-     - signoff-e
+     - 105.96 mW
+     - signoff-f
    * - DRC markers, LVS
      - none, clean
      - 0, clean
-     - signoff-e
+     - signoff-f
    * - antenna nets
      - none
      - 0
-     - signoff-e
+     - signoff-f
    * - pins over the slew or capacitance limit, every corner
      - none
      - 0
-     - signoff-e
+     - signoff-f
    * - ``busy_cycles``
      - at most 1,024
      - 1,024
@@ -1184,11 +1187,12 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
 
 The tree is balanced on placement estimates of the clock wires, which come out slower than the
 extracted routing, so the ECO's trunk step adds delay at each region's tap on the routed wires and
-then at any leaf whose registers still see less than 2.95 ns. In run signoff-e that left every region
-within 0.12 ns of the plan and every sink inside the window. The slew misses of run signoff-b came
+then at any leaf whose registers still see less than 2.95 ns. In run signoff-f that left every region
+within 0.06 ns of the plan and every sink inside the window. The slew misses of run signoff-b came
 from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
-The worst setup path is an SRAM read of ``u_rep0`` into the register port's replica capture.
+The worst setup path is an SRAM read of ``u_rep0`` into the register port's replica capture
+(+0.025 ns at ss, an estimate on the macro's typical view).
 
 RTL freeze
 ----------

@@ -4,27 +4,27 @@
 KATSURA-BF hand-off views
 =========================
 
-Written by ``make handoff`` from the routed database of run signoff-e
-(``build/final/katsura_bf.odb``, sha256 beded17329d11c14967ca7c7754557366cc89356b72512d466b21c08898776db).
+Written by ``make handoff`` from the routed database of run signoff-f
+(``build/final/katsura_bf.odb``, sha256 ef192edcc325293523094a2271d227217bdbd54e1da9eeb614d1cae835ed3069).
 
 ============================  =========  ================================================================  ======  =========  ========================================
 File                          Bytes      SHA-256                                                           Corner  Run        Commit
 ============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf.gds                122055534  b411c866c5855a87f2ba0b04368dd1ebd31c46cbb722793b3bd25cfcdf6712c7  all     signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.lef                33677      1a9fb23549b7cf034e65338c0298dec2bfbaaa650476797666d9921758ce05ae  all     signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.v                  25992167   32a9a46e96c4af21a58af03668bd8b8b18312fdd84aaf11c69cc1ff17b0af348  all     signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.func.sdc           59367      5f9a1ff0fcabf0906c6598686608db18d0c01b6c705ec4467d8a719813a0dbc0  all     signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.scan_shift.sdc     63537      ac718336f270d76b57b89b67bafee06fedd3b8208e352ea596662379efbaf0ae  all     signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.ss.spef            73364094   6b8861887ca17ffddd6dd37f1671ef941116dd01e14485b3a0ec335848a364ed  ss      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.tt.spef            72760384   0522ef762a7006ac8f6f9e836d614f34ae8e7e5959bc7f87eceec1b4d43a4e10  tt      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.ff.spef            72200930   fefcc2badc7ff53a0695c0aac2a84cc911011ec5675482e4470122fa9490bace  ff      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.func.ss.lib        141241     58e882864ee18e42d3b716362f813f4441aa67b44191908751c8cbe0941c917e  ss      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.func.tt.lib        141241     f2913f99627206b4c14303d3cd978e03bc6e902c9f4285233456ce3ab1e4557d  tt      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.func.ff.lib        141246     acfb4743a2cc42d6a43ded18359be8406fc8f04b2800628c54f0306705a874c3  ff      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.scan_shift.ss.lib  140955     385a7c55cb53146cc7628ee719137618ef7b9dfb50e7cf0ddabc418b5bfd4279  ss      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.scan_shift.tt.lib  140952     d40802ebb03d03e9d260ab4d99619ee7f792a90fbc94d5b1dc8be8cbfbbcf275  tt      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-katsura_bf.scan_shift.ff.lib  140953     5e3e56e22fef3ba9d15d498abef4e3d77c7cff12512b4f2edaafce6df86d5b12  ff      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
-trunk_plan.rst                5429       163073306f4f84f838bdf4df1415b3bc56ff04429f86b42a51d884bec7b5d63b  ss      signoff-e  8de45eafcdddb1f41a75b5de0ac9f1af103c36fa
+katsura_bf.gds                122408188  929f10566c61a6a05880000325102288d62ccdf255e838f276a3e36881dbf80e  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.lef                130895     e738f1d031113875a517dde50718f8e8a211bf3c9147bc6e757b2c41cef7780c  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.v                  26018911   a50bdcfa919f7513cae643fd85fe783a73a2ac0c693c7092427e437d8c2082ea  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.func.sdc           60491      017297366436ac62520bf556d27cc1f6fc347c8cca3851cb71ec2bb9b081b9d7  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.scan_shift.sdc     62841      0b7eebe06190894157dd4df5d5295d1ed708c16f7de784e447c326a5df9a4698  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.ss.spef            73868413   80d8e5b2a4668cd4cacef4c03686908808c7e7a53ee17ba0d2f9fc3ff59237e1  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.tt.spef            73242145   ce7658f17194f92c776204921f32957788248efc723d34f28626648b53e40685  tt      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.ff.spef            72688013   8e1ed12a239a54404c508b4fc7815ad0aa5187a2b4ebf74e27c38e022433cc7a  ff      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.func.ss.lib        141248     ee3631761bd73753a77e91c4159c1499bcc8a9f60f495c2071f6896708556459  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.func.tt.lib        141248     0ff8c2018f991033df002d303f9540ec3e88276f64aa4b0c1a0a330c6cc4f166  tt      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.func.ff.lib        141249     421b22754ec325cd01b65f37c021f1cf3261846917cec2f0a652fb18c289b487  ff      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.scan_shift.ss.lib  140953     a30b2366d34aab0570d080c90e265d55f11acf447e1f356ceea6e1a5a2a97e0f  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.scan_shift.tt.lib  140952     d9aab6988bc650e546cf8138695b0dd5626a3dce155daa3695b6d97f18d5c8e7  tt      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.scan_shift.ff.lib  140953     503f8220979995a7a6eba83adea43badb42f5e7a52de036e1827f2d271db2c4b  ff      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+trunk_plan.rst                5442       a5c537dab8efc97505ac51d0676626f070b1b82e5dfe0006f6ea349e102ca184  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
 ============================  =========  ================================================================  ======  =========  ========================================
 
 Notes

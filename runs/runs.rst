@@ -199,3 +199,23 @@ flops and taps, without the macros. Records of each run are in this folder.
      - not routed
      - n/a
      - grid-trial.rst
+   * - signoff-f (``make signoff``, clean checkout of the release 1.1 flow)
+     - 01046f8
+     - GDS, whole sign-off and own checks, ``SIGNOFF FAIL`` on the record only (one endpoint count)
+     - +0.025
+     - 0
+     - +0.032 at ff (scan_shift), +0.097 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
+     - 510,247
+     - signoff-f.rst
+   * - signoff-f, second sign-off (``make signoff`` at 7377aac on the build of signoff-f, no stage rebuilt)
+     - 7377aac (v1.1)
+     - whole sign-off and own checks, ``SIGNOFF PASS``
+     - +0.025
+     - 0
+     - +0.032 at ff (scan_shift), +0.097 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
+     - 510,247
+     - signoff-f.rst
