@@ -733,5 +733,5 @@ The items below stay open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - CI takes about 25 minutes on a clean clone, against the 20 aimed at.
+   * - CI takes 25 to 29 minutes on a clean clone, against the 20 aimed at.
      - None.

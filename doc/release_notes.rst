@@ -36,8 +36,8 @@ What changed
 * **Net report.** ``flow/net_report.tcl`` counts diodes on signal nets only and gives their total.
 * **CI.** The model checks run beside the flow and the early sign-off beside the floorplan check,
   the per-unit cell report left the path to placement, and the two timing reports after placement
-  run side by side. CI took 1,485 s on a clean clone with another build beside it (run ci-time),
-  against 1,825 to 1,930 s before.
+  run side by side. CI took 1,485 and 1,729 s on clean clones (run ci-time), against 1,825 to
+  1,930 s before.
 
 Results
 -------
@@ -107,7 +107,7 @@ Known limits of 1.1
   empty ``build/`` has been made; its build inputs are those of 01046f8.
 * ``DOPPLER_HYPS`` = 5 does not fit the 45% outline, one mutant of sum lane 0's range tag survives,
   and the SRAM macros have typical-only Liberty, as in release 1.0.
-* CI takes about 25 minutes, 5 over the 20 aimed at, because of the timing-driven passes of global
+* CI takes 25 to 29 minutes, against the 20 aimed at, because of the timing-driven passes of global
   placement.
 
 Release 1.0

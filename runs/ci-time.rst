@@ -142,3 +142,21 @@ shared with the synthesis and placement of the signing run, so the steps ran slo
 The flow took synthesis 151 s, floorplan 67 s, power grid 28 s and placement 1,104 s, with 14 s
 of timing reports. CI took 1,485 s, 285 s over the 20 minutes aimed at, and placement is still
 three quarters of it.
+
+CI ran whole once more on a clean clone of the release 1.1 documents commit, 28571c1, which changes
+no input of the flow, with the machine otherwise idle::
+
+   PASS model-test (1 s)
+   PASS model-check (8 s)
+   PASS bench (197 s)
+   PASS signoff-function (263 s)
+   PASS flow-place (1574 s)
+   PASS signoff-early (155 s)
+   PASS floorplan-check (10 s)
+   CI time: 1729 s
+   7 passed, 0 failed
+
+Synthesis took 163 s, floorplan 60 s, power grid 26 s and placement 1,302 s, with 41 s of timing
+reports. Placement time varies from run to run by more than the machine's load explains (915 to
+1,302 s in this session's runs at the same thread count, on the same inputs), so CI takes 25 to
+29 minutes.

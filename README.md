@@ -73,11 +73,11 @@ views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the ta
   stops, aborts and resets, which is the premise of the argument in the specification that it can
   change no output (run bench-tag). The sign-off proof has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI took 1,485 s (24.8 minutes) on a clean clone of commit 01046f8 with an empty `HOME`, with
-  another build running beside it, 285 s over the 20 minutes aimed at (run ci-time). Global
-  placement took 1,104 s of it, most of which is the resizer inside the two timing-driven passes,
-  which runs on one thread. Only other timing-driven or repair settings would shorten it, and those
-  set the design's closure.
+- CI took 1,485 s and 1,729 s on clean clones of commits 01046f8 and 28571c1 with an empty `HOME`,
+  7 passed each time, 285 to 529 s over the 20 minutes aimed at (run ci-time). Global placement took
+  1,104 and 1,302 s of it. Most of that is the resizer inside the two timing-driven passes, which
+  runs on one thread, and only other timing-driven or repair settings would shorten it, which would
+  change the design's closure.
 - The worst setup path (+0.025 ns at ss) is an SRAM read of `u_rep0` into the register port's
   replica capture, an estimate on the macro's typical view. Moving the capture registers toward the
   macro, or an earlier clock at the macro, is the next step and has not been tried (run signoff-f).
