@@ -157,6 +157,6 @@ no input of the flow, with the machine otherwise idle::
    7 passed, 0 failed
 
 Synthesis took 163 s, floorplan 60 s, power grid 26 s and placement 1,302 s, with 41 s of timing
-reports. Placement time varies from run to run by more than the machine's load explains (915 to
+reports. Placement time varies from run to run by more than the machine's load explains (1,096 to
 1,302 s in this session's runs at the same thread count, on the same inputs), so CI takes 25 to
 29 minutes.
