@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+include flow/levels.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
@@ -10,9 +11,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/excerpts.mk
 
-SIGNOFF_CONFIG := signoff/katsura_bf.toml
-
-.PHONY: help ci signoff-quick signoff-early signoff
+.PHONY: help ci signoff-quick signoff-early signoff level-files check-level-files
 
 help:
 	@echo "make bench | synth | place | route | gds | ci | signoff"
@@ -20,6 +19,15 @@ help:
 # what CI runs on every landing
 ci:
 	bash scripts/ci_checks.sh
+
+# The derivative's top and sign-off configuration, generated from katsura_bf's
+level-files:
+	python3 rtl/gen_level_top.py katsura_bf_h4 4
+	python3 scripts/gen_level_config.py katsura_bf_h4 --die $(DERIVATIVE_DIE)
+
+check-level-files:
+	python3 rtl/gen_level_top.py katsura_bf_h4 4 --check
+	python3 scripts/gen_level_config.py katsura_bf_h4 --die $(DERIVATIVE_DIE) --check
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

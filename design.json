@@ -76,7 +76,10 @@
       "+test=dr1",
       "+test=dr7",
       "+test=saturation"
-    ]
+    ],
+    "defines": {
+      "KATSURA_TOP": "katsura_bf"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "model/katsura_model.py",

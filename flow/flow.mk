@@ -1,7 +1,7 @@
 # KATSURA-BF back end through global placement
-DESIGN          ?= katsura_bf
-DOPPLER_HYPS    ?= 3
-BUILD_DIR       ?= build
+ifndef LEVELS
+include $(dir $(lastword $(MAKEFILE_LIST)))levels.mk
+endif
 FLOW_DIR        ?= flow
 CONSTRAINTS_DIR ?= constraints
 THREADS         ?= 4
@@ -16,7 +16,7 @@ SLOW_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 # synth
 ABC_DELAY_PS ?= 11000

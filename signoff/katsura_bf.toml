@@ -3,12 +3,12 @@ include = "signoff/katsura_bf.limits.toml"
 design = "design.json"
 patience = 4
 
-# final = build/cts (signoff run ... -D final=build/cts) reads an earlier stage's database while working
+# final = build/katsura_bf/cts (signoff run ... -D final=build/katsura_bf/cts) reads an earlier stage's database while working
 [vars]
-final = "build/final"
+final = "build/katsura_bf/final"
 
 [files]
-synth = "build/synth/katsura_bf.v"
+synth = "build/katsura_bf/synth/katsura_bf.v"
 odb = "$final/katsura_bf.odb"
 gds = "$final/katsura_bf.gds"
 
@@ -95,11 +95,11 @@ reason = "external resets, asserted asynchronously and released through reset sy
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the typical-only SRAM view sets 0.04 ns on the address and mask pins, below any driver's output slew"
 
-# With three hypotheses the top bit of the record's hypothesis field is always 0.
+# With three or four hypotheses the top bit of the record's hypothesis field is always 0.
 [[allow]]
 what = "constant_output"
 names = ["det_record[21]"]
-reason = "det_record[21:19] is the hypothesis index, which stays below 3 at DOPPLER_HYPS = 3"
+reason = "det_record[21:19] is the hypothesis index, which stays below 4 at DOPPLER_HYPS = 3 and 4"
 
 # IR drop: the chip grid reaches the block only on met5, so the feed points are both ends of every met5 strap
 # (VDD every 90 um from the die's south edge, VSS halfway between), 1 um inside the die.
