@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases in tests/cases from the reference model."""
+"""Writes the testbench cases from the reference model, one set per Doppler hypothesis count."""
 
 import argparse
 import math
@@ -177,14 +177,16 @@ def saturation(hyps):
     config.apod = [corners[e] if e < len(corners) else 0xFFFF for e in range(model.ELEMENTS)]
     config.apod[47] = 0x8001
 
-    # Replicas at the int8 corners; hypothesis 0 is half as strong and all others are equal
+    # Replicas at the int8 corners. Hypothesis 0 is half as strong, 1 and 2 are equal so that they
+    # tie, and 3 has its Q taps inverted so that the halves of every u_rep1 word differ.
     pattern = [(127 if k % 3 else -128, -128 if k % 5 else 127) for k in range(model.TAPS)]
     weak = [(value_i >> 1, value_q >> 1) for value_i, value_q in pattern]
+    inverted = [(value_i, ~value_q) for value_i, value_q in pattern]
 
     def taps_of(pulse_type, h):
         if pulse_type != config.pulse:
             return sonar.replica(pulse_type, sonar.doppler_shift(h, hyps))
-        return weak if h == 0 else pattern
+        return {0: weak, 3: inverted}.get(h, pattern)
 
     config.rep = pad_rep(sonar.replica_tables(hyps, taps_of, filler(rng)))
 
@@ -224,6 +226,53 @@ def short(hyps):
     return config, samples
 
 
+def tie(hyps, pair, seed):
+    """One ping whose two hypotheses of pair share a replica, with the others at half amplitude."""
+    rng = random.Random(seed)
+    geometry = sonar.ArrayGeometry(kappa=2.0, range_start=2.0, d0=5.0, range_near=1.0)
+    config = model.Config(hyps=hyps, ping_len=7, pulse=4)
+    config.d0 = geometry.d0_register
+    config.kappa = geometry.kappa_register
+    config.geo = geometry.table(upper_bits(rng))
+    config.apod = sonar.window("hann")
+    shift = sonar.doppler_shift(pair[0], hyps)
+    shared = sonar.replica(config.pulse, shift)
+
+    def taps_of(pulse_type, h):
+        if pulse_type != config.pulse:
+            return sonar.replica(pulse_type, sonar.doppler_shift(h, hyps))
+        if h in pair:
+            return shared
+        return sonar.replica(pulse_type, sonar.doppler_shift(h, hyps), 60.0)
+
+    config.rep = pad_rep(sonar.replica_tables(hyps, taps_of, filler(rng)))
+    step = sonar.SOUND_SPEED / (2.0 * sonar.SAMPLE_RATE)
+    echoes = [
+        sonar.Echo(2.0 - 12 * step, math.radians(-25.0), 5000.0, shift, 0.3),
+        sonar.Echo(2.0 - 9 * step, math.radians(30.0), 4000.0, shift, 2.4),
+    ]
+    samples = sonar.element_data(geometry, config.pulse, echoes, config.samples, 300.0, rng)
+    choose_shifts(config, samples)
+    return config, samples
+
+
+# The lower pair is 1 and 2 at four hypotheses (0 and 1 at three), the upper pair 2 and 3 (1 and 2).
+def lower_pair(hyps):
+    return (hyps - 3, hyps - 2)
+
+
+def upper_pair(hyps):
+    return (hyps - 2, hyps - 1)
+
+
+def tie_lower(hyps):
+    return tie(hyps, lower_pair(hyps), 0x71)
+
+
+def tie_upper(hyps):
+    return tie(hyps, upper_pair(hyps), 0x72)
+
+
 CASES = {
     "workload_a": workload_a,
     "workload_b": workload_b,
@@ -232,6 +281,8 @@ CASES = {
     "dr7_clip": dr7_clip,
     "saturation": saturation,
     "short": short,
+    "tie_lower": tie_lower,
+    "tie_upper": tie_upper,
 }
 
 EXPECT_CLIP = {"dr7_clip": True}
@@ -239,42 +290,168 @@ EXPECT_CLIP = {"dr7_clip": True}
 
 # Output
 
-def write_hex(path, words, digits, comment=""):
-    with open(path, "w") as handle:
-        handle.write(HEADER + comment + "\n")
-        for word in words:
-            handle.write("%0*X\n" % (digits, word))
+COUNTS = (3, 4)
 
 
-def write_case(folder, config, samples, records, status):
-    os.makedirs(folder, exist_ok=True)
+def hex_text(words, digits, comment=""):
+    return "".join([HEADER + comment + "\n"] + ["%0*X\n" % (digits, word) for word in words])
+
+
+def case_files(config, samples, records, status):
     writes = config.writes()
-    write_hex(os.path.join(folder, "config.hex"), [(addr << 32) | data for addr, data in writes], 11,
-              " (addr[11:0] data[31:0] per line)")
     words = [word for sample in samples[:config.samples] for word in sample]
-    write_hex(os.path.join(folder, "samples.hex"), words, 8, " (in_data of elements 0..47, sample by sample)")
-    write_hex(os.path.join(folder, "expect.hex"), records, 10, " (records in output order)")
     counts = [len(writes), config.samples, len(records), int(status.clip), config.hyps, config.ping_len]
-    write_hex(os.path.join(folder, "counts.hex"), counts, 8,
-              " (config words, samples, records, clip, DOPPLER_HYPS, PING_LEN)")
+    return {
+        "config.hex": hex_text([(addr << 32) | data for addr, data in writes], 11, " (addr[11:0] data[31:0] per line)"),
+        "samples.hex": hex_text(words, 8, " (in_data of elements 0..47, sample by sample)"),
+        "expect.hex": hex_text(records, 10, " (records in output order)"),
+        "counts.hex": hex_text(counts, 8, " (config words, samples, records, clip, DOPPLER_HYPS, PING_LEN)"),
+    }
+
+
+# Targets
+# What each case must reach in its records, counted from the model's filter outputs. A tie counts
+# only where exactly the two hypotheses of a pair share the largest magnitude, so that the lowest
+# index decides the record.
+
+def reach(config, records, trace):
+    best = [0] * config.hyps
+    ties = {}
+    saturated = 0
+    for record, outputs in zip(records, trace.outputs):
+        _, _, code, mag19 = model.split_record(record)
+        best[code] += 1
+        saturated += mag19 == (1 << 19) - 1
+        magnitudes = [model.magnitude(*y) for y in outputs]
+        leaders = [h for h, value in enumerate(magnitudes) if value == max(magnitudes)]
+        if len(leaders) == 2 and leaders[1] == leaders[0] + 1:
+            ties[tuple(leaders)] = ties.get(tuple(leaders), 0) + 1
+    # u_rep1 words whose halves hold the same replica tap
+    equal_halves = sum(1 for word in config.rep[1] if word >> 16 == word & 0xFFFF)
+    return best, ties, saturated, equal_halves
+
+
+def targets(name, hyps):
+    """(label, minimum, maximum) of every count the case must reach."""
+    wanted = []
+    if name not in ("saturation", "tie_lower", "tie_upper"):
+        wanted += [("best %d" % h, 1, None) for h in range(hyps)]
+    if name == "saturation":
+        wanted.append(("saturated", 64, None))
+    if name == "tie_lower":
+        wanted.append(("tie %d-%d" % lower_pair(hyps), 64, None))
+    if name == "tie_upper":
+        wanted.append(("tie %d-%d" % upper_pair(hyps), 64, None))
+    if not (name == "tie_upper" and upper_pair(hyps) == (2, 3)):
+        wanted.append(("u_rep1 equal halves", 0, 0))
+    return wanted
+
+
+def check_reach(name, hyps, config, records, trace):
+    best, ties, saturated, equal_halves = reach(config, records, trace)
+    counts = {"best %d" % h: count for h, count in enumerate(best)}
+    counts.update({"tie %d-%d" % pair: count for pair, count in ties.items()})
+    counts["saturated"] = saturated
+    counts["u_rep1 equal halves"] = equal_halves
+    summary = "best %s, ties %s, saturated %d, u_rep1 equal halves %d" % (
+        "/".join(str(count) for count in best),
+        " ".join("%d-%d: %d" % (pair + (count,)) for pair, count in sorted(ties.items())) or "none",
+        saturated, equal_halves)
+    for label, minimum, maximum in targets(name, hyps):
+        count = counts.get(label, 0)
+        if count < minimum or (maximum is not None and count > maximum):
+            sys.exit("%s at DOPPLER_HYPS %d misses its target: %s is %d (%s)" % (name, hyps, label, count, summary))
+    return summary
+
+
+def build_case(name, hyps):
+    config, samples = CASES[name](hyps)
+    trace = model.PingTrace()
+    records, status = model.run_ping(config, samples, trace)
+    if status.clip != EXPECT_CLIP.get(name, False):
+        sys.exit("%s at DOPPLER_HYPS %d: clip is %d, not as the case intends" % (name, hyps, status.clip))
+    summary = check_reach(name, hyps, config, records, trace)
+    print("h%d/%-16s %5d records  BEAM_SHIFT %2d  MAG_SHIFT %2d  clip %d  %s"
+          % (hyps, name, len(records), config.beam_shift, config.mag_shift, status.clip, summary))
+    return case_files(config, samples, records, status)
+
+
+def write_set(root, hyps, names):
+    for name in names:
+        folder = os.path.join(root, "h%d" % hyps, name)
+        os.makedirs(folder, exist_ok=True)
+        for file_name, text in build_case(name, hyps).items():
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write(text)
+
+
+# Case check
+# Every set folder hN must hold exactly the cases that the model writes at N hypotheses, byte for
+# byte. The count field of counts.hex is read first, so that a set made at the wrong count is
+# named as such rather than only as a difference.
+
+def check_set(root, hyps):
+    misses = []
+    folder = os.path.join(root, "h%d" % hyps)
+    if not os.path.isdir(folder):
+        return ["h%d: no case set" % hyps]
+    present = set(os.listdir(folder))
+    for extra in sorted(present - set(CASES)):
+        misses.append("h%d/%s: not a case of the model" % (hyps, extra))
+    for name in CASES:
+        if name not in present:
+            misses.append("h%d/%s: missing" % (hyps, name))
+            continue
+        counts_path = os.path.join(folder, name, "counts.hex")
+        try:
+            counts = model.read_hex(counts_path)
+            made_for = counts[4]
+        except (OSError, ValueError, IndexError) as error:
+            misses.append("h%d/%s: counts.hex unreadable (%s)" % (hyps, name, error))
+            made_for = None
+        if made_for is not None and made_for != hyps:
+            misses.append("h%d/%s: made for DOPPLER_HYPS %d" % (hyps, name, made_for))
+        for file_name, text in build_case(name, hyps).items():
+            path = os.path.join(folder, name, file_name)
+            try:
+                with open(path) as handle:
+                    same = handle.read() == text
+            except OSError:
+                misses.append("h%d/%s/%s: missing" % (hyps, name, file_name))
+                continue
+            if not same:
+                misses.append("h%d/%s/%s: differs from the model" % (hyps, name, file_name))
+    return misses
+
+
+def check(root, counts):
+    misses = []
+    sets = set(os.listdir(root)) if os.path.isdir(root) else set()
+    for extra in sorted(sets - set("h%d" % hyps for hyps in COUNTS)):
+        misses.append("%s: not a case set" % extra)
+    for hyps in counts:
+        misses += check_set(root, hyps)
+    for miss in misses:
+        print("MISS " + miss)
+    print("case check of %s: %s" % (root, "%d misses" % len(misses) if misses else "every case agrees with the model"))
+    return 1 if misses else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases", help="output folder")
-    parser.add_argument("--hyps", type=int, default=3, choices=(3, 4, 5), help="DOPPLER_HYPS")
+    parser.add_argument("--out", default="tests/cases", help="folder of the case sets")
+    parser.add_argument("--hyps", type=int, action="append", choices=COUNTS, help="only this DOPPLER_HYPS")
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case")
+    parser.add_argument("--check", metavar="ROOT", help="hold the sets in ROOT to the model instead of writing")
     args = parser.parse_args()
+    counts = args.hyps or COUNTS
 
-    for name in args.case or CASES:
-        config, samples = CASES[name](args.hyps)
-        records, status = model.run_ping(config, samples)
-        if status.clip != EXPECT_CLIP.get(name, False):
-            sys.exit("%s: clip is %d, not as the case intends" % (name, status.clip))
-        write_case(os.path.join(args.out, name), config, samples, records, status)
-        print("%-16s %5d records  BEAM_SHIFT %2d  MAG_SHIFT %2d  clip %d"
-              % (name, len(records), config.beam_shift, config.mag_shift, status.clip))
+    if args.check:
+        return check(args.check, counts)
+    for hyps in counts:
+        write_set(args.out, hyps, args.case or CASES)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -132,9 +132,12 @@ def doppler_shift(h, hyps):
 
 
 def replica(pulse_type, shift, amplitude=120.0):
+    # The Doppler phase is taken from the pulse centre. From tap 0 every hypothesis would share
+    # its first tap, and a replica word would hold two equal halves.
     taps = []
     for k in range(TAPS):
-        value = amplitude * lfm(pulse_type, k) * cmath.exp(2j * math.pi * shift * k)
+        centred = k - (TAPS - 1) / 2.0
+        value = amplitude * lfm(pulse_type, k) * cmath.exp(2j * math.pi * shift * centred)
         taps.append((saturate(round(value.real), 8), saturate(round(value.imag), 8)))
     return taps
 

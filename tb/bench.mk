@@ -1,10 +1,10 @@
-# Top-level testbench from the project root: bench, bench-<test>, and bench-random from random flop and memory contents
+# Top-level testbench of the level LEVEL: bench, bench-<test>, and bench-random from random flop and memory contents
 
 PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
 VERILATOR ?= verilator
-BENCH_DIR ?= build/bench
+BENCH_DIR ?= $(BUILD_DIR)/bench
 BENCH_PERIOD_NS ?= 12.5
-BENCH_TESTS ?= workload backpressure stop_phases overrun reset_core reset_cfg registers dr1 dr7 saturation
 BENCH_SEED ?= 1
 
 # Kit cell models need FUNCTIONAL for the zero-delay views; the SRAM models carry no timescale.
@@ -14,10 +14,18 @@ BENCH_MODELS := $(BENCH_CELL_DIR)/primitives.v \
                 $(BENCH_CELL_DIR)/sky130_fd_sc_hd.v \
                 $(BENCH_SRAM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
                 $(BENCH_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
-BENCH_SOURCES := $(wildcard rtl/*.sv) tb/katsura_bf_tb.sv
+
+# Sources, runs and bench defines (the level's top, KATSURA_TOP) as the level's design description gives them
+bench_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
+BENCH_SOURCES := $(call bench_field,*(d["files"] + d["bench"]["files"]))
+BENCH_TESTS ?= $(call bench_field,*[entry.split()[0][len("+test="):] for entry in d["bench"]["plusargs"]])
+BENCH_DEFINES := $(call bench_field,*["-D%s=%s" % item for item in d["bench"]["defines"].items()])
+ifeq ($(filter -DKATSURA_TOP=%,$(BENCH_DEFINES)),)
+$(error the bench table of $(DESIGN_JSON) gives no KATSURA_TOP define)
+endif
 
 # RTL_PROBES binds the bench's range tag probes into the RTL, which only these builds may do.
-BENCH_FLAGS := --binary --timing -j 4 --top-module katsura_bf_tb --timescale 1ns/1ps \
+BENCH_FLAGS := --binary --timing -j 4 --top-module katsura_bf_tb --timescale 1ns/1ps $(BENCH_DEFINES) \
                -DFUNCTIONAL -DUNIT_DELAY= -DRTL_PROBES -Wno-fatal -Wno-lint -Wno-style
 
 BENCH_SIM := $(BENCH_DIR)/obj/katsura_bf_tb
@@ -27,13 +35,13 @@ BENCH_RANDOM_SIM := $(BENCH_DIR)/random/katsura_bf_tb
 
 bench-build: $(BENCH_SIM)
 
-$(BENCH_SIM): $(BENCH_SOURCES) tb/bench.mk
+$(BENCH_SIM): $(BENCH_SOURCES) $(DESIGN_JSON) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj -o katsura_bf_tb \
 	    $(BENCH_SOURCES) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-$(BENCH_RANDOM_SIM): $(BENCH_SOURCES) tb/bench.mk
+$(BENCH_RANDOM_SIM): $(BENCH_SOURCES) $(DESIGN_JSON) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) --x-assign unique --x-initial unique -Mdir $(BENCH_DIR)/random -o katsura_bf_tb \
 	    $(BENCH_SOURCES) $(BENCH_MODELS) > $(BENCH_DIR)/build_random.log 2>&1 \
@@ -55,14 +63,14 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_SIM)
 bench: $(BENCH_SIM)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
-	    $(MAKE) --no-print-directory -f tb/bench.mk bench-$$test || failed=1; \
+	    $(MAKE) --no-print-directory bench-$$test || failed=1; \
 	done; \
 	test $$failed = 0
 
 bench-random: $(BENCH_RANDOM_SIM)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
-	    $(MAKE) --no-print-directory -f tb/bench.mk bench-random-$$test || failed=1; \
+	    $(MAKE) --no-print-directory bench-random-$$test || failed=1; \
 	done; \
 	test $$failed = 0
 

@@ -1,5 +1,5 @@
-// Self-checking testbench of katsura_bf: one scenario per +test run, every detection record
-// compared bit-exactly with the reference model's cases in tests/cases.
+// Self-checking testbench of KATSURA-BF at any level: one scenario per +test run, every detection
+// record compared bit-exactly with the reference model's cases for the hypothesis count in ID.
 `timescale 1ns/1ps
 
 // Range tag hand-over between the sum lanes and the beam combine, filled by the probes bound
@@ -142,7 +142,8 @@ module katsura_bf_tb;
   logic [31:0] cfg_rdata;
   logic [8:0] scan_out;
 
-  katsura_bf dut (
+  // The level's top module comes from its design description, so one bench serves every level.
+  `KATSURA_TOP dut (
     .clk_core   (clk_core),
     .clk_scan   (clk_scan),
     .rst_core_n (rst_core_n),
@@ -233,7 +234,7 @@ module katsura_bf_tb;
 
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = $sformatf("tests/cases/h%0d/%s/", hyps, name);
     check_file({folder, "counts.hex"});
     check_file({folder, "config.hex"});
     check_file({folder, "samples.hex"});
@@ -361,6 +362,8 @@ module katsura_bf_tb;
   // the cycle, and det_ready before the writer changes it.
   int expect_total = 0;
   int received = 0;
+  int best_checked [8] = '{default: 0};
+  int saturated_checked = 0;
   longint record_cycle [RECORDS_MAX];
   bit score_prev_valid = 1'b0;
   logic [39:0] score_prev_record = '0;
@@ -379,6 +382,8 @@ module katsura_bf_tb;
       record_cycle[received] = cycle;
       received++;
       records_checked++;
+      best_checked[score_prev_record[21:19]]++;
+      if (score_prev_record[18:0] == '1) saturated_checked++;
     end
     if (checks_on && !rst_core_n && det_valid !== 1'b0) fail("det_valid is not 0 while rst_core_n is asserted");
     score_reset_seen = !rst_core_n;
@@ -1207,6 +1212,27 @@ module katsura_bf_tb;
   task automatic test_saturation();
     watchdog_cycles = 60000;
     run_ping("saturation", 1'b1);
+    if (saturated_checked == 0) fail("no record of the saturation case has its magnitude saturated");
+  endtask
+
+  // Ties between neighbouring hypotheses, where the lower index must win
+  task automatic test_ties();
+    watchdog_cycles = 60000;
+    run_ping("tie_lower", 1'b1);
+    run_ping("tie_upper", 1'b1);
+  endtask
+
+  // Records checked per hypothesis code
+  task automatic best_summary();
+    string counts;
+    counts = "";
+    for (int h = 0; h < hyps; h++) counts = {counts, $sformatf(" %0d", best_checked[h])};
+    $display("best hypothesis codes 0 to %0d checked:%s; saturated magnitudes %0d", hyps - 1, counts, saturated_checked);
+    if (test_name == "workload") begin
+      for (int h = 0; h < hyps; h++) begin
+        if (best_checked[h] == 0) fail($sformatf("no checked record has best hypothesis %0d", h));
+      end
+    end
   endtask
 
   // Range tag hand-over
@@ -1280,6 +1306,7 @@ module katsura_bf_tb;
       "dr1": test_dr1();
       "dr7": test_dr7();
       "saturation": test_saturation();
+      "ties": test_ties();
       default: fail({"unknown +test=", test_name});
     endcase
 
@@ -1287,6 +1314,7 @@ module katsura_bf_tb;
     repeat (200) @(negedge clk_core);
     if (received != expect_total) fail($sformatf("%0d records arrived, %0d expected", received, expect_total));
     range_tag_summary();
+    best_summary();
     $display("SUMMARY test=%s pings=%0d records=%0d cfg_accesses=%0d cycles=%0d notes=%0d", test_name,
              pings_checked, records_checked, cfg_accesses, cycle, bench_notes);
     $display("FIGURE cycles %0d", cycle);

@@ -170,7 +170,7 @@ def test_aborted_ping_rule():
 
 
 def test_short_case():
-    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "short")
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "h3", "short")
     config, samples, expected, counts = model.load_case(folder)
     records, status = model.run_ping(config, samples)
     assert counts == [821, 4, 256, 0, 3, 3]
