@@ -231,15 +231,71 @@ foreach strip $core_strips {
 }
 lappend chains clk_cfg [strip_order [make_units [dict get $flops clk_cfg]]]
 
-file mkdir $::env(SCAN_DIR)
-set listing [open $::env(SCAN_DIR)/chains.txt w]
-puts $listing "# chain index, root clock, length; then the flops from scan_in to scan_out"
-set index 0
+proc can_end_chain {inst} {
+  return [expr {[has_reset $inst] && ![is_first_stage $inst] && ![is_second_stage $inst]}]
+}
+proc end_candidates {members} {
+  set found 0
+  foreach inst $members {
+    incr found [can_end_chain $inst]
+  }
+  return $found
+}
+
+set chain_members {}
 foreach {root units} $chains {
   set members {}
   foreach unit $units {
     lappend members {*}[lindex $unit 2]
   }
+  lappend chain_members $root $members
+}
+
+# A strip can hold only flops without reset, such as a run of matched-filter lanes. Such a chain takes the flop
+# with reset nearest to its end from another chain of the same root that keeps at least one of its own.
+for {set index 0} {$index < [llength $chain_members] / 2} {incr index} {
+  set root [lindex $chain_members [expr {2 * $index}]]
+  set members [lindex $chain_members [expr {2 * $index + 1}]]
+  if {[end_candidates $members] > 0} {
+    continue
+  }
+  lassign [[lindex $members end] getLocation] end_x end_y
+  set donor -1
+  set best 0
+  for {set other 0} {$other < [llength $chain_members] / 2} {incr other} {
+    set other_members [lindex $chain_members [expr {2 * $other + 1}]]
+    if {$other == $index || [lindex $chain_members [expr {2 * $other}]] ne $root || [end_candidates $other_members] < 2} {
+      continue
+    }
+    for {set position 0} {$position < [llength $other_members]} {incr position} {
+      set inst [lindex $other_members $position]
+      if {[can_end_chain $inst]} {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$donor < 0 || $distance < $best} {
+          set donor $other
+          set donor_position $position
+          set best $distance
+        }
+      }
+    }
+  }
+  if {$donor < 0} {
+    error "chain $index has no flop with reset to end on, and no other chain can give one"
+  }
+  set donor_members [lindex $chain_members [expr {2 * $donor + 1}]]
+  set inst [lindex $donor_members $donor_position]
+  lset chain_members [expr {2 * $donor + 1}] [lreplace $donor_members $donor_position $donor_position]
+  lset chain_members [expr {2 * $index + 1}] [concat $members [list $inst]]
+  puts [format "Chain %d takes %s from chain %d to end on, %.1f um from its last flop" $index [$inst getName] $donor \
+    [expr {double($best) / $dbu}]]
+}
+
+file mkdir $::env(SCAN_DIR)
+set listing [open $::env(SCAN_DIR)/chains.txt w]
+puts $listing "# chain index, root clock, length; then the flops from scan_in to scan_out"
+set index 0
+foreach {root members} $chain_members {
   if {[is_first_stage [lindex $members end]]} {
     error "chain $index ends on a synchronizer's first stage"
   }
@@ -251,7 +307,7 @@ foreach {root units} $chains {
     set best 0
     for {set position 0} {$position < [llength $members]} {incr position} {
       set inst [lindex $members $position]
-      if {[has_reset $inst] && ![is_first_stage $inst] && ![is_second_stage $inst]} {
+      if {[can_end_chain $inst]} {
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
         if {$last < 0 || $distance < $best} {
