@@ -21,6 +21,10 @@ proc read_design {args} {
   hierarchy -check -top $::top
   chformal -remove
   delete {t:$print}
+
+  # Each matched-filter lane keeps its own restart flops. Merged, one flop in the last lane drove the
+  # accumulator selects of every lane across the band (run trial-h4).
+  setattr -set keep 1 w:u_mf.*first_delayed %ci1 t:\$dff %i
 }
 
 # Flops, then logic for the stage budget rather than for area, since the arithmetic sets the clock
