@@ -219,3 +219,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, 0 antenna nets, 0 slew and capacitance misses
      - 510,247
      - signoff-f.rst
+   * - trial-h4 (``DOPPLER_HYPS`` 4 on the release 1.1 flow, to global route)
+     - 1393dd0
+     - global route, repair and antenna repair
+     - -0.008 at placement, +0.039 after repair at global route
+     - -0.015 at placement, 0 after repair
+     - +0.302 at placement, +0.113 (ff) after repair
+     - 0
+     - not routed
+     - 515,143 at the floorplan
+     - trial-h4.rst
