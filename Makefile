@@ -16,9 +16,13 @@ include scripts/excerpts.mk
 help:
 	@echo "make bench | synth | place | route | gds | ci | signoff"
 
+# CI and the sign-off start their level makes without this make's exports, because some exported
+# defaults follow LEVEL (RTL_FILES, BACKEND_INPUT) and would carry katsura_bf's values into the other level.
+MAKEFILE_VARIABLES = $(filter-out MAKE% SHELL .%,$(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable))))
+
 # what CI runs on every landing
 ci:
-	bash scripts/ci_checks.sh
+	@env $(addprefix -u ,$(MAKEFILE_VARIABLES)) bash scripts/ci_checks.sh
 
 # The derivative's top and sign-off configuration, generated from katsura_bf's
 level-files:
@@ -30,15 +34,37 @@ check-level-files:
 	python3 scripts/gen_level_config.py katsura_bf_h4 --die $(DERIVATIVE_DIE) --check
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL).quick
 
-# From a clean checkout to GDS, then the whole sign-off and the project's own checks
-signoff: gds $(SYNTH_DIR)/units.rpt
-	bash scripts/signoff_all.sh
+# Every level side by side from a clean checkout to GDS, then the whole sign-off and the own checks at each
+# Cores, of 15: a level places on 4 threads, routes and runs its ECO on 7, and signs off at -j 6 beside
+# its own checks, which run one at a time, so two levels take at most 14 in any of these stages. Each
+# level runs to its end whatever the other does, and either failing fails the target.
+.PHONY: signoff-level layout-picture
+signoff:
+	@mkdir -p build; \
+	for level in $(LEVELS); do \
+	  echo "$$level: build/signoff.$$level.log"; \
+	  env $(addprefix -u ,$(MAKEFILE_VARIABLES)) \
+	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level THREADS=4 ROUTE_THREADS=7 SIGNOFF_JOBS=6 \
+	    >build/signoff.$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	set -- $(LEVELS); \
+	for pid in $$pids; do \
+	  if wait $$pid; then echo "$$1: PASS"; else echo "$$1: FAIL"; status=1; fi; \
+	  grep -E '^(PASS|FAIL) |passed, [0-9]+ failed$$' build/signoff.$$1.log || tail -n 20 build/signoff.$$1.log; \
+	  shift; \
+	done; \
+	exit $$status
+
+signoff-level: gds $(SYNTH_DIR)/units.rpt
+	bash scripts/signoff_all.sh $(LEVEL)
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb --out build/signoff/$(LEVEL).early
 
-# the README's picture, drawn by flow/finish.tcl from the routed block
+# the README's picture of each level, drawn by flow/finish.tcl from the routed block
 layout-picture: $(FINAL_DIR)/$(DESIGN).odb
-	cp $(FINAL_DIR)/$(DESIGN).png doc/images/katsura_bf_routed.png
+	cp $(FINAL_DIR)/$(DESIGN).png doc/images/$(DESIGN)_routed.png

@@ -7,13 +7,12 @@ import re
 import sys
 from pathlib import Path
 
-from gate_sim import ROOT, CannotRun, cannot_run, need_file, need_tool, run, verdict
+from gate_sim import ROOT, CannotRun, add_level, cannot_run, level_of, need_file, need_tool, run, verdict
 
 sys.path.insert(0, str(ROOT / "flow"))
 from check_floorplan import PIN_RULES  # noqa: E402
 
 NAME = "abstract"
-DESIGN = "katsura_bf"
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 POWER_LAYER = "met5"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -154,7 +153,9 @@ def read_database(text, path):
     for number, line in enumerate(lines[:-1], 1):
         words = line.split()
         try:
-            if words[0] == "dbu" and len(words) == 2:
+            if words[0] == "block" and len(words) == 2:
+                database["block"] = words[1]
+            elif words[0] == "dbu" and len(words) == 2:
                 database["dbu"] = int(words[1])
             elif words[0] in ("die", "core") and len(words) == 5:
                 database[words[0]] = tuple(int(value) for value in words[1:])
@@ -175,7 +176,7 @@ def read_database(text, path):
                 raise ValueError
         except (ValueError, KeyError):
             raise CannotRun(f"{path}, line {number}: cannot read '{line}'")
-    for key in ("dbu", "die", "core"):
+    for key in ("block", "dbu", "die", "core"):
         if key not in database:
             raise CannotRun(f"{path} has no {key}")
     return database
@@ -309,6 +310,8 @@ def check(lef, database, args, def_layers, notes, tech, pin_figures):
                       f"die {width / scale} x {height / scale} um")
     if lef["origin"] != (0, 0) or lef["foreign"] is None or lef["foreign"][1:] != (0, 0):
         misses.append("the abstract's origin or FOREIGN point is not 0 0")
+    elif lef["foreign"][0] != args.level:
+        misses.append(f"the abstract's FOREIGN cell is {lef['foreign'][0]}, not the GDS top cell {args.level}")
     offset = (die[0], die[1])
 
     def shifted(shapes):
@@ -442,6 +445,7 @@ def check(lef, database, args, def_layers, notes, tech, pin_figures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    add_level(parser)
     parser.add_argument("lef", help="abstract to check")
     parser.add_argument("database", help="routed database (.odb)")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same database")
@@ -453,13 +457,14 @@ def main():
     parser.add_argument("--cell-lefs", nargs="+", required=True, help="cell and macro LEFs, for pin antenna areas")
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
+    level = level_of(parser, args)
 
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     notes = []
     try:
         need_tool("openroad")
-        lef = read_lef(args.lef, DESIGN)
+        lef = read_lef(args.lef, level)
         out = build / "database.txt"
         out.unlink(missing_ok=True)
         script = build / "database.tcl"
@@ -470,6 +475,8 @@ def main():
         if code != 0 or not out.is_file():
             raise CannotRun(f"openroad stopped reading the database (exit {code}, log {build / 'database.log'})")
         database = read_database(out.read_text(), out)
+        if database["block"] != level:
+            raise CannotRun(f"{args.database} holds the block {database['block']}, not {level}")
         tech, pin_figures = read_tech(args.tech_lef), read_pin_antenna(args.cell_lefs)
         misses, signal_pins, straps = check(lef, database, args, signal_layers_in_def(args.def_file), notes,
                                             tech, pin_figures)
@@ -482,7 +489,7 @@ def main():
         print(f"FAIL {miss}")
     if len(misses) > 40:
         print(f"FAIL and {len(misses) - 40} more")
-    return verdict(f"{NAME}: {signal_pins} signal pins with their antenna figures and {straps} planned met5 "
+    return verdict(f"{NAME} of {level}: {signal_pins} signal pins with their antenna figures and {straps} planned met5 "
                    f"straps against {Path(args.database).name}", not misses)
 
 

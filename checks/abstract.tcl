@@ -12,6 +12,7 @@ foreach lef $::env(MACRO_LEFS) {
 read_db $::env(ABSTRACT_DB)
 set block [ord::get_db_block]
 
+figure block [$block getName]
 figure dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 figure die [$die xMin] [$die yMin] [$die xMax] [$die yMax]

@@ -5,30 +5,35 @@ import argparse
 import re
 import sys
 
-from gate_sim import CELL_DIR, ROOT, CannotRun, cannot_run, check_netlist, need_file, need_tool, run, sram_models, verdict
+from gate_sim import (CELL_DIR, ROOT, CannotRun, add_level, cannot_run, check_netlist, level_of, need_file, need_tool,
+                      read_levels, run, sram_models, verdict)
 
 NAME = "four-state control outputs"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/synth/katsura_bf.v")
-    parser.add_argument("--build", default="build/checks/four_state")
+    add_level(parser)
+    parser.add_argument("--netlist", help="default: the level's synthesized netlist")
+    parser.add_argument("--build", help="default: build/LEVEL/checks/four_state")
     parser.add_argument("--timeout", type=int, default=240, help="seconds for each of compile and run")
     args = parser.parse_args()
+    level = level_of(parser, args)
 
     try:
         need_tool("iverilog")
         need_tool("vvp")
-        netlist = check_netlist(ROOT / args.netlist)
-        build = ROOT / args.build
+        netlist = check_netlist(ROOT / (args.netlist or f"build/{level}/synth/{level}.v"), level)
+        build = ROOT / (args.build or f"build/{level}/checks/four_state")
+        hypotheses = read_levels()[level]
         models = sram_models(build / "models")
         cells = [need_file(CELL_DIR / name, "cell models") for name in ("primitives.v", "sky130_fd_sc_hd.v")]
 
         # Compile
         program = build / "four_state.vvp"
         program.unlink(missing_ok=True)
-        command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "four_state_tb", "-o", str(program),
+        command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", f"-DKATSURA_TOP={level}",
+                   f"-DDOPPLER_HYPS={hypotheses}", "-s", "four_state_tb", "-o", str(program),
                    str(ROOT / "checks/four_state_tb.v"), *map(str, cells), *map(str, models), str(netlist)]
         code, output = run(command, build / "compile.log", args.timeout)
         if code != 0 or not program.is_file():
@@ -51,7 +56,8 @@ def main():
         return cannot_run(NAME, "no output was sampled")
     if errors and not unknown:
         return cannot_run(NAME, f"{errors} register access(es) went wrong, so the run proves nothing")
-    return verdict(f"{NAME}: unknown at {unknown} of {samples} sampled edges after reset (limit 0)", unknown == 0)
+    return verdict(f"{NAME} of {level}: unknown at {unknown} of {samples} sampled edges after reset (limit 0)",
+                   unknown == 0)
 
 
 if __name__ == "__main__":

@@ -46,7 +46,8 @@ module four_state_tb;
   wire [31:0] cfg_rdata;
   wire [8:0]  scan_out;
 
-  katsura_bf dut (
+  // KATSURA_TOP and DOPPLER_HYPS come from the level, with no default.
+  `KATSURA_TOP dut (
     .clk_core   (clk_core),
     .clk_scan   (clk_scan),
     .rst_core_n (rst_core_n),
@@ -194,9 +195,9 @@ module four_state_tb;
 
     // Register traffic
     access(1'b0, ADDR_ID, 32'h0);
-    id_expected = {16'h4B42, read_data[15:0]};
-    if (read_data[31:16] !== 16'h4B42 || read_data[15:0] < 3 || read_data[15:0] > 5) begin
-      $display("ERROR ID reads %h", read_data);
+    id_expected = 32'h4B42_0000 + `DOPPLER_HYPS;
+    if (read_data !== id_expected) begin
+      $display("ERROR ID reads %h, expected %h", read_data, id_expected);
       errors = errors + 1;
     end
     expect_write(ADDR_SCALE, 32'h0000_0A05);

@@ -1,4 +1,4 @@
-"""Kit models and gate-level simulation for the project's own checks."""
+"""Levels, kit models and gate-level simulation for the project's own checks."""
 
 import fcntl
 import hashlib
@@ -16,7 +16,7 @@ CELL_LIB_DIR = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 SRAM_DIR = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros"
 SRAM_MACROS = ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8")
 FLOP_UDPS = ("P", "PR", "PS", "NSR")
-THREADS = 4
+THREADS = int(os.environ.get("CHECK_THREADS", "4"))
 
 
 class CannotRun(Exception):
@@ -38,6 +38,32 @@ def need_file(path, what):
     if not path.is_file():
         raise CannotRun(f"{what} {path} is missing")
     return path
+
+
+def read_levels():
+    """{level: Doppler hypotheses} from flow/levels.mk, the one place that lists the levels."""
+    text = need_file(ROOT / "flow/levels.mk", "level list").read_text()
+    listed = re.search(r"^LEVELS\s*:=\s*(.+)$", text, re.M)
+    counts = dict(re.findall(r"^(?:else )?ifeq \(\$\(LEVEL\),(\w+)\)\s*\nDOPPLER_HYPS\s*:=\s*(\d+)", text, re.M))
+    if not listed or sorted(listed.group(1).split()) != sorted(counts):
+        raise CannotRun("flow/levels.mk does not give every level of LEVELS its DOPPLER_HYPS")
+    return {level: int(count) for level, count in counts.items()}
+
+
+def add_level(parser):
+    parser.add_argument("--level", default=os.environ.get("LEVEL"),
+                        help="katsura_bf or katsura_bf_h4 (default: the LEVEL environment variable)")
+
+
+def level_of(parser, args):
+    """The level named by --level or LEVEL, which must be one of flow/levels.mk, never a default."""
+    try:
+        levels = read_levels()
+    except CannotRun as problem:
+        parser.error(str(problem))
+    if args.level not in levels:
+        parser.error(f"name the level with --level or LEVEL, one of {' '.join(levels)}")
+    return args.level
 
 
 def need_tool(name):
@@ -98,20 +124,20 @@ def verilator_primitives(out_dir):
     return copy
 
 
-def check_netlist(netlist):
+def check_netlist(netlist, design):
     netlist = need_file(netlist, "netlist")
     text = netlist.read_text(errors="replace")
-    if not re.search(r"^module katsura_bf\b", text, re.M):
-        raise CannotRun(f"{netlist} has no module katsura_bf")
+    if not re.search(rf"^module {re.escape(design)}\s*\(", text, re.M):
+        raise CannotRun(f"{netlist} has no module {design}")
     if "\\u_gate_mf.u_cell " not in text:
         raise CannotRun(f"{netlist} has no flat instance u_gate_mf.u_cell")
     return netlist
 
 
-def gate_model(netlist, build_dir, timeout=1800):
-    """Builds (or reuses) the Verilator model of the testbench around the gate netlist."""
+def gate_model(netlist, build_dir, design, timeout=1800):
+    """Builds (or reuses) the Verilator model of the testbench around the gate netlist of the top design."""
     need_tool("verilator")
-    netlist = check_netlist(netlist)
+    netlist = check_netlist(netlist, design)
     build_dir = Path(build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
     models = build_dir / "models"
@@ -122,9 +148,9 @@ def gate_model(netlist, build_dir, timeout=1800):
         need_file(source, "source")
 
     # The C++ is large and runs only seconds, so it is compiled without optimization.
-    flags = ["--cc", "--exe", "--build", "--timing", "-j", str(THREADS), "--top-module", "gate_top",
+    flags = ["--cc", "--exe", "--build", "--timing", "--top-module", "gate_top",
              "--prefix", "Vgate_top", "-o", "gate_top", "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace-saif", "--trace-underscore",
+             f"-DKATSURA_TOP={design}", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace-saif", "--trace-underscore",
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
     digest = hashlib.sha256(" ".join(flags).encode())
     for source in sources:
@@ -140,7 +166,7 @@ def gate_model(netlist, build_dir, timeout=1800):
             return binary
         stamp.unlink(missing_ok=True)
         shutil.rmtree(build_dir / "obj", ignore_errors=True)
-        command = ["verilator", *flags, "-Mdir", str(build_dir / "obj"), *map(str, sources)]
+        command = ["verilator", *flags, "-j", str(THREADS), "-Mdir", str(build_dir / "obj"), *map(str, sources)]
         code, output = run(command, build_dir / "model_build.log", timeout)
         if code != 0 or not binary.is_file():
             errors = [line for line in output.splitlines() if line.startswith("%Error")][:3]

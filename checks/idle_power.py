@@ -8,8 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-from gate_sim import (CELL_LIB_DIR, CHECKS, ROOT, SRAM_DIR, SRAM_MACROS, CannotRun, bench_lines, cannot_run, figures,
-                      gate_model, need_file, need_tool, run, verdict)
+from gate_sim import (CELL_LIB_DIR, CHECKS, ROOT, SRAM_DIR, SRAM_MACROS, CannotRun, add_level, bench_lines, cannot_run,
+                      figures, gate_model, level_of, need_file, need_tool, run, verdict)
 
 NAME = "idle power ratio"
 LIMIT_PCT = 15.0
@@ -52,12 +52,13 @@ def fix_saif(path, start_ns, end_ns):
     path.write_text(text)
 
 
-def power(window, saif, args, build):
+def power(window, saif, args, level, netlist, build):
     libs = [need_file(CELL_LIB_DIR / "sky130_fd_sc_hd__tt_025C_1v80.lib", "Liberty")]
     libs += [need_file(SRAM_DIR / "lib" / f"{macro}_TT_1p8V_25C.lib", "SRAM Liberty") for macro in SRAM_MACROS]
     environment = {
         "POWER_LIBS": " ".join(map(str, libs)),
-        "POWER_NETLIST": str(ROOT / args.netlist),
+        "POWER_DESIGN": level,
+        "POWER_NETLIST": str(netlist),
         "POWER_SDC": str(need_file(ROOT / args.sdc, "SDC")),
         "POWER_SPEF": str(need_file(ROOT / args.spef, "SPEF")) if args.spef else "",
         "POWER_SCOPE": "TOP/gate_top/bench/dut",
@@ -143,10 +144,11 @@ def read_report(log, spef):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/synth/katsura_bf.v")
+    add_level(parser)
+    parser.add_argument("--netlist", help="default: the level's synthesized netlist")
     parser.add_argument("--spef", default="", help="parasitics of a routed netlist")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--build", default="build/checks/gate")
+    parser.add_argument("--build", help="default: build/LEVEL/checks/gate")
     parser.add_argument("--busy-periods", type=int, default=2,
                         help="sample periods of full load from the start of the busy window, 0 for all of it")
     parser.add_argument("--idle-window", choices=("idle", "busy"), default="idle",
@@ -155,11 +157,13 @@ def main():
     parser.add_argument("--power-timeout", type=int, default=600,
                         help="seconds for each sta run, which a routed netlist's SPEF makes several times longer")
     args = parser.parse_args()
+    level = level_of(parser, args)
+    netlist = ROOT / (args.netlist or f"build/{level}/synth/{level}.v")
 
     try:
         need_tool("sta")
-        build = ROOT / args.build
-        model = gate_model(ROOT / args.netlist, build)
+        build = ROOT / (args.build or f"build/{level}/checks/gate")
+        model = gate_model(netlist, build, level)
         activity = build / "activity"
         activity.mkdir(parents=True, exist_ok=True)
 
@@ -196,7 +200,7 @@ def main():
             fix_saif(activity / f"{name}.saif", start, end)
 
         # Power of each window
-        jobs = {name: power(name, activity / f"{name}.saif", args, build) for name in spans}
+        jobs = {name: power(name, activity / f"{name}.saif", args, level, netlist, build) for name in spans}
         results = {}
         for name, (job, log) in jobs.items():
             try:
@@ -224,7 +228,7 @@ def main():
     periods = (spans["busy"][1] - spans["busy"][0]) / SAMPLE_PERIOD_NS
     setting = "tt_025C_1v80, " + ("with parasitics" if args.spef else "no parasitics")
     setting += f", full load over {periods:.1f} sample periods"
-    return verdict(f"{NAME} {ratio:.1f}% (limit {LIMIT_PCT:.0f}%, {setting})", ratio <= LIMIT_PCT)
+    return verdict(f"{NAME} of {level} {ratio:.1f}% (limit {LIMIT_PCT:.0f}%, {setting})", ratio <= LIMIT_PCT)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(POWER_NETLIST)
-link_design katsura_bf
+link_design $::env(POWER_DESIGN)
 
 # Cells without a Liberty model
 puts "UNMODELED_BEGIN"

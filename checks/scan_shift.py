@@ -12,8 +12,8 @@ import time
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from gate_sim import (CELL_DIR, CHECKS, ROOT, THREADS, CannotRun, cannot_run, check_netlist, need_file, need_tool, run,
-                      sram_models, verdict, verilator_primitives)
+from gate_sim import (CELL_DIR, CHECKS, ROOT, THREADS, CannotRun, add_level, cannot_run, check_netlist, level_of,
+                      need_file, need_tool, run, sram_models, verdict, verilator_primitives)
 
 NAME = "scan shift"
 CHAIN_COUNT = 9
@@ -89,10 +89,10 @@ def tie_scan_data(netlist, flop, copy):
     return copy
 
 
-def shift_model(netlist, build, timeout):
-    """Builds (or reuses) the Verilator model of the shift harness around the netlist."""
+def shift_model(netlist, build, design, timeout):
+    """Builds (or reuses) the Verilator model of the shift harness around the netlist of the top design."""
     need_tool("verilator")
-    netlist = check_netlist(netlist)
+    netlist = check_netlist(netlist, design)
     models = build / "models"
     sources = [CHECKS / "scan_shift_tb.sv", netlist, verilator_primitives(models), CHECKS / "flop_primitives.v",
                need_file(CELL_DIR / "sky130_fd_sc_hd.v", "cell models"), *sram_models(models)]
@@ -100,8 +100,8 @@ def shift_model(netlist, build, timeout):
         need_file(source, "source")
 
     # The model runs for seconds, so its large C++ is compiled without optimization.
-    flags = ["--binary", "-j", str(THREADS), "--top-module", "scan_shift_tb", "-o", "scan_shift",
-             "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    flags = ["--binary", "--top-module", "scan_shift_tb", "-o", "scan_shift", "--timescale", "1ns/1ps",
+             "-DFUNCTIONAL", "-DUNIT_DELAY=", f"-DKATSURA_TOP={design}", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
     digest = hashlib.sha256(" ".join(flags).encode())
     for source in sources:
@@ -117,7 +117,7 @@ def shift_model(netlist, build, timeout):
         stamp.unlink(missing_ok=True)
         shutil.rmtree(build / "obj", ignore_errors=True)
         start = time.monotonic()
-        command = ["verilator", *flags, "-Mdir", str(build / "obj"), *map(str, sources)]
+        command = ["verilator", *flags, "-j", str(THREADS), "-Mdir", str(build / "obj"), *map(str, sources)]
         code, output = run(command, build / "model_build.log", timeout)
         if code != 0 or not binary.is_file():
             errors = [line for line in output.splitlines() if line.startswith("%Error")][:3]
@@ -152,20 +152,22 @@ def best_delay(sent, seen):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/final/katsura_bf.v")
-    parser.add_argument("--chains", default="build/scan/chains.txt")
-    parser.add_argument("--build", default="build/checks/scan_shift")
+    add_level(parser)
+    parser.add_argument("--netlist", help="default: the level's final netlist")
+    parser.add_argument("--chains", help="default: the level's chain list from scan stitching")
+    parser.add_argument("--build", help="default: build/LEVEL/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tie-scan-data", type=int, metavar="CHAIN",
                         help="ties SCD of the middle flop of CHAIN low in a copy of the netlist, which must fail")
     parser.add_argument("--compile-timeout", type=int, default=1800)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the shift run")
     args = parser.parse_args()
+    level = level_of(parser, args)
 
-    build = ROOT / args.build
+    build = ROOT / (args.build or f"build/{level}/checks/scan_shift")
     try:
-        netlist = check_netlist(ROOT / args.netlist)
-        chains = read_chains(ROOT / args.chains)
+        netlist = check_netlist(ROOT / (args.netlist or f"build/{level}/final/{level}.v"), level)
+        chains = read_chains(ROOT / (args.chains or f"build/{level}/scan/chains.txt"))
 
         # Chain list against the netlist
         flops = scan_flops(netlist)
@@ -198,7 +200,7 @@ def main():
         pattern_file.write_text("".join("".join(map(str, reversed(bits))) + "\n" for bits in pattern))
 
         # Build and shift
-        model, compile_seconds = shift_model(netlist, build, args.compile_timeout)
+        model, compile_seconds = shift_model(netlist, build, level, args.compile_timeout)
         log = build / "shift.log"
         start = time.monotonic()
         code, output = run([str(model), f"+pattern={pattern_file}", f"+cycles={cycles}"], log, args.timeout)
@@ -238,7 +240,7 @@ def main():
     if unchained:
         print(f"scan flops of the netlist on no chain: {len(unchained):,} (first {unchained[0]})")
     passed = total_misses == 0 and not unchained
-    return verdict(f"{NAME}: {CHAIN_COUNT} chains, {len(listed):,} flops, {total_misses:,} mismatches in "
+    return verdict(f"{NAME} of {level}: {CHAIN_COUNT} chains, {len(listed):,} flops, {total_misses:,} mismatches in "
                    f"{total_compared:,} bits", passed)
 
 

@@ -13,7 +13,8 @@ module scan_shift_tb;
 
   always #(PERIOD_NS / 2) clk_scan = ~clk_scan;
 
-  katsura_bf dut (
+  // KATSURA_TOP names the level's top, with no default.
+  `KATSURA_TOP dut (
     .clk_core   (1'b0),
     .clk_scan   (clk_scan),
     .rst_core_n (1'b1),

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from gate_sim import ROOT, CannotRun, bench_lines, cannot_run, gate_model, run, verdict
+from gate_sim import ROOT, CannotRun, add_level, bench_lines, cannot_run, gate_model, level_of, run, verdict
 
 NAME = "G_MF stop and restart"
 LIMIT_EDGES = 3
@@ -14,20 +14,24 @@ RUNS = ("stop_phases", "backpressure")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/synth/katsura_bf.v")
-    parser.add_argument("--build", default="build/checks/gate")
+    add_level(parser)
+    parser.add_argument("--netlist", help="default: the level's synthesized netlist")
+    parser.add_argument("--build", help="default: build/LEVEL/checks/gate")
     parser.add_argument("--watch-gate", choices=("mf", "in"), default="mf",
                         help="in watches G_IN, which keeps running through a stall and must fail")
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
+    level = level_of(parser, args)
+    netlist = ROOT / (args.netlist or f"build/{level}/synth/{level}.v")
+    build = ROOT / (args.build or f"build/{level}/checks/gate")
 
     worst_stop = 0
     worst_restart = 0
     broken = []
     try:
-        model = gate_model(ROOT / args.netlist, ROOT / args.build)
+        model = gate_model(netlist, build, level)
         for test in RUNS:
-            log = ROOT / args.build / "stop_restart" / f"{test}_{args.watch_gate}.log"
+            log = build / "stop_restart" / f"{test}_{args.watch_gate}.log"
             command = [str(model), f"+test={test}", "+period_ns=12.5", f"+watch_gate={args.watch_gate}"]
             code, output = run(command, log, args.timeout)
             lines, passed = bench_lines(output)
@@ -55,7 +59,7 @@ def main():
     for problem in broken:
         print(problem)
     watched = "" if args.watch_gate == "mf" else f", watching G_{args.watch_gate.upper()}"
-    return verdict(f"{NAME}: worst stop {worst_stop} edges, worst restart {worst_restart} edges "
+    return verdict(f"{NAME} of {level}: worst stop {worst_stop} edges, worst restart {worst_restart} edges "
                    f"(limit {LIMIT_EDGES} each, from the edge that samples det_ready{watched})", passed)
 
 

@@ -8,10 +8,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from gate_sim import ROOT, CannotRun, cannot_run, need_file, need_tool, run, verdict
+from gate_sim import ROOT, CannotRun, add_level, cannot_run, level_of, need_file, need_tool, run, verdict
 
 NAME = "timing model"
-DESIGN = "katsura_bf"
 # Both sides are OpenSTA on the same netlist and parasitics, so setup, hold and insertion differ only by the
 # model's five decimals. Clock-to-output also goes through the model's table, which is interpolated between its
 # load points and loads the output buffer with a lumped capacitance where full timing drives the extracted net.
@@ -112,13 +111,13 @@ def numbers(text):
     return [float(value) for value in text.replace("\\", " ").replace(",", " ").split()]
 
 
-def read_model(path):
+def read_model(path, design):
     statements = parse_group(Tokens(need_file(path, "timing model").read_text(), path), path)
     if len(statements) != 1 or statements[0][0] != "library" or statements[0][2] is None:
         raise CannotRun(f"{path} holds no library group")
     cells = [item for item in statements[0][2] if item[0] == "cell" and len(item) == 3]
-    if len(cells) != 1 or cells[0][1] != [DESIGN]:
-        raise CannotRun(f"{path} must hold exactly the cell {DESIGN}")
+    if len(cells) != 1 or cells[0][1] != [design]:
+        raise CannotRun(f"{path} must hold exactly the cell {design}")
     ports, arcs = {}, {}
 
     def read_pin(name, body):
@@ -196,14 +195,14 @@ def interpolate(table, load):
 
 
 # Full timing
-def block_timing(views, mode, corner, liberty, macro_libs, constraints, build):
+def block_timing(views, design, mode, corner, liberty, macro_libs, constraints, build):
     out = build / f"{mode}.{corner}.txt"
     environment = {
-        "DESIGN": DESIGN, "TIMING_OUT": str(out), "TIMING_LIBERTY": str(need_file(liberty, f"{corner} Liberty")),
+        "DESIGN": design, "TIMING_OUT": str(out), "TIMING_LIBERTY": str(need_file(liberty, f"{corner} Liberty")),
         "MACRO_LIBS": " ".join(str(need_file(lib, "SRAM Liberty")) for lib in macro_libs),
-        "TIMING_NETLIST": str(need_file(views / f"{DESIGN}.v", "netlist")),
-        "TIMING_SPEF": str(need_file(views / f"{DESIGN}.{corner}.spef", f"{corner} parasitics")),
-        "TIMING_SDC": str(need_file(views / f"{DESIGN}.{mode}.sdc", f"{mode} constraints")),
+        "TIMING_NETLIST": str(need_file(views / f"{design}.v", "netlist")),
+        "TIMING_SPEF": str(need_file(views / f"{design}.{corner}.spef", f"{corner} parasitics")),
+        "TIMING_SDC": str(need_file(views / f"{design}.{mode}.sdc", f"{mode} constraints")),
         "TIMING_LOADS": str(need_file(constraints / f"{mode}.sdc", f"{mode} sign-off constraints")),
     }
     script = build / f"{mode}.{corner}.tcl"
@@ -307,8 +306,8 @@ def trunk_rows(path):
     return rows["All"]
 
 
-def compare(mode, corner, model_path, liberty, block, report):
-    ports, arcs, nominal = read_model(model_path)
+def compare(design, mode, corner, model_path, liberty, block, report):
+    ports, arcs, nominal = read_model(model_path, design)
     misses = []
     for key, value in corner_of(liberty).items():
         if key not in nominal:
@@ -381,6 +380,7 @@ def compare(mode, corner, model_path, liberty, block, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    add_level(parser)
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("--corners", default="ss tt ff")
     parser.add_argument("--modes", default="func scan_shift")
@@ -390,6 +390,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
+    level = level_of(parser, args)
 
     views, build = Path(args.views), Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
@@ -408,14 +409,14 @@ def main():
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             def timing(item):
                 mode, corner = item
-                return block_timing(views, mode, corner, libraries[corner], args.macro_liberty.split(),
+                return block_timing(views, level, mode, corner, libraries[corner], args.macro_liberty.split(),
                                     Path(args.constraints), build)
 
             results = list(pool.map(timing, runs))
         models = {}
         for (mode, corner), block in zip(runs, results):
-            found, arcs = compare(mode, corner, views / f"{DESIGN}.{mode}.{corner}.lib", libraries[corner], block,
-                                  report)
+            found, arcs = compare(level, mode, corner, views / f"{level}.{mode}.{corner}.lib", libraries[corner],
+                                  block, report)
             misses += [f"{mode} {corner}: {miss}" for miss in found]
             models[(mode, corner)] = arcs
 
@@ -447,7 +448,7 @@ def main():
         print(f"FAIL {miss}")
     if len(misses) > 40:
         print(f"FAIL and {len(misses) - 40} more")
-    return verdict(f"{NAME}: {len(runs)} models against full timing, "
+    return verdict(f"{NAME} of {level}: {len(runs)} models against full timing, "
                    f"tolerance {CHECK_TOLERANCE * 1000:.0f} ps on checks and insertion, "
                    f"{OUTPUT_TOLERANCE * 1000:.0f} ps on clock-to-output", not misses)
 

@@ -7,7 +7,7 @@ CHECKS_DIR ?= checks
 DOC_DIR    ?= doc
 
 # scan stitch
-BACKEND_INPUT ?= $(PLACE_DIR)/$(DESIGN).odb
+BACKEND_INPUT := $(PLACE_DIR)/$(DESIGN).odb
 
 # cts
 FAST_LIB           := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -26,7 +26,7 @@ LAYER_ADJUSTMENTS  ?= met1:0.6 met2:0.45 met3:0.2 met4:0.15
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN     ?= 30
 DRT_END_ITERATION  ?= 64
-ROUTE_THREADS      ?= 8
+ROUTE_THREADS      ?= 7
 
 # eco
 # The electrical step goes after the diodes, and a second antenna pass mends what its buffers reroute.
@@ -141,6 +141,29 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).ly
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
 
 # Clock latency of the routed block against the trunk plan
-check-clock-latency: $(FINAL_DIR)/$(DESIGN).odb
-	MODE=func LATENCY_DB=$< LATENCY_SPEF=$(FINAL_DIR)/$(DESIGN).spef $(OPENROAD) \
-	  -log $(FINAL_DIR)/clock_latency.log $(CHECKS_DIR)/clock_latency.tcl
+# katsura_bf's measured columns go into the plan, a derivative's into a table of its own.
+TRUNK_LATENCY := $(if $(filter katsura_bf,$(LEVEL)),$(TRUNK_PLAN),$(DOC_DIR)/trunk_latency_$(LEVEL).rst)
+LATENCY_INPUTS = MODE=func LATENCY_DB=$(FINAL_DIR)/$(DESIGN).odb LATENCY_SPEF=$(FINAL_DIR)/$(DESIGN).spef
+
+.PHONY: check-clock-latency-selftest
+check-clock-latency:
+	@for view in odb spef; do \
+	  test -f $(FINAL_DIR)/$(DESIGN).$$view || \
+	    { echo "check-clock-latency at $(LEVEL): cannot run, $(FINAL_DIR)/$(DESIGN).$$view is missing: FAIL"; exit 2; }; \
+	done
+	@mkdir -p $(CHECKS_BUILD)
+	$(LATENCY_INPUTS) TRUNK_LATENCY=$(TRUNK_LATENCY) $(OPENROAD) -log $(CHECKS_BUILD)/clock_latency.log \
+	  $(CHECKS_DIR)/clock_latency.tcl
+
+# The plan with G_MF 0.3 ns later, which the routed tree then misses
+check-clock-latency-selftest:
+	@for view in odb spef; do \
+	  test -f $(FINAL_DIR)/$(DESIGN).$$view || \
+	    { echo "check-clock-latency-selftest at $(LEVEL): cannot run, $(FINAL_DIR)/$(DESIGN).$$view is missing: FAIL"; exit 2; }; \
+	done
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@awk '$$1 == "G_MF" { $$4 = sprintf("%.2f", $$4 + 0.3); changed = 1 } { print } END { exit !changed }' $(TRUNK_PLAN) \
+	  > $(CHECKS_BUILD)/selftest/trunk_plan.rst
+	@$(call expect_miss,check-clock-latency-selftest,$(LATENCY_INPUTS) TRUNK_PLAN=$(CHECKS_BUILD)/selftest/trunk_plan.rst \
+	  TRUNK_LATENCY=$(CHECKS_BUILD)/selftest/trunk_plan.rst $(OPENROAD) -log $(CHECKS_BUILD)/selftest/clock_latency.log \
+	  $(CHECKS_DIR)/clock_latency.tcl,a plan with G_MF 0.3 ns later)

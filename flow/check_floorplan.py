@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed KATSURA-BF DEF and the flow settings to the floorplan and scan targets.
+"""Hold a placed KATSURA-BF DEF of one level and the flow settings to the floorplan and scan targets.
 
 With --grid-only, only the met5 supply shapes of a DEF (power grid or final) are held to the chip grid.
 Via enclosures on met5 are not checked."""
@@ -21,6 +21,7 @@ BANK_CHANNEL = 100.0
 UPRIGHT = {"N", "S", "FN", "FS"}
 READ_PORT_UP = {"N", "FN"}
 READ_PORT_DOWN = {"S", "FS"}
+OUTLINE_TOLERANCE = 0.005
 
 # Pin rules: pattern, side, and the span of that side the pins must lie in (fractions of its length)
 PIN_RULES = [
@@ -31,6 +32,17 @@ PIN_RULES = [
     (r"det_", "east", (1 / 3, 2 / 3)),
     (r"(cfg_|clk_cfg$|rst_cfg_n$)", "south", (1 / 3, 2 / 3)),
 ]
+
+
+class CannotRun(Exception):
+    """A DEF, LEF or settings file that is missing or cannot be read."""
+
+
+def find(pattern, text, what, flags=0):
+    match = re.search(pattern, text, flags)
+    if not match:
+        raise CannotRun(f"no {what} in the DEF")
+    return match
 
 
 def read_settings(path):
@@ -57,17 +69,20 @@ def read_def(path):
     text = open(path).read()
     design = {"components": [], "pins": [], "rows": [], "power_layers": set(), "signal_wires": set(),
               "straps": [], "unparsed": []}
-    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["name"] = find(r"^DESIGN (\S+) ;", text, "DESIGN statement", re.M).group(1)
+    design["dbu"] = float(find(r"UNITS DISTANCE MICRONS (\d+)", text, "units").group(1))
+    die = find(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, "die area")
     design["die"] = [float(value) / design["dbu"] for value in die.groups()]
     rows = [[float(value) / design["dbu"] for value in row.groups()] for row in
             re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+    if len(rows) < 2:
+        raise CannotRun("no rows in the DEF")
     heights = sorted({round(y, 3) for _, y, _, _ in rows})
     row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
     for x, y, count, step in rows:
         design["rows"].append((x, y, x + count * design["dbu"] * step, y + row_height))
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    section = find(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, "COMPONENTS section", re.M | re.S).group(1)
     for entry in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
         name, master, rest = entry.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
@@ -84,7 +99,7 @@ def read_def(path):
             "source": source.group(1) if source else "NETLIST",
         })
 
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    section = find(r"^PINS \d+ ;(.*?)^END PINS", text, "PINS section", re.M | re.S).group(1)
     for entry in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
         name, rest = entry.groups()
         use = re.search(r"\+ USE (\S+)", rest)
@@ -177,14 +192,17 @@ def check_grid(design, pitch, width):
     return failures
 
 
-def check(design, settings, sizes):
+def check(design, settings, sizes, outline):
     failures = []
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
 
-    # Outline
+    # Outline, the level's own
     if width <= height or abs(width / height - DIE_ASPECT) > 0.002:
         failures.append(f"die {width:.2f} x {height:.2f} um is not 3:2, long east-west")
+    if abs(width - outline[0]) > OUTLINE_TOLERANCE or abs(height - outline[1]) > OUTLINE_TOLERANCE:
+        failures.append(f"die {width:.2f} x {height:.2f} um is not the outline of {design['name']}, "
+                        f"{outline[0]:.2f} x {outline[1]:.2f} um")
     if float(settings.get("DIE_ASPECT", 0)) != DIE_ASPECT:
         failures.append(f"DIE_ASPECT is {settings.get('DIE_ASPECT')}, not {DIE_ASPECT}")
 
@@ -341,19 +359,27 @@ def main():
     parser.add_argument("def_file", help="placed DEF, or with --grid-only any DEF of the block")
     parser.add_argument("settings", help="flow settings (flow/flow.mk)")
     parser.add_argument("lefs", nargs="*", help="cell and macro LEF files")
+    parser.add_argument("--design", required=True, help="the level's top, which the DEF must hold")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="the level's outline, um")
     parser.add_argument("--grid-only", action="store_true", help="check only the met5 supply shapes")
     args = parser.parse_args()
+    if not args.grid_only and (not args.lefs or not args.die):
+        parser.error("the floorplan check needs the level's outline and the cell and macro LEF files")
 
-    design = read_def(args.def_file)
-    settings = read_settings(args.settings)
+    name = f"{'power grid' if args.grid_only else 'floorplan'} check of {args.design}"
+    try:
+        design = read_def(args.def_file)
+        settings = read_settings(args.settings)
+        sizes = {} if args.grid_only else read_lef_sizes(args.lefs)
+        if design["name"] != args.design:
+            raise CannotRun(f"{args.def_file} holds the design {design['name']}, not {args.design}")
+    except (CannotRun, OSError) as problem:
+        print(f"{name}: cannot run, {problem}: FAIL")
+        return 2
     if args.grid_only:
         failures = check_grid(design, float(settings.get("POWER_PITCH", 0)), float(settings.get("POWER_STRAP_WIDTH", 0)))
-        name = "power grid check"
-    elif not args.lefs:
-        parser.error("the floorplan check needs the cell and macro LEF files")
     else:
-        failures = check(design, settings, read_lef_sizes(args.lefs))
-        name = "floorplan check"
+        failures = check(design, settings, sizes, args.die)
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"{name} " + ("failed" if failures else "passed"))

@@ -16,7 +16,7 @@ SLOW_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 # synth
 ABC_DELAY_PS ?= 11000
@@ -134,24 +134,45 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	exit $$status
 
-# Floorplan and scan targets on the placed design
-.PHONY: check-floorplan check-power-grid check-power-grid-selftest
-check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
-	python3 $(FLOW_DIR)/check_floorplan.py $(PLACE_DIR)/$(DESIGN).def $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS)
+# Floorplan and scan targets on the placed design, against the level's own outline
+# katsura_bf's outline is the specification's (Outline section), the derivative's is DERIVATIVE_DIE.
+OUTLINE_katsura_bf    := 2733.78 1822.52
+OUTLINE_katsura_bf_h4 := $(DERIVATIVE_DIE)
+FLOORPLAN_ARGS         = --design $(DESIGN) --die $(or $(OUTLINE_$(LEVEL)),$(error no outline for $(LEVEL)))
+
+# The checks read what the flow has built and start no stage of it.
+.PHONY: check-floorplan check-floorplan-selftest check-power-grid check-power-grid-selftest
+check-floorplan:
+	@test -f $(PLACE_DIR)/$(DESIGN).def || \
+	  { echo "check-floorplan at $(LEVEL): cannot run, $(PLACE_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
+	python3 $(FLOW_DIR)/check_floorplan.py $(PLACE_DIR)/$(DESIGN).def $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS) \
+	  $(FLOORPLAN_ARGS)
+
+# The placed design with clk_core moved 20 um east of the middle of the north edge
+check-floorplan-selftest:
+	@test -f $(PLACE_DIR)/$(DESIGN).def || \
+	  { echo "check-floorplan-selftest at $(LEVEL): cannot run, $(PLACE_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@awk '$$1 == "-" && $$2 == "clk_core" && $$3 == "+" { inside = 1 } \
+	  inside && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 += 20000; inside = 0; changed = 1 } \
+	  { print } END { exit !changed }' $(PLACE_DIR)/$(DESIGN).def > $(CHECKS_BUILD)/selftest/clock_pin_moved.def
+	@$(call expect_miss,check-floorplan-selftest,python3 $(FLOW_DIR)/check_floorplan.py \
+	  $(CHECKS_BUILD)/selftest/clock_pin_moved.def $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS) $(FLOORPLAN_ARGS),a placed design with clk_core off the middle)
 
 # met5 supply shapes of the power grid and of the final block on the chip grid
 check-power-grid:
 	@for stage in $(PDN_DIR) $(FINAL_DIR); do \
-	  test -f $$stage/$(DESIGN).def || { echo "check-power-grid: $$stage/$(DESIGN).def is missing: FAIL"; exit 2; }; \
+	  test -f $$stage/$(DESIGN).def || { echo "check-power-grid at $(LEVEL): $$stage/$(DESIGN).def is missing: FAIL"; exit 2; }; \
 	  echo "$$stage/$(DESIGN).def"; \
-	  python3 $(FLOW_DIR)/check_floorplan.py --grid-only $$stage/$(DESIGN).def $(FLOW_DIR)/flow.mk || exit 1; \
+	  python3 $(FLOW_DIR)/check_floorplan.py --grid-only $$stage/$(DESIGN).def $(FLOW_DIR)/flow.mk --design $(DESIGN) || exit $$?; \
 	done
 
 # The power grid with its VSS strap at 45 um moved 1 um north
 check-power-grid-selftest:
-	@test -f $(PDN_DIR)/$(DESIGN).def || { echo "check-power-grid-selftest: $(PDN_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
-	@mkdir -p $(BUILD_DIR)/checks/selftest
+	@test -f $(PDN_DIR)/$(DESIGN).def || \
+	  { echo "check-power-grid-selftest at $(LEVEL): cannot run, $(PDN_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
+	@mkdir -p $(CHECKS_BUILD)/selftest
 	@awk '/(ROUTED|NEW) met5 [0-9]+ \+ SHAPE STRIPE \( 0 45000 \)/ && !changed { gsub(/ 45000 /, " 46000 "); changed = 1 } \
-	  { print } END { exit !changed }' $(PDN_DIR)/$(DESIGN).def > $(BUILD_DIR)/checks/selftest/strap_moved.def
+	  { print } END { exit !changed }' $(PDN_DIR)/$(DESIGN).def > $(CHECKS_BUILD)/selftest/strap_moved.def
 	@$(call expect_miss,check-power-grid-selftest,python3 $(FLOW_DIR)/check_floorplan.py --grid-only \
-	  $(BUILD_DIR)/checks/selftest/strap_moved.def $(FLOW_DIR)/flow.mk,a power grid with one strap moved)
+	  $(CHECKS_BUILD)/selftest/strap_moved.def $(FLOW_DIR)/flow.mk --design $(DESIGN),a power grid with one strap moved)

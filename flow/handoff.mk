@@ -1,10 +1,10 @@
-# KATSURA-BF hand-off views of the routed build, their manifest and their checks
+# KATSURA-BF hand-off views of the level's routed build, their manifest and their checks
 TYPICAL_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 RC_NOM          := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func scan_shift
 HANDOFF_RUN     ?=
-HANDOFF_RECORD  ?= runs/handoff_manifest.rst
+HANDOFF_RECORD  ?= runs/handoff_manifest$(if $(filter-out katsura_bf,$(LEVEL)),_$(LEVEL)).rst
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 PYTHON          ?= python3
 
@@ -29,16 +29,16 @@ handoff:
 	  done; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
-	cp $(TRUNK_PLAN) $(HANDOFF_DIR)/trunk_plan.rst
+	cp $(TRUNK_LATENCY) $(HANDOFF_DIR)/trunk_plan.rst
 	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF_DIR) --design $(DESIGN) --corners "$(HANDOFF_CORNERS)" \
 	  --modes "$(HANDOFF_MODES)" --run $(HANDOFF_RUN) --database $(FINAL_DIR)/$(DESIGN).odb
 
 # The committed record of the views in HANDOFF_DIR, once their checksums are confirmed
 handoff-record:
-	$(PYTHON) scripts/handoff_manifest.py record $(HANDOFF_DIR) --out $(HANDOFF_RECORD)
+	$(PYTHON) scripts/handoff_manifest.py record $(HANDOFF_DIR) --design $(DESIGN) --out $(HANDOFF_RECORD)
 
 # Timing models against full timing of the netlist, parasitics and constraints that are handed off
-TIMING_MODEL_ARGS = --liberty ss=$(SLOW_LIB) --liberty tt=$(TYPICAL_LIB) --liberty ff=$(FAST_LIB) \
+TIMING_MODEL_ARGS = --level $(LEVEL) --liberty ss=$(SLOW_LIB) --liberty tt=$(TYPICAL_LIB) --liberty ff=$(FAST_LIB) \
   --macro-liberty "$(MACRO_LIBS)" --constraints $(CONSTRAINTS_DIR)
 
 check-timing-model:
@@ -46,7 +46,7 @@ check-timing-model:
 	  $(TIMING_MODEL_ARGS) --build $(HANDOFF_CHECKS)/timing_model
 
 # Abstract against the routed database
-ABSTRACT_ARGS = $(FINAL_DIR)/$(DESIGN).odb --def $(FINAL_DIR)/$(DESIGN).def --pitch $(POWER_PITCH) \
+ABSTRACT_ARGS = --level $(LEVEL) $(FINAL_DIR)/$(DESIGN).odb --def $(FINAL_DIR)/$(DESIGN).def --pitch $(POWER_PITCH) \
   --strap-width $(POWER_STRAP_WIDTH) --horizontal-layer $(HORIZONTAL_PIN_LAYER) --vertical-layer $(VERTICAL_PIN_LAYER) \
   --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEF) $(MACRO_LEFS)
 

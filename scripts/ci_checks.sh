@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# Runs the landing checks and prints a pass/fail count; any failure fails CI
+# Landing checks at both levels, with a pass/fail list at the end; any failure fails CI
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
+levels=(katsura_bf katsura_bf_h4)
+
+mkdir -p build/ci build/signoff/ci
+for level in "${levels[@]}"; do
+    mkdir -p "build/ci/$level"
+done
 passed=0
 failed=0
 failures=()
@@ -40,6 +45,10 @@ report_step() {
     record "$name" "$status" "$seconds"
 }
 
+step_passed() {
+    [ -s "build/ci/$1.status" ] && [ "$(cut -d' ' -f1 "build/ci/$1.status")" -eq 0 ]
+}
+
 signoff_partial() {
     local log=$1
     shift
@@ -49,45 +58,74 @@ signoff_partial() {
     [ $status -eq 0 ] && [ "$(tail -n 1 "$log" | cut -d' ' -f1-2)" = "SIGNOFF PARTIAL" ]
 }
 
-rm -f build/ci/*.status
+signoff_function() {
+    local level=$1
+    run_step "$level/signoff-function" signoff_partial "build/ci/$level/function.out" \
+        signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 3 \
+        --out "build/signoff/ci/$level.function"
+}
 
-# Side jobs beside the flow
-# Cores: the flow's 4 threads, signoff -j 6 and the bench build's 4 jobs come to 14 of the 15.
-run_step signoff-function signoff_partial build/ci/function.out \
-    signoff run signoff/katsura_bf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function &
-side_jobs=($!)
+# Flow through global placement, then the checks on the placed design
+flow_level() {
+    local level=$1
+    run_step "$level/flow-place" make place LEVEL="$level" THREADS=4
+    if ! step_passed "$level/flow-place"; then
+        for name in signoff-early floorplan-check; do
+            echo "not run, because $level/flow-place failed" >"build/ci/$level/$name.log"
+        done
+        return
+    fi
 
-# the RTL bench with its range tag probes, which the signoff command's bench builds leave out
-run_step bench make bench &
-side_jobs+=($!)
+    run_step "$level/signoff-early" signoff_partial "build/ci/$level/early.out" \
+        signoff run "signoff/$level.toml" --early "build/$level/place/$level.odb" -j 6 \
+        --out "build/signoff/ci/$level.early" &
+    run_step "$level/floorplan-check" make check-floorplan LEVEL="$level"
+    wait
+}
 
+rm -f build/ci/*.status build/ci/*/*.status
+
+# Cores, of 15
+# The two flows run at THREADS=4 and hold up to 8, though placement spends most of its time in the
+# resizer on one thread. The side jobs share the other 7 and end long before placement does, so more
+# cores would not shorten CI. Each level's side jobs run one after another, and the two lines start
+# in opposite order, so a bench build (Verilator, 4 jobs) only meets the other level's function run
+# at -j 3. After placement each early run takes 6: both together with the floorplan checks make 14,
+# and one beside the other level's two timing reports makes 15.
+jobs_running=()
+for level in "${levels[@]}"; do
+    flow_level "$level" &
+    jobs_running+=($!)
+done
+
+# Side jobs of katsura_bf, after the model and level files
+# Only make bench binds in the range tag probes, which the signoff command's bench builds leave out.
 {
     run_step model-test make model-test
     run_step model-check make model-check
+    run_step model-check-selftest make model-check-selftest
+    run_step level-files make check-level-files
+    run_step katsura_bf/bench make bench LEVEL=katsura_bf
+    signoff_function katsura_bf
 } &
-side_jobs+=($!)
+jobs_running+=($!)
 
-# Flow through global placement
-run_step flow-place make place
+# Side jobs of katsura_bf_h4
+{
+    signoff_function katsura_bf_h4
+    run_step katsura_bf_h4/bench make bench LEVEL=katsura_bf_h4
+} &
+jobs_running+=($!)
 
-# Checks on the placed design
-# Without a placed database neither check can run, and make would start the flow again.
-after_place=(signoff-early floorplan-check)
-if [ -s build/ci/flow-place.status ] && [ "$(cut -d' ' -f1 build/ci/flow-place.status)" -eq 0 ]; then
-    run_step signoff-early signoff_partial build/ci/early.out \
-        signoff run signoff/katsura_bf.toml --early build/place/katsura_bf.odb -j 4 --out build/signoff/ci_early &
-    side_jobs+=($!)
-    run_step floorplan-check make check-floorplan
-else
-    for name in "${after_place[@]}"; do
-        echo "not run, because flow-place failed" >"build/ci/$name.log"
-    done
-fi
+wait "${jobs_running[@]}"
 
-wait "${side_jobs[@]}"
-
-for name in model-test model-check bench signoff-function flow-place "${after_place[@]}"; do
+for name in model-test model-check model-check-selftest level-files; do
     report_step "$name"
+done
+for level in "${levels[@]}"; do
+    for step in bench signoff-function flow-place signoff-early floorplan-check; do
+        report_step "$level/$step"
+    done
 done
 
 echo "CI time: $(( $(date +%s) - start )) s"

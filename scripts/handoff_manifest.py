@@ -126,6 +126,8 @@ def record(args):
         cells = lines[number].split()
         if len(cells) != len(COLUMNS) or not cells[1].isdigit() or not re.match(r"^[0-9a-f]{64}$", cells[2]):
             raise Failure(f"{source}, line {number + 1}: cannot read '{lines[number]}'")
+        if cells[0] != "trunk_plan.rst" and not cells[0].startswith(f"{args.design}."):
+            raise Failure(f"{source} lists {cells[0]}, which is no view of {args.design}")
         path = folder / cells[0]
         if not path.is_file():
             raise Failure(f"{path} is missing")
@@ -151,6 +153,7 @@ def main():
     writing.add_argument("--database", required=True)
     recording = actions.add_parser("record", help="check the views against their manifest and copy it")
     recording.add_argument("views")
+    recording.add_argument("--design", required=True)
     recording.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

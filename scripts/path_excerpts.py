@@ -2,6 +2,7 @@
 """Worst-path excerpts of a sign-off run, one line per path, for the run's record."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -359,15 +360,19 @@ def rst_table(caption, header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", default="build/signoff/katsura_bf", help="the output folder of signoff run")
-    parser.add_argument("--out", default="build/signoff/paths")
+    parser.add_argument("--level", default=os.environ.get("LEVEL"),
+                        help="katsura_bf or katsura_bf_h4 (default: the LEVEL environment variable)")
+    parser.add_argument("--run", help="the output folder of signoff run (default: build/signoff/LEVEL)")
+    parser.add_argument("--out", help="default: build/signoff/LEVEL.paths")
     parser.add_argument("--port-modes", default=",".join(MODES), help="modes whose port paths are timed")
     parser.add_argument("--jobs", type=int, default=4, help="port sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each port session")
     args = parser.parse_args()
+    if not args.level:
+        parser.error("name the level with --level or LEVEL")
 
-    run = Path(args.run) if Path(args.run).is_absolute() else ROOT / args.run
-    out = Path(args.out) if Path(args.out).is_absolute() else ROOT / args.out
+    run = ROOT / (args.run or f"build/signoff/{args.level}")
+    out = ROOT / (args.out or f"build/signoff/{args.level}.paths")
     text_file, rst_file = out / "excerpts.txt", out / "excerpts.rst"
     port_modes = [mode for mode in args.port_modes.split(",") if mode]
     try:
@@ -376,6 +381,12 @@ def main():
             stale.unlink(missing_ok=True)
         if not run.is_dir():
             raise CannotWrite(f"the sign-off output {run} is missing")
+        try:
+            top = json.loads(need_file(run / "report.json", "sign-off report").read_text()).get("top")
+        except (ValueError, AttributeError):
+            raise CannotWrite(f"cannot read {run / 'report.json'}")
+        if top != args.level:
+            raise CannotWrite(f"{run} is a sign-off run of {top}, not of {args.level}")
         if any(mode not in MODES for mode in port_modes):
             raise CannotWrite(f"unknown mode in --port-modes {args.port_modes}")
 

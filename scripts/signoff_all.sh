@@ -1,9 +1,22 @@
 #!/usr/bin/env bash
-# Sign-off of the built block: the signoff command, then the project's own checks on the routed netlist
+# Sign-off of one built level: the signoff command, then the project's own checks on its routed netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/signoff/all
+level=${1:-}
+levels=$(sed -n 's/^LEVELS *:= *//p' flow/levels.mk)
+if [ -z "$level" ] || ! [[ " $levels " == *" $level "* ]]; then
+    echo "usage: scripts/signoff_all.sh LEVEL, one of: $levels" >&2
+    exit 2
+fi
+
+# Both levels run side by side, each with its own folders under SIGNOFF_ROOT. The signoff command takes
+# SIGNOFF_JOBS cores and the own checks, which run one at a time beside it, CHECK_THREADS.
+jobs=${SIGNOFF_JOBS:-4}
+threads=${CHECK_THREADS:-1}
+root=${SIGNOFF_ROOT:-build/signoff}
+run=$root/$level
+out=$root/all_$level
 mkdir -p "$out"
 passed=0
 failed=0
@@ -32,32 +45,40 @@ report_step() {
     tail -n 12 "$out/$name.log" | sed 's/^/    /'
 }
 
+level_make() {
+    make --no-print-directory LEVEL="$level" THREADS="$threads" CHECK_THREADS="$threads" CHECKS_BUILD="$out/checks" \
+        EXCERPTS_RUN="$run" EXCERPTS_OUT="$out/paths" "$@"
+}
+
 rm -f "$out"/*.status
 
-# The signoff command runs beside the own checks, which read only the routed netlist and database.
-# SIGNOFF OPEN (every miss is in signoff/pending) exits 0 and counts as a pass here; the README says which rows stand.
-run_step signoff signoff run signoff/katsura_bf.toml -j 8 --out build/signoff/katsura_bf &
+# SIGNOFF_ONLY (groups or checks, as for --only) limits the run while working. It then ends SIGNOFF PARTIAL,
+# which counts as a pass here, as does SIGNOFF OPEN, whose misses stand in signoff/pending.
+only=()
+[ -n "${SIGNOFF_ONLY:-}" ] && only=(--only "$SIGNOFF_ONLY")
+run_step signoff signoff run "signoff/$level.toml" -j "$jobs" ${only[@]+"${only[@]}"} --out "$run" &
 signoff_job=$!
 
-final=build/final/katsura_bf
+final=build/$level/final/$level
 own_checks=(scan-shift four-state idle-power stop-restart clock-latency floorplan power-grid)
-run_step scan-shift make check-scan-shift NETLIST=$final.v
-run_step four-state make check-four-state NETLIST=$final.v
-run_step idle-power make check-idle-power NETLIST=$final.v SPEF=$final.spef
-run_step stop-restart make check-stop-restart NETLIST=$final.v
-run_step clock-latency make check-clock-latency
-run_step floorplan make check-floorplan
-run_step power-grid make check-power-grid
+run_step scan-shift level_make check-scan-shift NETLIST="$final.v"
+run_step four-state level_make check-four-state NETLIST="$final.v"
+run_step idle-power level_make check-idle-power NETLIST="$final.v" SPEF="$final.spef"
+run_step stop-restart level_make check-stop-restart NETLIST="$final.v"
+run_step clock-latency level_make check-clock-latency
+run_step floorplan level_make check-floorplan
+run_step power-grid level_make check-power-grid
 wait $signoff_job
 
 # Worst paths for the run's record, from the signoff command's own reports and parasitics
-run_step path-excerpts make path-excerpts
-run_step channel-drop make channel-drop
+run_step path-excerpts level_make path-excerpts
+run_step channel-drop level_make channel-drop
 
+echo "$level: signoff run in $run${SIGNOFF_ONLY:+ (only $SIGNOFF_ONLY)}, own checks in $out"
 for name in signoff "${own_checks[@]}" path-excerpts channel-drop; do
     report_step "$name"
 done
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
+echo "$level: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
