@@ -75,7 +75,8 @@
       "+test=registers",
       "+test=dr1",
       "+test=dr7",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=ties"
     ],
     "defines": {
       "KATSURA_TOP": "katsura_bf_h4"

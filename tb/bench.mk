@@ -18,7 +18,7 @@ BENCH_MODELS := $(BENCH_CELL_DIR)/primitives.v \
 # Sources, runs and bench defines (the level's top, KATSURA_TOP) as the level's design description gives them
 bench_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 BENCH_SOURCES := $(call bench_field,*(d["files"] + d["bench"]["files"]))
-BENCH_TESTS ?= $(call bench_field,*[entry.split()[0][len("+test="):] for entry in d["bench"]["plusargs"]])
+BENCH_TESTS := $(call bench_field,*[entry.split()[0][len("+test="):] for entry in d["bench"]["plusargs"]])
 BENCH_DEFINES := $(call bench_field,*["-D%s=%s" % item for item in d["bench"]["defines"].items()])
 ifeq ($(filter -DKATSURA_TOP=%,$(BENCH_DEFINES)),)
 $(error the bench table of $(DESIGN_JSON) gives no KATSURA_TOP define)
