@@ -2,13 +2,14 @@
 KATSURA-BF design review
 ==========================
 
-The plan was reviewed twice against the requirements, by working concrete cases through it and
+The plan was reviewed three times against the requirements, by working concrete cases through it and
 recomputing its budgets. The first review came before any design work and gave findings DR-1 to
-DR-9. The second came later, once design work was under way, and gave cases R2-1 to R2-6. Every
-finding below held for the plan as it then stood, and the fix is now part of the specification.
-Tests named here are ``+test=`` runs of the testbench, with their cases in ``tests/cases``. They
-are among the bench's ten runs, which all pass in signoff's bench check on the RTL of commit
-ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
+DR-9. The second came later, once design work was under way, and gave cases R2-1 to R2-6. The third
+took the derivative ``katsura_bf_h4`` after release 1.1 and gave DR-10 to DR-12. Every finding below
+held for the plan as it then stood, and the fix is now part of the specification. Tests named here
+are ``+test=`` runs of the testbench, with their cases in ``tests/cases/h3`` and ``tests/cases/h4``.
+They are among the bench's eleven runs, which all pass in signoff's bench check at both levels
+(run bench-levels, commit e27da66).
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,36 @@ ede7486 (``DOPPLER_HYPS`` = 4) and pass again when run locally at 3.
        worst setup slack is +0.643 ns at 3 (run place-h3). At 4 it was -0.029 ns (run place-h4),
        on a matched-filter accumulator whose final add was mapped to a ripple chain. Routed at 3,
        the worst setup slack is +0.252 ns at ss (run signoff-a)
+   * - DR-10
+     - Cases regenerated at four fail every case-driven run of ``katsura_bf``, and cases kept at three
+       fail ``katsura_bf_h4``, because the bench loads one case folder and fails on a count that
+       differs from the ID register. Both levels cannot pass at one commit.
+     - serious
+     - One case set per hypothesis count, both held to the model. The bench takes its top from the
+       define ``KATSURA_TOP`` in each level's design description and the count from the ID register.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at both levels in CI (run
+       bench-levels: 99.45% of lines and 99.48% of branches, 29 of 30 and 20 of 20 mutants at
+       each). ``make model-check-selftest`` shows the case check failing on the set for three filed
+       as the set for four. ``ties`` covers the lowest-index rule at four
+   * - DR-11
+     - The only runs at four predate the released flow, and their worst path came from merged
+       restart flops and a mapped final add. A plan that froze synthesis for ``katsura_bf`` would
+       bar the fix.
+     - serious
+     - A trial at four on the released flow through global route comes first, and its causes are
+       fixed in the RTL or in synthesis at both levels.
+     - run trial-h4: -0.008 ns placed at ss, 0 overflow and +0.039 ns at global route. Synthesis
+       now keeps each lane's restart flops (commit 657f842) and the scan stitch mends a chain with
+       no flop with reset (commit 1393dd0)
+   * - DR-12
+     - A release from separate runs per level, or from a showing that ``katsura_bf``'s stage inputs
+       did not change, is not one clean sign-off, and the own checks name ``katsura_bf`` alone.
+     - serious
+     - One ``make signoff`` builds both levels side by side and signs both. Every own check takes
+       the level.
+     - run signoff-g, ``make signoff`` of both levels from a clean checkout. Each own check's
+       selftest fails on its bad input at the derivative (see the specification's Verification
+       section)
    * - R2-1
      - A writer that waits for ``det_valid`` before raising ``det_ready`` stops the engine for
        good, and every ping overruns. A writer with ready one cycle in 20 fails as well.

@@ -229,3 +229,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - not routed
      - 515,143 at the floorplan
      - trial-h4.rst
+   * - bench-levels (one bench, case sets at three and four, function checks at both levels)
+     - e27da66
+     - RTL: bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-levels.rst

@@ -1,6 +1,6 @@
-===================================================
+==============================================
 trial-h4: four hypotheses on the released flow
-===================================================
+==============================================
 
 The only earlier runs at four (place-h4, backend-h4-trial) came before placement density 0.35 and
 the present trunk and ECO stages. This run took ``DOPPLER_HYPS`` = 4 through synthesis, the floorplan,
@@ -138,7 +138,7 @@ between the rows is 1,263.2 x 842.8 um at both counts. Its cell density after pl
 and the strip of the same size west of it from 19.1% to 20.5%. Routing use grew by about one point on
 met1 to met3. With the band at a fifth of its area and no overflow anywhere, we keep the rows on the
 strap grid and leave the height in the north channel. Moving the north row up by a half-pitch would
-take about 32 um more die height than 45% utilization gives.
+take about 22 um more die height than 45% utilization gives.
 
 The placed block is ``runs/images/trial-h4-placed.png``.
 
