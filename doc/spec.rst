@@ -1202,7 +1202,7 @@ flops.
      - 45.03%
    * - utilization after global placement
      - the floorplan check on the placed DEF
-     - UTIL_H4_PENDING
+     - 44.88% (run ci-g)
 
 The die is 19.32 um wider and 12.88 um taller than at three. The macro rows stay on the met5 strap
 grid, so the north row does not move, and the extra height goes to the north edge channel rather than

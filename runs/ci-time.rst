@@ -160,3 +160,37 @@ Synthesis took 163 s, floorplan 60 s, power grid 26 s and placement 1,302 s, wit
 reports. Placement time varies from run to run by more than the machine's load explains (1,096 to
 1,302 s in this session's runs at the same thread count, on the same inputs), so CI takes 25 to
 29 minutes.
+
+Both levels (run ci-g)
+======================
+
+CI now runs every per-level step at ``katsura_bf`` and ``katsura_bf_h4``, side by side. The two
+placements take 4 threads each. The side jobs take the other 7 cores in two lines, one per level,
+each running its bench and its function checks (``-j 3``) one after the other, in opposite order so
+that a bench build overlaps only the other level's function run. After placement each level's early
+sign-off runs at ``-j 6`` beside its floorplan check.
+
+``bash .ci/run`` on a clean clone of commit e27da66 with an empty ``HOME``, while the two-level
+``make signoff`` of run signoff-g ran its synthesis and placement beside it::
+
+   PASS model-test (2 s)
+   PASS model-check (16 s)
+   PASS model-check-selftest (17 s)
+   PASS level-files (1 s)
+   PASS katsura_bf/bench (221 s)
+   PASS katsura_bf/signoff-function (453 s)
+   PASS katsura_bf/flow-place (1390 s)
+   PASS katsura_bf/signoff-early (112 s)
+   PASS katsura_bf/floorplan-check (5 s)
+   PASS katsura_bf_h4/bench (213 s)
+   PASS katsura_bf_h4/signoff-function (461 s)
+   PASS katsura_bf_h4/flow-place (1496 s)
+   PASS katsura_bf_h4/signoff-early (115 s)
+   PASS katsura_bf_h4/floorplan-check (6 s)
+   CI time: 1611 s
+   14 passed, 0 failed
+
+The second level adds little time, since the placements run side by side and each is mostly one
+thread. CI took 1,611 s, 411 s over the 20 minutes aimed at, with the placement of the derivative
+(synthesis to the end of placement, 1,496 s) as its longest step. The floorplan check gave 44.87% at
+``katsura_bf`` and 44.88% at ``katsura_bf_h4`` after global placement.

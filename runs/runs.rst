@@ -239,3 +239,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - bench-levels.rst
+   * - ci-g (CI at both levels, clean clone, empty ``HOME``)
+     - e27da66
+     - global placement at both levels, early sign-off, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-time.rst
