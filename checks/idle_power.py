@@ -8,8 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-from gate_sim import (CELL_LIB_DIR, CHECKS, ROOT, SRAM_DIR, SRAM_MACROS, CannotRun, add_level, bench_lines, cannot_run,
-                      figures, gate_model, level_of, need_file, need_tool, run, verdict)
+from gate_sim import (CELL_LIB_DIR, CHECKS, ROOT, SRAM_DIR, SRAM_MACROS, THREADS, CannotRun, add_level, bench_lines,
+                      cannot_run, figures, gate_model, level_of, need_file, need_tool, run, verdict)
 
 NAME = "idle power ratio"
 LIMIT_PCT = 15.0
@@ -199,19 +199,21 @@ def main():
                 raise CannotRun(f"the {name} window was not recorded")
             fix_saif(activity / f"{name}.saif", start, end)
 
-        # Power of each window
-        jobs = {name: power(name, activity / f"{name}.saif", args, level, netlist, build) for name in spans}
+        # Power of each window, both sessions at once when CHECK_THREADS allows two
         results = {}
-        for name, (job, log) in jobs.items():
-            try:
-                code = job.wait(timeout=args.power_timeout)
-            except subprocess.TimeoutExpired:
-                for other, _ in jobs.values():
-                    other.kill()
-                raise CannotRun(f"sta ran past {args.power_timeout} s ({log})")
-            if code != 0:
-                raise CannotRun(f"sta failed with exit {code} ({log})")
-            results[name] = read_report(log, ROOT / args.spef if args.spef else None)
+        batches = [list(spans)] if THREADS > 1 else [[name] for name in spans]
+        for batch in batches:
+            jobs = {name: power(name, activity / f"{name}.saif", args, level, netlist, build) for name in batch}
+            for name, (job, log) in jobs.items():
+                try:
+                    code = job.wait(timeout=args.power_timeout)
+                except subprocess.TimeoutExpired:
+                    for other, _ in jobs.values():
+                        other.kill()
+                    raise CannotRun(f"sta ran past {args.power_timeout} s ({log})")
+                if code != 0:
+                    raise CannotRun(f"sta failed with exit {code} ({log})")
+                results[name] = read_report(log, ROOT / args.spef if args.spef else None)
     except CannotRun as problem:
         return cannot_run(NAME, problem)
 

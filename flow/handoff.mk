@@ -19,6 +19,7 @@ handoff:
 	@for view in odb v gds; do \
 	  test -f $(FINAL_DIR)/$(DESIGN).$$view || { echo "handoff: $(FINAL_DIR)/$(DESIGN).$$view is missing"; exit 1; }; \
 	done
+	@test -f $(TRUNK_LATENCY) || { echo "handoff: $(TRUNK_LATENCY) is missing, from make check-clock-latency"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_DIR)/$(DESIGN).* $(HANDOFF_DIR)/trunk_plan.rst $(HANDOFF_DIR)/manifest.rst
 	for corner in $(HANDOFF_CORNERS); do \
@@ -56,7 +57,7 @@ check-abstract:
 # The func model at ss with the setup of in_data[0] (rising data) 0.2 ns larger, beside the other views
 check-timing-model-selftest:
 	@test -f $(HANDOFF_DIR)/$(DESIGN).func.ss.lib || \
-	  { echo "check-timing-model-selftest: cannot run, no model in $(HANDOFF_DIR): FAIL"; exit 2; }
+	  { echo "check-timing-model-selftest at $(LEVEL): cannot run, no model in $(HANDOFF_DIR): FAIL"; exit 2; }
 	@rm -rf $(HANDOFF_CHECKS)/selftest/views && mkdir -p $(HANDOFF_CHECKS)/selftest/views
 	@ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN).* $(abspath $(HANDOFF_DIR))/trunk_plan.rst $(HANDOFF_CHECKS)/selftest/views/
 	@rm $(HANDOFF_CHECKS)/selftest/views/$(DESIGN).func.ss.lib
@@ -74,7 +75,7 @@ check-timing-model-selftest:
 # of in_data[0] 0.01 um2 larger
 check-abstract-selftest:
 	@test -f $(HANDOFF_DIR)/$(DESIGN).lef || \
-	  { echo "check-abstract-selftest: cannot run, no abstract in $(HANDOFF_DIR): FAIL"; exit 2; }
+	  { echo "check-abstract-selftest at $(LEVEL): cannot run, no abstract in $(HANDOFF_DIR): FAIL"; exit 2; }
 	@mkdir -p $(HANDOFF_CHECKS)/selftest
 	@awk '$$1 == "PIN" && $$2 == "in_data[0]" { inside = 1 } \
 	  inside && $$1 == "RECT" { $$3 += 0.68; $$5 += 0.68; inside = 0; changed = 1 } \
