@@ -37,16 +37,17 @@ signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL).quick
 
 # Every level side by side from a clean checkout to GDS, then the whole sign-off and the own checks at each
-# Cores, of 15: a level places on 4 threads, routes and runs its ECO on 7, and signs off at -j 6 beside
-# its own checks, which run one at a time, so two levels take at most 14 in any of these stages. Each
-# level runs to its end whatever the other does, and either failing fails the target.
+# Cores, of 15: a level places on 4 threads, routes and runs its ECO on 7, and signs off at -j 4 beside
+# its own checks, which run one at a time. Memory sets the sign-off's share: at -j 6 for each level a
+# routing-rule tile (10 GB) was killed while both idle-power builds ran (run signoff-g). Each level runs
+# to its end whatever the other does, and either failing fails the target.
 .PHONY: signoff-level layout-picture
 signoff:
 	@mkdir -p build; \
 	for level in $(LEVELS); do \
 	  echo "$$level: build/signoff.$$level.log"; \
 	  env $(addprefix -u ,$(MAKEFILE_VARIABLES)) \
-	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level THREADS=4 ROUTE_THREADS=7 SIGNOFF_JOBS=6 \
+	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level THREADS=4 ROUTE_THREADS=7 SIGNOFF_JOBS=4 \
 	    >build/signoff.$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \

@@ -676,6 +676,12 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 
 .. include:: trunk_plan.rst
 
+The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
+signoff-g, are in the table below. One register of G_IN sits at 2.860 ns, outside the window (see the
+README's open items).
+
+.. include:: trunk_latency_katsura_bf_h4.rst
+
 Every clk_core sink, macro clock pins included, must land within 2.9 to 3.5 ns at ss, so the skew
 stays within 0.6 ns, and each region's mean latency must land within 0.2 ns of the 3.2 ns planned
 here. The top level balances our neighbours at 3.2 ns, and the port budgets assume it. The clk_cfg
@@ -1193,7 +1199,7 @@ flops.
      - 4.95 mm2
    * - die
      - 3:2, sized for that core
-     - 2,753.10 x 1,835.40 um (5,053,019 um2)
+     - 2,753.10 x 1,835.40 um (5,053,040 um2)
    * - core
      - the die less its margin
      - 2,732.86 x 1,811.52 um (4,950,631 um2)
@@ -1216,7 +1222,7 @@ RTL freeze at four
 The RTL and both design descriptions are frozen at commit e27da66 for both levels. Below the top
 the RTL is that of the earlier freeze (commit ad14688). Synthesis keeps each matched-filter lane's
 restart flops since commit 657f842, which moves both frozen netlists (61,565 and 57,965 logic
-cells). The derivative's die-area goal is that of its outline above, 5,053,019 um2, and enters its
+cells). The derivative's die-area goal is that of its outline above, 5,053,040 um2, and enters its
 limits once they are locked with it.
 
 Hard spots at four

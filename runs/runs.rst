@@ -249,3 +249,23 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - ci-time.rst
+   * - signoff-g (``make signoff`` of both levels, clean checkout), ``katsura_bf``
+     - e27da66
+     - GDS, whole sign-off and own checks, ``SIGNOFF FAIL``: routing (a tile killed for memory), slack, clocks, record
+     - -0.022
+     - -0.022
+     - +0.015 at ff (scan_shift), +0.070 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
+     - 508,345
+     - signoff-g.rst
+   * - signoff-g, ``katsura_bf_h4``
+     - e27da66
+     - GDS, whole sign-off and own checks, ``SIGNOFF FAIL``: slack, clocks, record; own clock latency fails on one sink
+     - -0.048
+     - -0.048
+     - +0.034 at ff (func and scan_shift)
+     - 0
+     - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
+     - 542,609
+     - signoff-g.rst
