@@ -120,9 +120,9 @@ They are among the bench's eleven runs, which all pass in signoff's bench check 
      - serious
      - One ``make signoff`` builds both levels side by side and signs both. Every own check takes
        the level.
-     - run signoff-g, ``make signoff`` of both levels from a clean checkout. Each own check's
-       selftest fails on its bad input at the derivative (see the specification's Verification
-       section)
+     - run signoff-g, ``make signoff`` of both levels from a clean checkout, with every own check at
+       each. Each own check's selftest failed on its bad input at the derivative (run signoff-g,
+       and before it on the synthesized derivative)
    * - R2-1
      - A writer that waits for ``det_valid`` before raising ``det_ready`` stops the engine for
        good, and every ping overruns. A writer with ready one cycle in 20 fails as well.

@@ -235,6 +235,27 @@ committed SDC (our own query, beside the signoff command's reports):
   0.026 ns worse than at three.
 * The east edge keeps more than 0.3 ns at both levels beside the denser band.
 
+Own checks at the derivative
+============================
+
+Every own check took ``LEVEL=katsura_bf_h4`` in this pass. Each was then run once on a bad input at
+the derivative, on this build, and reported the miss. Four-state, idle power and stop and restart
+were seen to fail on the synthesized derivative before the pass. The view checks ran on the
+derivative's hand-off views written from this build (``make handoff LEVEL=katsura_bf_h4``), and both
+passed (6 timing models within tolerance, 181 signal pins and 40 straps in the abstract)::
+
+   check-clock-latency-selftest at katsura_bf_h4: the check failed on a plan with G_MF 0.3 ns later, as it must: PASS
+   check-floorplan-selftest at katsura_bf_h4: the check failed on a placed design with clk_core off the middle, as it must: PASS
+   check-power-grid-selftest at katsura_bf_h4: the check failed on a power grid with one strap moved, as it must: PASS
+   channel-drop-selftest at katsura_bf_h4: the check failed on an IR analysis with one south channel cell 3.5% down, as it must: PASS
+   path-excerpts-selftest at katsura_bf_h4: no excerpts from a cut setup report, as it must be: PASS
+   check-scan-shift-selftest at katsura_bf_h4: the check failed on a netlist with SCD tied mid chain 3, as it must: PASS
+   check-scan-shift-selftest at katsura_bf_h4: the check failed on a chain list with chain 3 a flop short, as it must: PASS
+   check-timing-model-selftest at katsura_bf_h4: the check failed on a model with one arc changed, as it must: PASS
+   check-abstract-selftest at katsura_bf_h4: the check failed on an abstract with one pin moved, as it must: PASS
+   check-abstract-selftest at katsura_bf_h4: the check failed on an abstract with one strap missing, as it must: PASS
+   check-abstract-selftest at katsura_bf_h4: the check failed on an abstract with one gate area changed, as it must: PASS
+
 What we would try next
 ======================
 
@@ -250,4 +271,5 @@ What we would try next
   tried.
 
 Not run in this pass: the hand-off views of ``katsura_bf`` (the derivative's were written from this
-build, see ``runs/handoff_manifest_katsura_bf_h4.rst``) and ``make bench-random``.
+build, see ``runs/handoff_manifest_katsura_bf_h4.rst``, and carry a ``-dirty`` commit because the
+checks had just written the measured trunk tables into ``doc/``) and ``make bench-random``.
