@@ -1173,7 +1173,8 @@ Outline at four
 ---------------
 
 The outline follows the rule of `Outline`_, from the netlist at four with its flops replaced by scan
-flops.
+flops. The areas, die and core below are those of the floorplan stage in run signoff-g, and the
+floorplan check of runs ci-g and signoff-g gave the same utilization after global placement.
 
 .. list-table:: Area and outline at four
    :header-rows: 1
@@ -1208,7 +1209,7 @@ flops.
      - 45.03%
    * - utilization after global placement
      - the floorplan check on the placed DEF
-     - 44.88% (run ci-g)
+     - 44.88% (runs ci-g, signoff-g)
 
 The die is 19.32 um wider and 12.88 um taller than at three. The macro rows stay on the met5 strap
 grid, so the north row does not move, and the extra height goes to the north edge channel rather than
