@@ -84,7 +84,8 @@ The misses, each now a row of ``signoff/pending``:
      PASS  routing      6 of 6 items passed, 358 s
 * The record: at ``katsura_bf`` the endpoints that the scan_shift reset exceptions cover went from
   2,348 to 2,334, because the chains follow the new placement. Every other recorded figure stayed
-  within 2%. The derivative has no record yet.
+  within 2%. That figure was recorded on the same build afterwards (``signoff run --record --only
+  exceptions``, 661 s), and its pending row removed. The derivative has no record yet.
 
 DRC, LVS, antennas, slew and capacitance, IR drop, equivalence, crossings, the gate-level bench,
 coverage and mutants passed at both levels.

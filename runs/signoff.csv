@@ -9,7 +9,7 @@ katsura_bf,bench_idle_start_ns,768788
 katsura_bf,cell_area_um2,510247
 katsura_bf,core_area_um2,4.88611e+06
 katsura_bf,die_area_um2,4.98237e+06
-katsura_bf,excepted_endpoints,2348
+katsura_bf,excepted_endpoints,2334
 katsura_bf,exceptions,12
 katsura_bf,hold_slack_ns,0.032166
 katsura_bf,max_delays_ns,52.5

@@ -97,7 +97,9 @@ The rows of `signoff/pending`, from run signoff-g:
   levels signed off at `-j 6`. Run alone on the same build it passed, 6 of 6 items. `make signoff`
   now runs the signoff command at `-j 4` per level, which has not been tried yet.
 - The record: at `katsura_bf` the endpoints covered by the scan_shift reset exceptions went from
-  2,348 to 2,334 with the new chain order. The derivative has no recorded figures yet.
+  2,348 to 2,334 with the new chain order, which failed the record check of run signoff-g. That
+  figure was then recorded on the same build (`signoff run --record --only exceptions`). The
+  derivative has no recorded figures yet.
 - The derivative's die-area goal is not in its locked limits yet. Its outline from the frozen
   netlist is 2,753.10 x 1,835.40 um (5,053,040 um2).
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
