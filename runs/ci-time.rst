@@ -194,3 +194,7 @@ The second level adds little time, since the placements run side by side and eac
 thread. CI took 1,611 s, 411 s over the 20 minutes aimed at, with the placement of the derivative
 (synthesis to the end of placement, 1,496 s) as its longest step. The floorplan check gave 44.87% at
 ``katsura_bf`` and 44.88% at ``katsura_bf_h4`` after global placement.
+
+``bash .ci/run`` again on a clean clone of commit a3360d7 (the records of run signoff-g, with its
+pending rows), with an empty ``HOME`` and a lighter machine (run ci-h): 14 passed in 1,597 s. The
+placements took 1,336 and 1,439 s, the function checks 418 and 400 s.

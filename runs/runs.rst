@@ -269,3 +269,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
      - 542,609
      - signoff-g.rst
+   * - ci-h (CI at both levels, clean clone, empty ``HOME``)
+     - a3360d7
+     - global placement at both levels, early sign-off, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-time.rst

@@ -75,7 +75,8 @@ run signoff-g (commit e27da66). Misses are in bold.
 
 Figures on paths through the SRAM pins, and the power and IR figures, rest on the macros' typical-only
 views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI took
-1,611 s on a clean clone of e27da66 with an empty `HOME`, 14 steps passing (run ci-g).
+1,611 s on a clean clone of e27da66 and 1,597 s on one of a3360d7, with an empty `HOME` and 14 steps
+passing each time (runs ci-g and ci-h).
 
 ## Open items
 
@@ -109,7 +110,8 @@ The rows of `signoff/pending`, from run signoff-g:
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI took 1,611 s at both levels (run ci-g), 411 s over the 20 minutes aimed at. The derivative's
+- CI took 1,611 s and 1,597 s at both levels (runs ci-g and ci-h), about 400 s over the 20 minutes
+  aimed at. The derivative's
   placement is the longest step, and most of it is the single-threaded resizer.
 
 ## Using it
