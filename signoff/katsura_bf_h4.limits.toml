@@ -66,3 +66,8 @@ max = 1024
 [[goal]]
 figure = "bench_cycles_per_record"
 max = 20.0
+
+# outline at RTL freeze at four hypotheses: the 3:2 die that 45% starting utilization gives, 2,753.10 x 1,835.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 5054000
