@@ -68,11 +68,12 @@ export SYNTH_DIR FLOORPLAN_DIR PDN_DIR PLACE_DIR SYNTH_NETLIST
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 timed     = /usr/bin/time -a -o $(@D)/runtime.txt -f "$(1): %e s, %M kB peak"
 
-.PHONY: synth floorplan pdn place FORCE
+.PHONY: synth floorplan pdn global-place place FORCE
 .DELETE_ON_ERROR:
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rpt
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
 pdn: $(PDN_DIR)/$(DESIGN).odb
+global-place: $(PLACE_DIR)/global.odb
 place: $(PLACE_DIR)/$(DESIGN).odb
 
 # A stage reruns when the contents of its inputs or its settings change, not their dates.
@@ -120,12 +121,20 @@ $(PDN_DIR)/$(DESIGN).odb: $(PDN_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	$(call timed,pdn) $(OPENROAD) -log $(PDN_DIR)/pdn.log $(FLOW_DIR)/pdn.tcl
 
-$(PLACE_DIR)/inputs.md5: $(PDN_DIR)/$(DESIGN).odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/read_sdc.tcl $(FLOW_DIR)/timing.tcl \
+$(PLACE_DIR)/global.md5: $(PDN_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/read_sdc.tcl \
+  $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(MACRO_LIBS) FORCE
+	$(call record_inputs,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_HALO))
+
+$(PLACE_DIR)/global.odb: $(PLACE_DIR)/global.md5
+	@rm -f $(@D)/runtime.txt
+	MODE=func $(call timed,global place) $(OPENROAD) -log $(PLACE_DIR)/global_place.log $(FLOW_DIR)/global_place.tcl
+
+$(PLACE_DIR)/inputs.md5: $(PLACE_DIR)/global.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/read_sdc.tcl $(FLOW_DIR)/timing.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc $(SLOW_LIB) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MAX_WIRE_LENGTH))
+	$(call record_inputs,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_WIRE_LENGTH))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
-	@rm -f $(@D)/runtime.txt
+	@sed -i '/^\(place\|timing\)/d' $(@D)/runtime.txt 2>/dev/null || true
 	MODE=func QT_QPA_PLATFORM=offscreen $(call timed,place) $(OPENROAD) -log $(PLACE_DIR)/place.log $(FLOW_DIR)/place.tcl
 	status=0; \
 	for mode in func scan_shift; do \
@@ -141,21 +150,24 @@ OUTLINE_katsura_bf_h4 := $(DERIVATIVE_DIE)
 FLOORPLAN_ARGS         = --design $(DESIGN) --die $(or $(OUTLINE_$(LEVEL)),$(error no outline for $(LEVEL)))
 
 # The checks read what the flow has built and start no stage of it.
+# CI judges the globally placed design and make signoff the repaired one, with the same outline, macros, pins and rows.
+PLACED_DEF ?= $(PLACE_DIR)/$(DESIGN).def
+
 .PHONY: check-floorplan check-floorplan-selftest check-power-grid check-power-grid-selftest
 check-floorplan:
-	@test -f $(PLACE_DIR)/$(DESIGN).def || \
-	  { echo "check-floorplan at $(LEVEL): cannot run, $(PLACE_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
-	python3 $(FLOW_DIR)/check_floorplan.py $(PLACE_DIR)/$(DESIGN).def $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS) \
+	@test -f $(PLACED_DEF) || \
+	  { echo "check-floorplan at $(LEVEL): cannot run, $(PLACED_DEF) is missing: FAIL"; exit 2; }
+	python3 $(FLOW_DIR)/check_floorplan.py $(PLACED_DEF) $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS) \
 	  $(FLOORPLAN_ARGS)
 
 # The placed design with clk_core moved 20 um east of the middle of the north edge
 check-floorplan-selftest:
-	@test -f $(PLACE_DIR)/$(DESIGN).def || \
-	  { echo "check-floorplan-selftest at $(LEVEL): cannot run, $(PLACE_DIR)/$(DESIGN).def is missing: FAIL"; exit 2; }
+	@test -f $(PLACED_DEF) || \
+	  { echo "check-floorplan-selftest at $(LEVEL): cannot run, $(PLACED_DEF) is missing: FAIL"; exit 2; }
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	@awk '$$1 == "-" && $$2 == "clk_core" && $$3 == "+" { inside = 1 } \
 	  inside && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 += 20000; inside = 0; changed = 1 } \
-	  { print } END { exit !changed }' $(PLACE_DIR)/$(DESIGN).def > $(CHECKS_BUILD)/selftest/clock_pin_moved.def
+	  { print } END { exit !changed }' $(PLACED_DEF) > $(CHECKS_BUILD)/selftest/clock_pin_moved.def
 	@$(call expect_miss,check-floorplan-selftest,python3 $(FLOW_DIR)/check_floorplan.py \
 	  $(CHECKS_BUILD)/selftest/clock_pin_moved.def $(FLOW_DIR)/flow.mk $(CELL_LEF) $(MACRO_LEFS) $(FLOORPLAN_ARGS),a placed design with clk_core off the middle)
 

@@ -1,4 +1,4 @@
-# KATSURA-BF global placement and electrical repair
+# KATSURA-BF electrical repair after global placement
 set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)
@@ -10,7 +10,7 @@ read_liberty $::env(SLOW_LIB)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(PDN_DIR)/$::env(DESIGN).odb
+read_db $::env(PLACE_DIR)/global.odb
 set block [ord::get_db_block]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -20,25 +20,8 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 
 # Constraints
 source $::env(FLOW_DIR)/read_sdc.tcl
-
-# Both scan controls are constant in every mode, so the timer sees no transition on their nets and repair would
-# leave the shift enable's thousands of loads unbuffered. Placement and repair see them free.
+# Scan controls stay free for repair, as in global placement.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-
-# One tie cell for each constant pin, so that the SRAM write masks are not wired to a single cell across the die
-repair_tie_fanout [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
-repair_tie_fanout [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
-
-# Global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight]}]
-}
-set core [$block getCoreArea]
-puts [format "Utilization at global placement %.2f%%" [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]]
 
 # Electrical repair
 # Long nets get repeaters here, not only where slew demands them, because global route later hangs antenna

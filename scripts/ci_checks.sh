@@ -66,9 +66,11 @@ signoff_function() {
 }
 
 # Flow through global placement, then the checks on the placed design
+# CI stops before the electrical repair, which runs on one thread for most of the placement stage. The early
+# sign-off and the floorplan check read the globally placed design; make signoff places and repairs in full.
 flow_level() {
     local level=$1
-    run_step "$level/flow-place" make place LEVEL="$level" THREADS=4
+    run_step "$level/flow-place" make global-place LEVEL="$level" THREADS=4
     if ! step_passed "$level/flow-place"; then
         for name in signoff-early floorplan-check; do
             echo "not run, because $level/flow-place failed" >"build/ci/$level/$name.log"
@@ -77,21 +79,19 @@ flow_level() {
     fi
 
     run_step "$level/signoff-early" signoff_partial "build/ci/$level/early.out" \
-        signoff run "signoff/$level.toml" --early "build/$level/place/$level.odb" -j 6 \
+        signoff run "signoff/$level.toml" --early "build/$level/place/global.odb" -j 6 \
         --out "build/signoff/ci/$level.early" &
-    run_step "$level/floorplan-check" make check-floorplan LEVEL="$level"
+    run_step "$level/floorplan-check" make check-floorplan LEVEL="$level" PLACED_DEF="build/$level/place/global.def"
     wait
 }
 
 rm -f build/ci/*.status build/ci/*/*.status
 
 # Cores, of 15
-# The two flows run at THREADS=4 and hold up to 8, though placement spends most of its time in the
-# resizer on one thread. The side jobs share the other 7 and end long before placement does, so more
-# cores would not shorten CI. Each level's side jobs run one after another, and the two lines start
-# in opposite order, so a bench build (Verilator, 4 jobs) only meets the other level's function run
-# at -j 3. After placement each early run takes 6: both together with the floorplan checks make 14,
-# and one beside the other level's two timing reports makes 15.
+# The two flows run at THREADS=4 and hold up to 8, and the side jobs share the other 7. Each level's
+# side jobs run one after another, and the two lines start in opposite order, so a bench build
+# (Verilator, 4 jobs) only meets the other level's function run at -j 3. After global placement each
+# early run takes 6: both together with the floorplan checks make 14.
 jobs_running=()
 for level in "${levels[@]}"; do
     flow_level "$level" &
