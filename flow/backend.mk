@@ -74,8 +74,8 @@ $(SCAN_STITCH_DIR)/$(DESIGN).odb: $(SCAN_STITCH_DIR)/inputs.md5
 	SCAN_STITCH_INPUT=$(BACKEND_INPUT) MODE=func $(call timed,scan stitch) \
 	  $(OPENROAD) -log $(SCAN_STITCH_DIR)/scan_stitch.log $(FLOW_DIR)/scan_stitch.tcl
 
-$(CTS_DIR)/inputs.md5: $(SCAN_STITCH_DIR)/$(DESIGN).odb $(FLOW_DIR)/cts.tcl \
-  $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIBS) FORCE
+$(CTS_DIR)/inputs.md5: $(SCAN_STITCH_DIR)/$(DESIGN).odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/shift_latency.tcl \
+  $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIBS) FORCE
 	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_WIRE_LENGTH))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5

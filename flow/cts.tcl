@@ -297,6 +297,90 @@ foreach tap $tap_nets {
 }
 detailed_placement
 
+# Registers on upper branches
+# The tree builder hangs a few registers on a branch that also drives buffers. In run signoff-g such a pin
+# hung on a net driven from 220 um away, saw the clock 0.3 ns early with 254 ps of slew, and antenna repair
+# loaded that net with diodes. Each such register moves to the nearest leaf buffer of its own tree.
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_tree_cell $inst] && [output_net $inst] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_tree_cell $inst] && [output_net $inst] ne "NULL"} {
+      lappend nets {*}[tree_nets [output_net $inst]]
+    }
+  }
+  return $nets
+}
+proc move_hung_sinks {root} {
+  set leaves {}
+  set hung {}
+  foreach net [tree_nets $root] {
+    set sinks {}
+    set macro 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [is_tree_cell $inst]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set macro 1
+      }
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {[drives_buffers $net]} {
+      lappend hung {*}$sinks
+    } elseif {!$macro} {
+      lappend leaves [[driver_of $net] getInst]
+    }
+  }
+  foreach iterm $hung {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best ne "" && $best_distance <= $::env(CTS_CLUSTER_DIAMETER) * $::dbu} {
+      $iterm disconnect
+      $iterm connect [output_net $best]
+      puts [format "  %s to %s, %.0f um away" $name [$best getName] [expr {double($best_distance) / $::dbu}]]
+      continue
+    }
+    # With no leaf within a cluster's reach, the register gets a leaf buffer of its own.
+    set buffer [insert_before $iterm sky130_fd_sc_hd__clkbuf_4 clk_own_leaf[incr ::own_leaf_count]]
+    puts "  $name behind its own leaf [$buffer getName]"
+  }
+  return [llength $hung]
+}
+set own_leaf_count 0
+proc move_all_hung_sinks {} {
+  set moved 0
+  foreach root [concat $::tap_nets [list [$::cfg_root getName]]] {
+    incr moved [move_hung_sinks [$::block findNet $root]]
+  }
+  puts "Registers moved from branches to leaves: $moved"
+  detailed_placement
+}
+move_all_hung_sinks
+
+
 # Latency at ss
 set ::clock_tree_built 1
 read_constraints
@@ -443,26 +527,51 @@ for {set round 0} {$round < 12} {incr round} {
 report_latency "Latency at ss with the trunk"
 
 # clk_cfg tree
-# In scan shift both roots carry clk_scan, and the short clk_cfg tree then launches about 2.5 ns ahead of the
-# clk_core registers that its data reaches, which missed hold by 0.26 ns in the first routed trial. Delay at the
-# clk_cfg root brings its mean near the clk_core mean. The two clocks are asynchronous in func, so that costs nothing.
+# clk_cfg has no latency target in func, where it is asynchronous to clk_core. In scan shift both roots carry
+# clk_scan, whose net from the north edge to the clk_cfg root at the south edge already delays that tree by about
+# as much as the trunk delays the clk_core trees. Sizing a root delay in func therefore made the register port's
+# registers 1.5 ns late in shift (port skew, run signoff-g). The tree is measured in shift instead, in a session
+# of its own with the shift constraints, and gets delay at its root only while its mean lies more than 0.1 ns
+# below the AON mean there.
 proc cfg_latency {} {
   set sinks [tree_sinks $::cfg_root]
   set arrivals [lmap pin $sinks {arrival $pin}]
   return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals] [llength $sinks]]
 }
+proc shift_means {} {
+  set probe $::env(CTS_DIR)/shift_probe
+  write_db $probe.odb
+  set listing [open $probe.sinks w]
+  puts $listing [list clk_cfg [tree_sinks $::cfg_root]]
+  puts $listing [list AON [tree_sinks [$::block findNet [lindex [dict get $::plan AON] 0]]]]
+  close $listing
+  set output [exec env SHIFT_DB=$probe.odb SHIFT_SINKS=$probe.sinks openroad -no_init -no_splash -exit \
+    -threads $::env(THREADS) -log $probe.log $::env(FLOW_DIR)/shift_latency.tcl 2>@1]
+  if {![regexp {shift means: clk_cfg ([0-9.]+) AON ([0-9.]+)} $output -> cfg aon]} {
+    error "no shift latencies in $probe.log"
+  }
+  return [list $cfg $aon]
+}
 lassign [cfg_latency] cfg_mean cfg_low cfg_high cfg_sinks
-puts [format "clk_cfg tree: %d sinks, mean %.3f ns, %.3f to %.3f ns" $cfg_sinks $cfg_mean $cfg_low $cfg_high]
-set cfg_need [expr {[lindex [dict get $measured AON] 0] - 0.1 - $cfg_mean}]
+puts [format "clk_cfg tree in func: %d sinks, mean %.3f ns, %.3f to %.3f ns" $cfg_sinks $cfg_mean $cfg_low $cfg_high]
+lassign [shift_means] cfg_shift aon_shift
+puts [format "Shift at ss: clk_cfg mean %.3f ns, AON mean %.3f ns" $cfg_shift $aon_shift]
+set cfg_need [expr {$aon_shift - 0.1 - $cfg_shift}]
+set cfg_delays 0
 while {[set master [pick_delay $cfg_need]] ne ""} {
   insert_ahead $cfg_root $master trunk_delay[incr count]
   set cfg_need [expr {$cfg_need - [dict get $delay_cells $master]}]
+  incr cfg_delays
 }
-detailed_placement
-estimate_parasitics -placement
-lassign [cfg_latency] cfg_mean cfg_low cfg_high cfg_sinks
-puts [format "clk_cfg tree with root delay: mean %.3f ns, %.3f to %.3f ns" $cfg_mean $cfg_low $cfg_high]
+if {$cfg_delays} {
+  detailed_placement
+  lassign [shift_means] cfg_shift aon_shift
+  puts [format "Shift at ss with %d root delay cells: clk_cfg mean %.3f ns, AON mean %.3f ns" $cfg_delays \
+    $cfg_shift $aon_shift]
+} else {
+  puts "clk_cfg root: no delay cells"
+}
 
 # Timing repair after the tree
 read_constraints
@@ -554,5 +663,8 @@ puts [format "Worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format end -corner ss
 report_checks -path_delay min -group_path_count 5 -format end -corner ff
+
+# No register may be left on a branch by the delay and repair steps above.
+move_all_hung_sinks
 
 write_db $::env(CTS_DIR)/$::env(DESIGN).odb

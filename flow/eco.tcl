@@ -280,6 +280,11 @@ if {$step eq "shift_hold"} {
 if {$step eq "antenna"} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+  # The global router finds clock nets only through the timer, and without constraints it routed a rerouted
+  # clock branch on met1 and met2, 416 um of it, which then took diodes (run signoff-g).
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+
   # Antennas
   # Some long nets still break the ratio after the router's last iteration. Each round puts diodes beside the
   # gates and routes the touched nets again. Nothing else may move, since every other wire is final.
