@@ -40,10 +40,15 @@ signoff-quick:
 # Cores, of 15: a level places on 4 threads, routes and runs its ECO on 7, and signs off at -j 4 beside
 # its own checks, which run one at a time. Memory sets the sign-off's share: at -j 6 for each level a
 # routing-rule tile (10 GB) was killed while both idle-power builds ran (run signoff-g). Each level runs
-# to its end whatever the other does, and either failing fails the target.
+# to its end whatever the other does, and either failing fails the target. The memory watcher writes each
+# step's peak to build/memory.rst. If it fails, the record is reported missing and no verdict changes.
 .PHONY: signoff-level layout-picture
 signoff:
 	@mkdir -p build; \
+	rm -f build/memory.csv build/memory.rst build/memory.stop; \
+	python3 scripts/memory_watch.py --levels "$(LEVELS)" --tree $$$$ --stop build/memory.stop \
+	  --out build/memory.csv --summary build/memory.rst & \
+	watcher=$$!; \
 	for level in $(LEVELS); do \
 	  echo "$$level: build/signoff.$$level.log"; \
 	  env $(addprefix -u ,$(MAKEFILE_VARIABLES)) \
@@ -58,6 +63,9 @@ signoff:
 	  grep -E '^(PASS|FAIL) |passed, [0-9]+ failed$$' build/signoff.$$1.log || tail -n 20 build/signoff.$$1.log; \
 	  shift; \
 	done; \
+	touch build/memory.stop; \
+	if wait $$watcher && [ -s build/memory.rst ]; then cat build/memory.rst; \
+	else echo "memory record missing: the watcher failed, see above (build/memory.csv, build/memory.rst)"; fi; \
 	exit $$status
 
 signoff-level: gds $(SYNTH_DIR)/units.rpt

@@ -56,6 +56,8 @@ rm -f "$out"/*.status
 # which counts as a pass here, as does SIGNOFF OPEN, whose misses stand in signoff/pending.
 only=()
 [ -n "${SIGNOFF_ONLY:-}" ] && only=(--only "$SIGNOFF_ONLY")
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a run whose build a later sign-off repeats.
+[ -n "${SIGNOFF_RECORD:-}" ] && only+=(--record)
 run_step signoff signoff run "signoff/$level.toml" -j "$jobs" ${only[@]+"${only[@]}"} --out "$run" &
 signoff_job=$!
 
