@@ -828,7 +828,15 @@ the row ends at 1,741.18 um (70.34 um of channel). The band between the rows is 
    * - ``in_*`` capture registers to their pins
      - within 50 um
    * - SRAM read-data capture register to the macro pins
-     - beside the pins
+     - beside the pins, in a fence of six rows
+
+An SRAM launches its read data on the falling edge, so the register that takes port 0's data has half
+a cycle. Global placement follows each macro's ``dout0`` nets to the first registers and fences those
+registers and the muxes in front of them in a strip of six rows (16.3 um) along the pins, a halo
+away from the macro. Without the fence, placement put the replica capture registers by the register
+port at the south edge, 1.5 mm from ``u_rep0`` in the north row, and that readback was the worst
+setup path (-0.022 ns at ss in run signoff-g, +3.97 ns at placement with the fence in run
+closure-a). The captured word reaches the register port's read mux in the full cycle after.
 
 At global route every SRAM input whose driver lies more than 50 um away gets a ``buf_8`` beside its
 pin, and every read-data pin whose net reaches a load more than 50 um away gets a ``buf_4``. An SRAM

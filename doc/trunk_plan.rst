@@ -17,9 +17,11 @@ the tap nets for clock tree synthesis. Each then gets a leaf buffer of its own, 
 branch as the nearest register leaf, so it sits at the depth of the registers. A branch buffer can drive
 a dozen leaf buffers, which costs up to 0.8 ns of slew at ss and 0.3 ns more in each of its
 leaves, so such a branch is split into buffers of at most four leaves each, placed beside the
-original one. A leaf that sees the clock more than 0.3 ns before the 95th percentile of its region
-gets delay cells in front of it, and so does each of the few registers that the tree builder hangs
-on an upper level. After timing repair one more pass looks at all regions together: a leaf whose
+original one. Registers that the tree builder hangs on a branch which also drives buffers are moved to the
+nearest leaf of their own tree, or, with no leaf within 120 um, get a ``clkbuf_4`` of their own. In
+run signoff-g one such register at the derivative hung on a branch driven from 220 um away and saw
+the clock early and with 254 ps of slew (run closure-a). A leaf that sees the clock more than 0.3 ns
+before the 95th percentile of its region then gets delay cells in front of it. After timing repair one more pass looks at all regions together: a leaf whose
 earliest sink is below 2.95 ns gets delay cells, as long as its own latest sink stays below 3.45 ns.
 
 Every clk_core sink must see 2.9 to 3.5 ns at ss (1.60 V, 100 C), so the skew over all of them is
@@ -28,10 +30,14 @@ propagated clock arrival at the sink from the ``clk_core`` port, with the port's
 without the timing derates. The gate enables are launched at about 3.2 ns by AON flops and are
 captured at the gates' own arrival in the next cycle, so that path gives up the difference. The ``clk_cfg`` tree is
 built from ``u_clk_cfg_mux`` at the south edge and has no latency target in func. In scan shift
-both roots carry ``clk_scan``, and data from the ``clk_cfg`` registers reaches ``clk_core``
-registers, so the ``clk_cfg`` tree gets delay cells at its root until its mean lies about 0.1 ns
-below the AON mean. Without them the short tree launched about 2.5 ns early and 133 endpoints missed
-hold by up to 0.26 ns in shift (run backend-h4-trial).
+both roots carry ``clk_scan``, and functional paths between the ``clk_cfg`` and ``clk_core``
+registers are still timed there, so the two trees must see ``clk_scan`` at about the same time.
+``clk_scan`` enters at the north edge and reaches the ``clk_cfg`` root through a long net of
+repeaters, which already delays that tree by about as much as the trunk delays the others. The tree
+step therefore measures both trees in shift, in a session of its own with the shift constraints,
+and adds delay cells at the ``clk_cfg`` root only while its mean lies more than 0.1 ns below the AON
+mean there. Sizing that delay in func had counted the repeaters' delay twice and put the register
+port's registers 1.5 ns late in shift (run signoff-g, see ``runs/closure-a.rst``).
 
 The tree is balanced on placement estimates of the clock wires, and the extracted routing is faster.
 So the ECO on the routed block measures each region again from an extraction and puts delay cells

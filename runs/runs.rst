@@ -279,3 +279,23 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - ci-time.rst
+   * - closure-a (capture fences, shift-mode clk_cfg root, hung sinks), ``katsura_bf``
+     - 1d1a114
+     - global route, repair and antenna repair
+     - -0.383 at placement, +0.066 after the tree, +0.053 after repair at global route
+     - -9.047 at placement, 0 after the tree
+     - +0.306 at placement, +0.110 (ff) after repair
+     - 0
+     - not routed
+     - n/a
+     - closure-a.rst
+   * - closure-a, ``katsura_bf_h4``
+     - 1d1a114
+     - global route, repair and antenna repair
+     - +0.028 at placement, +0.079 after the tree, +0.053 after repair at global route
+     - 0
+     - +0.302 at placement, +0.113 (ff) after repair
+     - 0
+     - not routed
+     - n/a
+     - closure-a.rst
