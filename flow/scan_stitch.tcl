@@ -231,8 +231,54 @@ foreach strip $core_strips {
 }
 lappend chains clk_cfg [strip_order [make_units [dict get $flops clk_cfg]]]
 
+# A flop whose data or asynchronous set or reset comes from a flop on the other root is the first stage of a
+# crossing even without a synchronizer's name, such as the register port's core-in-reset flag. A chain that
+# ended on that flag gave its first stage scan_out as a second load, which the crossing check failed (run
+# signoff-h).
+proc other_root_reaches {net root depth} {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return [expr {[clock_root [$inst findITerm CLK]] ni [list $root unclocked]}]
+  }
+  set inputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  # Repair's buffers and inverters do not count against the depth.
+  if {[llength $inputs] > 1} {
+    if {$depth == 0} {
+      return 0
+    }
+    incr depth -1
+  }
+  foreach input $inputs {
+    if {[other_root_reaches $input $root $depth]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc is_crossing_stage {inst} {
+  set root [clock_root [$inst findITerm CLK]]
+  foreach pin {D SET_B RESET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [other_root_reaches [$iterm getNet] $root 3]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc can_end_chain {inst} {
-  return [expr {[has_reset $inst] && ![is_first_stage $inst] && ![is_second_stage $inst]}]
+  return [expr {[has_reset $inst] && ![is_first_stage $inst] && ![is_second_stage $inst] &&
+    ![is_crossing_stage $inst]}]
 }
 proc end_candidates {members} {
   set found 0
@@ -296,12 +342,10 @@ set listing [open $::env(SCAN_DIR)/chains.txt w]
 puts $listing "# chain index, root clock, length; then the flops from scan_in to scan_out"
 set index 0
 foreach {root members} $chain_members {
-  if {[is_first_stage [lindex $members end]]} {
-    error "chain $index ends on a synchronizer's first stage"
-  }
   # A flop without reset at the end of a chain leaves scan_out unknown after reset until its region's clock
-  # runs, which in G_MF is only once a ping starts. The flop with reset nearest to the end is moved there.
-  if {![has_reset [lindex $members end]]} {
+  # runs, which in G_MF is only once a ping starts, and a crossing's stages may feed nothing else. The nearest
+  # flop that can end the chain is moved there.
+  if {![can_end_chain [lindex $members end]]} {
     lassign [[lindex $members end] getLocation] end_x end_y
     set last -1
     set best 0
@@ -322,6 +366,9 @@ foreach {root members} $chain_members {
     set inst [lindex $members $last]
     set members [concat [lreplace $members $last $last] [list $inst]]
     puts [format "Chain %d ends on %s, moved %.1f um" $index [$inst getName] [expr {double($best) / $dbu}]]
+  }
+  if {[is_first_stage [lindex $members end]] || [is_crossing_stage [lindex $members end]]} {
+    error "chain $index ends on the first stage of a crossing"
   }
   stitch $index $members
   puts $listing "chain $index $root [llength $members]"
