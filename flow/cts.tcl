@@ -380,6 +380,63 @@ proc move_all_hung_sinks {} {
 }
 move_all_hung_sinks
 
+# Wide leaves
+# The tree builder's clusters overrun their diameter now and then. At the derivative one leaf of 25 registers
+# spread over 320 um and gave 163 ps of clock slew at tt (run signoff-h). A leaf wider than one and a half
+# diameters is halved, the far half behind a buffer of the same size, driven from the same branch and placed at
+# the half's centre, until every leaf keeps to that width.
+proc sink_spread {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+proc split_wide_leaf {leaf} {
+  set net [output_net $leaf]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $sinks] < 2 || [sink_spread $sinks] <= 1.5 * $::env(CTS_CLUSTER_DIAMETER) * $::dbu} {
+    return 0
+  }
+  lassign [bisect $sinks [expr {([llength $sinks] + 1) / 2}]] near far
+  set buffer [odb::dbInst_create $::block [$leaf getMaster] [$leaf getName]_wide[incr ::wide_leaf_count]]
+  set branch [odb::dbNet_create $::block [$buffer getName]_out]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm X] connect $branch
+  set xs {}
+  set ys {}
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  return [expr {1 + [split_wide_leaf $leaf] + [split_wide_leaf $buffer]}]
+}
+set wide_leaf_count 0
+foreach tap $tap_nets {
+  foreach net [tree_nets [$block findNet $tap]] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [drives_buffers $net]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![is_tree_cell $leaf] || [string match clk_macro_leaf* [$leaf getName]]} {
+      continue
+    }
+    set added [split_wide_leaf $leaf]
+    if {$added} {
+      puts "  [$leaf getName]: $added leaf buffers added"
+    }
+  }
+}
+puts "Leaf buffers added for wide leaves: $wide_leaf_count"
+detailed_placement
+
 
 # Latency at ss
 set ::clock_tree_built 1
@@ -578,7 +635,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 
@@ -653,7 +710,7 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_placement
   report_latency "Latency at ss after window round $round"
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 report_latency "Latency at ss after the window"

@@ -110,7 +110,9 @@ report_slack "After global route"
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold repair keeps the setup margin too. Without it a repair buffer on the register port's weight readback
+# became a 1.1 ns delay cell, and that path missed setup by 0.020 ns on the extracted block (run signoff-h).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
