@@ -227,7 +227,13 @@ if {$step eq "electrical"} {
   report_slack "Routed, func"
   start_repair
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
-  report_slack "After repair"
+  report_slack "After electrical repair"
+
+  # Setup on the routed wires
+  # The repair at global route works on estimates. On the register port's weight readback they were 0.07 ns
+  # kinder than this extraction, and that path reached this step at -0.022 ns (run signoff-h).
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  report_slack "After setup repair"
   finish_repair
 }
 
