@@ -299,3 +299,23 @@ flops and taps, without the macros. Records of each run are in this folder.
      - not routed
      - n/a
      - closure-a.rst
+   * - signoff-h (``make signoff`` of both levels, clean checkout, figures recorded), ``katsura_bf``
+     - b882060
+     - GDS, whole sign-off and own checks, ``SIGNOFF FAIL``: crossings (a chain end), slack
+     - -0.020
+     - -0.020
+     - +0.050 at ff (scan_shift), +0.082 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
+     - 509,745
+     - signoff-h.rst
+   * - signoff-h, ``katsura_bf_h4``
+     - b882060
+     - GDS, whole sign-off and own checks, ``SIGNOFF FAIL``: clocks (slew at tt on one leaf)
+     - +0.212
+     - 0
+     - +0.069 at ff (scan_shift), +0.077 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
+     - 538,764
+     - signoff-h.rst
