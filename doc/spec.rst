@@ -677,8 +677,7 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 .. include:: trunk_plan.rst
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
-signoff-g, are in the table below. One register of G_IN sits at 2.860 ns, outside the window (see the
-README's open items).
+signoff-h, are in the table below.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
@@ -1242,10 +1241,10 @@ Hard spots at four
   that flat synthesis had shared across the lanes (run trial-h4). Each lane now has its own.
 * The four-way compare. The peak selector compares one magnitude per two cycles against the best so
   far, so a fourth hypothesis adds cycles to the slot and no logic depth.
-* The ``u_rep0`` readback into the register port's ``rep_capture_q``. At three it is the worst setup
-  path (+0.025 ns at ss in run signoff-f, an estimate on the typical view), with the macro's clock
-  pin 0.35 ns after the capture registers. At four the wider die moves the macro about 10 um further
-  from the register port.
+* The ``u_rep0`` readback into the register port's ``rep_capture_q``. It was the worst setup path at
+  both levels while its capture registers sat by the register port (-0.048 ns at four in run
+  signoff-g). With the registers fenced beside the macro's data pins it keeps +3.92 ns at four
+  (run signoff-h, an estimate on the typical view).
 * The east edge. The ``det_*`` and ``ready_q`` paths are those of ``katsura_bf``, beside a denser band.
 
 Implementation results
@@ -1333,8 +1332,10 @@ then at any leaf whose registers still see less than 2.95 ns. In run signoff-f t
 within 0.06 ns of the plan and every sink inside the window. The slew misses of run signoff-b came
 from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
-The worst setup path is an SRAM read of ``u_rep0`` into the register port's replica capture
-(+0.025 ns at ss, an estimate on the macro's typical view).
+In release 1.1 the worst setup path was an SRAM read of ``u_rep0`` into the register port's replica
+capture (+0.025 ns at ss, an estimate on the macro's typical view). With the capture fences of the
+present flow that path keeps +3.73 ns at three, and the register port's weight readback is the
+worst (-0.020 ns in run signoff-h, before the ECO's setup repair was added; see the README).
 
 RTL freeze
 ----------

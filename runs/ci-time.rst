@@ -198,3 +198,31 @@ thread. CI took 1,611 s, 411 s over the 20 minutes aimed at, with the placement 
 ``bash .ci/run`` again on a clean clone of commit a3360d7 (the records of run signoff-g, with its
 pending rows), with an empty ``HOME`` and a lighter machine (run ci-h): 14 passed in 1,597 s. The
 placements took 1,336 and 1,439 s, the function checks 418 and 400 s.
+
+CI ending at global placement (run ci-i)
+========================================
+
+CI now runs ``make global-place`` and gives the early sign-off and the floorplan check the globally
+placed database and DEF. On the closure-a build both checks gave the same items and figures on that
+database as on the repaired one (``runs/closure-a.rst``). ``bash .ci/run`` on a clean clone of commit
+0622b2e with an empty ``HOME``, while two flow jobs of other work (a detailed route and an ECO, 7
+threads each) ran beside it at the lowest priority::
+
+   PASS katsura_bf/bench (189 s)
+   PASS katsura_bf/signoff-function (429 s)
+   PASS katsura_bf/flow-place (1359 s)
+   PASS katsura_bf/signoff-early (153 s)
+   PASS katsura_bf/floorplan-check (9 s)
+   PASS katsura_bf_h4/bench (218 s)
+   PASS katsura_bf_h4/signoff-function (414 s)
+   PASS katsura_bf_h4/flow-place (1486 s)
+   PASS katsura_bf_h4/signoff-early (136 s)
+   PASS katsura_bf_h4/floorplan-check (8 s)
+   CI time: 1622 s
+   14 passed, 0 failed
+
+The stage that CI no longer runs took 26 and 27 s in run closure-a, plus two timing reports of
+15 s that ran in parallel, so it could save about 45 s. The flow steps here (synthesis to the end of
+global placement) took longer than in run ci-h, most likely because of the jobs beside them, and CI
+stayed at 1,622 s, 422 s over the 20 minutes aimed at. Global placement alone took 985 and 1,071 s in
+run closure-a; most of it is the resizer in the two timing-driven passes of ``global_placement``.

@@ -319,3 +319,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
      - 538,764
      - signoff-h.rst
+   * - ci-i (CI at both levels ending at global placement, clean clone, empty ``HOME``)
+     - 0622b2e
+     - global placement at both levels, early sign-off, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-time.rst

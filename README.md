@@ -21,88 +21,92 @@ signoff-f), tagged `v1.1`.** Its figures are in the first result column below. T
 signoff` of commit 01046f8 built it and passed every check but the record, on one endpoint count
 that the new placement moved, which was then recorded on the same build. `make signoff` at 7377aac
 ended `SIGNOFF PASS` with `signoff/pending` empty (`runs/signoff-f.rst`). Release 1.0 (commit 8de45ea,
-tag `v1.0`) and release 1.1 stay buildable from their tags (see "Building release 1.1" below). The
+tag `v1.0`) and release 1.1 stay buildable from their tags (see "Building releases 1.0 and 1.1" below). The
 release notes are `doc/release_notes.rst`, and the integration notes for the chip are
 `doc/integration.rst`.
 
-**Both levels, first full pass: not signed off.** One clean `make signoff` of commit e27da66 (run
-signoff-g, `runs/signoff-g.rst`) built both levels side by side to GDS and ran the signoff command
-and every own check at each. It ended `SIGNOFF FAIL` at both levels. DRC, LVS, antennas, electrical
-limits, IR drop, the gate-level bench, equivalence, coverage and mutants pass at both. The misses
-stand in `signoff/pending` with their figures (see Open items). The RTL and design descriptions of
-both levels are frozen at commit e27da66. Since release 1.1 synthesis keeps each matched-filter
-lane's restart flops (run trial-h4), so `katsura_bf` was rebuilt in full and its release 1.1
-figures are no longer what `make signoff` builds.
+**Both levels, present flow: not signed off.** One clean `make signoff` of commit b882060 (run
+signoff-h, `runs/signoff-h.rst`) built both levels side by side to GDS and ran the signoff command
+and every own check at each. It ended `SIGNOFF FAIL` at both, on one check each at the derivative
+(clock slew at tt, 24 pins of one wide leaf) and two at `katsura_bf` (one setup path at -0.020 ns and
+one scan chain ending on the first stage of a crossing). Every own check passed at both levels, and
+so did DRC, LVS, antennas, routing, electrical limits, IR drop, the gate-level bench, equivalence,
+coverage, mutants and both die-area goals. The three misses are fixed in the flow since (see Open
+items), and those fixes have not yet had a full run. The RTL and design descriptions of both levels
+are frozen at commit e27da66. Since release 1.1 synthesis keeps each matched-filter lane's restart
+flops (run trial-h4), so `katsura_bf` is rebuilt in full and its release 1.1 figures are no longer
+what `make signoff` builds.
 
-![Routed katsura_bf_h4, run signoff-g](doc/images/katsura_bf_h4_routed.png)
+![Routed katsura_bf_h4, run signoff-h](doc/images/katsura_bf_h4_routed.png)
 
-The routed derivative of run signoff-g.
+The routed derivative of run signoff-h.
 
 ## Targets and results
 
 Release 1.1 is run signoff-f (commit 01046f8, signed at 7377aac). Both levels of the present flow are
-run signoff-g (commit e27da66). Misses are in bold.
+run signoff-h (commit b882060). Misses are in bold.
 
-| target | limit | `katsura_bf` 1.1, signoff-f | `katsura_bf`, signoff-g | `katsura_bf_h4`, signoff-g |
+| target | limit | `katsura_bf` 1.1, signoff-f | `katsura_bf`, signoff-h | `katsura_bf_h4`, signoff-h |
 |---|---|---|---|---|
-| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.025 / +2.196 / +2.897 ns | **-0.022** / +2.194 / +2.867 ns | **-0.048** / +2.204 / +2.864 ns |
-| hold, `func`, ss / tt / ff | 0 ns | +0.479 / +0.188 / +0.097 ns | +0.434 / +0.168 / +0.070 ns | +0.305 / +0.077 / +0.034 ns |
-| setup / hold, `scan_shift`, ss (hold at ff) | 0 ns | +13.758 / +0.142 ns (+0.032 ns) | +13.711 / +0.107 ns (+0.015 ns) | +13.669 / +0.305 ns (+0.034 ns) |
+| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.025 / +2.196 / +2.897 ns | **-0.020** / +2.152 / +2.846 ns | +0.212 / +2.095 / +2.808 ns |
+| hold, `func`, ss / tt / ff | 0 ns | +0.479 / +0.188 / +0.097 ns | +0.404 / +0.159 / +0.082 ns | +0.406 / +0.157 / +0.077 ns |
+| setup / hold, `scan_shift`, ss (hold at ff) | 0 ns | +13.758 / +0.142 ns (+0.032 ns) | +16.573 / +0.404 ns (+0.050 ns) | +16.723 / +0.406 ns (+0.069 ns) |
 | busy cycles per range sample | at most 1,024 | 1,024 | 1,024 | 1,024 |
 | cycles per record | at most 20 | 19.9 | 19.9 | 19.9 |
-| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 8.4% | 9.0% | 8.3% |
+| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 8.4% | 9.1% | 8.4% |
 | G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | 2 / 3 | 2 / 3 |
 | scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 | 9 chains, 6,032 flops, 0 | 9 chains, 6,418 flops, 0 |
 | control outputs unknown after reset (four-state, Icarus) | none | 0 of 804 edges | 0 of 804 edges | 0 of 804 edges |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.990 to 3.373 ns, 0 of 5,949 outside | 2.95 to 3.42 ns, 0 of 5,953 outside | **2.860** to 3.41 ns, **1 of 6,339 outside** |
-| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.382 ns / 3.145 to 3.187 ns | 0.463 ns / 3.085 to 3.199 ns | 0.546 ns / 3.088 to 3.172 ns |
-| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.376 ns | 0.374 ns | 0.381 ns |
-| clock slew at tt | at most 150 ps | 145.39 ps | 135.56 ps | **253.67 ps** (one pin) |
-| port register skew, `scan_shift` at ss | at most 1.2 ns | 1.177 ns | **1.543 ns** | within |
-| utilization after global placement (floorplan check) | 45% within 1 point | 44.87% | 44.87% | 44.88% |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.990 to 3.373 ns, 0 of 5,949 outside | 2.940 to 3.398 ns, 0 of 5,953 outside | 2.984 to 3.420 ns, 0 of 6,339 outside |
+| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.382 ns / 3.145 to 3.187 ns | 0.457 ns / 3.046 to 3.136 ns | 0.436 ns / 3.127 to 3.215 ns |
+| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.376 ns | 0.38 ns | 0.38 ns |
+| clock slew at tt | at most 150 ps | 145.39 ps | 144.06 ps | **163.36 ps** (24 pins of one leaf) |
+| port register skew, `scan_shift` at ss | at most 1.2 ns | 1.177 ns | 0.208 ns | 0.194 ns |
+| clock-domain crossings | pass | pass | **fail** (a chain ends on a crossing's first stage) | pass |
+| utilization after global placement (floorplan check) | 45% within 1 point | 44.87% | 44.88% | 44.87% |
 | outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um (4,982,369 um2) | the same | 2,753.10 x 1,835.40 um (5,053,040 um2) |
-| die area goal | `katsura_bf`: at most 4,983,000 um2 | pass | pass | none locked yet |
+| die area goal | at most 4,983,000 um2 (`katsura_bf`), 5,054,000 um2 (`katsura_bf_h4`) | pass | pass | pass |
 | met5 supply straps on the chip grid | `VDD` every 90 um from the south edge, `VSS` halfway | 40 straps, none off the grid | the same | the same |
 | logic cells | at most 1.5 x 74,000 | 57,966 | 57,965 | 61,565 |
-| static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.45%, edge channels 0.37% | 0.44%, edge channels 0.36% | 0.45%, edge channels 0.37% |
-| power at tt, bench workload (estimate) | none | 105.96 mW | 104.73 mW | 108.57 mW |
+| static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.45%, edge channels 0.37% | 0.44%, edge channels 0.36% | 0.45%, edge channels 0.36% |
+| power at tt, bench workload (estimate) | none | 105.96 mW | 105.22 mW | 108.28 mW |
 | DRC, LVS, antennas | clean | 0, clean, pass | 0, clean, pass | 0, clean, pass |
 | slew, capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over |
-| routing check | pass | pass | **killed for memory** in the whole run, pass alone | pass |
+| routing check | pass | pass | pass | pass |
 | RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | 99.45%, 99.48% | 99.45%, 99.48% |
 | mutants caught | 26 of 30, 14 of 20 control | 29, 20 | 29, 20 | 29, 20 |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | pass | pass |
+| equivalence, RTL match, gate-level bench | pass | pass | pass | pass |
 
 Figures on paths through the SRAM pins, and the power and IR figures, rest on the macros' typical-only
-views and are estimates. Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI took
-1,611 s on a clean clone of e27da66 and 1,597 s on one of a3360d7, with an empty `HOME` and 14 steps
-passing each time (runs ci-g and ci-h).
+views and are estimates. The replica readback that limited run signoff-g (-0.022 and -0.048 ns) now
+keeps +3.73 and +3.92 ns at ss, with its capture registers fenced beside the macro's data pins (our
+query of the signoff-h SPEF). Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI took 1,622 s on a clean clone of
+0622b2e with an empty `HOME`, 14 steps passing (run ci-i, `runs/ci-time.rst`).
 
 ## Open items
 
-The rows of `signoff/pending`, from run signoff-g:
+The rows of `signoff/pending`, from run signoff-h, each with a fix in the flow that has not had a full
+run yet:
 
-- Setup at ss on the replica readback from `u_rep0` into the register port's `rep_capture_q`:
-  -0.022 ns at `katsura_bf` and -0.048 ns at `katsura_bf_h4`, the only setup misses (estimates on the
-  macro's typical view). The capture registers sit with the register port by the south edge, so the
-  read data crosses the die in the half cycle after the macro's falling-edge launch. Next, place
-  them beside `u_rep0`'s data pins, as the plan asks of every SRAM capture register.
-- Port register skew in `scan_shift` at ss at `katsura_bf`, 1.543 ns against 1.2 ns: the clk_cfg
-  tree's root delay for shift puts the register port's port registers late (1.177 ns in release 1.1).
-  Next, lower that delay while keeping the shift hold margin it was added for.
-- One clock pin at `katsura_bf_h4`, `u_input.u_multiply_i.b[4]`, hung by the tree builder on an upper
-  G_IN branch beside eight antenna diodes: 253.67 ps of clock slew at tt and 2.860 ns of latency,
-  outside the window (own clock-latency check). Next, give such registers a leaf buffer before
-  antenna repair.
-- The routing check of `katsura_bf` could not finish: one tile was killed for memory while both
-  levels signed off at `-j 6`. Run alone on the same build it passed, 6 of 6 items. `make signoff`
-  now runs the signoff command at `-j 4` per level, which has not been tried yet.
-- The record: at `katsura_bf` the endpoints covered by the scan_shift reset exceptions went from
-  2,348 to 2,334 with the new chain order, which failed the record check of run signoff-g. That
-  figure was then recorded on the same build (`signoff run --record --only exceptions`). The
-  derivative has no recorded figures yet.
-- The derivative's die-area goal is not in its locked limits yet. Its outline from the frozen
-  netlist is 2,753.10 x 1,835.40 um (5,053,040 um2).
+- `katsura_bf`, crossings: the clk_cfg scan chain ended on the register port's core-in-reset flag,
+  the first stage of a crossing into `u_core_up_sync`, so `scan_out[8]` was its second load. Scan
+  stitch now finds such flops by structure and never ends a chain on one.
+- `katsura_bf`, setup at ss: -0.020 ns on the register port's weight readback (`apod_index` to
+  `reply_rdata[12]`), slowed by a delay cell that hold repair at global route made of a buffer. The
+  ECO now repairs setup on the extracted wires, and every hold repair keeps the setup margin.
+- `katsura_bf_h4`, clock slew at tt: 163.36 ps on 24 pins of one leaf whose registers spread over
+  about 320 um. The tree step now halves any leaf wider than 1.5 cluster diameters.
+
+Also open:
+
+- Release 1.2 needs one clean `make signoff` that ends `SIGNOFF PASS` at both levels, with these
+  fixes in. Run signoff-h recorded both levels' figures, so the record check of that run compares
+  them. The hand-off views of the present flow are not written yet.
+- Clock nets still carry antenna diodes, 38 at `katsura_bf` and 22 at the derivative in run
+  signoff-h (42 and 34 in signoff-g). The global router does not hold clock nets to met3 and met4:
+  a first global route of the closure-a tree put 56 mm of guides longer than 20 um on met1 and met2
+  across 326 clock nets (`runs/closure-a.rst`). The antenna ECO now reads the constraints, so that
+  at least its reroutes know the clock nets.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -110,9 +114,12 @@ The rows of `signoff/pending`, from run signoff-g:
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI took 1,611 s and 1,597 s at both levels (runs ci-g and ci-h), about 400 s over the 20 minutes
-  aimed at. The derivative's
-  placement is the longest step, and most of it is the single-threaded resizer.
+- CI takes about 27 minutes against the 20 aimed at: 1,622 s in run ci-i, with two flow jobs of
+  other work at the lowest priority beside it, against 1,611 and 1,597 s in runs ci-g and ci-h. CI
+  now stops after global placement, and the early sign-off and the floorplan check judge that
+  database as they judge the repaired one (run closure-a), but the repair it skips took only 26 s.
+  Most of the time is the resizer inside the two timing-driven passes of global placement itself,
+  which runs on one thread.
 
 ## Using it
 
@@ -128,9 +135,10 @@ It runs `make ci`: the model tests, the check that both case sets in `tests/case
 and its selftest, the check that the derivative's generated top and configuration match their
 sources, and at each level, side by side, `make bench` with the range tag probes,
 `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the flow through global
-placement, `signoff run --early` on the placed database, and `flow/check_floorplan.py`, which also
-holds the placed design's met5 shapes to the chip grid. It took 1,611 s with 14 steps passing on a
-clean clone of e27da66 (run ci-g), 411 s over the 20 minutes aimed at. Other targets, each at
+placement (`make global-place`), `signoff run --early` on the globally placed database, and
+`flow/check_floorplan.py` on its DEF, which also holds the placed design's met5 shapes to the chip
+grid. It took 1,622 s with 14 steps passing on a clean clone of 0622b2e with an empty `HOME` (run
+ci-i), 422 s over the 20 minutes aimed at. Other targets, each at
 `LEVEL=katsura_bf` unless given another:
 
 | target | does |
@@ -139,9 +147,9 @@ clean clone of e27da66 (run ci-g), 411 s over the 20 minutes aimed at. Other tar
 | `make model-cases` | regenerates `tests/cases/h3` and `tests/cases/h4` from the reference model |
 | `make model-check model-check-selftest` | holds both case sets to the model, and shows the check failing on a set made at the wrong count |
 | `make level-files check-level-files` | writes, or checks, the derivative's top `rtl/katsura_bf_h4.sv` and its configuration `signoff/katsura_bf_h4.toml` from `katsura_bf`'s |
-| `make synth floorplan pdn place` | the flow stages, each with its checkpoint under `build/LEVEL/` |
+| `make synth floorplan pdn global-place place` | the flow stages, each with its checkpoint under `build/LEVEL/`; `global-place` ends after global placement, where CI stops, and `place` adds the electrical repair |
 | `make scan-stitch cts global-route route eco final gds` | the back end after placement, each stage with its checkpoint; `ECO_STEPS` lists the ECO's steps in order |
-| `make signoff` | both levels side by side from a clean checkout to GDS, then `signoff run` whole at each beside the project's own checks, the worst-path excerpts and the IR drop in the edge channels (`scripts/signoff_all.sh LEVEL`); placement takes 4 threads per level, routing and the ECO 7, the signoff command 4 |
+| `make signoff` | both levels side by side from a clean checkout to GDS, then `signoff run` whole at each beside the project's own checks, the worst-path excerpts and the IR drop in the edge channels (`scripts/signoff_all.sh LEVEL`); placement takes 4 threads per level, routing and the ECO 7, the signoff command 4; `scripts/memory_watch.py` writes every step's peak memory to `build/memory.rst`, and `SIGNOFF_RECORD=1` records the run's figures |
 | `make handoff HANDOFF_RUN=NAME` | the level's hand-off views from its routed build: GDS, abstract LEF with antenna figures, timing models per mode at ss, tt and ff, SPEF at ss, tt and ff, netlist, both SDCs, trunk plan, and a manifest (`make handoff-record` copies it to `runs/`) |
 | `make check-timing-model check-abstract` | the timing models and the abstract against the routed block |
 | `make path-excerpts` | the worst paths of a signoff run for its record |
@@ -156,19 +164,20 @@ A stage reruns when the contents of its inputs change, not their dates.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 
-### Building release 1.1
+### Building releases 1.0 and 1.1
 
-Release 1.1 builds from its tag, in a checkout of its own:
+Each release builds from its tag (`v1.0` at commit 8de45ea, `v1.1` at commit 7377aac), in a checkout
+of its own:
 
     git worktree add ../katsura-1.1 v1.1
     cd ../katsura-1.1
     ln -s /var/cache/katsura-1.1 build
     make signoff
 
-Its `make signoff` builds `katsura_bf` alone, under `build/` in the layout of that release. The
-locked limits gained the derivative's file after the release, so its lock check reports
-`signoff/katsura_bf_h4.limits.toml` as missing. Copying that file in from the present checkout
-restores the lock check of the release and changes nothing that is built.
+and the same with `v1.0`. Either builds `katsura_bf` alone, under `build/` in the layout of its
+release. The locked limits gained the derivative's file after release 1.1, so the lock check of
+either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that file in from the
+present checkout restores the lock check and changes nothing that is built.
 
 ## Required tools
 
