@@ -226,3 +226,27 @@ The stage that CI no longer runs took 26 and 27 s in run closure-a, plus two tim
 global placement) took longer than in run ci-h, most likely because of the jobs beside them, and CI
 stayed at 1,622 s, 422 s over the 20 minutes aimed at. Global placement alone took 985 and 1,071 s in
 run closure-a; most of it is the resizer in the two timing-driven passes of ``global_placement``.
+
+Run ci-j
+========
+
+``bash .ci/run`` on a clean clone of commit e5a5b3f with an empty ``HOME``, at nice 15 beside the
+first half hour of run signoff-i (synthesis and placement of both levels, 4 threads each)::
+
+   PASS katsura_bf/bench (176 s)
+   PASS katsura_bf/signoff-function (373 s)
+   PASS katsura_bf/flow-place (1174 s)
+   PASS katsura_bf/signoff-early (115 s)
+   PASS katsura_bf/floorplan-check (6 s)
+   PASS katsura_bf_h4/bench (187 s)
+   PASS katsura_bf_h4/signoff-function (359 s)
+   PASS katsura_bf_h4/flow-place (1277 s)
+   PASS katsura_bf_h4/signoff-early (111 s)
+   PASS katsura_bf_h4/floorplan-check (5 s)
+   CI time: 1388 s
+   14 passed, 0 failed
+
+The whole command took 1,393 s, 193 s over the 20 minutes aimed at. The flow inputs are those of run
+ci-i, so the 229 s gained come from the machine, not from the flow. The derivative's placement
+(synthesis to the end of global placement, 1,277 s) is still the longest step, and most of it is the
+resizer inside the timing-driven passes of global placement.

@@ -329,3 +329,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - ci-time.rst
+   * - ci-j (CI at both levels, clean clone, empty ``HOME``, beside run signoff-i), 1,393 s
+     - e5a5b3f
+     - global placement at both levels, early sign-off, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-time.rst
