@@ -6,19 +6,19 @@ katsura_bf,bench_cycles,107702
 katsura_bf,bench_cycles_per_record,19.9
 katsura_bf,bench_idle_end_ns,832788
 katsura_bf,bench_idle_start_ns,768788
-katsura_bf,cell_area_um2,509745
+katsura_bf,cell_area_um2,510015
 katsura_bf,core_area_um2,4.88611e+06
 katsura_bf,die_area_um2,4.98237e+06
-katsura_bf,excepted_endpoints,2350
+katsura_bf,excepted_endpoints,2356
 katsura_bf,exceptions,12
-katsura_bf,hold_slack_ns,0.049527
+katsura_bf,hold_slack_ns,0.030403
 katsura_bf,max_delays_ns,52.5
 katsura_bf,period_ns,12.5
-katsura_bf,power_mw,105.22
-katsura_bf,setup_slack_ns,-0.020339
+katsura_bf,power_mw,105.289
+katsura_bf,setup_slack_ns,0.055718
 katsura_bf,synth_cells,60571
-katsura_bf,timed_endpoints,25731
-katsura_bf,wire_length_um,2.75852e+06
+katsura_bf,timed_endpoints,25734
+katsura_bf,wire_length_um,2.75863e+06
 katsura_bf_h4,bench_busy_cycles,1024
 katsura_bf_h4,bench_busy_end_ns,752788
 katsura_bf_h4,bench_busy_start_ns,144788
@@ -26,16 +26,16 @@ katsura_bf_h4,bench_cycles,107702
 katsura_bf_h4,bench_cycles_per_record,19.9
 katsura_bf_h4,bench_idle_end_ns,832788
 katsura_bf_h4,bench_idle_start_ns,768788
-katsura_bf_h4,cell_area_um2,538764
+katsura_bf_h4,cell_area_um2,539087
 katsura_bf_h4,core_area_um2,4.95063e+06
 katsura_bf_h4,die_area_um2,5.05304e+06
-katsura_bf_h4,excepted_endpoints,2348
+katsura_bf_h4,excepted_endpoints,2334
 katsura_bf_h4,exceptions,12
-katsura_bf_h4,hold_slack_ns,0.069387
+katsura_bf_h4,hold_slack_ns,0.031868
 katsura_bf_h4,max_delays_ns,52.5
 katsura_bf_h4,period_ns,12.5
-katsura_bf_h4,power_mw,108.283
-katsura_bf_h4,setup_slack_ns,0.211744
+katsura_bf_h4,power_mw,108.4
+katsura_bf_h4,setup_slack_ns,0.133012
 katsura_bf_h4,synth_cells,64301
-katsura_bf_h4,timed_endpoints,27274
-katsura_bf_h4,wire_length_um,2.86634e+06
+katsura_bf_h4,timed_endpoints,27267
+katsura_bf_h4,wire_length_um,2.86487e+06
