@@ -13,7 +13,8 @@ edge. A register port on the south edge loads the settings and tables and arms e
 runs at 80 MHz, which is exactly 1,280 cycles per sample period.
 
 It comes as a flat sky130hd hard block with eight SRAM macros inside. These notes give what the chip
-has to provide and what it gets back. The behaviour at the pins in full is in the interface
+has to provide and what it gets back. They describe ``katsura_bf``, and the last section gives what
+differs in the derivative ``katsura_bf_h4``, the same block at four hypotheses. The behaviour at the pins in full is in the interface
 specification (KATSURA-BF interface), and the design in the specification (KATSURA-BF
 specification).
 
@@ -35,7 +36,7 @@ specification).
    * - layers used inside
      - met1 to met4 for signals and clocks, met5 for the supply straps only
    * - logic cells
-     - 57,966 (run signoff-f)
+     - 57,965 (run signoff-i)
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -195,14 +196,15 @@ registers see each ``clk_core`` edge at the same moment as theirs. The block's t
 the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
 where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
 the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
-delay is 2.898 to 3.282 ns at ss, 1.603 to 1.831 ns at tt and 1.060 to 1.229 ns at ff (run signoff-f), measured without a driving cell on the pin.
+delay is 2.896 to 3.350 ns at ss, 1.617 to 1.865 ns at tt and 1.080 to 1.245 ns at ff (run signoff-i),
+measured without a driving cell on the pin.
 
 We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
 ``clk_core`` sink, the SRAM clock pins included, within 2.9 to 3.5 ns at ss, which keeps the skew
 within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
 ``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-.. list-table:: clk_core latency at ss, run signoff-f
+.. list-table:: clk_core latency at ss, run signoff-i
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -213,32 +215,32 @@ within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60
      - latest (ns)
    * - AON
      - 3.20
-     - 3.18
-     - 3.02
-     - 3.34
+     - 3.12
+     - 2.99
+     - 3.32
    * - G_IN
      - 3.20
-     - 3.18
-     - 3.03
-     - 3.33
+     - 3.22
+     - 3.04
+     - 3.39
    * - G_DS
      - 3.20
-     - 3.19
-     - 3.06
-     - 3.37
+     - 3.20
+     - 3.03
+     - 3.44
    * - G_MF
      - 3.20
-     - 3.15
-     - 2.99
-     - 3.24
-   * - all 5,949 sinks
+     - 3.14
+     - 3.04
+     - 3.27
+   * - all 5,953 sinks
      - 3.20
-     - 3.17
+     - 3.18
      - 2.99
-     - 3.37
+     - 3.44
 
-The exact region means of run signoff-f are 3.145 to 3.187 ns, and the skew over all sinks is
-0.382 ns. The gate cluster sees the edge at 0.376 ns against its 0.40 ns plan.
+The exact region means of run signoff-i are 3.118 to 3.221 ns, and the skew over all sinks is
+0.451 ns. The gate cluster sees the edge at 0.377 ns against its 0.40 ns plan.
 
 The block was closed against fixed external delays, so any difference between the block's mean
 arrival and the neighbours' comes out of the chip's side. If the block's registers see the edge
@@ -248,8 +250,10 @@ the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops
 The east edge has the least room, so that is where a late block clock shows first.
 
 ``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
-``clk_cfg`` arrival, which is 2.484 to 2.499 ns at ss, 1.327 to 1.337 ns at tt and 0.876 to 0.882 ns at ff (run signoff-f)
-in the models. At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
+``clk_cfg`` arrival, which is 1.120 to 1.144 ns at ss, 0.614 to 0.631 ns at tt and 0.413 to 0.424 ns
+at ff in the models (run signoff-i). That is 1.36 ns earlier at ss than in release 1.1, because the
+``clk_cfg`` root no longer carries the three delay cells that were sized in func (see the release
+notes). At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
 that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
 Port budgets
@@ -351,32 +355,33 @@ the tester's side and the block keeps 23.6 ns.
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.774, 1.802
-     - -0.501, 1.083
-     - -0.376, 0.704
+     - 0.179, 1.881
+     - 0.016, 1.117
+     - -0.032, 0.733
    * - ``det_ready`` setup, hold
-     - 0.022, 1.554
-     - -0.151, 0.920
-     - -0.193, 0.628
+     - -0.032, 1.954
+     - -0.186, 1.163
+     - -0.195, 0.789
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 3.987 to 4.679
-     - 2.199 to 2.544
-     - 1.460 to 1.668
+     - 3.969 to 4.514
+     - 2.194 to 2.469
+     - 1.457 to 1.627
    * - ``cfg_*`` inputs setup, hold
-     - 3.234, 0.656
-     - 1.554, 0.386
-     - 0.954, 0.280
+     - 3.069, 0.490
+     - 1.584, 0.296
+     - 0.944, 0.235
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 3.446 to 3.988
-     - 1.815 to 2.065
-     - 1.186 to 1.346
+     - 2.092 to 2.427
+     - 1.107 to 1.267
+     - 0.725 to 0.821
 
 The figures are in ns and count from the clock pin, so they contain the block's insertion delay. A
 ``det_*`` clock-to-output of 7.2 ns at ss would use the whole 4.0 ns budget on top of a 3.2 ns tree,
-and the latest in the block is 4.679 ns. A negative setup time means that the data may arrive after
+and the latest in the block is 4.514 ns. A negative setup time means that the data may arrive after
 the edge reaches the pin. The figures come from the full static timing that ``make
 check-timing-model`` runs on the handed-off views at the planned loads (10 fF, 30 fF on ``det_*``),
-which the models match within 5 ps (run signoff-f). No port arc passes through an SRAM macro, so
+which the models match within 5 ps (run signoff-i). Each figure is the largest setup or hold of
+the group, or the range of its clock-to-output, over both edges of the data. No port arc passes through an SRAM macro, so
 these figures do not rest on the macros' typical-only model. The models are written without the
 SDC's driving cells and output loads, so the chip's own driver at ``clk_core`` and its own loads take
 their place.
@@ -422,7 +427,7 @@ stage keeps writing.
      - gated, and every later edge
 
 A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
-of ``det_ready``. On the routed netlist of run signoff-f the stop took 2 cycles and the restart 3
+of ``det_ready``. On the routed netlist of run signoff-i the stop took 2 cycles and the restart 3
 (``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
 register can be added on this path inside the block. At a stop the block holds at most 2 records,
 one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
@@ -509,11 +514,11 @@ Scan
 ====
 
 Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
-domain so that no shift path crosses between the two trees. In run signoff-f the chains held 6,028
-flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,913
+domain so that no shift path crosses between the two trees. In run signoff-i the chains held 6,032
+flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,927
 bits (``checks/scan_shift.py``).
 
-.. list-table:: Chains, run signoff-f
+.. list-table:: Chains, run signoff-i
    :header-rows: 1
    :widths: 20 30 50
 
@@ -522,7 +527,7 @@ bits (``checks/scan_shift.py``).
      - flops
    * - 0 to 7
      - clk_core
-     - 741 or 742 each, 5,933 together
+     - 742 or 743 each, 5,937 together
    * - 8
      - clk_cfg
      - 95
@@ -531,7 +536,7 @@ With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` a
 straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
 clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
 functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
-of run signoff-f found no control output unknown after reset in 804 sampled edges
+of run signoff-i found no control output unknown after reset in 804 sampled edges
 (``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
 ``scan_mode`` must not change.
 
@@ -583,17 +588,17 @@ every block strap at both its west and its east end, 80 feed points in all. The 
 analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
 middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
 
-On the bench's workload at tt the block draws 105.96 mW (run signoff-f), about 59 mA at 1.80 V. With
-5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.07 mV,
-0.45% of the supply, against its limit of 3% per rail (run signoff-f). The worst drop lies at the
+On the bench's workload at tt the block draws 105.29 mW (run signoff-i), about 58 mA at 1.80 V. With
+5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 7.91 mV,
+0.44% of the supply, against its limit of 3% per rail (run signoff-i). The worst drop lies at the
 SRAMs. In the channels between the core edge and the south and north macro rows, which are crossed
-by a strap of each net, no cell drops more than 6.58 mV (0.37%). Both figures are estimates, because
+by a strap of each net, no cell drops more than 6.41 mV (0.36%). Both figures are estimates, because
 the macros' views are typical-only.
 
 Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
-chip decides the split. The share it gives the block must cover the block's 0.45%, and what is left
+chip decides the split. The share it gives the block must cover the block's 0.44%, and what is left
 is the chip grid's up to the strap ends. With a chip limit of 3% per rail, for example, the chip
-grid may drop 2.55% up to the feed points. Keeping the block's full 3% in reserve would leave the
+grid may drop 2.56% up to the feed points. Keeping the block's full 3% in reserve would leave the
 chip grid nothing.
 
 Placement
@@ -619,10 +624,10 @@ chip's met3 tracks only where the south edge also falls on a multiple of 0.68 um
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the routed database of one run into ``build/handoff``. The
-views of this hand-off come from run signoff-f, the build of commit 01046f8, and were written at
-commit 7377aac (release 1.1), which adds the run's record and measured trunk latencies and changes no
-input of the build.
+``make handoff`` writes the views from the routed database of one run into ``build/LEVEL/handoff``.
+The views of this hand-off come from run signoff-i, the build of commit e5a5b3f, and were written at
+commit 0a3ab5f, which adds the run's record and measured trunk latencies and changes no input of the
+build.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +662,8 @@ input of the build.
      - ss
    * - manifest
      - every view above with its size, checksum, corner, source run and commit, written by its
-       generator into ``runs/handoff_manifest.rst``
+       generator into ``runs/handoff_manifest.rst`` (``runs/handoff_manifest_katsura_bf_h4.rst`` for the
+       derivative)
      -
 
 The constraints count every port delay from the clock pin of a register near the block's mean
@@ -672,17 +678,17 @@ own metal on the net, with the pin shape and the via pads, merged per layer:
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA`` for li1 to met4, and
 ``ANTENNAPARTIALCUTAREA`` for mcon to via3. The side area is the outline of the metal times the
 layer's thickness, because the technology states its metal rules as side-area ratios and its cut
-rules as area ratios. Every input carries a gate area, and five of them (``in_valid``, ``in_first``,
-``in_data[3]``, ``in_data[5]`` and ``clk_cfg``) also the diffusion of a diode. Every output carries
-its driver's diffusion and no gate area. The largest gate area is 1.485 um2, on ``scan_mode`` and
-``scan_en`` (run signoff-f).
+rules as area ratios. Every input carries a gate area, and four of them (``in_valid``, ``in_data[3]``,
+``in_data[11]`` and ``clk_cfg``) also the diffusion of a diode. Every output carries its driver's
+diffusion and no gate area. The largest gate area is 1.485 um2, on ``scan_mode``, ``scan_en`` and
+``in_first`` (run signoff-i).
 
 The chip's antenna check adds its own wiring on each layer to the block's partial area of that
 layer and divides the sum by the gate area. The diffusion area raises the allowed ratio along the
-technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 2.63 um2 of met3 side
-area in the block (run signoff-f). With no diffusion on the net the met3 limit is a side-area ratio
-of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 2.63 = 47.8 um2 of side area,
-about 30 um of wire at the layer's 0.8 um thickness, before it needs a diode.
+technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 4.84 um2 of met3 side
+area in the block (run signoff-i). With no diffusion on the net the met3 limit is a side-area ratio
+of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 4.84 = 45.6 um2 of side area,
+about 28 um of wire at the layer's 0.8 um thickness, before it needs a diode.
 
 The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
 with its layout, and a fault in an abstract shows there only in the chip's LVS. Two checks of the
@@ -693,28 +699,175 @@ parasitics and the same constraints, and compares every port group's setup, hold
 with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
 trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
 Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss,
-0.5 ps at tt and 0.5 ps at ff, and the ss model's ``clk_core`` insertion (2.898 to 3.282 ns) 0.088 to
-0.092 ns below the measured trunk (run signoff-f).
+0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.896 to 3.350 ns) 0.090 to
+0.094 ns below the measured trunk (run signoff-i).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
 the database's name, layer, edge and position, and antenna figures that equal those recomputed from
 the database and the cell and macro LEFs to the six decimals that the abstract gives. A pin without
 antenna figures fails. The supply pins must be met5 straps at the 90 um pitch, and the outline must
 equal the die. Its result on these views is a pass: 181 signal pins with their antenna figures and
-40 planned met5 straps, with no supply shape off the grid (run signoff-f).
+40 planned met5 straps, with no supply shape off the grid (run signoff-i). Each check also failed
+once, as it must, on views changed on purpose (``make check-timing-model-selftest
+check-abstract-selftest``).
 
-In run signoff-f the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+In run signoff-i the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
 was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
 with the RTL and the crossing check.
+
+The derivative katsura_bf_h4
+============================
+
+``katsura_bf_h4`` is the same block at four Doppler hypotheses (``DOPPLER_HYPS`` = 4), the count that
+the requirements plan. Its ports, clocks, modes, port budgets, register map, reset behaviour, scan
+entry and exit, supply pins and placement rules are those of ``katsura_bf`` above. Records carry
+hypotheses 0 to 3 in ``det_record[21:19]``, so ``det_record[21]`` is still always 0, ID reads
+0x4B420004 and the REP2 range is refused as at three. Throughput is unchanged. Every figure in this
+section is from run signoff-i, and the views were written at commit 0a3ab5f
+(``runs/handoff_manifest_katsura_bf_h4.rst``). The abstract's cell, the GDS top cell and the Liberty
+cell are all named ``katsura_bf_h4``, so both blocks can sit in one chip library.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``katsura_bf``
+     - ``katsura_bf_h4``
+   * - die and abstract outline
+     - 2,733.78 x 1,822.52 um (4,982,369 um2)
+     - 2,753.10 x 1,835.40 um (5,053,040 um2)
+   * - core
+     - 2,713.54 x 1,800.64 um, 11.00 um from the north edge
+     - 2,732.86 x 1,811.52 um, 13.00 um from the north edge
+   * - logic cells
+     - 57,965
+     - 61,565
+
+Both cores sit 10.12 um in from the west and east edges and 10.88 um from the south edge. The
+derivative is 19.32 um wider and 12.88 um taller, so a chip floorplan made for ``katsura_bf`` needs
+that much more room.
+
+The flow places each pin group within the same fraction of its edge at both levels, so the spans
+grow with the die and every pin moves a few micrometres. The groups land near the middle of their
+spans. The table gives where they landed, pin centres from the die's west or south edge, and the
+abstract gives every pin's exact place.
+
+.. list-table:: Pin groups as placed, run signoff-i
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - pins
+     - edge
+     - ``katsura_bf``
+     - ``katsura_bf_h4``
+   * - ``clk_core``
+     - north
+     - 1,366.89 um
+     - 1,376.55 um
+   * - ``clk_scan``, ``rst_core_n``
+     - north
+     - 1,377.01 to 1,377.93 um
+     - 1,387.13 to 1,388.05 um
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - 1,212.33 to 1,229.81 um
+     - 1,220.61 to 1,238.09 um
+   * - ``in_valid``, ``in_first``, ``in_data``
+     - west
+     - 866.66 to 911.54 um
+     - 874.82 to 919.70 um
+   * - ``det_ready``, ``det_valid``, ``det_record``
+     - east
+     - 910.18 to 965.94 um
+     - 915.62 to 971.38 um
+   * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+     - south
+     - 1,400.93 to 1,475.45 um
+     - 1,407.37 to 1,481.89 um
+
+The spans within which the flow may place each group are, at four, 413 to 1,239 um (north scan
+pins), 642 to 1,193 um (west and east) and 964 to 1,790 um (south), against 410 to 1,230, 638 to
+1,185 and 957 to 1,777 um at three.
+
+Power
+-----
+
+The supply pins are the same 40 met5 straps at the same heights (``VDD`` every 90 um from the south
+edge up to 1,800 um, ``VSS`` halfway between), now 2,753.10 um long, so the chip grid joins them at
+the same 80 feed points. On the bench's workload at tt the derivative draws 108.40 mW, 3.1 mW more
+than ``katsura_bf``, about 60 mA at 1.80 V. The static drop inside it from the feed points is
+8.04 mV (0.45%), and no cell in the edge channels drops more than 6.47 mV (0.36%). Both figures are
+estimates, as at three.
+
+Clock and timing models
+-----------------------
+
+The trunk follows the same plan. G_MF has 2,049 sinks, against 1,663 at three, and the block has
+6,339 ``clk_core`` sinks in all.
+
+.. include:: trunk_latency_katsura_bf_h4.rst
+
+The region means lie within 0.02 ns of the plan, every sink within 3.04 to 3.40 ns, and the skew is
+0.365 ns. The ``clk_core`` insertion delay in the models is 2.939 to 3.306 ns at ss, 1.620 to
+1.862 ns at tt and 1.079 to 1.241 ns at ff. The ``clk_cfg`` arrival is 1.264 to 1.288 ns at ss,
+0.691 to 0.706 ns at tt and 0.463 to 0.474 ns at ff, about 0.15 ns later than at three at ss.
+
+.. list-table:: Pin timing in the derivative's models, ns
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports and figure
+     - ss
+     - tt
+     - ff
+   * - ``in_*`` setup, hold
+     - -0.719, 1.825
+     - -0.472, 1.086
+     - -0.341, 0.715
+   * - ``det_ready`` setup, hold
+     - -0.028, 2.148
+     - -0.147, 1.252
+     - -0.164, 0.841
+   * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
+     - 3.961 to 4.664
+     - 2.185 to 2.544
+     - 1.446 to 1.674
+   * - ``cfg_*`` inputs setup, hold
+     - 2.332, 0.637
+     - 1.065, 0.381
+     - 0.596, 0.280
+   * - ``cfg_*`` outputs clock-to-output, earliest and latest
+     - 2.271 to 2.567
+     - 1.200 to 1.343
+     - 0.785 to 0.874
+
+The chip must not reuse ``katsura_bf``'s models for the derivative: ``det_ready`` needs 0.19 ns more
+hold at ss, the latest ``det_*`` output comes 0.15 ns later, and the register port's figures move by
+up to 0.74 ns. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at
+ss, 0.5 ps at tt, 0.4 ps at ff, ss insertion 0.094 to 0.101 ns below the measured trunk), and
+``make check-abstract`` passed with 181 signal pins and 40 straps.
+
+Scan and antennas
+-----------------
+
+The nine chains hold 6,418 flops: chains 0 to 7 hold 790 or 791 each, and chain 8 the same 95
+``clk_cfg`` flops. The longest chain fills in 791 cycles, about 31.6 us at 25 MHz. The shift
+simulation found no mismatch in 8,405 bits. Two inputs carry diode diffusion in the abstract
+(``in_data[4]`` and ``clk_cfg``), and the largest gate area is 1.485 um2, on ``scan_mode``,
+``scan_en`` and ``det_ready``. ``in_data[0]`` has 5.58 um2 of met3 side area, so the chip's met3 can
+add about 44.8 um2 of side area on it, about 28 um of wire, before it needs a diode.
 
 Open items
 ==========
 
-The block is signed off. Run signoff-f, the clean ``make signoff`` of commit 01046f8, passed every
-own check and every check of the signoff command but the record, on one endpoint count that the new
-placement moved. With that figure recorded, ``make signoff`` at commit 7377aac (release 1.1) ended
-``SIGNOFF PASS`` on the same build, with the locked limits compared and ``signoff/pending`` empty.
-The items below stay open without blocking the hand-off.
+Both levels are signed off. Run signoff-i, the clean ``make signoff`` of commit e5a5b3f, ended
+``SIGNOFF PASS`` at ``katsura_bf`` and at ``katsura_bf_h4`` with the locked limits compared and
+``signoff/pending`` empty, and every own check passed at both. Release 1.2 carries both. The items
+below stay open without blocking the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -725,13 +878,15 @@ The items below stay open without blocking the hand-off.
    * - The SRAM macros have typical-only Liberty.
      - Every timing figure on an SRAM pin inside the block, the power and the IR drop are estimates.
        No port arc passes through a macro.
-   * - The block is built with ``DOPPLER_HYPS`` = 3. Five hypotheses do not fit the 45% outline (run
-       synth-trial).
-     - Records carry hypotheses 0 to 2, ``det_record[21]`` is always 0, ID reads 0x4B420003 and
-       the REP2 range is refused. A build with more hypotheses would be a new block with new views.
-   * - One mutant survives the testbench, an inverted range tag bit of sum lane 0
+   * - Five hypotheses do not fit the 45% outline (run synth-trial).
+     - ``katsura_bf`` carries three hypotheses and ``katsura_bf_h4`` four. A build with five would be
+       a new block with new views.
+   * - One mutant survives the testbench at both levels, an inverted range tag bit of sum lane 0
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - CI takes 25 to 29 minutes on a clean clone, against the 20 aimed at.
+   * - Clock nets carry antenna diodes (34 at ``katsura_bf``, 18 at the derivative), because the
+       global router gives the leaf clock nets the signal layers.
+     - None at the pins. The clock slew limit holds with them (133.1 and 142.7 ps at tt).
+   * - CI takes about 23 minutes on a clean clone, against the 20 aimed at (run ci-j).
      - None.

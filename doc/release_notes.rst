@@ -2,6 +2,156 @@
 KATSURA-BF release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 signs off two levels from one RTL: ``katsura_bf`` at three Doppler hypotheses, as
+before, and the derivative ``katsura_bf_h4`` at four, the count that the requirements plan. The clean
+``make signoff`` of commit e5a5b3f (run signoff-i, ``runs/signoff-i.rst``) built both levels from an
+empty ``build/`` side by side, with the locked limits compared, and ended ``SIGNOFF PASS`` at both,
+with ``signoff/pending`` empty and every own check passing at both. The run recorded its figures.
+Commit 0a3ab5f adds that record, the measured trunk tables and the pictures and changes no input of
+the build. The hand-off views of both levels were written at 0a3ab5f from that build, and both view
+checks passed on them. The release is tagged ``v1.2``.
+
+What changed
+------------
+
+* **A second level.** ``katsura_bf_h4`` is the same RTL at four Doppler hypotheses, the count that
+  the requirements plan, with an outline of its own (2,753.10 x 1,835.40 um against 2,733.78 x
+  1,822.52 um). Its top and sign-off configuration are generated from ``katsura_bf``'s, and one
+  ``make signoff`` builds and signs off both levels side by side.
+* **Matched-filter restart flops.** Synthesis keeps each lane's restart flops. Merged, one flop drove
+  every lane's accumulator selects and began the worst placed path at four (run trial-h4). The RTL
+  is frozen at commit e27da66 for both levels.
+* **SRAM capture fences.** Global placement fences the port-0 capture registers of every SRAM, and
+  their read muxes, beside the macro's data pins. The ``u_rep0`` readback into the register port's
+  replica capture had been placed 1.5 mm away and limited release 1.1 at +0.025 ns.
+* **The clk_cfg root in scan shift.** The tree step sizes the delay at the ``clk_cfg`` root in scan
+  shift, where ``clk_scan`` already reaches that root late, in place of three 0.6 ns delay cells sized
+  in func. The register port's registers had seen ``clk_scan`` 1.5 ns late in shift.
+* **Clock tree.** Registers that the tree builder hangs on a branch move to the nearest leaf or get a
+  leaf buffer of their own, and a leaf whose registers spread wider than 1.5 cluster diameters is
+  split in two.
+* **Scan chain ends.** Scan stitch never ends a chain on the first stage of a crossing, which it
+  finds by structure.
+* **ECO.** The electrical step repairs setup on the extracted wires, every hold repair keeps the
+  setup margin, and the antenna step reads the constraints so that rerouted clock nets keep to met3
+  and met4.
+* **Sign-off run.** ``make signoff`` runs the signoff command at ``-j 4`` per level and samples each
+  step's memory into ``build/memory.rst``. CI stops after global placement.
+
+What the chip sees differently
+------------------------------
+
+* The ``clk_cfg`` insertion delay is 1.120 to 1.144 ns at ss in ``katsura_bf``'s models, against
+  2.484 to 2.499 ns in release 1.1, since the three delay cells at the ``clk_cfg`` root are gone. The
+  register port's clock-to-output is 2.092 to 2.427 ns at ss (3.446 to 3.988 ns in 1.1).
+* ``katsura_bf``'s ``in_*`` setup at ss is 0.179 ns (the worst pin), against -0.774 ns in 1.1, and
+  its ``det_*`` clock-to-output is 3.969 to 4.514 ns (3.987 to 4.679 ns).
+* The derivative has its own outline, pins, models and abstract (integration notes, section "The
+  derivative katsura_bf_h4").
+
+Results
+-------
+
+Every figure is from run signoff-i, against release 1.1 (run signoff-f).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 17 17 17 18
+
+   * - figure
+     - target
+     - ``katsura_bf`` 1.1
+     - ``katsura_bf`` 1.2
+     - ``katsura_bf_h4`` 1.2
+   * - ``func`` setup slack, ss / tt / ff
+     - at least 0
+     - +0.025 / +2.196 / +2.897 ns
+     - +0.056 / +2.094 / +2.811 ns
+     - +0.133 / +2.059 / +2.783 ns
+   * - ``func`` hold slack, ss / tt / ff
+     - at least 0
+     - +0.479 / +0.188 / +0.097 ns
+     - +0.419 / +0.150 / +0.053 ns
+     - +0.400 / +0.138 / +0.063 ns
+   * - ``scan_shift`` setup slack at ss, hold at ss / tt / ff
+     - at least 0
+     - +13.758, +0.142 / +0.091 / +0.032 ns
+     - +16.543, +0.386 / +0.093 / +0.030 ns
+     - +16.714, +0.368 / +0.092 / +0.032 ns
+   * - port skew, ``func`` / ``scan_shift`` at ss
+     - 0.5 (clk_core) / 1.2 ns
+     - 1.177 ns in shift
+     - 0.189 / 0.264 ns
+     - 0.207 / 0.263 ns
+   * - worst clock slew at tt
+     - at most 150 ps
+     - 145.39 ps
+     - 133.10 ps
+     - 142.72 ps
+   * - ``clk_core`` insertion at every sink, skew
+     - 2.9 to 3.5 ns, at most 0.6 ns
+     - 2.990 to 3.373 ns, 0.382 ns
+     - 2.989 to 3.440 ns, 0.451 ns
+     - 3.037 to 3.402 ns, 0.365 ns
+   * - region means against the 3.2 ns plan
+     - within 0.2 ns
+     - 3.145 to 3.187 ns
+     - 3.118 to 3.221 ns
+     - 3.184 to 3.211 ns
+   * - replica readback at ss (estimate)
+     - none
+     - +0.025 ns
+     - +3.72 ns
+     - +3.91 ns
+   * - DRC, LVS, antennas, slew and capacitance
+     - clean
+     - 0 markers, clean, 0 nets, 0 pins
+     - 0 markers, clean, 0 nets, 0 pins
+     - 0 markers, clean, 0 nets, 0 pins
+   * - static IR drop per rail, power at tt
+     - at most 3%
+     - 0.45%, 105.96 mW
+     - 0.44%, 105.29 mW
+     - 0.45%, 108.40 mW
+   * - idle power, G_MF stop / restart
+     - at most 15%, 3 / 3 cycles
+     - 8.4%, 2 / 3 cycles
+     - 9.0%, 2 / 3 cycles
+     - 8.3%, 2 / 3 cycles
+   * - die area against its goal
+     - 4,983,000 / 5,054,000 um2
+     - 4,982,369 um2
+     - 4,982,369 um2
+     - 5,053,040 um2
+   * - logic cells, cell area
+     - at most 111,000
+     - 57,966, 510,247 um2
+     - 57,965, 510,015 um2
+     - 61,565, 539,087 um2
+
+The readback figure is our query of the run's ss SPEF. It, the power and IR figures, and the paths
+through SRAM pins rest on the macros' typical-only views and are estimates. The worst setup path at
+ss is the register port's weight readback at ``katsura_bf`` (+0.056 ns) and its read of
+``mag_shift`` at the derivative (+0.133 ns).
+
+Known limits of 1.2
+-------------------
+
+* The record was written by the release run itself (``SIGNOFF_RECORD=1``), so in that run the
+  record check was not applicable. The signoff command was then run again on the same build at
+  0a3ab5f with the record compared (see ``runs/signoff-i.rst``). No second clean run from an empty
+  ``build/`` has been made.
+* Clock nets still carry antenna diodes, 34 at ``katsura_bf`` and 18 at the derivative, because the
+  global router gives the leaf clock nets the signal layers (``runs/signoff-i.rst``).
+* ``DOPPLER_HYPS`` = 5 does not fit the 45% outline, one mutant of sum lane 0's range tag survives,
+  and the SRAM macros have typical-only Liberty.
+* The machine's memory peaked at 44.77 of 47.20 GB during the run, while both idle-power checks and
+  a routing check ran together.
+* CI took 1,393 s (run ci-j), against the 20 minutes aimed at.
+
 Release 1.1
 ===========
 

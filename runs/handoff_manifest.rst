@@ -1,30 +1,30 @@
-.. Written by scripts/handoff_manifest.py from build/handoff/manifest.rst after checking every file; regenerate it, never edit it.
+.. Written by scripts/handoff_manifest.py from build/katsura_bf/handoff/manifest.rst after checking every file; regenerate it, never edit it.
 
 =========================
 KATSURA-BF hand-off views
 =========================
 
-Written by ``make handoff`` from the routed database of run signoff-f
-(``build/final/katsura_bf.odb``, sha256 ef192edcc325293523094a2271d227217bdbd54e1da9eeb614d1cae835ed3069).
+Written by ``make handoff`` from the routed database of run signoff-i
+(``build/katsura_bf/final/katsura_bf.odb``, sha256 8768cf80de36da7e2cefda6543e3b5fc3510514223de621b84d3667c287ed865).
 
 ============================  =========  ================================================================  ======  =========  ========================================
 File                          Bytes      SHA-256                                                           Corner  Run        Commit
 ============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf.gds                122408188  929f10566c61a6a05880000325102288d62ccdf255e838f276a3e36881dbf80e  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.lef                130895     e738f1d031113875a517dde50718f8e8a211bf3c9147bc6e757b2c41cef7780c  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.v                  26018911   a50bdcfa919f7513cae643fd85fe783a73a2ac0c693c7092427e437d8c2082ea  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.func.sdc           60491      017297366436ac62520bf556d27cc1f6fc347c8cca3851cb71ec2bb9b081b9d7  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.scan_shift.sdc     62841      0b7eebe06190894157dd4df5d5295d1ed708c16f7de784e447c326a5df9a4698  all     signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.ss.spef            73868413   80d8e5b2a4668cd4cacef4c03686908808c7e7a53ee17ba0d2f9fc3ff59237e1  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.tt.spef            73242145   ce7658f17194f92c776204921f32957788248efc723d34f28626648b53e40685  tt      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.ff.spef            72688013   8e1ed12a239a54404c508b4fc7815ad0aa5187a2b4ebf74e27c38e022433cc7a  ff      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.func.ss.lib        141248     ee3631761bd73753a77e91c4159c1499bcc8a9f60f495c2071f6896708556459  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.func.tt.lib        141248     0ff8c2018f991033df002d303f9540ec3e88276f64aa4b0c1a0a330c6cc4f166  tt      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.func.ff.lib        141249     421b22754ec325cd01b65f37c021f1cf3261846917cec2f0a652fb18c289b487  ff      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.scan_shift.ss.lib  140953     a30b2366d34aab0570d080c90e265d55f11acf447e1f356ceea6e1a5a2a97e0f  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.scan_shift.tt.lib  140952     d9aab6988bc650e546cf8138695b0dd5626a3dce155daa3695b6d97f18d5c8e7  tt      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-katsura_bf.scan_shift.ff.lib  140953     503f8220979995a7a6eba83adea43badb42f5e7a52de036e1827f2d271db2c4b  ff      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
-trunk_plan.rst                5442       a5c537dab8efc97505ac51d0676626f070b1b82e5dfe0006f6ea349e102ca184  ss      signoff-f  7377aac3f30c63d3227f9240154dce352c962676
+katsura_bf.gds                122244166  a0a37d71dbc30f75403a056d117a624cb4b2619f8a90b9e735561db59cd29893  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.lef                130410     cdca63239ec84aaeee6ed10c39ed4be51559d3477f8b351f97d3cb0055dcfa42  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.v                  25976838   5bb19631c26cf2fc5f73384e6add959562bfd2d34b2fde9e6c9c873468c9e1b2  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.func.sdc           59223      1a0988773ab56d35107855855c243573f1363b3bd7019ad61e30f1ae8f5caa9a  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.scan_shift.sdc     64581      d4e24ebbbd02fe7629e88819f0168696b87c176ed79b70a857328a128de3e24c  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.ss.spef            73622433   984399b0231279127d8efa435e8dd64cd5df044ce64ed5d82db74be1dbe94f07  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.tt.spef            73008693   a648c5f73c190c566e496c30f30c6deee7e403daf7c54dd6d3218cf18ed2656f  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.ff.spef            72441506   5b1943320dfd31e00339a66982ed9d4d2abd0da12d0324ba8ed1e217aa32d398  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.func.ss.lib        141244     a591410f7d4ab417037ba6846df9060643763683f27b6e54285608d6b135a93c  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.func.tt.lib        141238     cbefdaaa048dba3cc5c18e0344942249d47c912b0bfb1ff4a6b5507b15041bb9  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.func.ff.lib        141245     d1a20be9e1ae01cc24842be5359311064b66a9a274f59fc7ca7ccbc365c74f86  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.scan_shift.ss.lib  140954     c6fd756587b94029fb3577a2be02d0eeb35889e37d85cf60d73e49d8f41d9e0a  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.scan_shift.tt.lib  140952     b3cf341fa274bea00721c54002926938ca42400c2ddfada1d23fba992dff1cc1  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.scan_shift.ff.lib  140953     b8bcea49841edd11832fe4092823b4e0dfe4cf8e1bb79519e35335c74fbeea08  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+trunk_plan.rst                6831       0cb56ae98c559a6e9fb95d7343cd8db8ca0e9661c367a9e1e1e29a00fad8ea95  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
 ============================  =========  ================================================================  ======  =========  ========================================
 
 Notes

@@ -4,28 +4,28 @@
 KATSURA-BF-H4 hand-off views
 ============================
 
-Written by ``make handoff`` from the routed database of run signoff-g
-(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 5fa38af9072dc3b8ea7784a2aa70b80c0f83f03e527d48052fa8db781c9d6c99).
+Written by ``make handoff`` from the routed database of run signoff-i
+(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 3bc39948ae249beec7944a9ffde397cfc6d0510ef43b4e4d876a70e6013aa037).
 
-===============================  =========  ================================================================  ======  =========  ==============================================
+===============================  =========  ================================================================  ======  =========  ========================================
 File                             Bytes      SHA-256                                                           Corner  Run        Commit
-===============================  =========  ================================================================  ======  =========  ==============================================
-katsura_bf_h4.gds                126825478  5d749660e887d726c5df63002a531d10085a818964e16004cad8ffd0ced52def  all     signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.lef                131355     660f13d17e1a0b33876f23f7743d29df74bd9d920cd94aa589a772b47581d054  all     signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.v                  26886018   959e0e6e4a5b8f8ffb1c487d3bd31d27e23fb3cf910a05274925a4d26a9a5213  all     signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.func.sdc           59234      8a206727b4beb26d3946d424fc1a9e6e0c9504486b16a46fe4f532b9683b29ff  all     signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.scan_shift.sdc     62148      43c15d0fdc4d631f5d44b359988880c4bf9d91317b292b84faaec896bee6537d  all     signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.ss.spef            78576272   9cc3a123ea564a63f6d71427b80661efe2e9f5c82a82fd82761410efbf8f49f9  ss      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.tt.spef            77883396   b3733820fc2a5300b1c23c493f6d516c075a7bdee7706a2bdcca3fcc21269045  tt      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.ff.spef            77254260   5cb794a5f4196b3bbcc7bd098dd9250debfc228f87666d766c2c2c3883c34e88  ff      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.func.ss.lib        141250     8df9dfe987e4ec56bfdf9e11050122a611998265c82704276208d366614b2f42  ss      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.func.tt.lib        141252     a60df0b8cd543b234282a09a9bb83f2c5daf2207b681546f884d2a51bbf7de32  tt      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.func.ff.lib        141252     c8b7b9d7aa9cc9d997cfe82e6dac997dacae96de7df0236ed2b280e0bc0717d4  ff      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.scan_shift.ss.lib  140963     b7edf55dc64012fa5e8f2054ac84927ab4082290878746c5c5f79dd1ebe49bb0  ss      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.scan_shift.tt.lib  140958     f69b1ee32ce59e251dbb840d1fa1641c513df1dde778245b4f41cd5df89cfadb  tt      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-katsura_bf_h4.scan_shift.ff.lib  140959     a77b6f7ff6bce50cf7261027e379a6d0d221810124fb097b7baecd6f8102e1fb  ff      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-trunk_plan.rst                   1082       d4b9fe36f99ebcd0b83ed109fbf4a6a00f60c196f86e0c48b8fb27604c07540a  ss      signoff-g  e27da6631cc86b2bcaf7e315e8d176337c2ae2cc-dirty
-===============================  =========  ================================================================  ======  =========  ==============================================
+===============================  =========  ================================================================  ======  =========  ========================================
+katsura_bf_h4.gds                126330276  b7a6cba8f1aafcb43b0973c96e35ac6871d13fd481d0a0ef710117c0e0ddfa9d  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.lef                130128     d7444a4b5ed84540bbb4a23348f2230e70496736e8213b891df5b1f14e17644e  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.v                  26822785   8d2da04e090d9c9e1e5af49d1056bde9285b97a21e349eb8891595ce296c59f0  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.func.sdc           54810      68d5a3e0da5616a34e6b9a55f33f788c8c5e5c2ff64ad692bbf7a8577648dbf7  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.scan_shift.sdc     59364      e71035fce42e1cd359e782495c596830d9b06f7e102bab5f53e5970c2b06e6b1  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.ss.spef            77548560   88e026c54bde806c25ba45ad3524b6e170dd06c7cbf0c6194d895b3f54e7f6a9  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.tt.spef            76914389   0dc5140fae6ade3db0772bdb684f07d173c6520f327e3881e5f23b33021dba3f  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.ff.spef            76337189   4780efac29a36b767a727af40a01b13aacfe251030743ea5458f1861d57d2dca  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.func.ss.lib        141251     eebd5493fa5e0960a39b24dc0c9dc8b41671d51c36c8f8310abd4f5c4f4acca1  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.func.tt.lib        141251     0e9bd4c31375e79fb5bca0bed1ab00ec77125e53b1257612a230c164bef91270  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.func.ff.lib        141250     08a736874201f6f29e9382d655ae8fd755238c2f3abd7835527b5cb1c648b3f7  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.scan_shift.ss.lib  140961     7403fe41c9d9fca3bb4851158c4a01a1ffdaaf0beab77d929938c7d60b80a0cf  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.scan_shift.tt.lib  140959     09d1925943d4f5f23996440a749dd2be06a8554299b872c30966fccce1fc51d5  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.scan_shift.ff.lib  140961     1cf6f242bd2eb17ec72df6be8f009b0d89cfe33876963d7eaffdd935b4d4ccbe  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+trunk_plan.rst                   1082       12bbf2880dd43e1697ae5623078ba8cad1d55627e446546df0723247bc191dea  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+===============================  =========  ================================================================  ======  =========  ========================================
 
 Notes
 =====

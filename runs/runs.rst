@@ -329,6 +329,26 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - ci-time.rst
+   * - signoff-i (``make signoff`` of both levels, clean checkout, figures recorded), ``katsura_bf``
+     - e5a5b3f
+     - GDS, whole sign-off and own checks, ``SIGNOFF PASS``
+     - +0.056
+     - 0
+     - +0.030 at ff (scan_shift), +0.053 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
+     - 510,015
+     - signoff-i.rst
+   * - signoff-i, ``katsura_bf_h4``
+     - e5a5b3f
+     - GDS, whole sign-off and own checks, ``SIGNOFF PASS``
+     - +0.133
+     - 0
+     - +0.032 at ff (scan_shift), +0.063 (func)
+     - 0
+     - 0 (DRC deck), LVS clean, antennas pass, 0 slew and capacitance misses
+     - 539,087
+     - signoff-i.rst
    * - ci-j (CI at both levels, clean clone, empty ``HOME``, beside run signoff-i), 1,393 s
      - e5a5b3f
      - global placement at both levels, early sign-off, floorplan check

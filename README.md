@@ -8,105 +8,82 @@ It is a flat sky130hd block with eight SRAM macros, running at 80 MHz (1,280 cyc
 period) with a 20 MHz register port. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![Routed KATSURA-BF, run signoff-f](doc/images/katsura_bf_routed.png)
+![Routed KATSURA-BF, run signoff-i](doc/images/katsura_bf_routed.png)
 
-The picture shows the routed block of release 1.1 (run signoff-f), SRAMs pink and the clock pin mid
-north, drawn by OpenROAD's `save_image` in `flow/finish.tcl`. The block is built at two sign-off
-levels from one RTL: `katsura_bf` at three Doppler hypotheses, which is the released block, and the
-derivative `katsura_bf_h4` at four, the count that the requirements plan, with an outline of its own
+The picture shows the routed `katsura_bf` of release 1.2 (run signoff-i), SRAMs pink and the clock
+pin mid north, drawn by OpenROAD's `save_image` in `flow/finish.tcl`. The block is built at two
+sign-off levels from one RTL: `katsura_bf` at three Doppler hypotheses and the derivative
+`katsura_bf_h4` at four, the count that the requirements plan, with an outline of its own
 (specification, section "The derivative katsura_bf_h4").
 
-**Release 1.1 of `katsura_bf`, signed off: `SIGNOFF PASS` from `make signoff` at commit 7377aac (run
-signoff-f), tagged `v1.1`.** Its figures are in the first result column below. The clean `make
-signoff` of commit 01046f8 built it and passed every check but the record, on one endpoint count
-that the new placement moved, which was then recorded on the same build. `make signoff` at 7377aac
-ended `SIGNOFF PASS` with `signoff/pending` empty (`runs/signoff-f.rst`). Release 1.0 (commit 8de45ea,
-tag `v1.0`) and release 1.1 stay buildable from their tags (see "Building releases 1.0 and 1.1" below). The
-release notes are `doc/release_notes.rst`, and the integration notes for the chip are
-`doc/integration.rst`.
+**Release 1.2, both levels signed off: `SIGNOFF PASS` at `katsura_bf` and at `katsura_bf_h4` from one
+clean `make signoff` of commit e5a5b3f (run signoff-i), tagged `v1.2`.** The run built both levels
+from an empty `build/` side by side with the locked limits compared and `signoff/pending` empty, and
+every own check passed at both (`runs/signoff-i.rst`). It recorded its figures, which commit 0a3ab5f
+adds with the measured trunk tables, and the hand-off views of both levels were written at 0a3ab5f
+from that build. The RTL of both levels is frozen at commit e27da66. Releases 1.0 (commit 8de45ea,
+tag `v1.0`) and 1.1 (commit 7377aac, tag `v1.1`) built `katsura_bf` alone and stay buildable from
+their tags (see "Building earlier releases" below). The release notes are `doc/release_notes.rst`,
+and the integration notes for the chip, both levels, are `doc/integration.rst`.
 
-**Both levels, present flow: not signed off.** One clean `make signoff` of commit b882060 (run
-signoff-h, `runs/signoff-h.rst`) built both levels side by side to GDS and ran the signoff command
-and every own check at each. It ended `SIGNOFF FAIL` at both, on one check each at the derivative
-(clock slew at tt, 24 pins of one wide leaf) and two at `katsura_bf` (one setup path at -0.020 ns and
-one scan chain ending on the first stage of a crossing). Every own check passed at both levels, and
-so did DRC, LVS, antennas, routing, electrical limits, IR drop, the gate-level bench, equivalence,
-coverage, mutants and both die-area goals. The three misses are fixed in the flow since (see Open
-items), and those fixes have not yet had a full run. The RTL and design descriptions of both levels
-are frozen at commit e27da66. Since release 1.1 synthesis keeps each matched-filter lane's restart
-flops (run trial-h4), so `katsura_bf` is rebuilt in full and its release 1.1 figures are no longer
-what `make signoff` builds.
+![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
 
-![Routed katsura_bf_h4, run signoff-h](doc/images/katsura_bf_h4_routed.png)
-
-The routed derivative of run signoff-h.
+The routed derivative of run signoff-i.
 
 ## Targets and results
 
-Release 1.1 is run signoff-f (commit 01046f8, signed at 7377aac). Both levels of the present flow are
-run signoff-h (commit b882060). Misses are in bold.
+Both levels of release 1.2 are run signoff-i (commit e5a5b3f). Release 1.1 is run signoff-f (commit
+01046f8, signed at 7377aac).
 
-| target | limit | `katsura_bf` 1.1, signoff-f | `katsura_bf`, signoff-h | `katsura_bf_h4`, signoff-h |
+| target | limit | `katsura_bf` 1.1, signoff-f | `katsura_bf` 1.2, signoff-i | `katsura_bf_h4` 1.2, signoff-i |
 |---|---|---|---|---|
-| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.025 / +2.196 / +2.897 ns | **-0.020** / +2.152 / +2.846 ns | +0.212 / +2.095 / +2.808 ns |
-| hold, `func`, ss / tt / ff | 0 ns | +0.479 / +0.188 / +0.097 ns | +0.404 / +0.159 / +0.082 ns | +0.406 / +0.157 / +0.077 ns |
-| setup / hold, `scan_shift`, ss (hold at ff) | 0 ns | +13.758 / +0.142 ns (+0.032 ns) | +16.573 / +0.404 ns (+0.050 ns) | +16.723 / +0.406 ns (+0.069 ns) |
+| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.025 / +2.196 / +2.897 ns | +0.056 / +2.094 / +2.811 ns | +0.133 / +2.059 / +2.783 ns |
+| hold, `func`, ss / tt / ff | 0 ns | +0.479 / +0.188 / +0.097 ns | +0.419 / +0.150 / +0.053 ns | +0.400 / +0.138 / +0.063 ns |
+| setup / hold, `scan_shift`, ss (hold at tt, ff) | 0 ns | +13.758 / +0.142 ns (+0.091, +0.032 ns) | +16.543 / +0.386 ns (+0.093, +0.030 ns) | +16.714 / +0.368 ns (+0.092, +0.032 ns) |
 | busy cycles per range sample | at most 1,024 | 1,024 | 1,024 | 1,024 |
 | cycles per record | at most 20 | 19.9 | 19.9 | 19.9 |
-| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 8.4% | 9.1% | 8.4% |
+| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 8.4% | 9.0% | 8.3% |
 | G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | 2 / 3 | 2 / 3 |
 | scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 | 9 chains, 6,032 flops, 0 | 9 chains, 6,418 flops, 0 |
 | control outputs unknown after reset (four-state, Icarus) | none | 0 of 804 edges | 0 of 804 edges | 0 of 804 edges |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.990 to 3.373 ns, 0 of 5,949 outside | 2.940 to 3.398 ns, 0 of 5,953 outside | 2.984 to 3.420 ns, 0 of 6,339 outside |
-| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.382 ns / 3.145 to 3.187 ns | 0.457 ns / 3.046 to 3.136 ns | 0.436 ns / 3.127 to 3.215 ns |
-| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.376 ns | 0.38 ns | 0.38 ns |
-| clock slew at tt | at most 150 ps | 145.39 ps | 144.06 ps | **163.36 ps** (24 pins of one leaf) |
-| port register skew, `scan_shift` at ss | at most 1.2 ns | 1.177 ns | 0.208 ns | 0.194 ns |
-| clock-domain crossings | pass | pass | **fail** (a chain ends on a crossing's first stage) | pass |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.990 to 3.373 ns, 0 of 5,949 outside | 2.989 to 3.440 ns, 0 of 5,953 outside | 3.037 to 3.402 ns, 0 of 6,339 outside |
+| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.382 ns / 3.145 to 3.187 ns | 0.451 ns / 3.118 to 3.221 ns | 0.365 ns / 3.184 to 3.211 ns |
+| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.376 ns | 0.377 ns | 0.381 ns |
+| clock slew at tt | at most 150 ps | 145.39 ps | 133.10 ps | 142.72 ps |
+| port register skew, `func` at ss (clk_core / clk_cfg) | at most 0.5 / 1.5 ns | not given | 0.189 / 0.012 ns | 0.207 / 0.014 ns |
+| port register skew, `scan_shift` at ss | at most 1.2 ns | 1.177 ns | 0.264 ns | 0.263 ns |
+| clock-domain crossings | pass | pass | pass | pass |
 | utilization after global placement (floorplan check) | 45% within 1 point | 44.87% | 44.88% | 44.87% |
 | outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um (4,982,369 um2) | the same | 2,753.10 x 1,835.40 um (5,053,040 um2) |
 | die area goal | at most 4,983,000 um2 (`katsura_bf`), 5,054,000 um2 (`katsura_bf_h4`) | pass | pass | pass |
 | met5 supply straps on the chip grid | `VDD` every 90 um from the south edge, `VSS` halfway | 40 straps, none off the grid | the same | the same |
 | logic cells | at most 1.5 x 74,000 | 57,966 | 57,965 | 61,565 |
 | static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.45%, edge channels 0.37% | 0.44%, edge channels 0.36% | 0.45%, edge channels 0.36% |
-| power at tt, bench workload (estimate) | none | 105.96 mW | 105.22 mW | 108.28 mW |
+| power at tt, bench workload (estimate) | none | 105.96 mW | 105.29 mW | 108.40 mW |
 | DRC, LVS, antennas | clean | 0, clean, pass | 0, clean, pass | 0, clean, pass |
 | slew, capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over |
 | routing check | pass | pass | pass | pass |
 | RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | 99.45%, 99.48% | 99.45%, 99.48% |
 | mutants caught | 26 of 30, 14 of 20 control | 29, 20 | 29, 20 | 29, 20 |
 | equivalence, RTL match, gate-level bench | pass | pass | pass | pass |
+| timing models and abstract against the routed block (own checks) | pass | pass | pass | pass |
 
 Figures on paths through the SRAM pins, and the power and IR figures, rest on the macros' typical-only
-views and are estimates. The replica readback that limited run signoff-g (-0.022 and -0.048 ns) now
-keeps +3.73 and +3.92 ns at ss, with its capture registers fenced beside the macro's data pins (our
-query of the signoff-h SPEF). Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI took 1,622 s on a clean clone of
-0622b2e with an empty `HOME`, 14 steps passing (run ci-i, `runs/ci-time.rst`).
+views and are estimates. The replica readback into the register port's capture, which limited
+release 1.1 at +0.025 ns and run signoff-g at -0.022 and -0.048 ns, keeps +3.72 ns at `katsura_bf`
+and +3.91 ns at the derivative at ss, with its capture registers fenced beside the macro's data pins
+(our query of the signoff-i SPEF). Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI
+took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/ci-time.rst`).
 
 ## Open items
 
-The rows of `signoff/pending`, from run signoff-h, each with a fix in the flow that has not had a full
-run yet:
+`signoff/pending` is empty. Still open:
 
-- `katsura_bf`, crossings: the clk_cfg scan chain ended on the register port's core-in-reset flag,
-  the first stage of a crossing into `u_core_up_sync`, so `scan_out[8]` was its second load. Scan
-  stitch now finds such flops by structure and never ends a chain on one.
-- `katsura_bf`, setup at ss: -0.020 ns on the register port's weight readback (`apod_index` to
-  `reply_rdata[12]`), slowed by a delay cell that hold repair at global route made of a buffer. The
-  ECO now repairs setup on the extracted wires, and every hold repair keeps the setup margin.
-- `katsura_bf_h4`, clock slew at tt: 163.36 ps on 24 pins of one leaf whose registers spread over
-  about 320 um. The tree step now halves any leaf wider than 1.5 cluster diameters.
-
-Also open:
-
-- Release 1.2 needs one clean `make signoff` that ends `SIGNOFF PASS` at both levels, with these
-  fixes in. Run signoff-h recorded both levels' figures, so the record check of that run compares
-  them. The hand-off views of the present flow are not written yet.
-- Clock nets still carry antenna diodes, 38 at `katsura_bf` and 22 at the derivative in run
-  signoff-h (42 and 34 in signoff-g). The global router does not hold clock nets to met3 and met4:
-  a first global route of the closure-a tree put 56 mm of guides longer than 20 um on met1 and met2
-  across 326 clock nets (`runs/closure-a.rst`). The antenna ECO now reads the constraints, so that
-  at least its reroutes know the clock nets.
+- Clock nets carry antenna diodes, 34 at `katsura_bf` and 18 at the derivative (our query of the
+  signoff-i databases). The global router keeps the clock layer range (met3 and met4) only on the
+  clock nets above the leaves, and routes the leaf nets with the signal layers: at `katsura_bf` 310
+  of 352 leaf nets had met1 or met2 guides longer than 20 um, 53.8 mm in all (`runs/signoff-i.rst`).
+  The clock slew limit holds with the diodes.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -114,12 +91,13 @@ Also open:
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI takes about 27 minutes against the 20 aimed at: 1,622 s in run ci-i, with two flow jobs of
-  other work at the lowest priority beside it, against 1,611 and 1,597 s in runs ci-g and ci-h. CI
-  now stops after global placement, and the early sign-off and the floorplan check judge that
-  database as they judge the repaired one (run closure-a), but the repair it skips took only 26 s.
-  Most of the time is the resizer inside the two timing-driven passes of global placement itself,
-  which runs on one thread.
+- CI takes about 23 minutes against the 20 aimed at: 1,393 s in run ci-j. Most of it is the
+  resizer inside the two timing-driven passes of global placement, which runs on one thread.
+- The release run's record was written by that run, so its record check was not applicable there;
+  the signoff command was run again with the record compared on the same build at 0a3ab5f
+  (`runs/signoff-i.rst`).
+- Memory in `make signoff` peaked at 44.77 of 47.20 GB (`runs/signoff-i-memory.rst`), when both
+  idle-power checks overlapped a routing check.
 
 ## Using it
 
@@ -137,8 +115,8 @@ sources, and at each level, side by side, `make bench` with the range tag probes
 `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement (`make global-place`), `signoff run --early` on the globally placed database, and
 `flow/check_floorplan.py` on its DEF, which also holds the placed design's met5 shapes to the chip
-grid. It took 1,622 s with 14 steps passing on a clean clone of 0622b2e with an empty `HOME` (run
-ci-i), 422 s over the 20 minutes aimed at. Other targets, each at
+grid. It took 1,393 s with 14 steps passing on a clean clone of e5a5b3f with an empty `HOME` (run
+ci-j), 193 s over the 20 minutes aimed at. Other targets, each at
 `LEVEL=katsura_bf` unless given another:
 
 | target | does |
@@ -164,7 +142,7 @@ A stage reruns when the contents of its inputs change, not their dates.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 
-### Building releases 1.0 and 1.1
+### Building earlier releases
 
 Each release builds from its tag (`v1.0` at commit 8de45ea, `v1.1` at commit 7377aac), in a checkout
 of its own:
@@ -178,6 +156,9 @@ and the same with `v1.0`. Either builds `katsura_bf` alone, under `build/` in th
 release. The locked limits gained the derivative's file after release 1.1, so the lock check of
 either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that file in from the
 present checkout restores the lock check and changes nothing that is built.
+
+Release 1.2 (tag `v1.2`) builds the same way from its own tag, and its `make signoff` builds both
+levels.
 
 ## Required tools
 
