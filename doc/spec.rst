@@ -677,7 +677,7 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 .. include:: trunk_plan.rst
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
-signoff-h, are in the table below.
+signoff-i, are in the table below.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
@@ -1335,7 +1335,8 @@ inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``run
 In release 1.1 the worst setup path was an SRAM read of ``u_rep0`` into the register port's replica
 capture (+0.025 ns at ss, an estimate on the macro's typical view). With the capture fences of the
 present flow that path keeps +3.73 ns at three, and the register port's weight readback is the
-worst (-0.020 ns in run signoff-h, before the ECO's setup repair was added; see the README).
+worst. With the ECO's setup repair on the extracted wires it keeps +0.056 ns at ``katsura_bf`` in
+run signoff-i (release 1.2), whose figures for both levels are in the README and ``runs/signoff-i.rst``.
 
 RTL freeze
 ----------
