@@ -1250,93 +1250,116 @@ Hard spots at four
 Implementation results
 ======================
 
-The block has been taken to GDS at ``DOPPLER_HYPS`` = 3 by ``make signoff`` from a clean checkout, which
-also ran the whole signoff command and the project's own checks. Release 1.0 is commit 8de45ea, whose
-clean ``make signoff`` (run signoff-e) ended ``SIGNOFF PASS``. Release 1.1 moved the macro rows so
-that every met5 shape lies on the chip grid (see Macros above). Its clean ``make signoff`` of commit
-01046f8 (run signoff-f, ``runs/signoff-f.rst``) passed every own check and every check of the signoff
-command but the record, on the endpoint count that the new scan chain order moved, which was then
-recorded on that build. ``make signoff`` at commit 7377aac (release 1.1), which adds that record,
-then ended ``SIGNOFF PASS`` on the same build. The figures below are from run signoff-f.
+Both levels are taken to GDS by one ``make signoff`` from a clean checkout, which builds them side by
+side and runs the whole signoff command and the project's own checks at each. Release 1.0 (commit
+8de45ea, run signoff-e) and release 1.1 (commit 7377aac, run signoff-f) carried ``katsura_bf`` alone.
+Release 1.2 is commit 63425ee. Its build is run signoff-i, a clean ``make signoff`` of commit e5a5b3f
+(``runs/signoff-i.rst``), which ended ``SIGNOFF PASS`` at both levels with every own check passing.
+The later commits up to the release change no input of the build, and ``signoff run`` at commit 0a3ab5f
+on the same build, with the record compared, passed again at both. The figures below are from run
+signoff-i.
 
 The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
-repair, builds the trunk as planned, buffers the distant SRAM
-pins at global route, routes with no router violation and then runs the ECO steps: trunk delay to the
-plan, hold in scan shift, antenna diodes, electrical repair and a last antenna pass. Every flop is a
-mux-D scan flop, stitched into eight clk_core chains of 741 or 742 flops and one clk_cfg chain of 95.
+repair, builds the trunk as planned, buffers the distant SRAM pins at global route, routes with no
+router violation and then runs the ECO steps: trunk delay to the plan, hold in scan shift, antenna
+diodes, electrical repair, setup repair on the extracted wires and a last antenna pass. Every flop is a
+mux-D scan flop, stitched into eight clk_core chains and one clk_cfg chain.
 
 Timing is taken by the signoff command at ss, tt and ff with parasitics extracted from the routed
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
 SRAM pins rest on the typical-only macro model, so they are estimates, and so are power and IR drop.
 
-.. list-table:: Results of the implementation
+.. list-table:: Results of the implementation (run signoff-i)
    :header-rows: 1
-   :widths: 34 22 26 18
+   :widths: 30 20 25 25
 
    * - figure
      - target
-     - result
-     - source
+     - ``katsura_bf``
+     - ``katsura_bf_h4``
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.025 / +2.196 / +2.897 ns
-     - signoff-f
+     - +0.056 / +2.094 / +2.811 ns
+     - +0.133 / +2.059 / +2.783 ns
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.479 / +0.188 / +0.097 ns
-     - signoff-f
-   * - ``scan_shift`` worst setup slack at ss, hold at ss / tt / ff
+     - +0.419 / +0.150 / +0.053 ns
+     - +0.400 / +0.138 / +0.063 ns
+   * - ``scan_shift`` worst setup slack, ss / tt / ff
      - at least 0
-     - +13.758, +0.142 / +0.091 / +0.032 ns
-     - signoff-f
-   * - clk_core sinks, region means
-     - 2.9 to 3.5 ns, plan within 0.2 ns
-     - 2.990 to 3.373 ns, means 3.145 to 3.187 ns
-     - clock_latency in signoff-f
+     - +16.543 / +17.807 / +18.366 ns
+     - +16.714 / +17.914 / +18.418 ns
+   * - ``scan_shift`` worst hold slack, ss / tt / ff
+     - at least 0
+     - +0.386 / +0.093 / +0.030 ns
+     - +0.368 / +0.092 / +0.032 ns
+   * - port register skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
+     - at most 0.5 / 1.5, 1.2 ns
+     - 0.189 / 0.012, 0.264 ns
+     - 0.207 / 0.014, 0.263 ns
+   * - clk_core sinks, range
+     - 2.9 to 3.5 ns
+     - all 5,953, 2.989 to 3.440 ns
+     - all 6,339, 3.037 to 3.402 ns
    * - skew over all clk_core sinks
      - at most 0.6 ns
-     - 0.382 ns
-     - clock_latency in signoff-f
-   * - static IR drop, per rail
+     - 0.451 ns
+     - 0.365 ns
+   * - region means AON / G_IN / G_DS / G_MF
+     - plan 3.20 ns within 0.2 ns
+     - 3.118 / 3.221 / 3.201 / 3.137 ns
+     - 3.205 / 3.211 / 3.196 / 3.184 ns
+   * - worst clock-pin slew at tt
+     - at most 150 ps
+     - 133.10 ps
+     - 142.72 ps
+   * - static IR drop, worst rail
      - at most 3%
-     - 0.45% (8.07 mV), edge channels at most 0.37%
-     - signoff-f
+     - 0.44% (7.91 mV)
+     - 0.45% (8.04 mV)
    * - power on the bench workload, tt
      - none
-     - 105.96 mW
-     - signoff-f
-   * - DRC markers, LVS
-     - none, clean
-     - 0, clean
-     - signoff-f
-   * - antenna nets
+     - 105.29 mW
+     - 108.40 mW
+   * - idle standard-cell power over full load
+     - at most 15%
+     - 9.0%
+     - 8.3%
+   * - G_MF stop / restart after ``det_ready``
+     - at most 3 / 3 cycles
+     - 2 / 3
+     - 2 / 3
+   * - die area
+     - at most 4,983,000 / 5,054,000 um2
+     - 4,982,369 um2
+     - 5,053,040 um2
+   * - logic cells
      - none
-     - 0
-     - signoff-f
-   * - pins over the slew or capacitance limit, every corner
-     - none
-     - 0
-     - signoff-f
-   * - ``busy_cycles``
-     - at most 1,024
-     - 1,024
-     - signoff bench, RTL
-   * - ``cycles_per_record``
-     - at most 20
-     - 19.9
-     - signoff bench, RTL
+     - 57,965
+     - 61,565
+   * - DRC markers, LVS, antenna nets
+     - none, clean, none
+     - 0, clean, 0
+     - 0, clean, 0
+   * - ``busy_cycles``, ``cycles_per_record``
+     - at most 1,024, at most 20
+     - 1,024, 19.9
+     - 1,024, 19.9
 
 The tree is balanced on placement estimates of the clock wires, which come out slower than the
 extracted routing, so the ECO's trunk step adds delay at each region's tap on the routed wires and
-then at any leaf whose registers still see less than 2.95 ns. In run signoff-f that left every region
-within 0.06 ns of the plan and every sink inside the window. The slew misses of run signoff-b came
+then at any leaf whose registers still see less than 2.95 ns. The slew misses of run signoff-b came
 from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
 In release 1.1 the worst setup path was an SRAM read of ``u_rep0`` into the register port's replica
 capture (+0.025 ns at ss, an estimate on the macro's typical view). With the capture fences of the
-present flow that path keeps +3.73 ns at three, and the register port's weight readback is the
-worst. With the ECO's setup repair on the extracted wires it keeps +0.056 ns at ``katsura_bf`` in
-run signoff-i (release 1.2), whose figures for both levels are in the README and ``runs/signoff-i.rst``.
+present flow that path keeps +3.72 ns at ``katsura_bf`` and +3.91 ns at ``katsura_bf_h4`` (run
+signoff-i, our query, an estimate), and the register port's readbacks are the worst setup paths.
+
+The clock nets of run signoff-i still carry antenna diodes, 34 at ``katsura_bf`` and 18 at the
+derivative. The global router keeps the clock layers (met3 and met4) only on the nets that drive
+clock buffers, so the leaf nets into the registers take long met1 and met2 runs
+(``runs/signoff-i.rst``).
 
 RTL freeze
 ----------
