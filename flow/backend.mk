@@ -82,7 +82,7 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	@rm -f $(@D)/runtime.txt
 	CTS_INPUT=$(SCAN_STITCH_DIR)/$(DESIGN).odb MODE=func $(call timed,cts) $(OPENROAD) -log $(CTS_DIR)/cts.log $(FLOW_DIR)/cts.tcl
 
-$(GRT_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/net_report.tcl \
+$(GRT_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/net_report.tcl $(FLOW_DIR)/clock_guides.tcl \
   $(CONSTRAINTS_DIR)/func.sdc $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
 	$(call record_inputs,$(SRAM_PIN_REACH) $(LAYER_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
 	  $(HOLD_MARGIN) $(SETUP_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_WIRE_LENGTH))
@@ -101,7 +101,7 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	ROUTE_INPUT=$(GRT_DIR)/$(DESIGN).odb $(call timed,route) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(ROUTE_DIR)/route.log $(FLOW_DIR)/route.tcl
 
-$(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc \
+$(ECO_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_guides.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/scan_shift.sdc \
   $(SLOW_LIB) $(FAST_LIB) $(RC_MAX) $(RC_MIN) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
 	$(call record_inputs,$(TRUNK_PLAN_ROWS) $(ECO_STEPS) $(SHIFT_HOLD_MARGIN) $(ELECTRICAL_MARGIN) $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(DRT_END_ITERATION) $(ROUTE_THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 

@@ -111,6 +111,12 @@ $mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
 place_at $mux $trunk_x [expr {$core_top - 10}]
 set root_net [[$mux findITerm X] getNet]
 
+# The clk_cfg mux goes onto its pin. The port net has no diffusion to drain it, and with the mux placed 75 um
+# away the run into its input took a diode (run clock-diodes-a).
+set cfg_mux [$block findInst u_clk_cfg_mux.u_cell]
+set cfg_pin [[$block findBTerm clk_cfg] getBBox]
+place_at $cfg_mux [expr {double([$cfg_pin xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+
 set gates {G_IN u_gate_in.u_cell G_DS u_gate_ds.u_cell G_MF u_gate_mf.u_cell}
 set offset -30
 dict for {region name} $gates {
@@ -136,7 +142,7 @@ foreach iterm [$root_net getITerms] {
 [$aon_tap findITerm X] connect $aon
 
 # A gate alone would drive the long run from the cluster to its tree, so each gets a strong buffer beside it.
-set cluster [list $mux $aon_tap]
+set cluster [list $mux $cfg_mux $aon_tap]
 set tap_buffers [dict create AON $aon_tap]
 dict for {region name} $gates {
   set tap [lindex [dict get $plan $region] 0]

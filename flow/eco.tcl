@@ -22,6 +22,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
 
+source $::env(FLOW_DIR)/clock_guides.tcl
+
 proc report_slack {title} {
   puts [format "%s: worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" $title \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -83,18 +85,29 @@ proc finish_repair {} {
     [lindex $entry 0] setPlacementStatus PLACED
   }
   check_placement
-  set rerouted 0
+  set rerouted {}
   dict for {name key} [net_pins] {
     if {![dict exists $::before $name] || [dict get $::before $name] ne $key} {
       set wire [[$::block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      incr rerouted
+      lappend rerouted $name
     }
   }
-  puts "Nets routed again after repair: $rerouted"
+  puts "Nets routed again after repair: [llength $rerouted]"
   global_route -end_incremental
+
+  # Clock branches that were routed again get their combs back.
+  set grid [$::block getGCellGrid]
+  set blocked [macro_cells $::block [$grid getGridX] [$grid getGridY]]
+  set combed 0
+  foreach net [branch_clock_nets $::block] {
+    if {[$net getName] in $rerouted} {
+      incr combed [comb_guides $::block $net $blocked]
+    }
+  }
+  puts "Comb routes on clock branch nets routed again: $combed"
   detailed_route -output_drc $::out/route_drc.$::step.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 }
 

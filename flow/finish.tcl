@@ -39,5 +39,6 @@ puts [format "func at ss, extracted: worst setup slack %.3f ns, TNS %.3f ns, wor
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 source $::env(FLOW_DIR)/net_report.tcl
 report_macro_nets "Final, extracted at ss"
+report_clock_diodes "Final"
 
 save_image -resolution 4.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out.png

@@ -131,4 +131,29 @@ report_slack "After antenna repair"
 estimate_parasitics -global_routing
 report_macro_nets "After antenna repair"
 
+# Clock branches
+# Antenna repair judged these nets on the router's own routes, which the combs replace, so its diodes on them
+# are taken off again.
+source $::env(FLOW_DIR)/clock_guides.tcl
+set grid [$block getGCellGrid]
+set blocked [macro_cells $block [$grid getGridX] [$grid getGridY]]
+set combed {}
+set kept 0
+foreach net [branch_clock_nets $block] {
+  if {[comb_guides $block $net $blocked]} {
+    lappend combed $net
+  } else {
+    incr kept
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [[$inst findITerm DIODE] getNet] in $combed} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Comb routes on [llength $combed] clock branch nets, $kept kept their routes, $removed diodes taken off"
+report_clock_diodes "After the comb routes"
+
 write_db $out/$::env(DESIGN).odb

@@ -68,3 +68,20 @@ proc report_macro_nets {title} {
     $title $diodes $with_diodes $over_four $most]
   puts [format "%s: %d slew and %d capacitance misses" $title [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Antenna diodes on clock nets
+proc report_clock_diodes {title} {
+  set diodes 0
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      continue
+    }
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      incr diodes
+      dict incr nets [$net getName]
+    }
+  }
+  puts "$title: $diodes diodes on [dict size $nets] clock nets[expr {$diodes ? " ([join [dict keys $nets] {, }])" : ""}]"
+}
