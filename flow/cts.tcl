@@ -111,7 +111,7 @@ $mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
 place_at $mux $trunk_x [expr {$core_top - 10}]
 set root_net [[$mux findITerm X] getNet]
 
-# The clk_cfg mux goes onto its pin. The port net has no diffusion to drain it, and with the mux placed 75 um
+# The clk_cfg mux goes onto its pin. The port net has no diffusion to drain it, and with the mux placed 100 um
 # away the run into its input took a diode (run clock-diodes-a).
 set cfg_mux [$block findInst u_clk_cfg_mux.u_cell]
 set cfg_pin [[$block findBTerm clk_cfg] getBBox]

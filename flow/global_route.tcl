@@ -93,6 +93,10 @@ puts "SRAM pin buffers: $input_buffers at inputs, $output_buffers at outputs"
 detailed_placement
 check_placement
 
+# The clk_cfg root drops the tree's non-default rule. With the mux on its pin at the die's edge, the repair's
+# incremental routing stopped on that net with GRT-0183 (heap underflow during 3D maze routing).
+[[[$block findInst u_clk_cfg_mux.u_cell] findITerm X] getNet] setNonDefaultRule NULL
+
 # Global route
 # Signals stay on met1 to met4 and met5 carries only the power straps. The lower layers are derated harder than
 # the stock 0.2, because pin access on met1 and met2 is what slows detailed routing down.
