@@ -150,11 +150,32 @@ foreach net [branch_clock_nets $block] {
     incr kept
   }
 }
-set removed 0
+set freed {}
+set kept_diodes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [[$inst findITerm DIODE] getNet] in $combed} {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+    continue
+  }
+  if {[[$inst findITerm DIODE] getNet] in $combed} {
+    lappend freed [$inst getName]
     odb::dbInst_destroy $inst
-    incr removed
+  } else {
+    lappend kept_diodes $inst
+  }
+}
+set removed [llength $freed]
+# Antenna repair names a new diode after the count of those already placed, so the highest-numbered diodes
+# take the freed names. Otherwise the ECO's repair made a name that was taken and crashed (run signoff-j).
+set kept_diodes [lsort -command {apply {{a b} {
+  regexp {(\d+)$} [$a getName] -> x
+  regexp {(\d+)$} [$b getName] -> y
+  expr {$y - $x}
+}}} $kept_diodes]
+foreach name [lsort -dictionary $freed] inst [lrange $kept_diodes 0 [expr {$removed - 1}]] {
+  regexp {(\d+)$} $name -> free_index
+  regexp {(\d+)$} [$inst getName] -> index
+  if {$index > $free_index} {
+    $inst rename $name
   }
 }
 puts "Comb routes on [llength $combed] clock branch nets, $kept kept their routes, $removed diodes taken off"
