@@ -885,8 +885,8 @@ below stay open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - Clock nets carry antenna diodes (34 at ``katsura_bf``, 18 at the derivative), because the
-       global router gives the leaf clock nets the signal layers.
+   * - Clock nets carry antenna diodes (34 at ``katsura_bf``, 18 at the derivative), on the tree's
+       branch nets and the ``clk_cfg`` port net (runs clock-diodes-a to -c).
      - None at the pins. The clock slew limit holds with them (133.1 and 142.7 ps at tt).
    * - CI takes about 23 minutes on a clean clone, against the 20 aimed at (run ci-j).
      - None.

@@ -2,6 +2,13 @@
 KATSURA-BF release notes
 ==========================
 
+After release 1.2
+=================
+
+Not a release. The flow routes the clock tree's branch nets as combs and puts the ``clk_cfg`` mux on
+its pin, to take the antenna diodes off the clock nets (``runs/clock-diodes.rst``). Its ``make
+signoff`` has not yet ended ``SIGNOFF PASS`` (runs signoff-j and signoff-k).
+
 Release 1.2
 ===========
 
@@ -144,8 +151,11 @@ Known limits of 1.2
   record check was not applicable. The signoff command was then run again on the same build at
   0a3ab5f with the record compared (see ``runs/signoff-i.rst``). No second clean run from an empty
   ``build/`` has been made.
-* Clock nets still carry antenna diodes, 34 at ``katsura_bf`` and 18 at the derivative, because the
-  global router gives the leaf clock nets the signal layers (``runs/signoff-i.rst``).
+* Clock nets still carry antenna diodes, 34 at ``katsura_bf`` and 18 at the derivative. At release
+  they were put down to the leaf nets' met1 and met2 routes (``runs/signoff-i.rst``). Runs
+  clock-diodes-a to -c found that cause wrong: the diodes sit on the tree's branch nets, whose met3
+  runs reach a clock buffer input before met4 joins them to the driver, and on the ``clk_cfg`` port
+  net (``runs/clock-diodes.rst``).
 * ``DOPPLER_HYPS`` = 5 does not fit the 45% outline, one mutant of sum lane 0's range tag survives,
   and the SRAM macros have typical-only Liberty.
 * The machine's memory peaked at 44.77 of 47.20 GB during the run, while both idle-power checks and

@@ -701,6 +701,31 @@ before them, which has the full cycle. The stop path is fixed at three edges (se
 cannot take an extra register. Hold on the enable is safe by construction, since the enable
 changes at about 3.6 ns while the latch is closed from 0.4 ns to the falling edge at 6.65 ns.
 
+Clock routing
+-------------
+
+The clock nets are routed so that they need as few antenna diodes as the floorplan allows. The leaf nets share their metal among
+20 to 27 register clock pins and stay on the global router's routes. The branch nets are the hard
+case. Each drives two to five clock buffers across up to 1.3 mm, and the router's Steiner routes
+leave met3 runs that reach a buffer input and join the driver only through met4. At the met3 etch
+such a run is charged to that one gate with no diffusion to drain it, and above about 250 um it
+breaks the side-area ratio (run clock-diodes-a). So every branch net gets a comb route instead, set
+as guides for the detailed router at the end of global routing and again after each ECO reroute. A
+met3 spine runs along the driver's row, joined to the driver's pin below it, with a met4 drop to
+every load. Where the macros block that row or a drop, the spine takes the nearest clear row that
+keeps a free row from every pin, and the driver joins it by a met4 drop too. Either way no met3 run
+touches a gate without the driver, and the net closes only on met4, where the driver's diffusion
+counts for all of it. A net with no clear row keeps the router's route. Examples are the branches
+whose loads sit on both sides of a macro row (three nets at ``katsura_bf``, two at the derivative, on
+the global routes of run clock-diodes-a).
+
+The guides do not bind the detailed router exactly. In run signoff-k it joined a load to a spine two
+rows away below met4, across the free row, so one comb at ``katsura_bf`` and two at the derivative
+still broke the met3 ratio after routing, and the ECO's antenna rounds repair them with diodes.
+
+The ``clk_cfg`` mux sits on its pin, because the port net has no diffusion of its own and a 100 um
+run into the mux input needs a diode.
+
 Floorplan
 =========
 
@@ -1357,9 +1382,8 @@ present flow that path keeps +3.72 ns at ``katsura_bf`` and +3.91 ns at ``katsur
 signoff-i, our query, an estimate), and the register port's readbacks are the worst setup paths.
 
 The clock nets of run signoff-i still carry antenna diodes, 34 at ``katsura_bf`` and 18 at the
-derivative. The global router keeps the clock layers (met3 and met4) only on the nets that drive
-clock buffers, so the leaf nets into the registers take long met1 and met2 runs
-(``runs/signoff-i.rst``).
+derivative, on the tree's branch nets and the ``clk_cfg`` port net. The comb routes of `Clock
+routing`_ came after that run (``runs/clock-diodes.rst``).
 
 RTL freeze
 ----------

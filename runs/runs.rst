@@ -359,3 +359,43 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - ci-time.rst
+   * - clock-diodes-a (both levels, rebuild of signoff-i's flow inputs; leaf nets on met3 and met4 tried at global route)
+     - 96d2ef0
+     - detailed route at both levels
+     - +0.030 / +0.054 (global route)
+     - 0
+     - +0.110 / +0.108
+     - 0
+     - 0
+     - n/a
+     - clock-diodes.rst
+   * - clock-diodes-b (comb guides on the clock branch nets, ``katsura_bf``)
+     - scratch sessions on the clock-diodes-a database, scripts before 072b814
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 149 shorts against the SRAMs after 64 iterations
+     - n/a
+     - clock-diodes.rst
+   * - clock-diodes-c (combs kept off the macros, both levels)
+     - scratch sessions on the clock-diodes-a database, scripts before 072b814
+     - detailed route at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - clock-diodes.rst
+   * - signoff-j (make signoff with the combs, early stages reused)
+     - 5745903
+     - ECO at both levels, stopped in the first antenna round (signal 11)
+     - +0.075 / +0.054 (global route)
+     - 0
+     - +0.112 / +0.108
+     - 0
+     - 0 after detailed route
+     - n/a
+     - clock-diodes.rst

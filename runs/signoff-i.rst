@@ -222,3 +222,6 @@ the signal range, met1 to met4. Long met1 and met2 runs into register clock pins
 antenna ratio. This is not mended. A fix needs the leaf nets routed on met3 and met4 by another
 means, for example a global route of the leaf nets alone with the signal range narrowed, ahead of
 the others.
+
+Later runs found this diagnosis wrong. The diodes sit on the tree's branch nets and the ``clk_cfg``
+port net, and routing the leaf nets on met3 and met4 made them more (``runs/clock-diodes.rst``).

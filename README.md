@@ -26,6 +26,14 @@ tag `v1.0`) and 1.1 (commit 7377aac, tag `v1.1`) built `katsura_bf` alone and st
 their tags (see "Building earlier releases" below). The release notes are `doc/release_notes.rst`,
 and the integration notes for the chip, both levels, are `doc/integration.rst`.
 
+**Since release 1.2** the flow routes the clock tree's branch nets as combs, which keep every met3 run
+off the clock buffer inputs until met4 joins it to the driver, and puts the `clk_cfg` mux on its pin
+(specification, section "Clock routing"; `runs/clock-diodes.rst`). Release 1.2 stays the signed-off
+design. The present `make signoff` with these changes has not yet ended `SIGNOFF PASS`: run signoff-j
+stopped in the ECO on a diode name clash, which commit 26e2593 mends, and run signoff-k of that commit
+had not finished when this was written. Both reused the early stages of another build, so neither is
+a clean run.
+
 ![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
 
 The routed derivative of run signoff-i.
@@ -79,11 +87,13 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
 
 `signoff/pending` is empty. Still open:
 
-- Clock nets carry antenna diodes, 34 at `katsura_bf` and 18 at the derivative (our query of the
-  signoff-i databases). The global router keeps the clock layer range (met3 and met4) only on the
-  clock nets above the leaves, and routes the leaf nets with the signal layers: at `katsura_bf` 310
-  of 352 leaf nets had met1 or met2 guides longer than 20 um, 53.8 mm in all (`runs/signoff-i.rst`).
-  The clock slew limit holds with the diodes.
+- Clock nets carry antenna diodes in release 1.2, 34 at `katsura_bf` and 18 at the derivative (our
+  query of the signoff-i databases). They sit on the tree's branch nets, whose met3 runs reached a
+  clock buffer input before met4 joined them to the driver, and on the `clk_cfg` port net, not on the
+  leaf nets as first thought (`runs/clock-diodes.rst`). With the comb routes the global route leaves
+  2 and 3 diodes on clock nets, on branch nets whose loads sit on both sides of a macro row, and after
+  detailed routing one clock net at `katsura_bf` and three at the derivative still break the antenna
+  ratio (run signoff-k). The clock slew limit held with the diodes of release 1.2.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
