@@ -168,7 +168,22 @@ instance. The global-route step now gives the freed names to the highest-numbere
 
 Run signoff-k (commit 26e2593) repeats signoff-j with that change. Its global route combed and kept the
 same nets, and after detailed routing the antenna check found 16 and 30 nets again, with the same
-clock nets among them.
+clock nets among them. The ECO's antenna rounds then ran clean of the crash (16, 1 and 0 nets at
+``katsura_bf``, 30, 1 and 0 at the derivative), and the finished databases carry::
+
+   katsura_bf     Final: 10 diodes on 10 clock nets (clkbuf_2_1_0_clk_core_aon_split5_out,
+                  clkbuf_2_1__f_clk_in_split17_out, clk_core_root, clknet_leaf_17_clk_ds,
+                  clknet_leaf_79_clk_ds, clknet_4_0__leaf_clk_ds, clknet_4_11__leaf_clk_ds,
+                  clknet_leaf_8_clk_in, clknet_leaf_29_clk_mf, clknet_2_0_0_clk_core_aon)
+   katsura_bf_h4  Final: 9 diodes on 8 clock nets (clkbuf_2_1_0_clk_core_aon_split5_out,
+                  clkbuf_2_1__f_clk_in_split18_out, net8397, clknet_4_5__leaf_clk_ds,
+                  clknet_leaf_8_clk_in, clknet_leaf_54_clk_mf, clknet_leaf_65_clk_mf,
+                  clknet_2_0_0_clk_core_aon)
+
+against 34 and 18 in run signoff-i. The rest sit on the nets that keep the router's route, on the two
+combs joined below met4, on the root net from the ``clk_core`` mux, and on leaf nets that the ECO's
+rounds repair with their 30% ratio margin after routing. The signoff command and the own checks of
+signoff-k were still running when this record was written.
 
 Not done: a spine away from the driver's row should keep more than one free row from the pins, so that
 the detailed router cannot join a load to it below met4. The comb takes no account of the routing demand of the signal nets, whose global routes

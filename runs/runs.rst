@@ -399,3 +399,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 after detailed route
      - n/a
      - clock-diodes.rst
+   * - signoff-k (make signoff with the combs and the diode names mended, early stages reused)
+     - 26e2593
+     - GDS at both levels, sign-off running when recorded; 10 and 9 diodes on clock nets
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 after detailed route
+     - n/a
+     - clock-diodes.rst

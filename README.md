@@ -93,7 +93,8 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
   leaf nets as first thought (`runs/clock-diodes.rst`). With the comb routes the global route leaves
   2 and 3 diodes on clock nets, on branch nets whose loads sit on both sides of a macro row, and after
   detailed routing one clock net at `katsura_bf` and three at the derivative still break the antenna
-  ratio (run signoff-k). The clock slew limit held with the diodes of release 1.2.
+  ratio. The finished databases of run signoff-k carry 10 and 9 diodes on clock nets, against 34 and
+  18. The clock slew limit held with the diodes of release 1.2.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
