@@ -6,8 +6,10 @@ After release 1.2
 =================
 
 Not a release. The flow routes the clock tree's branch nets as combs and puts the ``clk_cfg`` mux on
-its pin, to take the antenna diodes off the clock nets (``runs/clock-diodes.rst``). Its ``make
-signoff`` has not yet ended ``SIGNOFF PASS`` (runs signoff-j and signoff-k).
+its pin, to take the antenna diodes off the clock nets (``runs/clock-diodes.rst``), 10 and 9 remain
+against 34 and 18. Its ``make signoff`` has not yet ended ``SIGNOFF PASS``: run signoff-k failed the
+record at both levels and lost a routing-check tile to memory at the derivative, misses listed in
+``signoff/pending``. The idle-power check now starts after the signoff command.
 
 Release 1.2
 ===========

@@ -182,8 +182,63 @@ clock nets among them. The ECO's antenna rounds then ran clean of the crash (16,
 
 against 34 and 18 in run signoff-i. The rest sit on the nets that keep the router's route, on the two
 combs joined below met4, on the root net from the ``clk_core`` mux, and on leaf nets that the ECO's
-rounds repair with their 30% ratio margin after routing. The signoff command and the own checks of
-signoff-k were still running when this record was written.
+rounds repair with their 30% ratio margin after routing.
+
+The signoff command then ended ``SIGNOFF FAIL`` at both levels, and every own check passed at both::
+
+   SIGNOFF FAIL katsura_bf (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL katsura_bf_h4 (not signed off): 27 passed; failed: routing, record; not applicable: lock, frozen, rebuilt, levels, faults
+   katsura_bf     fail excepted_endpoints: 2364, recorded as 2356 (within 0.02)
+   katsura_bf_h4  fail excepted_endpoints: 2326, recorded as 2334 (within 0.02)
+   katsura_bf_h4  error rules: openroad exited with -9
+
+The record check compares with run signoff-i, and the count of endpoints under the timing exceptions
+moved by 8 at each level. Why the tree and routing change moves it is not yet known. The routing
+check's rules tile at the derivative was killed for memory: the machine reached 47.20 of 47.20 GB at
+20:36, when both levels' idle-power checks (7.81 and 7.61 GB), both signoff commands and both DRC and
+LVS runs overlapped the routing checks. Run again alone on the same build (``--only routing``) it
+passed, 6 of 6 items. ``scripts/signoff_all.sh`` now starts the idle-power check after the signoff
+command. The lock check is not applicable in this worktree, which has no locked copy beside it. All
+three misses stand in ``signoff/pending``.
+
+.. list-table:: Run signoff-k against run signoff-i
+   :header-rows: 1
+
+   * - figure
+     - ``katsura_bf`` signoff-i
+     - ``katsura_bf`` signoff-k
+     - ``katsura_bf_h4`` signoff-i
+     - ``katsura_bf_h4`` signoff-k
+   * - diodes on clock nets
+     - 34
+     - 10
+     - 18
+     - 9
+   * - worst setup / hold slack
+     - +0.056 / +0.030 ns
+     - +0.115 / +0.039 ns
+     - +0.133 / +0.032 ns
+     - +0.110 / +0.033 ns
+   * - sinks outside 2.9 to 3.5 ns, skew
+     - 0 of 5,953, 0.451 ns
+     - 0 of 5,953, 0.464 ns
+     - 0 of 6,339, 0.365 ns
+     - 0 of 6,339, 0.416 ns
+   * - region means
+     - 3.118 to 3.221 ns
+     - 3.116 to 3.201 ns
+     - 3.184 to 3.211 ns
+     - 3.108 to 3.317 ns
+   * - idle ratio
+     - 9.0%
+     - 9.1%
+     - 8.3%
+     - 8.5%
+   * - power at tt (estimate)
+     - 105.29 mW
+     - 105.61 mW
+     - 108.40 mW
+     - 108.71 mW
 
 Not done: a spine away from the driver's row should keep more than one free row from the pins, so that
 the detailed router cannot join a load to it below met4. The comb takes no account of the routing demand of the signal nets, whose global routes

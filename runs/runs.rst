@@ -401,10 +401,10 @@ flops and taps, without the macros. Records of each run are in this folder.
      - clock-diodes.rst
    * - signoff-k (make signoff with the combs and the diode names mended, early stages reused)
      - 26e2593
-     - GDS at both levels, sign-off running when recorded; 10 and 9 diodes on clock nets
-     - n/a
-     - n/a
-     - n/a
+     - sign-off at both levels: FAIL on the record (both) and a routing tile killed for memory (derivative); 10 and 9 diodes on clock nets
+     - +0.115 / +0.110
+     - 0
+     - +0.039 / +0.033
      - 0
      - 0 after detailed route
      - n/a

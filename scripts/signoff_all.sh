@@ -65,12 +65,15 @@ final=build/$level/final/$level
 own_checks=(scan-shift four-state idle-power stop-restart clock-latency floorplan power-grid)
 run_step scan-shift level_make check-scan-shift NETLIST="$final.v"
 run_step four-state level_make check-four-state NETLIST="$final.v"
-run_step idle-power level_make check-idle-power NETLIST="$final.v" SPEF="$final.spef"
 run_step stop-restart level_make check-stop-restart NETLIST="$final.v"
 run_step clock-latency level_make check-clock-latency
 run_step floorplan level_make check-floorplan
 run_step power-grid level_make check-power-grid
 wait $signoff_job
+
+# The idle-power check (9 GB) waits for the signoff command. Beside it, both levels' idle-power checks and
+# their routing checks filled the 47 GB machine, and one routing tile was killed (run signoff-k).
+run_step idle-power level_make check-idle-power NETLIST="$final.v" SPEF="$final.spef"
 
 # Worst paths for the run's record, from the signoff command's own reports and parasitics
 run_step path-excerpts level_make path-excerpts

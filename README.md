@@ -29,10 +29,12 @@ and the integration notes for the chip, both levels, are `doc/integration.rst`.
 **Since release 1.2** the flow routes the clock tree's branch nets as combs, which keep every met3 run
 off the clock buffer inputs until met4 joins it to the driver, and puts the `clk_cfg` mux on its pin
 (specification, section "Clock routing"; `runs/clock-diodes.rst`). Release 1.2 stays the signed-off
-design. The present `make signoff` with these changes has not yet ended `SIGNOFF PASS`: run signoff-j
-stopped in the ECO on a diode name clash, which commit 26e2593 mends, and run signoff-k of that commit
-had not finished when this was written. Both reused the early stages of another build, so neither is
-a clean run.
+design. The present `make signoff` with these changes has not yet ended `SIGNOFF PASS`. Run
+signoff-j stopped in the ECO on a diode name clash, which commit 26e2593 mends. Run signoff-k of that
+commit ended `SIGNOFF FAIL` at both levels, on the record's count of endpoints under the timing
+exceptions (moved by 8 at each level) and, at the derivative, a routing-check tile killed for memory
+that passed when run alone. Every own check passed at both. Both runs reused the early stages of
+another build, so neither is a clean run. The three misses stand in `signoff/pending`.
 
 ![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
 
@@ -85,7 +87,7 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
 
 ## Open items
 
-`signoff/pending` is empty. Still open:
+`signoff/pending` holds the three misses of run signoff-k (see above). Still open:
 
 - Clock nets carry antenna diodes in release 1.2, 34 at `katsura_bf` and 18 at the derivative (our
   query of the signoff-i databases). They sit on the tree's branch nets, whose met3 runs reached a
@@ -107,8 +109,9 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
 - The release run's record was written by that run, so its record check was not applicable there;
   the signoff command was run again with the record compared on the same build at 0a3ab5f
   (`runs/signoff-i.rst`).
-- Memory in `make signoff` peaked at 44.77 of 47.20 GB (`runs/signoff-i-memory.rst`), when both
-  idle-power checks overlapped a routing check.
+- Memory in `make signoff` peaked at 44.77 of 47.20 GB in run signoff-i (`runs/signoff-i-memory.rst`)
+  and reached 47.20 GB in run signoff-k, where one routing-check tile was killed. The idle-power
+  check now waits for the signoff command, which has not yet been run in full.
 
 ## Using it
 
