@@ -90,7 +90,11 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # Asynchronous resets
 set resets [get_ports {rst_core_n rst_cfg_n}]
+# The exceptions below end at the registers' data and asynchronous pins. Without -to, every load that
+# the resets reach, the antenna diodes on their nets too, was an endpoint of them, so their count
+# moved with each routing (2,356 endpoints in run signoff-i, 2,364 in signoff-k at katsura_bf).
+set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
 # Resets assert asynchronously and release through reset synchronizers, so only their delay is bounded.
-set_max_delay -ignore_clock_latency $core_period -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets -to $reset_ends
 # Resets are asynchronous: the bound above replaces the removal check.
-set_false_path -hold -from $resets
+set_false_path -hold -from $resets -to $reset_ends

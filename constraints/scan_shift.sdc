@@ -54,7 +54,11 @@ set_output_delay {*}$scan_outside -min 0.0 $ignored_outputs
 
 # Asynchronous resets
 set resets [get_ports {rst_core_n rst_cfg_n}]
+# The exceptions below end at the registers' data and asynchronous pins. Without -to, every load that
+# the resets reach, the antenna diodes on their nets too, was an endpoint of them, so their count
+# moved with each routing (2,356 endpoints in run signoff-i, 2,364 in signoff-k at katsura_bf).
+set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
 # The tester holds both resets inactive while shifting, and through the bypass they reach every flop, so one period bounds them.
-set_max_delay -ignore_clock_latency $scan_period -from $resets
+set_max_delay -ignore_clock_latency $scan_period -from $resets -to $reset_ends
 # Resets are asynchronous: the bound above replaces the removal check.
-set_false_path -hold -from $resets
+set_false_path -hold -from $resets -to $reset_ends
