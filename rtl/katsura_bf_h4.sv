@@ -67,6 +67,7 @@ module katsura_bf_h4 #(
   logic        apod_we;
   logic [5:0]  apod_index;
   logic [15:0] apod_wdata;
+  logic [5:0]  apod_read_index;
   logic [15:0] apod_rdata;
 
   // Table load port
@@ -258,6 +259,7 @@ module katsura_bf_h4 #(
     .apod_we       (apod_we),
     .apod_index    (apod_index),
     .apod_wdata    (apod_wdata),
+    .apod_read_index (apod_read_index),
     .in_en_q       (in_en_q),
     .apod_rdata    (apod_rdata),
     .geo_cs        (geo_load_cs),
@@ -323,7 +325,7 @@ module katsura_bf_h4 #(
     .apod_we         (apod_we),
     .apod_index      (apod_index),
     .apod_wdata      (apod_wdata),
-    .apod_read_index (apod_index),
+    .apod_read_index (apod_read_index),
     .apod_rdata      (apod_rdata),
     .dline_cs        (dline_write_cs),
     .dline_addr      (dline_write_addr),

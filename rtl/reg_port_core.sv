@@ -1,6 +1,10 @@
 // Register port, core side, with the register file. A request is taken once its level has passed
 // the synchronizer, decoded and performed on the registers, the apodization weights or port 0 of a
 // table macro, and the reply is held with the acknowledge level until the request level falls.
+// The address decode is registered in a cycle of its own (DECODE), the weights' index is a register of
+// its own, and a weight read takes the table's read sequence with the read mux's output captured before
+// the reply, so that no single cycle holds the decode, the index's fan-out and the read mux together
+// (see the specification, section "RTL freeze").
 // Writes other than STATUS are refused while a ping is active, so every accepted write is idempotent.
 module reg_port_core #(
   parameter int DOPPLER_HYPS = 4,
@@ -32,6 +36,7 @@ module reg_port_core #(
   output logic                       apod_we,
   output logic [5:0]                 apod_index,
   output logic [15:0]                apod_wdata,
+  output logic [5:0]                 apod_read_index,
   input  logic                       in_en_q,
   input  logic [15:0]                apod_rdata,
 
@@ -58,6 +63,7 @@ module reg_port_core #(
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     TABLE_ISSUE,
     TABLE_READ,
@@ -83,6 +89,9 @@ module reg_port_core #(
   logic                         clip_q;
   logic                         arm_q;
   logic                         apod_we_q;
+  logic                         apod_read_q;
+  logic [5:0]                   apod_index_q;
+  logic [15:0]                  apod_capture_q;
 
   logic                         geo_cs_q;
   logic [REP_MACROS-1:0]        rep_cs_q;
@@ -103,7 +112,19 @@ module reg_port_core #(
   logic                         sel_apod;
   logic                         sel_geo;
   logic [REP_MACROS-1:0]        sel_rep;
+  logic                         sel_id_d;
+  logic                         sel_ctrl_d;
+  logic                         sel_status_d;
+  logic                         sel_ping_len_d;
+  logic                         sel_scale_d;
+  logic                         sel_d0_d;
+  logic                         sel_kappa_d;
+  logic                         sel_pulse_d;
+  logic                         sel_apod_d;
+  logic                         sel_geo_d;
+  logic [REP_MACROS-1:0]        sel_rep_d;
   logic                         sel_table;
+  logic                         apod_read;
   logic                         sel_any;
   logic                         refused;
   logic                         register_write;
@@ -129,22 +150,39 @@ module reg_port_core #(
   end
 
   // Address decode
-  assign sel_id = (cmd_addr_q == ADDR_ID);
-  assign sel_ctrl = (cmd_addr_q == ADDR_CTRL);
-  assign sel_status = (cmd_addr_q == ADDR_STATUS);
-  assign sel_ping_len = (cmd_addr_q == ADDR_PING_LEN);
-  assign sel_scale = (cmd_addr_q == ADDR_SCALE);
-  assign sel_d0 = (cmd_addr_q == ADDR_D0);
-  assign sel_kappa = (cmd_addr_q == ADDR_KAPPA);
-  assign sel_pulse = (cmd_addr_q == ADDR_PULSE);
-  assign sel_apod = (cmd_addr_q[11:6] == 6'h01) && (cmd_addr_q[5:0] < 6'd48);
-  assign sel_geo = (cmd_addr_q[11:8] == 4'h1);
+  assign sel_id_d = (cmd_addr_q == ADDR_ID);
+  assign sel_ctrl_d = (cmd_addr_q == ADDR_CTRL);
+  assign sel_status_d = (cmd_addr_q == ADDR_STATUS);
+  assign sel_ping_len_d = (cmd_addr_q == ADDR_PING_LEN);
+  assign sel_scale_d = (cmd_addr_q == ADDR_SCALE);
+  assign sel_d0_d = (cmd_addr_q == ADDR_D0);
+  assign sel_kappa_d = (cmd_addr_q == ADDR_KAPPA);
+  assign sel_pulse_d = (cmd_addr_q == ADDR_PULSE);
+  assign sel_apod_d = (cmd_addr_q[11:6] == 6'h01) && (cmd_addr_q[5:0] < 6'd48);
+  assign sel_geo_d = (cmd_addr_q[11:8] == 4'h1);
 
   for (genvar r = 0; r < REP_MACROS; r++) begin : g_rep_decode
-    assign sel_rep[r] = (cmd_addr_q[11:8] == 4'(r + 2));
+    assign sel_rep_d[r] = (cmd_addr_q[11:8] == 4'(r + 2));
+  end
+
+  // The selects are registered: they follow the command address a cycle late, and the command is
+  // performed one cycle after it is taken (DECODE), so they are valid in EXECUTE and after.
+  always_ff @(posedge clk) begin
+    sel_id <= sel_id_d;
+    sel_ctrl <= sel_ctrl_d;
+    sel_status <= sel_status_d;
+    sel_ping_len <= sel_ping_len_d;
+    sel_scale <= sel_scale_d;
+    sel_d0 <= sel_d0_d;
+    sel_kappa <= sel_kappa_d;
+    sel_pulse <= sel_pulse_d;
+    sel_apod <= sel_apod_d;
+    sel_geo <= sel_geo_d;
+    sel_rep <= sel_rep_d;
   end
 
   assign sel_table = sel_geo || (|sel_rep);
+  assign apod_read = sel_apod && !cmd_write_q;
   assign sel_any = sel_id || sel_ctrl || sel_status || sel_ping_len || sel_scale || sel_d0 || sel_kappa
                    || sel_pulse || sel_apod || sel_table;
 
@@ -180,13 +218,13 @@ module reg_port_core #(
     if (sel_pulse) begin
       register_rdata[3:0] = pulse_q;
     end
-    if (sel_apod) begin
-      register_rdata[15:0] = apod_rdata;
-    end
   end
 
   always_comb begin
     table_rdata = 32'd0;
+    if (apod_read_q) begin
+      table_rdata[15:0] = apod_capture_q;
+    end
     if (geo_read_q) begin
       table_rdata = geo_capture_q;
     end
@@ -208,24 +246,30 @@ module reg_port_core #(
       geo_read_q <= 1'b0;
       rep_read_q <= '0;
       apod_we_q <= 1'b0;
+      apod_read_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
           if (req_sync) begin
-            state_q <= EXECUTE;
+            state_q <= DECODE;
           end
+        end
+        DECODE: begin
+          state_q <= EXECUTE;
         end
         EXECUTE: begin
           if (refused) begin
             state_q <= DONE;
             ack_level_q <= 1'b1;
-          end else if (sel_table) begin
+          end else if (sel_table || apod_read) begin
+            // a weight read selects no macro and takes the same three cycles as a table read
             state_q <= TABLE_ISSUE;
             geo_cs_q <= sel_geo;
             rep_cs_q <= sel_rep;
             table_we_q <= cmd_write_q;
             geo_read_q <= sel_geo && !cmd_write_q;
             rep_read_q <= sel_rep & {REP_MACROS{!cmd_write_q}};
+            apod_read_q <= apod_read;
           end else if (sel_apod && cmd_write_q) begin
             state_q <= APOD_WAIT;
             apod_we_q <= 1'b1;
@@ -248,6 +292,7 @@ module reg_port_core #(
           ack_level_q <= 1'b1;
           geo_read_q <= 1'b0;
           rep_read_q <= '0;
+          apod_read_q <= 1'b0;
         end
         APOD_WAIT: begin
           // the weight register is written on this edge when the input clock runs
@@ -286,12 +331,23 @@ module reg_port_core #(
     end
   end
 
+  // The weights' index follows the command address a cycle late (valid from DECODE on), so the
+  // input stage's write decode and 48-way read mux hang off registers of their own and not off the
+  // command address that the port decodes. A weight read's mux output is captured at the end of
+  // TABLE_ISSUE and replied at the end of TABLE_REPLY. Both registers run free: the weights change only
+  // through this port's writes, which are not in flight during a read, or in reset, which also resets
+  // the sequence.
+  always_ff @(posedge clk) begin
+    apod_index_q <= cmd_addr_q[5:0];
+    apod_capture_q <= apod_rdata;
+  end
+
   // Reply, held until the request level falls
   always_ff @(posedge clk) begin
     if (state_q == EXECUTE && refused) begin
       reply_error <= 1'b1;
       reply_rdata <= 32'd0;
-    end else if (state_q == EXECUTE && !sel_table) begin
+    end else if (state_q == EXECUTE && !sel_table && !apod_read) begin
       reply_error <= 1'b0;
       reply_rdata <= cmd_write_q ? 32'd0 : register_rdata;
     end else if (state_q == TABLE_REPLY) begin
@@ -360,8 +416,9 @@ module reg_port_core #(
   assign pulse = pulse_q;
   assign arm = arm_q;
   assign apod_we = apod_we_q;
-  assign apod_index = cmd_addr_q[5:0];
+  assign apod_index = apod_index_q;
   assign apod_wdata = cmd_wdata_q[15:0];
+  assign apod_read_index = apod_index_q;
   assign geo_cs = geo_cs_q;
   assign geo_we = table_we_q;
   assign rep_cs = rep_cs_q;
