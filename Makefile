@@ -38,14 +38,22 @@ signoff-quick:
 
 # Every level side by side from a clean checkout to GDS, then the whole sign-off and the own checks at each
 # Cores, of 15: a level places on 4 threads, routes and runs its ECO on 7, and signs off at -j 4 beside
-# its own checks, which run one at a time. Memory sets the sign-off's share: at -j 6 for each level a
-# routing-rule tile (10 GB) was killed while both idle-power builds ran (run signoff-g). Each level runs
-# to its end whatever the other does, and either failing fails the target. The memory watcher writes each
-# step's peak to build/memory.rst. If it fails, the record is reported missing and no verdict changes.
-.PHONY: signoff-level layout-picture
+# its own checks, which run one at a time. Memory: every level's flow, its signoff command and each own
+# check pass scripts/memory_gate.py, which starts a step only when its measured peak in MEMORY_RECORD fits
+# beside the steps already running, under 80% of the machine's memory (read from /proc/meminfo, less what
+# is in use when the run starts). Without the gate, both levels' routing checks and idle-power builds
+# filled the 47 GB machine and one routing tile was killed (run signoff-k). Each level runs to its end
+# whatever the other does, and either failing fails the target. The memory watcher writes each step's
+# peak to build/memory.rst. If it fails, the record is reported missing and no verdict changes.
+MEMORY_RECORD ?= runs/signoff-i-memory.rst
+GATE_DIR := build/memory_gate
+# empty: a level's sign-off made on its own waits for nothing
+MEMORY_GATE ?=
+.PHONY: signoff-level layout-picture memory-gate-selftest
 signoff:
 	@mkdir -p build; \
 	rm -f build/memory.csv build/memory.rst build/memory.stop; \
+	python3 scripts/memory_gate.py open --gate $(GATE_DIR) || exit 1; \
 	python3 scripts/memory_watch.py --levels "$(LEVELS)" --tree $$$$ --stop build/memory.stop \
 	  --out build/memory.csv --summary build/memory.rst & \
 	watcher=$$!; \
@@ -53,6 +61,7 @@ signoff:
 	  echo "$$level: build/signoff.$$level.log"; \
 	  env $(addprefix -u ,$(MAKEFILE_VARIABLES)) \
 	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level THREADS=4 ROUTE_THREADS=7 SIGNOFF_JOBS=4 \
+	    MEMORY_GATE=$(GATE_DIR) MEMORY_RECORD=$(MEMORY_RECORD) \
 	    >build/signoff.$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -64,12 +73,19 @@ signoff:
 	  shift; \
 	done; \
 	touch build/memory.stop; \
+	echo "memory gate: $(GATE_DIR)/gate.log"; cat $(GATE_DIR)/gate.log; \
 	if wait $$watcher && [ -s build/memory.rst ]; then cat build/memory.rst; \
 	else echo "memory record missing: the watcher failed, see above (build/memory.csv, build/memory.rst)"; fi; \
 	exit $$status
 
-signoff-level: gds $(SYNTH_DIR)/units.rpt
-	bash scripts/signoff_all.sh $(LEVEL)
+memory-gate-selftest:
+	bash scripts/memory_gate_selftest.sh
+
+# With MEMORY_GATE set (make signoff sets it), the level's flow and each sign-off step wait for memory.
+signoff-level:
+	$(if $(MEMORY_GATE),python3 scripts/memory_gate.py run --gate $(MEMORY_GATE) --record $(MEMORY_RECORD) \
+	  --level $(LEVEL) --step flow --) $(MAKE) --no-print-directory gds $(SYNTH_DIR)/units.rpt
+	MEMORY_GATE=$(MEMORY_GATE) MEMORY_RECORD=$(MEMORY_RECORD) bash scripts/signoff_all.sh $(LEVEL)
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb --out build/signoff/$(LEVEL).early

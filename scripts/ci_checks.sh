@@ -105,6 +105,7 @@ done
     run_step model-check make model-check
     run_step model-check-selftest make model-check-selftest
     run_step level-files make check-level-files
+    run_step memory-gate-selftest make memory-gate-selftest
     run_step katsura_bf/bench make bench LEVEL=katsura_bf
     signoff_function katsura_bf
 } &
@@ -119,7 +120,7 @@ jobs_running+=($!)
 
 wait "${jobs_running[@]}"
 
-for name in model-test model-check model-check-selftest level-files; do
+for name in model-test model-check model-check-selftest level-files memory-gate-selftest; do
     report_step "$name"
 done
 for level in "${levels[@]}"; do

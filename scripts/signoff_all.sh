@@ -22,11 +22,26 @@ passed=0
 failed=0
 failures=()
 
-run_step() {
-    local name=$1
+# With MEMORY_GATE set (make signoff sets it), each step waits in scripts/memory_gate.py until its measured
+# peak in MEMORY_RECORD fits under the machine's limit beside the steps already running. The step's time
+# counts from its start, not from its wait, which the gate's log gives.
+own_steps="check-scan-shift check-four-state check-idle-power check-stop-restart check-clock-latency check-floorplan check-power-grid path-excerpts channel-drop"
+gated() {
+    local step=$1
     shift
+    if [ -n "${MEMORY_GATE:-}" ]; then
+        python3 scripts/memory_gate.py run --gate "$MEMORY_GATE" --record "${MEMORY_RECORD:?MEMORY_RECORD is not set}" \
+            --level "$level" --step "$step" --jobs "$jobs" --own "$own_steps" -- "$@"
+    else
+        "$@"
+    fi
+}
+
+run_step() {
+    local name=$1 step=$2
+    shift 2
     local start=$(date +%s)
-    "$@" >"$out/$name.log" 2>&1
+    gated "$step" "$@" >"$out/$name.log" 2>&1
     echo "$? $(( $(date +%s) - start ))" >"$out/$name.status"
 }
 
@@ -45,10 +60,8 @@ report_step() {
     tail -n 12 "$out/$name.log" | sed 's/^/    /'
 }
 
-level_make() {
-    make --no-print-directory LEVEL="$level" THREADS="$threads" CHECK_THREADS="$threads" CHECKS_BUILD="$out/checks" \
-        EXCERPTS_RUN="$run" EXCERPTS_OUT="$out/paths" "$@"
-}
+level_make=(make --no-print-directory LEVEL="$level" THREADS="$threads" CHECK_THREADS="$threads" CHECKS_BUILD="$out/checks"
+            EXCERPTS_RUN="$run" EXCERPTS_OUT="$out/paths")
 
 rm -f "$out"/*.status
 
@@ -58,26 +71,25 @@ only=()
 [ -n "${SIGNOFF_ONLY:-}" ] && only=(--only "$SIGNOFF_ONLY")
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a run whose build a later sign-off repeats.
 [ -n "${SIGNOFF_RECORD:-}" ] && only+=(--record)
-run_step signoff signoff run "signoff/$level.toml" -j "$jobs" ${only[@]+"${only[@]}"} --out "$run" &
+run_step signoff signoff signoff run "signoff/$level.toml" -j "$jobs" ${only[@]+"${only[@]}"} --out "$run" &
 signoff_job=$!
 
 final=build/$level/final/$level
 own_checks=(scan-shift four-state idle-power stop-restart clock-latency floorplan power-grid)
-run_step scan-shift level_make check-scan-shift NETLIST="$final.v"
-run_step four-state level_make check-four-state NETLIST="$final.v"
-run_step stop-restart level_make check-stop-restart NETLIST="$final.v"
-run_step clock-latency level_make check-clock-latency
-run_step floorplan level_make check-floorplan
-run_step power-grid level_make check-power-grid
+run_step scan-shift check-scan-shift "${level_make[@]}" check-scan-shift NETLIST="$final.v"
+run_step four-state check-four-state "${level_make[@]}" check-four-state NETLIST="$final.v"
+run_step stop-restart check-stop-restart "${level_make[@]}" check-stop-restart NETLIST="$final.v"
+run_step clock-latency check-clock-latency "${level_make[@]}" check-clock-latency
+run_step floorplan check-floorplan "${level_make[@]}" check-floorplan
+run_step power-grid check-power-grid "${level_make[@]}" check-power-grid
 wait $signoff_job
 
-# The idle-power check (9 GB) waits for the signoff command. Beside it, both levels' idle-power checks and
-# their routing checks filled the 47 GB machine, and one routing tile was killed (run signoff-k).
-run_step idle-power level_make check-idle-power NETLIST="$final.v" SPEF="$final.spef"
+# The idle-power check (9 GB) waits for the signoff command, and then for the gate.
+run_step idle-power check-idle-power "${level_make[@]}" check-idle-power NETLIST="$final.v" SPEF="$final.spef"
 
 # Worst paths for the run's record, from the signoff command's own reports and parasitics
-run_step path-excerpts level_make path-excerpts
-run_step channel-drop level_make channel-drop
+run_step path-excerpts path-excerpts "${level_make[@]}" path-excerpts
+run_step channel-drop channel-drop "${level_make[@]}" channel-drop
 
 echo "$level: signoff run in $run${SIGNOFF_ONLY:+ (only $SIGNOFF_ONLY)}, own checks in $out"
 for name in signoff "${own_checks[@]}" path-excerpts channel-drop; do
