@@ -2,9 +2,10 @@
 // the synchronizer, decoded and performed on the registers, the apodization weights or port 0 of a
 // table macro, and the reply is held with the acknowledge level until the request level falls.
 // The address decode is registered in a cycle of its own (DECODE), the weights' index is a register of
-// its own, and a weight read takes the table's read sequence with the read mux's output captured before
-// the reply, so that no single cycle holds the decode, the index's fan-out and the read mux together
-// (see the specification, section "RTL freeze").
+// its own, a weight read takes the table's read sequence with the read mux's output captured before
+// the reply, and the configuration registers' write strobes are registered, so that no single cycle
+// holds the decode, the index's fan-out, the read mux or the long enable wires together (see the
+// specification, section "RTL freeze").
 // Writes other than STATUS are refused while a ping is active, so every accepted write is idempotent.
 module reg_port_core #(
   parameter int DOPPLER_HYPS = 4,
@@ -126,6 +127,13 @@ module reg_port_core #(
   logic                         sel_table;
   logic                         apod_read;
   logic                         sel_any;
+  logic                         sel_any_d;
+  logic                         write_ping_len_q;
+  logic                         write_scale_q;
+  logic                         write_d0_q;
+  logic                         write_kappa_q;
+  logic                         write_pulse_q;
+  logic                         engine_busy_q;
   logic                         refused;
   logic                         register_write;
   logic [31:0]                  register_rdata;
@@ -179,12 +187,13 @@ module reg_port_core #(
     sel_apod <= sel_apod_d;
     sel_geo <= sel_geo_d;
     sel_rep <= sel_rep_d;
+    sel_any <= sel_any_d;
   end
 
   assign sel_table = sel_geo || (|sel_rep);
   assign apod_read = sel_apod && !cmd_write_q;
-  assign sel_any = sel_id || sel_ctrl || sel_status || sel_ping_len || sel_scale || sel_d0 || sel_kappa
-                   || sel_pulse || sel_apod || sel_table;
+  assign sel_any_d = sel_id_d || sel_ctrl_d || sel_status_d || sel_ping_len_d || sel_scale_d || sel_d0_d
+                     || sel_kappa_d || sel_pulse_d || sel_apod_d || sel_geo_d || (|sel_rep_d);
 
   // Writes to ID, to unmapped addresses and, during a ping, to anything but STATUS are refused.
   assign refused = !sel_any || (cmd_write_q && sel_id) || (cmd_write_q && ping_active && !sel_status);
@@ -200,7 +209,7 @@ module reg_port_core #(
       register_rdata[0] = ping_active;
     end
     if (sel_status) begin
-      register_rdata[3:0] = {engine_busy, clip_q, overrun_q, ping_active};
+      register_rdata[3:0] = {engine_busy_q, clip_q, overrun_q, ping_active};
     end
     if (sel_ping_len) begin
       register_rdata[11:0] = ping_len_q;
@@ -357,6 +366,26 @@ module reg_port_core #(
   end
 
   // Configuration registers
+  // Each register's write strobe is registered in EXECUTE and the register is written in the cycle
+  // after (the first cycle of DONE), while the command's data is still held. The configuration
+  // registers sit by the units that read them, across the die from the port's decode, so that the
+  // decode, the refusal and the long enable wires do not share one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ping_len_q <= 1'b0;
+      write_scale_q <= 1'b0;
+      write_d0_q <= 1'b0;
+      write_kappa_q <= 1'b0;
+      write_pulse_q <= 1'b0;
+    end else begin
+      write_ping_len_q <= register_write && sel_ping_len;
+      write_scale_q <= register_write && sel_scale;
+      write_d0_q <= register_write && sel_d0;
+      write_kappa_q <= register_write && sel_kappa;
+      write_pulse_q <= register_write && sel_pulse;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ping_len_q <= 12'd0;
@@ -365,34 +394,37 @@ module reg_port_core #(
       d0_q <= 16'd0;
       kappa_q <= 16'd0;
       pulse_q <= 4'd0;
-    end else if (register_write) begin
-      if (sel_ping_len) begin
+    end else begin
+      if (write_ping_len_q) begin
         ping_len_q <= cmd_wdata_q[11:0];
       end
-      if (sel_scale) begin
+      if (write_scale_q) begin
         beam_shift_q <= cmd_wdata_q[3:0];
         mag_shift_q <= cmd_wdata_q[12:8];
       end
-      if (sel_d0) begin
+      if (write_d0_q) begin
         d0_q <= cmd_wdata_q[15:0];
       end
-      if (sel_kappa) begin
+      if (write_kappa_q) begin
         kappa_q <= cmd_wdata_q[15:0];
       end
-      if (sel_pulse) begin
+      if (write_pulse_q) begin
         pulse_q <= cmd_wdata_q[3:0];
       end
     end
   end
 
   // Arm pulse and sticky status
-  // A new event wins over a clear written in the same cycle.
+  // A new event wins over a clear written in the same cycle. The engine's busy level comes from the
+  // delay generator and the matched filter across the die and is read one cycle late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      engine_busy_q <= 1'b0;
       arm_q <= 1'b0;
       overrun_q <= 1'b0;
       clip_q <= 1'b0;
     end else begin
+      engine_busy_q <= engine_busy;
       arm_q <= register_write && sel_ctrl && cmd_wdata_q[0];
       if (overrun_event) begin
         overrun_q <= 1'b1;
