@@ -32,7 +32,7 @@ ROUTE_THREADS      ?= 7
 # The electrical step goes after the diodes, and a second antenna pass mends what its buffers reroute.
 ECO_STEPS          ?= clock shift_hold antenna electrical antenna
 SHIFT_HOLD_MARGIN  ?= 0.03
-ELECTRICAL_MARGIN  ?= 10
+ELECTRICAL_MARGIN  ?= 20
 ECO_ANTENNA_ROUNDS ?= 3
 
 # final

@@ -235,7 +235,10 @@ if {$step eq "electrical"} {
   # Func hold is left to the repair at global route, which met it at ff in run signoff-a. This step runs after the
   # shift hold repair, so its first report also shows what that repair cost func setup. It also runs after the
   # antenna diodes, which load the long nets, and the margin covers the gap between this extraction and the
-  # signoff command's, which left 51 pins at 1.50 to 1.52 ns without it (run eco-d).
+  # signoff command's, which left 51 pins at 1.50 to 1.52 ns without it (run eco-d). At a 10% margin run
+  # signoff-l still left 27 pins at 1.52 to 1.63 ns at katsura_bf: a scan-enable leaf (buf_2, 26 flops) and
+  # a long wire-buffered net, so the margin is 20% and the repair runs again after the setup repair, whose
+  # upsizing loads the nets just repaired.
   read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
   report_slack "Routed, func"
   start_repair
@@ -247,6 +250,8 @@ if {$step eq "electrical"} {
   # kinder than this extraction, and that path reached this step at -0.022 ns (run signoff-h).
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   report_slack "After setup repair"
+  repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+  report_slack "After the second electrical repair"
   finish_repair
 }
 

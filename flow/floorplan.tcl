@@ -62,8 +62,15 @@ set step [expr {round(($aspect * $die_height - 0.46) / 0.92)}]
 while {$step % 3 != 1} {
   incr step
 }
-set die_width [expr {0.46 + 0.92 * $step}]
-set die_height [expr {$die_width / $aspect}]
+set sized_width [expr {0.46 + 0.92 * $step}]
+set sized_height [expr {$sized_width / $aspect}]
+# The level's outline is fixed (DIE_OUTLINE); the size that the cell area alone would give is printed beside it.
+lassign $::env(DIE_OUTLINE) die_width die_height
+puts [format "Outline %.2f x %.2f um; the cell area at %s%% alone would size %.2f x %.2f um" \
+  $die_width $die_height $::env(CORE_UTILIZATION) $sized_width $sized_height]
+if {abs($die_width / $die_height - $aspect) > 0.01} {
+  error "outline $die_width x $die_height um is not $aspect:1"
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

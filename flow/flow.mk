@@ -104,9 +104,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 $(SYNTH_DIR)/units.rpt: $(SYNTH_NETLIST) $(FLOW_DIR)/synth_units.tcl
 	$(call timed,units) yosys -q -l $(SYNTH_DIR)/synth_units.log -c $(FLOW_DIR)/synth_units.tcl
 
+# Each level's outline is fixed: katsura_bf's is the specification's (Outline section), the derivative's
+# DERIVATIVE_DIE. The floorplan builds that outline and fails unless the cells, taps and macros fill
+# CORE_UTILIZATION of its core within half a point; computed from the cell area, the die had grown
+# past katsura_bf's die-area goal by one track step when the register port gained 80 registers.
+OUTLINE_katsura_bf    := 2733.78 1822.52
+OUTLINE_katsura_bf_h4 := $(DERIVATIVE_DIE)
+DIE_OUTLINE = $(or $(OUTLINE_$(LEVEL)),$(error no outline for $(LEVEL)))
+export DIE_OUTLINE
+
 $(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(TECH_LEF) $(CELL_LEF) \
   $(MACRO_LEFS) $(MACRO_LIBS) FORCE
-	$(call record_inputs,$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) \
+	$(call record_inputs,$(DIE_OUTLINE) $(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) \
 	  $(INPUT_STAGE_WIDTH) $(DLINE_CHANNEL) $(MACRO_CHANNEL) $(EDGE_CHANNEL) $(BUS_EDGE_CHANNEL) \
 	  $(HORIZONTAL_PIN_LAYER) $(VERTICAL_PIN_LAYER))
 
@@ -143,10 +152,7 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	exit $$status
 
-# Floorplan and scan targets on the placed design, against the level's own outline
-# katsura_bf's outline is the specification's (Outline section), the derivative's is DERIVATIVE_DIE.
-OUTLINE_katsura_bf    := 2733.78 1822.52
-OUTLINE_katsura_bf_h4 := $(DERIVATIVE_DIE)
+# Floorplan and scan targets on the placed design, against the level's own outline (OUTLINE_*, above)
 FLOORPLAN_ARGS         = --design $(DESIGN) --die $(or $(OUTLINE_$(LEVEL)),$(error no outline for $(LEVEL)))
 
 # The checks read what the flow has built and start no stage of it.
