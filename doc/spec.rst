@@ -571,6 +571,17 @@ samples them only after its synchronized request rises, so they cross qualified,
 cannot change them under the core. The core holds its reply (read data and error) until the request
 level falls, and the clk_cfg side captures it when its synchronized acknowledge rises.
 
+On the core side a request takes these ``clk_core`` cycles after its synchronized level rises: the
+fields are taken (IDLE), the address decode is registered (DECODE), and the access is performed
+(EXECUTE). A register access replies there, and a configuration register is written in the cycle
+after from a registered write strobe; a table access or a weight read then passes TABLE_ISSUE,
+TABLE_READ and TABLE_REPLY, and a weight write waits in APOD_WAIT for the input stage's clock. The
+weights' index is a register of its own that follows the command address a cycle late, and a weight
+read's 48-way mux output is captured at the end of TABLE_ISSUE, so that the decode, the index's
+fan-out into the input stage, the read mux and the configuration registers' enables across the die
+each have a cycle of their own (see `RTL freeze`_). STATUS reads the engine's busy level one cycle
+late. The interface gives no cycle count; the host waits for ``cfg_ack``.
+
 ``rst_core_n`` low sets a core-in-reset flag in clk_cfg asynchronously. The flag is released
 synchronously and then passes two more clk_cfg flops before any logic uses it, so that every flop
 that reads it sees the same value. While it is set no ``cfg_ack`` is given, and one registered
@@ -799,6 +810,13 @@ The plan had estimated 0.45 mm2 of standard cells and taps and a core of 2,680 x
 synthesis gave about 44% more logic cells than planned, the cell area came out only about 8% larger,
 so the core grew by about 1% in each direction.
 
+The outline is fixed from here on, as the chip places it: the floorplan builds this die (and the
+derivative's, see `Outline at four`_) and fails unless cells, taps and macros fill 45% of the core
+within half a point. The register port's change after release 1.2 (see `RTL freeze`_) brought the
+cells to 0.4385 mm2 at the floorplan, 45.09% of this core; sized from the cell area alone, the die
+would have grown by one track step to 2,736.54 x 1,824.36 um, over the die-area goal (run
+signoff-l).
+
 At ``DOPPLER_HYPS`` = 5 the ninth macro, ``u_rep2``, goes in the south row of the east half. At 45%
 utilization that row would need about 3,050 um of core against the 2,865 um that the outline at 5
 gives, and the macro placer stops with MPL-0041 because ``u_geo`` overlaps ``u_rep2`` and
@@ -883,7 +901,8 @@ In the global-route trial of this change (run wire-trial) the longest net into a
 (``table_wdata``, which fans out to three macros), at most 16 diodes sat on one net against 55
 before, 92 nets carried more than four, and 10 pins were over the slew limit at ss on global-route
 parasitics with the diodes, against 209 with the ``buf_8`` alone. The electrical repair after the
-antenna rounds in the ECO stays in the flow behind this, with its 10% margin.
+antenna rounds in the ECO stays in the flow behind this, at a 20% margin and again after its setup
+repair (10% until run signoff-l, which left 27 pins at 1.52 to 1.63 ns at ``katsura_bf``).
 
 Pins
 ----
@@ -1388,10 +1407,36 @@ routing`_ came after that run (``runs/clock-diodes.rst``).
 RTL freeze
 ----------
 
-Release 1.1 was built from the RTL frozen at commit ad14688. The RTL of both levels is now frozen
-at commit e27da66 (see `RTL freeze at four`_), which adds only the generated top of the derivative.
-Coverage is 99.45% of lines and 99.48% of branches at each level, and the bench catches 29 of 30
-mutants and 20 of 20 in control logic at each (run bench-levels).
+Release 1.1 was built from the RTL frozen at commit ad14688, and release 1.2 from the RTL frozen at
+commit e27da66 (see `RTL freeze at four`_), which added only the generated top of the derivative.
+The RTL of both levels is now frozen at commit af852a3, which changes the register port's core side
+(``rtl/reg_port_core.sv``, commits af95639 and af852a3) and, in both tops, the input stage's weight
+read index:
+
+* Reason. In release 1.2 (run signoff-i, ``runs/signoff-i-paths-*.rst``) the five worst func setup
+  paths at ss at both levels started at the command address bit that the netlist calls
+  ``apod_index[0]`` and ended in ``reply_rdata`` and ``mag_shift``: +0.056 ns at ``katsura_bf`` (23
+  cells) and +0.133 ns at the derivative. In one cycle that register fed the port's address decode,
+  the input stage's 48-way weight write decode and its 48-way read mux (768 select loads), and the
+  reply mux and the configuration registers' enables after them. Its buffer tree set the decode's
+  delay, the read mux ran into the reply, and the enables crossed the die to registers that sit by
+  the units that read them. With only the first three changes below (af95639, run signoff-l) the
+  worst of these paths started at the registered select ``sel_apod`` and still ran three times
+  between the port's state machine and the configuration registers' enable logic, at +0.031 ns, and
+  ``cmd_write_q`` to ``mag_shift`` missed by 0.017 ns (``runs/signoff-l.rst``).
+* Change. The address decode, the any-select with it, is registered in a cycle of its own (DECODE).
+  A free-running copy of the index, valid from DECODE on, drives the input stage's write decode and
+  read mux. A weight read takes the table read sequence, with the read mux's output captured at the
+  end of TABLE_ISSUE. Each configuration register's write strobe is registered in EXECUTE and the
+  register is written in the cycle after, with the command's data still held. STATUS reads the
+  engine's busy level from a register (see `Register port crossing`_). No path is excepted for it:
+  every new register is timed in one cycle. Every access takes one ``clk_core`` cycle more, a weight
+  read three more; the interface gives no cycle count.
+* Checks. ``make bench`` passes all 11 runs at both levels. The signoff command's function groups
+  at each level (run function-m, ``--only lock,design,bench,coverage,mutants`` at af852a3) give
+  99.735% of lines and 99.657% of branches covered (99.45% and 99.48% before) and 29 of 30 mutants
+  and 20 of 20 in control logic caught; the survivor is the lane-0 range tag bit of before.
+  Equivalence and the gate-level bench are judged in the full sign-off runs.
 
 Verification
 ============

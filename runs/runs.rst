@@ -409,3 +409,43 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 after detailed route
      - n/a
      - clock-diodes.rst
+   * - signoff-i rebuilt (ECO output of e5a5b3f, for the exception endpoints)
+     - e5a5b3f
+     - ECO at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - excepted-a.rst
+   * - excepted-a (signoff --only timing on signoff-k's katsura_bf database with the reset exceptions' -to)
+     - daa1c59 (constraints) on the build of 26e2593
+     - sign-off timing group: 8 of 8 passed, excepted_endpoints 2,312
+     - +0.115
+     - 0
+     - +0.039
+     - n/a
+     - n/a
+     - n/a
+     - excepted-a.rst
+   * - signoff-l (release candidate, make signoff with SIGNOFF_RECORD=1, clean clone)
+     - 36a7f8b
+     - sign-off at katsura_bf: FAIL on setup (-0.017 ns), slew (27 pins) and the die-area goal; the derivative stopped in its signoff command
+     - -0.017 / n/a
+     - -0.029 / n/a
+     - +0.038 / n/a
+     - 0
+     - 0
+     - 518,347 / n/a
+     - signoff-l.rst
+   * - function-m (signoff --only lock,design,bench,coverage,mutants, both levels)
+     - af852a3
+     - function groups: 5 of 5 passed at each level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spec, section RTL freeze

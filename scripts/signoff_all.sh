@@ -24,7 +24,7 @@ failures=()
 
 # With MEMORY_GATE set (make signoff sets it), each step waits in scripts/memory_gate.py until its measured
 # peak in MEMORY_RECORD fits under the machine's limit beside the steps already running. The step's time
-# counts from its start, not from its wait, which the gate's log gives.
+# includes its wait in the gate; the gate's log (build/memory_gate/gate.log) gives the wait.
 own_steps="check-scan-shift check-four-state check-idle-power check-stop-restart check-clock-latency check-floorplan check-power-grid path-excerpts channel-drop"
 gated() {
     local step=$1

@@ -158,21 +158,25 @@ A stage reruns when the contents of its inputs change, not their dates.
 
 ### Building earlier releases
 
-Each release builds from its tag (`v1.0` at commit 8de45ea, `v1.1` at commit 7377aac), in a checkout
-of its own:
+Each release builds from its commit, in a checkout of its own. A clone holds no tags, so the
+commits are named here in full; the tag names `v1.0`, `v1.1` and `v1.2` are labels only.
 
-    git worktree add ../katsura-1.1 v1.1
+| release | commit | levels |
+|---|---|---|
+| 1.0 | 8de45eafcdddb1f41a75b5de0ac9f1af103c36fa | `katsura_bf` |
+| 1.1 | 7377aac3f30c63d3227f9240154dce352c962676 | `katsura_bf` |
+| 1.2 | 63425eecebecba82e79c5177ae1edb2c783264bb | `katsura_bf`, `katsura_bf_h4` |
+
+    git worktree add --detach ../katsura-1.1 7377aac3f30c63d3227f9240154dce352c962676
     cd ../katsura-1.1
     ln -s /var/cache/katsura-1.1 build
     make signoff
 
-and the same with `v1.0`. Either builds `katsura_bf` alone, under `build/` in the layout of its
-release. The locked limits gained the derivative's file after release 1.1, so the lock check of
-either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that file in from the
-present checkout restores the lock check and changes nothing that is built.
-
-Release 1.2 (tag `v1.2`) builds the same way from its own tag, and its `make signoff` builds both
-levels.
+and the same with the other commits. Releases 1.0 and 1.1 build `katsura_bf` alone, under `build/`
+in the layout of their release. The locked limits gained the derivative's file after release 1.1, so
+the lock check of either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that
+file in from the present checkout restores the lock check and changes nothing that is built.
+Release 1.2's `make signoff` builds both levels.
 
 ## Required tools
 
