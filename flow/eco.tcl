@@ -24,6 +24,12 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 
 source $::env(FLOW_DIR)/clock_guides.tcl
 
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side in every step's
+# legalization. Only the antenna step had it: in run signoff-m the electrical step put a new cell
+# against a conb_1, which stopped katsura_bf's antenna step on the padding check and left one npc.2
+# marker in the derivative's GDS.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 proc report_slack {title} {
   puts [format "%s: worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" $title \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -302,8 +308,6 @@ if {$step eq "shift_hold"} {
 }
 
 if {$step eq "antenna"} {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
   # The global router finds clock nets only through the timer, and without constraints it routed a rerouted
   # clock branch on met1 and met2, 416 um of it, which then took diodes (run signoff-g).
   set ::clock_tree_built 1
