@@ -10,6 +10,8 @@ peak in a memory record written by scripts/memory_watch.py (the "Peak memory by 
   checks, since it runs that many checks at a time;
 * any other step: its own peak.
 
+Each peak is the largest that the step had at any level in any of the records given (MEMORY_RECORD
+may name several).
 The limit is LIMIT (default 0.8) of the machine's memory, read from /proc/meminfo, less what was in
 use when the gate was opened (make signoff opens it before the levels start). Steps wait in the order
 in which they asked; a later step may pass a waiting one only if it fits beside what runs. A step whose
@@ -45,6 +47,18 @@ def meminfo():
         name, value = line.split(":", 1)
         fields[name] = int(value.split()[0])
     return fields["MemTotal"] / KB_PER_GB, (fields["MemTotal"] - fields["MemAvailable"]) / KB_PER_GB
+
+
+def read_records(paths):
+    """{(level, step): GB}, the largest over the records (MEMORY_RECORD may list several, separated by spaces)."""
+    peaks = {}
+    names = paths.split()
+    if not names:
+        fail("no memory record given")
+    for path in names:
+        for key, size in read_peaks(path).items():
+            peaks[key] = max(size, peaks.get(key, 0.0))
+    return peaks
 
 
 def read_peaks(path):
@@ -87,9 +101,14 @@ def flow_stage_patterns():
 
 
 def budget(peaks, level, step, jobs, own):
-    steps = {name: size for (where, name), size in peaks.items() if where == level}
-    if not steps:
+    if not any(where == level for where, _ in peaks):
         fail(f"the memory record has no step of level {level}")
+    # A step's peak is the largest that any level had in any listed record: the levels differ by a few
+    # percent, and a step's peak follows what ran before it (the stop-restart check built the gate-level
+    # simulation itself, 9.15 GB, once the idle-power check moved after the signoff command).
+    steps = {}
+    for (_, name), size in peaks.items():
+        steps[name] = max(size, steps.get(name, 0.0))
     stages = flow_stage_patterns()
     is_stage = lambda name: any(pattern.match(name) for pattern in stages)
     if step == "flow":
@@ -109,8 +128,8 @@ def budget(peaks, level, step, jobs, own):
             f"the command {steps['signoff']:.2f} GB and its {jobs} largest checks "
             + ", ".join(f"{name} {size:.2f}" for size, name in checks))
     if step not in steps:
-        fail(f"the memory record has no peak of step {step} at level {level}")
-    return steps[step], "its own peak"
+        fail(f"the memory record has no peak of step {step}")
+    return steps[step], "its largest peak"
 
 
 class Gate:
@@ -170,7 +189,7 @@ def command_open(arguments):
 
 
 def command_plan(arguments):
-    peaks = read_peaks(arguments.record)
+    peaks = read_records(arguments.record)
     own = set(arguments.own.split())
     with Gate(arguments.gate) as gate:
         limit = gate.data["limit_gb"]
@@ -184,7 +203,7 @@ def command_plan(arguments):
 def command_run(arguments):
     if not arguments.command:
         fail("no command to run")
-    peaks = read_peaks(arguments.record)
+    peaks = read_records(arguments.record)
     size, why = budget(peaks, arguments.level, arguments.step, arguments.jobs, set(arguments.own.split()))
     me = os.getpid()
     with Gate(arguments.gate) as gate:
