@@ -5,11 +5,26 @@ KATSURA-BF release notes
 After release 1.2
 =================
 
-Not a release. The flow routes the clock tree's branch nets as combs and puts the ``clk_cfg`` mux on
-its pin, to take the antenna diodes off the clock nets (``runs/clock-diodes.rst``), 10 and 9 remain
-against 34 and 18. Its ``make signoff`` has not yet ended ``SIGNOFF PASS``: run signoff-k failed the
-record at both levels and lost a routing-check tile to memory at the derivative, misses listed in
-``signoff/pending``. The idle-power check now starts after the signoff command.
+Not a release; release 1.2 stays the signed-off design. Work toward 1.3:
+
+* **Register port.** The address decode is registered in a DECODE cycle, the weights' index is a
+  register of its own, a weight read is captured before the reply, the configuration registers'
+  write strobes are registered and STATUS reads the engine's busy level a cycle late (RTL frozen at
+  af852a3). In release 1.2 the five worst setup paths at both levels began at the command address.
+* **What the chip would see.** Each register port access takes one ``clk_core`` cycle more (12.5 ns),
+  a weight read three more, ahead of the crossing back to ``clk_cfg``; ``cfg_ack`` still ends every
+  access, and the interface gives no cycle count. Pins, outline and supplies are unchanged; the
+  floorplan now builds the fixed outline of each level.
+* **Constraints.** The reset exceptions end at the registers' data and asynchronous pins, so the
+  count of excepted endpoints no longer takes in antenna diodes.
+* **Flow.** The clock tree's branch nets are routed as combs and the ``clk_cfg`` mux sits on its pin;
+  the ECO's electrical repair runs at a 20% margin and again after its setup repair; ``conb_1``
+  keeps its padding in every ECO step.
+* **make signoff.** A memory gate starts each step only when its measured peak fits under 80% of the
+  machine's memory.
+
+The candidates have not yet passed: run signoff-l (36a7f8b) and run signoff-m (8a9d807) are
+recorded in ``runs/``, with their misses in ``signoff/pending``.
 
 Release 1.2
 ===========

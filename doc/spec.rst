@@ -1436,7 +1436,16 @@ read index:
   at each level (run function-m, ``--only lock,design,bench,coverage,mutants`` at af852a3) give
   99.735% of lines and 99.657% of branches covered (99.45% and 99.48% before) and 29 of 30 mutants
   and 20 of 20 in control logic caught; the survivor is the lane-0 range tag bit of before.
-  Equivalence and the gate-level bench are judged in the full sign-off runs.
+  Equivalence and the gate-level bench passed at both levels in run signoff-m (the derivative, and
+  ``katsura_bf`` run again from the ECO).
+* Outcome (our query, ``runs/register-port-paths.rst``). At the derivative the class's worst path
+  went from +0.133 ns to +1.719 ns (run signoff-m). At ``katsura_bf`` the paths into the reply and the
+  configuration registers have 2.1 ns and more, but the read mux into ``u_regs.apod_capture_q[1]``
+  has +0.023 ns: placement put that capture register by the reply mux, seven wire buffers from the
+  read mux. Keeping the capture registers beside the read mux is the next step.
+* Size. The flat netlists have 58,177 logic cells at ``katsura_bf`` and 61,624 at the derivative
+  (run signoff-m), against 57,965 and 61,565 before; the planned sizes of about 58,600 and 62,200
+  stand.
 
 Verification
 ============

@@ -449,3 +449,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - spec, section RTL freeze
+   * - signoff-m (second release candidate, make signoff with SIGNOFF_RECORD=1, clean clone; then katsura_bf's ECO onward again at a2819e8)
+     - 8a9d807, katsura_bf rerun from the ECO at a2819e8
+     - derivative: sign-off FAIL on drc (one npc.2), own clock-latency check failed; katsura_bf: ECO stopped on the padding check, rerun from the ECO at a2819e8: sign-off FAIL on electrical (1 slew, 1 SRAM-output capacitance) and the record
+     - +0.023 / +0.267
+     - 0
+     - +0.033 / +0.067
+     - 0
+     - 0 / 1
+     - 522,205 / 555,182
+     - signoff-m.rst

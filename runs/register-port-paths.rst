@@ -1,0 +1,102 @@
+=====================================================
+The register port's paths before and after its change
+=====================================================
+
+The class: func setup paths at ss from the register port's command address (``apod_index``,
+``table_addr``, ``u_regs.cmd_addr_q``), command write flag, registered selects and write strobes,
+and paths into ``reply_rdata`` and ``mag_shift``. Listed by ``scripts/register_port_paths.tcl`` (our
+query: OpenSTA on the run's final database, ss SPEF and the signoff command's effective func SDC),
+except the signoff-i rows, which are the run's own path excerpts (``runs/signoff-i-paths-*.rst``).
+The RTL change is described in the specification, section "RTL freeze".
+
+Before: release 1.2
+===================
+
+signoff-i (commit e5a5b3f), worst func setup paths at ss over all groups:
+
+* ``katsura_bf``: +0.056 ns ``apod_index[0]`` to ``reply_rdata[11]`` (23 cells, a ``buf_1`` of 0.92 ns),
+  +0.145 ns to ``reply_rdata[2]``, +0.285 ns to ``reply_rdata[8]`` (ranks 1, 2 and 5; ranks 3 and 4
+  start at ``det_ready`` and ``u_input.capture_first_q``).
+* ``katsura_bf_h4``: +0.133 ns ``apod_index[0]`` to ``mag_shift[3]``, +0.189 ns to ``reply_rdata[7]``,
+  +0.190 ns to ``reply_rdata[1]``, +0.228 ns to ``mag_shift[0]`` (ranks 1 to 4; rank 5 starts at
+  ``det_ready``).
+
+signoff-k (commit 26e2593, the same RTL, the comb clock routes), five worst from the port's
+registers by our query:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - katsura_bf
+     - +0.115, +0.211, +0.219, +0.317, +0.361
+     - ``apod_index[0]`` (the command address bit 0)
+     - ``reply_rdata[8]``, ``[11]``, ``[2]``, ``[12]``, ``[6]``
+   * - katsura_bf_h4
+     - +0.110, +0.124, +0.127, +0.139, +0.152
+     - ``apod_index[0]``
+     - ``pulse[3]``, ``reply_rdata[25]``, ``reply_rdata[1]``, ``mag_shift[3]``, ``reply_rdata[27]``
+
+First change (af95639), run signoff-l
+=====================================
+
+``katsura_bf`` only: the worst from the port's registers was +0.031 ns, ``u_regs.sel_apod`` to
+``mag_shift[4]``, then ``mag_shift[1]``, ``[0]``, ``[2]`` and ``[3]`` at +0.037 to +0.056 ns, and the
+signoff command's worst func setup path was ``u_regs.cmd_write_q`` to ``mag_shift[4]`` at -0.017 ns.
+The registered decode had taken the index's fan-out off these paths, but the refusal and the
+configuration registers' enables still crossed the die three times in one cycle
+(``runs/signoff-l.rst``).
+
+After: af852a3
+==============
+
+``katsura_bf_h4``, run signoff-m (commit 8a9d807):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - from the port's registers
+     - +1.719, +2.255, +2.317, +2.338, +2.533
+     - ``apod_index[1]`` (now the weights' index register)
+     - ``u_regs.apod_capture_q[4]``, ``[6]``, ``[8]``, ``[7]``, ``[5]`` (the 48-way read mux)
+   * - into ``reply_rdata`` and ``mag_shift``
+     - +5.238, +5.737, +5.738, +5.773, +5.782
+     - ``u_regs.rep_capture_q[13]``, then ``u_regs.sel_id``
+     - ``reply_rdata[13]``, ``[3]``, ``[8]``, ``[1]``, ``[12]``
+
+The derivative's worst func setup path at ss is now +0.267 ns, from the ``det_ready`` input to
+``det_record[26]``, outside this class.
+
+``katsura_bf``, run signoff-m's ECO, finish and sign-off run again at a2819e8 (the first attempt
+stopped in the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - from the port's registers
+     - +0.023, +1.537, +1.638, +2.590, +2.616
+     - ``apod_index[0]``, ``[1]``, ``[0]``, ``u_regs.sel_kappa``, ``apod_index[0]``
+     - ``u_regs.apod_capture_q[1]``, ``[8]``, ``[14]``, ``reply_rdata[1]``, ``u_regs.apod_capture_q[11]``
+   * - into ``reply_rdata`` and ``mag_shift``
+     - +2.118, +2.676, +3.131, +3.361, +3.447
+     - ``kappa[1]``, ``mag_shift[2]``, ``u_regs.rep_capture_q[2]``, ``[18]``, ``[0]``
+     - ``reply_rdata[1]``, ``[10]``, ``[2]``, ``[18]``, ``[0]``
+
+The paths into the reply and the configuration registers now have 2.1 ns and more at ``katsura_bf``.
+One read-mux path is the level's worst func setup path, +0.023 ns: the mux output of weight bit 1
+leaves the input stage's ``o221ai_4`` and crosses to ``u_regs.apod_capture_q[1]`` through seven wire
+buffers (about 2.4 ns of its 11.6 ns), since placement put that capture register by the reply mux
+rather than by the read mux; the other capture bits have 1.5 ns and more. The target of +0.5 ns for
+the class is met at the derivative and missed at ``katsura_bf`` by this one bit. Keeping the capture
+registers beside the read mux (a fence, as for the SRAM captures) is the next step, not yet tried.

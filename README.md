@@ -26,15 +26,35 @@ tag `v1.0`) and 1.1 (commit 7377aac, tag `v1.1`) built `katsura_bf` alone and st
 their tags (see "Building earlier releases" below). The release notes are `doc/release_notes.rst`,
 and the integration notes for the chip, both levels, are `doc/integration.rst`.
 
-**Since release 1.2** the flow routes the clock tree's branch nets as combs, which keep every met3 run
-off the clock buffer inputs until met4 joins it to the driver, and puts the `clk_cfg` mux on its pin
-(specification, section "Clock routing"; `runs/clock-diodes.rst`). Release 1.2 stays the signed-off
-design. The present `make signoff` with these changes has not yet ended `SIGNOFF PASS`. Run
-signoff-j stopped in the ECO on a diode name clash, which commit 26e2593 mends. Run signoff-k of that
-commit ended `SIGNOFF FAIL` at both levels, on the record's count of endpoints under the timing
-exceptions (moved by 8 at each level) and, at the derivative, a routing-check tile killed for memory
-that passed when run alone. Every own check passed at both. Both runs reused the early stages of
-another build, so neither is a clean run. The three misses stand in `signoff/pending`.
+**Since release 1.2** (toward release 1.3; not signed off, release 1.2 stays the signed-off design):
+
+- The register port's worst paths are fixed at their cause. In release 1.2 the five worst setup
+  paths at both levels began at the command address bit `apod_index[0]`, which fed the address
+  decode, the weights' 48-way write decode and read mux and the reply mux in one cycle. The decode
+  is now registered in a cycle of its own, the weights' index is a register of its own, weight
+  reads are captured before the reply, and the configuration registers' write strobes are
+  registered (RTL frozen at af852a3; specification, section "RTL freeze"). Each access takes one
+  `clk_core` cycle more, a weight read three more; the interface gives no cycle count. The class's
+  worst path at the derivative went from +0.133 ns (run signoff-i) to +1.719 ns (run signoff-m,
+  our query; `runs/register-port-paths.rst`). At `katsura_bf` the paths into the reply and the
+  configuration registers have 2.1 ns and more, but one weight read-mux bit reaches its capture
+  register at +0.023 ns, across seven wire buffers: that register was placed by the reply mux.
+- The count of endpoints under the timing exceptions moved with routing because the reset
+  exceptions had no `-to` and took in the antenna diodes on the reset nets; they now end at the
+  registers' pins (`runs/excepted-a.rst`).
+- `make signoff` starts each level's flow, signoff command and own check through a memory gate
+  (`scripts/memory_gate.py`) that keeps the budgeted steps under 80% of the machine's memory, with
+  each step's budget its measured peak (`runs/signoff-i-memory.rst`, `runs/signoff-m-memory.rst`).
+- The floorplan builds each level's fixed outline; the ECO's electrical repair runs at a 20% margin
+  and again after its setup repair, and `conb_1` keeps its padding in every ECO step.
+- The clock tree's branch nets are routed as combs (specification, section "Clock routing";
+  `runs/clock-diodes.rst`).
+
+The candidate runs have not yet ended `SIGNOFF PASS` at both levels. Run signoff-l (36a7f8b) failed
+at `katsura_bf` on setup, slew and the die-area goal (`runs/signoff-l.rst`); run signoff-m
+(8a9d807) stopped `katsura_bf` in the ECO and failed the derivative on one `npc.2` DRC marker, and
+its derivative's own clock-latency check failed (`runs/signoff-m.rst`). `katsura_bf` run again from the ECO after the padding fix (a2819e8, not a clean run) ended `SIGNOFF FAIL` on one slew pin, one SRAM-output capacitance and the record, with setup at +0.023 ns on one weight read-mux bit and every own check passing. The misses
+stand in `signoff/pending` and under "Open items".
 
 ![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
 
@@ -87,16 +107,28 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
 
 ## Open items
 
-`signoff/pending` holds the three misses of run signoff-k (see above). Still open:
+`signoff/pending` holds the misses of the present candidate (run signoff-m). Open:
 
-- Clock nets carry antenna diodes in release 1.2, 34 at `katsura_bf` and 18 at the derivative (our
-  query of the signoff-i databases). They sit on the tree's branch nets, whose met3 runs reached a
-  clock buffer input before met4 joined them to the driver, and on the `clk_cfg` port net, not on the
-  leaf nets as first thought (`runs/clock-diodes.rst`). With the comb routes the global route leaves
-  2 and 3 diodes on clock nets, on branch nets whose loads sit on both sides of a macro row, and after
-  detailed routing one clock net at `katsura_bf` and three at the derivative still break the antenna
-  ratio. The finished databases of run signoff-k carry 10 and 9 diodes on clock nets, against 34 and
-  18. The clock slew limit held with the diodes of release 1.2.
+- `katsura_bf`, the register port's class: +0.023 ns on the weight read mux into
+  `u_regs.apod_capture_q[1]`, against the +0.5 ns aimed at; the capture registers are not yet kept
+  beside the read mux. Also one slew pin (`wire7793/A`, 1.817 ns at ss) and one SRAM output over the
+  SDC's capacitance limit (`u_rep1` `dout1[5]`, 30.47 fF against 27.56), not yet read (run signoff-m,
+  rerun from the ECO).
+- Derivative, DRC: one `npc.2` marker where an `o21ai_0` abuts an `and2_0` on its right. The
+  `o21ai_0`'s NPC reaches its right edge up to 1.705 um, the `and2_0`'s upper NPC starts 0.16 um
+  inside its left edge, and the notch between them is 0.16 um against 0.27. The tree step's
+  legalization put them side by side; no padding covers this pair yet (`runs/signoff-m.rst`).
+- Derivative, clock latency (own check): 33 of 6,382 sinks above 3.5 ns (up to 3.640 ns, `u_hist0`'s
+  clock and the `hist_wdata` registers), skew 0.707 ns against 0.6, in run signoff-m. The G_DS
+  branch buffer `clkbuf_4_15_0_clk_ds_split23` drives 0.361 pF (0.667 ns at ss) ahead of their leaf;
+  why this branch net is so long is not yet read.
+- Clock nets carry antenna diodes: 34 at `katsura_bf` and 18 at the derivative in release 1.2 (our
+  query of the signoff-i databases); with the comb routes 10 and 9 in run signoff-k, and 5 on 4 nets
+  at the derivative in run signoff-m. At `katsura_bf` the rerun of signoff-m's ECO leaves 22 diodes on
+  10 clock nets, more than before, after the ECO repaired more nets at its 20% margin. They sit on
+  branch nets whose loads lie on both sides of a macro row, on combs that the detailed router joined
+  below met4, and on leaves that the ECO's antenna rounds touch (`runs/clock-diodes.rst`). The clock
+  slew limit holds.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -104,14 +136,16 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI takes about 23 minutes against the 20 aimed at: 1,393 s in run ci-j. Most of it is the
-  resizer inside the two timing-driven passes of global placement, which runs on one thread.
-- The release run's record was written by that run, so its record check was not applicable there;
-  the signoff command was run again with the record compared on the same build at 0a3ab5f
-  (`runs/signoff-i.rst`).
-- Memory in `make signoff` peaked at 44.77 of 47.20 GB in run signoff-i (`runs/signoff-i-memory.rst`)
-  and reached 47.20 GB in run signoff-k, where one routing-check tile was killed. The idle-power
-  check now waits for the signoff command, which has not yet been run in full.
+- CI takes about 23 minutes against the 20 aimed at: 1,393 s in run ci-j; the landing of this work
+  gives the next figure. Most of it is the resizer inside the two timing-driven passes of global
+  placement, which runs on one thread.
+- The record (`runs/signoff.csv`) is still run signoff-i's; the register port's change and the
+  ECO's wider margin move its cell area and wire length by more than 2%, so `make signoff` fails the
+  record until a candidate that passes records it again.
+- Memory: the gate keeps the budgeted steps under 80%. In run signoff-m the machine peaked at 28.99
+  of 47.20 GB, but the stop-restart check took 9.15 GB against its 0.06 GB budget from signoff-i
+  (it now builds the gate-level simulation itself); budgets now take each step's largest peak over
+  both records. No run with both levels' sign-off steps under the gate has finished yet.
 
 ## Using it
 
