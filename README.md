@@ -17,13 +17,13 @@ sign-off levels from one RTL: `katsura_bf` at three Doppler hypotheses and the d
 (specification, section "The derivative katsura_bf_h4").
 
 **Release 1.2, both levels signed off: `SIGNOFF PASS` at `katsura_bf` and at `katsura_bf_h4` from one
-clean `make signoff` of commit e5a5b3f (run signoff-i), tagged `v1.2`.** The run built both levels
+clean `make signoff` of commit e5a5b3f (run signoff-i), release commit 63425ee.** The run built both levels
 from an empty `build/` side by side with the locked limits compared and `signoff/pending` empty, and
 every own check passed at both (`runs/signoff-i.rst`). It recorded its figures, which commit 0a3ab5f
 adds with the measured trunk tables, and the hand-off views of both levels were written at 0a3ab5f
-from that build. The RTL of both levels is frozen at commit e27da66. Releases 1.0 (commit 8de45ea,
-tag `v1.0`) and 1.1 (commit 7377aac, tag `v1.1`) built `katsura_bf` alone and stay buildable from
-their tags (see "Building earlier releases" below). The release notes are `doc/release_notes.rst`,
+from that build. Release 1.2's RTL is that frozen at commit e27da66. Releases 1.0 (commit 8de45ea)
+and 1.1 (commit 7377aac) built `katsura_bf` alone, and every release stays buildable from its commit
+(see "Building earlier releases" below; the tags are labels only). The release notes are `doc/release_notes.rst`,
 and the integration notes for the chip, both levels, are `doc/integration.rst`.
 
 **Since release 1.2** (toward release 1.3; not signed off, release 1.2 stays the signed-off design):
