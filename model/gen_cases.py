@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import random
 import sys
 
@@ -427,8 +428,11 @@ def check_set(root, hyps):
 def check(root, counts):
     misses = []
     sets = set(os.listdir(root)) if os.path.isdir(root) else set()
+    # Other tests keep their inputs beside the case sets (tests/cases/memory_gate), so only a name of the
+    # form hN is taken for a case set, and one at a count that the model does not make is a miss.
     for extra in sorted(sets - set("h%d" % hyps for hyps in COUNTS)):
-        misses.append("%s: not a case set" % extra)
+        if re.fullmatch(r"h\d+", extra):
+            misses.append("%s: not a case set of a planned count" % extra)
     for hyps in counts:
         misses += check_set(root, hyps)
     for miss in misses:
