@@ -250,3 +250,31 @@ The whole command took 1,393 s, 193 s over the 20 minutes aimed at. The flow inp
 ci-i, so the 229 s gained come from the machine, not from the flow. The derivative's placement
 (synthesis to the end of global placement, 1,277 s) is still the longest step, and most of it is the
 resizer inside the timing-driven passes of global placement.
+
+ci-k
+====
+
+``bash .ci/run`` on a clean clone of 2a1dfc3 with an empty ``HOME``, on an otherwise idle machine,
+03:09 to 03:21 on 2026-12-23. The command took 752 s. An earlier clone of 083e816 took 779 s and
+failed ``model-check``, which took the memory gate's test record ``tests/cases/memory_gate`` for a
+stray case set; 2a1dfc3 mends the check. The placements took 631 and 685 s against 1,174 and 1,277 s in
+ci-j. The RTL and the floorplan changed since, and the machine was idle here; which of these gave
+the time was not measured::
+
+   PASS model-test (1 s)
+   PASS model-check (6 s)
+   PASS model-check-selftest (6 s)
+   PASS level-files (1 s)
+   PASS memory-gate-selftest (7 s)
+   PASS katsura_bf/bench (99 s)
+   PASS katsura_bf/signoff-function (177 s)
+   PASS katsura_bf/flow-place (631 s)
+   PASS katsura_bf/signoff-early (60 s)
+   PASS katsura_bf/floorplan-check (3 s)
+   PASS katsura_bf_h4/bench (105 s)
+   PASS katsura_bf_h4/signoff-function (178 s)
+   PASS katsura_bf_h4/flow-place (685 s)
+   PASS katsura_bf_h4/signoff-early (64 s)
+   PASS katsura_bf_h4/floorplan-check (5 s)
+   CI time: 749 s
+   15 passed, 0 failed

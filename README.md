@@ -103,7 +103,8 @@ views and are estimates. The replica readback into the register port's capture, 
 release 1.1 at +0.025 ns and run signoff-g at -0.022 and -0.048 ns, keeps +3.72 ns at `katsura_bf`
 and +3.91 ns at the derivative at ss, with its capture registers fenced beside the macro's data pins
 (our query of the signoff-i SPEF). Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI
-took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/ci-time.rst`).
+took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j) and 752 s on one of 2a1dfc3
+(run ci-k, `runs/ci-time.rst`).
 
 ## Open items
 
@@ -136,9 +137,8 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j, `runs/c
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI takes about 23 minutes against the 20 aimed at: 1,393 s in run ci-j; the landing of this work
-  gives the next figure. Most of it is the resizer inside the two timing-driven passes of global
-  placement, which runs on one thread.
+- CI time: 752 s (15 passed) on a clean clone of 2a1dfc3 with an empty `HOME` on an idle machine
+  (run ci-k), against 1,393 s in run ci-j; most of it is global placement.
 - The record (`runs/signoff.csv`) is still run signoff-i's; the register port's change and the
   ECO's wider margin move its cell area and wire length by more than 2%, so `make signoff` fails the
   record until a candidate that passes records it again.
