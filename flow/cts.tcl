@@ -20,7 +20,8 @@ set db [ord::get_db]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*
+  */sky130_fd_sc_hd__and2_0}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 proc read_constraints {{free_scan 1}} {
@@ -275,13 +276,37 @@ proc split_branches {net} {
       split_branches $output
     }
   }
-  if {[llength $loads] <= 4} {
+  # An SRAM's leaf buffer sits at the macro's clock pin and can be far from the register leaves that share its
+  # branch: at katsura_bf_h4 the leaf of u_hist0, 840 um up the die, shared one split buffer with three register
+  # leaves, which drove 0.361 pF in 0.667 ns and put 33 sinks of G_DS up to 3.640 ns (run signoff-m). Each SRAM
+  # leaf therefore gets a buffer of its own at this level, and the register leaves are grouped without them.
+  set macro_loads {}
+  set register_loads {}
+  foreach iterm $loads {
+    if {[string match clk_macro_leaf* [[$iterm getInst] getName]]} {
+      lappend macro_loads [list $iterm]
+    } else {
+      lappend register_loads $iterm
+    }
+  }
+  if {[llength $register_loads] <= 4 && [llength $macro_loads] == 0} {
     return
   }
   set driver [[driver_of $net] getInst]
+  if {[$driver findITerm A] eq "NULL"} {
+    # A clock gate or the root mux drives this net: it has no twin to split off.
+    return
+  }
   set input [[$driver findITerm A] getNet]
   # Registers hung on this level stay with the first group.
-  set groups [bisect $loads 4]
+  set groups {}
+  if {[llength $register_loads] > 0} {
+    set groups [bisect $register_loads 4]
+  }
+  set groups [concat $groups $macro_loads]
+  if {[llength $groups] <= 1} {
+    return
+  }
   foreach group [lrange $groups 1 end] {
     set buffer [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_split[incr ::split_count]]
     set branch [odb::dbNet_create $::block [$buffer getName]_out]

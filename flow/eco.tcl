@@ -20,7 +20,8 @@ set out $::env(ECO_DIR)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*
+  */sky130_fd_sc_hd__and2_0}]
 
 source $::env(FLOW_DIR)/clock_guides.tcl
 
@@ -29,6 +30,24 @@ source $::env(FLOW_DIR)/clock_guides.tcl
 # against a conb_1, which stopped katsura_bf's antenna step on the padding check and left one npc.2
 # marker in the derivative's GDS.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# A pin's place in microns
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 proc report_slack {title} {
   puts [format "%s: worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" $title \
@@ -245,10 +264,15 @@ if {$step eq "electrical"} {
   # signoff-l still left 27 pins at 1.52 to 1.63 ns at katsura_bf: a scan-enable leaf (buf_2, 26 flops) and
   # a long wire-buffered net, so the margin is 20% and the repair runs again after the setup repair, whose
   # upsizing loads the nets just repaired.
+  # The scan controls are constant in func, and repair_design then leaves their nets alone: the scan-enable
+  # leaves' flops kept 1.31 to 1.42 ns of slew at their SCE pins through this step (run signoff-m, rerun from the
+  # ECO). As in placement and global route, the electrical repairs see them free; setup repair sees func.
   read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
   report_slack "Routed, func"
   start_repair
+  unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
   report_slack "After electrical repair"
 
   # Setup on the routed wires
@@ -256,7 +280,67 @@ if {$step eq "electrical"} {
   # kinder than this extraction, and that path reached this step at -0.022 ns (run signoff-h).
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   report_slack "After setup repair"
+  unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
+  # Routed runs that repair does not see
+  # repair_design buffers a net along its estimated route. Where the routed wire is much longer, it reports the
+  # violation and leaves it: in run signoff-m (rerun from the ECO) a two-pin net of 342 um between buffers had
+  # been routed 3 mm round the SRAM mouths (1.817 ns at its load), and an SRAM read data pin drove 160 um of wire
+  # to its first buffer (30.47 fF against the macro's 27.56 fF). Each load still over the slew limit less the
+  # margin on a net of one load gets a buffer halfway between it and its driver, each driver still over its
+  # capacitance limit a buffer at its pin, and the touched nets are routed again below. Other violators stay in
+  # the log and go to the sign-off report.
+  set_max_transition [expr {1.5 * (1.0 - $::env(ELECTRICAL_MARGIN) / 100.0)}] [current_design]
+  report_check_types -max_slew -max_capacitance -violators > $out/electrical.violators.rpt
+  set_max_transition 1.5 [current_design]
+  set section ""
+  set handled {}
+  set routed_fixes 0
+  foreach line [split [read [open $out/electrical.violators.rpt]] "\n"] {
+    if {[regexp -nocase {^\s*max slew} $line]} {
+      set section slew
+    } elseif {[regexp -nocase {^\s*max capacitance} $line]} {
+      set section cap
+    } elseif {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      if {[dict exists $handled $name]} {
+        continue
+      }
+      dict set handled $name 1
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "electrical violator $name: no such pin"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        error "electrical violator $name: no such instance pin"
+      }
+      set net [$iterm getNet]
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        puts "Electrical violator $name ($section) on a net without a signal driver, left to the report"
+        continue
+      }
+      lassign [iterm_xy $driver] dx dy
+      if {$section eq "slew" && ![$iterm isOutputSignal] && [llength [$net getITerms]] == 2} {
+        lassign [iterm_xy $iterm] lx ly
+        insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_8 \
+          -location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] \
+          -buffer_name eco_routed_buf -net_name eco_routed_net
+        incr routed_fixes
+        puts "Slew at $name: a buf_8 halfway from [[$driver getInst] getName]"
+      } elseif {$section eq "cap" && [$iterm isOutputSignal]} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+          -location [list $dx $dy] -buffer_name eco_routed_buf -net_name eco_routed_net
+        incr routed_fixes
+        puts "Capacitance at $name: a buf_4 at the pin"
+      } else {
+        puts "Electrical violator $name ($section) left to the report"
+      }
+    }
+  }
+  puts "Buffers on routed runs that repair left: $routed_fixes"
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
   report_slack "After the second electrical repair"
   finish_repair
 }

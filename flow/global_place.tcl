@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf*
-  */sky130_fd_sc_hd__clkdlybuf*}]
+  */sky130_fd_sc_hd__clkdlybuf*
+  */sky130_fd_sc_hd__and2_0}]
 
 # Constraints
 source $::env(FLOW_DIR)/read_sdc.tcl
@@ -117,6 +118,36 @@ if {$fenced == 0} {
 
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Weight readback capture
+# The register port reads a weight in three steps: the index register selects it through the readback mux, the
+# capture registers take the mux's output, and the reply takes the captured word a cycle later. Placement put
+# the capture registers by the reply mux, so the index register's path also crossed the die behind the mux: at
+# katsura_bf it ended with seven wire buffers after the mux's last gate and +0.023 ns at ss (run signoff-m,
+# rerun from the ECO). Each capture register goes onto the gate that drives its D input, so that the crossing
+# falls on the capture-to-reply path, which has the whole next cycle.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_regs.apod_capture_q* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "[$inst getName]: no driver on its D input"
+  }
+  $inst setLocation {*}[$driver getLocation]
+  incr moved
+}
+if {$moved == 0} {
+  error "no weight readback capture register u_regs.apod_capture_q* found"
+}
+puts "Weight readback capture registers placed on their D input's driver: $moved"
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

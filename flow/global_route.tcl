@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 set out $::env(GRT_DIR)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf* */sky130_fd_sc_hd__clkdlybuf*
+  */sky130_fd_sc_hd__and2_0}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Constraints with the built tree

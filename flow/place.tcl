@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*edf*
-  */sky130_fd_sc_hd__clkdlybuf*}]
+  */sky130_fd_sc_hd__clkdlybuf*
+  */sky130_fd_sc_hd__and2_0}]
 
 # Constraints
 source $::env(FLOW_DIR)/read_sdc.tcl

@@ -4,8 +4,12 @@ set slow_lib $::env(SLOW_LIB)
 set out_dir $::env(SYNTH_DIR)
 
 # Flops without a mux-D scan twin, and the platform's reserved cells
+# and2_0 also: abutting the right edge of 14 other cells (o21ai_0 and o21ai_1, buf_1, a21boi_0 among them), its
+# nitride poly cut leaves a gap under the 0.27 um of npc.2 (scripts/npc_abutment.py on the kit's cell GDS). Run
+# signoff-m left one such marker at katsura_bf_h4, an o21ai_0 beside an and2_0 put there by the tree step's
+# legalization. and2_1 has the same footprint and no such pair. Every flow step's dont-use list names it too.
 set dont_use {}
-foreach cell {*edfxtp* *edfxbp* *probe* *lpflow*} {
+foreach cell {*edfxtp* *edfxbp* *probe* *lpflow* and2_0} {
   lappend dont_use -dont_use sky130_fd_sc_hd__$cell
 }
 
