@@ -61,7 +61,7 @@ signoff:
 	  echo "$$level: build/signoff.$$level.log"; \
 	  env $(addprefix -u ,$(MAKEFILE_VARIABLES)) \
 	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level THREADS=4 ROUTE_THREADS=7 SIGNOFF_JOBS=4 \
-	    MEMORY_GATE=$(GATE_DIR) MEMORY_RECORD=$(MEMORY_RECORD) \
+	    MEMORY_GATE=$(GATE_DIR) MEMORY_RECORD="$(MEMORY_RECORD)" \
 	    >build/signoff.$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -83,9 +83,9 @@ memory-gate-selftest:
 
 # With MEMORY_GATE set (make signoff sets it), the level's flow and each sign-off step wait for memory.
 signoff-level:
-	$(if $(MEMORY_GATE),python3 scripts/memory_gate.py run --gate $(MEMORY_GATE) --record $(MEMORY_RECORD) \
+	$(if $(MEMORY_GATE),python3 scripts/memory_gate.py run --gate $(MEMORY_GATE) --record "$(MEMORY_RECORD)" \
 	  --level $(LEVEL) --step flow --) $(MAKE) --no-print-directory gds $(SYNTH_DIR)/units.rpt
-	MEMORY_GATE=$(MEMORY_GATE) MEMORY_RECORD=$(MEMORY_RECORD) bash scripts/signoff_all.sh $(LEVEL)
+	MEMORY_GATE=$(MEMORY_GATE) MEMORY_RECORD="$(MEMORY_RECORD)" bash scripts/signoff_all.sh $(LEVEL)
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).odb --out build/signoff/$(LEVEL).early
