@@ -49,51 +49,6 @@ proc iterm_xy {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Detailed route of a step, again after DRT-1231
-# A detailed route on the routed block can stop with DRT-1231 (a pin without an access point) on a net that the
-# step did not touch: run signoff-n's katsura_bf stopped so in its first antenna step, on
-# u_delay.fetch_q[3]/RESET_B, after 101 diodes went in. The nets of the pins named in the log lose their wires,
-# get new guides and are routed with the rest, up to three times. The router's messages are read from a copy of
-# its output (utl::teeStringBegin), since the log file is not yet written when the error returns.
-proc route_step {drc_file} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt > 3} {
-      error $message
-    }
-    set nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      set slash [string last / $pin]
-      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, whose instance is not in the block"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names $pin, which has no net"
-      }
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    if {[dict size $nets] == 0} {
-      error "detailed_route stopped with DRT-1231 but the log names no pin: $message"
-    }
-    global_route -start_incremental
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    puts "Detailed route stopped on DRT-1231 (attempt $attempt); routed again without the wires of: [dict keys $nets]"
-  }
-}
-
 proc report_slack {title} {
   puts [format "%s: worst setup slack %.3f ns (ss), TNS %.3f ns, worst hold slack %.3f ns (ff)" $title \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -178,7 +133,7 @@ proc finish_repair {} {
     }
   }
   puts "Comb routes on clock branch nets routed again: $combed"
-  route_step $::out/route_drc.$::step.rpt
+  detailed_route -output_drc $::out/route_drc.$::step.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 }
 
 if {$step eq "clock"} {
@@ -453,7 +408,7 @@ if {$step eq "antenna"} {
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     check_placement
-    route_step $out/route_drc.$round.rpt
+    detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   }
   check_antennas -report_file $out/antenna.rpt
 }
