@@ -406,46 +406,9 @@ if {$step eq "antenna"} {
     if {$violations == 0} {
       break
     }
-    set before [net_pins]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     check_placement
-    # The diodes' nets keep their wires and the router mends them along the new guides. In run signoff-n that
-    # route at katsura_bf held 119 violations after its first iterations (on the repaired nets and the nets
-    # beside them, most over 20 um from any diode) and stopped with DRT-1231 on a pin of a net it had not
-    # touched, the same from the same database. The router's output is kept (utl::teeStringBegin, since the
-    # log file is not yet written when the error returns); on DRT-1231 every net whose pins changed loses
-    # its wires, the clock branches among them get their combs back, and the route runs once more, so that
-    # those nets are routed whole along their guides, as in the other steps.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
-      -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-      if {![string match *DRT-1231* $message]} {
-        error $message
-      }
-      puts "Antenna round $round: detailed route stopped: [lindex [regexp -inline {DRT-1231\] [^\n]*} $log] 0]"
-      set rerouted {}
-      dict for {name key} [net_pins] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $key} {
-          set wire [[$block findNet $name] getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-          }
-          lappend rerouted $name
-        }
-      }
-      set grid [$block getGCellGrid]
-      set blocked [macro_cells $block [$grid getGridX] [$grid getGridY]]
-      set combed 0
-      foreach net [branch_clock_nets $block] {
-        if {[$net getName] in $rerouted} {
-          incr combed [comb_guides $block $net $blocked]
-        }
-      }
-      puts "Antenna round $round: [llength $rerouted] nets routed whole again, $combed clock branch combs"
-      detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-    }
+    detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   }
   check_antennas -report_file $out/antenna.rpt
 }
