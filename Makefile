@@ -45,7 +45,7 @@ signoff-quick:
 # filled the 47 GB machine and one routing tile was killed (run signoff-k). Each level runs to its end
 # whatever the other does, and either failing fails the target. The memory watcher writes each step's
 # peak to build/memory.rst. If it fails, the record is reported missing and no verdict changes.
-MEMORY_RECORD ?= runs/signoff-i-memory.rst runs/signoff-m-memory.rst
+MEMORY_RECORD ?= runs/signoff-i-memory.rst runs/signoff-m-memory.rst runs/signoff-n-memory.rst
 GATE_DIR := build/memory_gate
 # empty: a level's sign-off made on its own waits for nothing
 MEMORY_GATE ?=

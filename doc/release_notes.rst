@@ -21,10 +21,20 @@ Not a release; release 1.2 stays the signed-off design. Work toward 1.3:
   the ECO's electrical repair runs at a 20% margin and again after its setup repair; ``conb_1``
   keeps its padding in every ECO step.
 * **make signoff.** A memory gate starts each step only when its measured peak fits under 80% of the
-  machine's memory.
+  machine's memory, from every record that ``MEMORY_RECORD`` lists (until c837cca each level read only
+  the first).
+* **Placement and cells.** Global placement puts the weight readback capture registers onto the read
+  mux's last gate; ``and2_0`` is out of use, since abutting 14 other cells it breaks ``npc.2``
+  (``runs/npc-a.rst``).
+* **Clock tree and ECO.** Each SRAM clock leaf gets a branch buffer of its own; the ECO's electrical
+  step repairs with the scan controls free and buffers the routed runs that the repair cannot see on
+  its estimates (``runs/eco-e.rst``).
 
-The candidates have not yet passed: run signoff-l (36a7f8b) and run signoff-m (8a9d807) are
-recorded in ``runs/``, with their misses in ``signoff/pending``.
+The candidates have not yet passed at both levels: runs signoff-l (36a7f8b), signoff-m (8a9d807) and
+signoff-n (de4f3c0, then from the ECO at 0e77bc0) are recorded in ``runs/``. In signoff-n the
+derivative passed every item of the signoff command but two pending rows with nothing left to cover,
+and every own check but clock latency; ``katsura_bf`` stopped in the ECO on DRT-1231. What the chip
+would see is unchanged from the list above.
 
 Release 1.2
 ===========

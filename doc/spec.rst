@@ -1439,10 +1439,13 @@ read index:
   Equivalence and the gate-level bench passed at both levels in run signoff-m (the derivative, and
   ``katsura_bf`` run again from the ECO).
 * Outcome (our query, ``runs/register-port-paths.rst``). At the derivative the class's worst path
-  went from +0.133 ns to +1.719 ns (run signoff-m). At ``katsura_bf`` the paths into the reply and the
-  configuration registers have 2.1 ns and more, but the read mux into ``u_regs.apod_capture_q[1]``
-  has +0.023 ns: placement put that capture register by the reply mux, seven wire buffers from the
-  read mux. Keeping the capture registers beside the read mux is the next step.
+  went from +0.133 ns to +1.719 ns (run signoff-m) and +1.876 ns (run signoff-n). At ``katsura_bf``
+  the paths into the reply and the configuration registers had 2.1 ns and more in signoff-m, but the
+  read mux into ``u_regs.apod_capture_q[1]`` had +0.023 ns: placement had put that capture register
+  by the reply mux, seven wire buffers from the read mux. Global placement now puts each capture
+  register onto the read mux's last gate (no RTL change), and on run signoff-n's routed database
+  after the ECO's clock step the class's worst path at ``katsura_bf`` is +2.544 ns (the ECO's own
+  extraction; that run stopped later in the ECO, so there is no sign-off figure).
 * Size. The flat netlists have 58,177 logic cells at ``katsura_bf`` and 61,624 at the derivative
   (run signoff-m), against 57,965 and 61,565 before; the planned sizes of about 58,600 and 62,200
   stand.

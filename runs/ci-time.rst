@@ -278,3 +278,29 @@ the time was not measured::
    PASS katsura_bf_h4/floorplan-check (5 s)
    CI time: 749 s
    15 passed, 0 failed
+
+ci-l
+====
+
+``bash .ci/run`` on a clean clone of de4f3c0 with an empty ``HOME`` (``env -i`` with ``PATH``,
+``PDK_ROOT`` and ``PYTHON_EXE`` only) at nice 15, beside the flow stages of run signoff-n, 04:30 to
+04:45 on 2026-12-23. The command took 873 s; the placements took 739 and 810 s against 631 and 685 s
+on the idle machine of ci-k::
+
+   PASS model-test (1 s)
+   PASS model-check (10 s)
+   PASS model-check-selftest (7 s)
+   PASS level-files (1 s)
+   PASS memory-gate-selftest (8 s)
+   PASS katsura_bf/bench (115 s)
+   PASS katsura_bf/signoff-function (200 s)
+   PASS katsura_bf/flow-place (739 s)
+   PASS katsura_bf/signoff-early (62 s)
+   PASS katsura_bf/floorplan-check (4 s)
+   PASS katsura_bf_h4/bench (111 s)
+   PASS katsura_bf_h4/signoff-function (210 s)
+   PASS katsura_bf_h4/flow-place (810 s)
+   PASS katsura_bf_h4/signoff-early (63 s)
+   PASS katsura_bf_h4/floorplan-check (4 s)
+   CI time: 873 s
+   15 passed, 0 failed

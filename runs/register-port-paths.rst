@@ -100,3 +100,46 @@ buffers (about 2.4 ns of its 11.6 ns), since placement put that capture register
 rather than by the read mux; the other capture bits have 1.5 ns and more. The target of +0.5 ns for
 the class is met at the derivative and missed at ``katsura_bf`` by this one bit. Keeping the capture
 registers beside the read mux (a fence, as for the SRAM captures) is the next step, not yet tried.
+
+Third change (de4f3c0): capture registers on the read mux, run signoff-n
+==========================================================================
+
+Global placement puts each ``u_regs.apod_capture_q`` register onto the gate that drives its D input,
+the read mux's last gate (no RTL change). In signoff-n's globally placed ``katsura_bf`` the 16 capture
+registers had sat at about (1,400, 300) um and their mux gates 250 to 400 um away at (1,360 to 1,570,
+540 to 580) um, across the corner of SRAM ``u_rep1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, database
+     - class
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - ``katsura_bf_h4``, signoff-n's sign-off (final database, the signoff command's ss SPEF and SDC)
+     - from the port's registers
+     - +1.876, +2.120, +2.700, +2.741, +2.753
+     - ``apod_index[0]``
+     - ``u_regs.apod_capture_q[0]``, ``[3]``, ``[14]``, ``[9]``, ``[15]``
+   * - 
+     - into ``reply_rdata`` and ``mag_shift``
+     - +4.508, +4.761, +5.409, +5.416, +5.419
+     - ``u_regs.rep_capture_q[13]``, ``u_regs.cmd_write_q``
+     - ``reply_rdata[13]``, ``[7]``, ``[3]``, ``[6]``, ``[8]``
+   * - ``katsura_bf``, signoff-n's database after the ECO's clock step, with the ECO's ss extraction of it
+       and signoff-m's effective func SDC at ss (the run stopped later in the ECO)
+     - from the port's registers
+     - +2.544, +2.730, +3.311, +3.315, +3.339
+     - ``apod_index[0]``, ``[0]``, ``[1]``, ``[1]``, ``[0]``
+     - ``u_regs.apod_capture_q[0]``, ``[14]``, ``[7]``, ``[1]``, ``[8]``
+   * - 
+     - into ``reply_rdata`` and ``mag_shift``
+     - +3.502, +4.243, +4.245, +4.353, +4.453
+     - ``u_regs.rep_capture_q[17]``, ``u_regs.sel_rep[0]``, ``u_regs.rep_capture_q[14]``, ``[16]``, ``[30]``
+     - ``reply_rdata[17]``, ``[0]``, ``[14]``, ``[16]``, ``[30]``
+
+The ``katsura_bf`` row is the same query (``scripts/register_port_paths.tcl`` with the database, SPEF and
+SDC swapped in a scratch copy) on a database before the ECO's shift-hold, electrical and setup repairs,
+so it is not a sign-off figure. On both levels the class keeps more than the +0.5 ns aimed at; the
+sign-off figure at ``katsura_bf`` waits for a run that passes the ECO.

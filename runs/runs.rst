@@ -459,3 +459,43 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 / 1
      - 522,205 / 555,182
      - signoff-m.rst
+   * - npc-a (scripts/npc_abutment.py on the kit's cell GDS)
+     - de4f3c0
+     - analysis: 18 abutting pairs break npc.2, all with and2_0 on the right or conb_1 on either side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - npc-a.rst
+   * - eco-e (the ECO's electrical step of de4f3c0 on signoff-m's routed katsura_bf, scratch)
+     - de4f3c0 (scripts) on the build of a2819e8
+     - ECO electrical step: both routed runs that repair had left were buffered and routed direct
+     - +0.118 (ECO's own)
+     - 0
+     - +0.034 (ECO's own)
+     - n/a
+     - n/a
+     - n/a
+     - eco-e.rst
+   * - signoff-n (third release candidate, make signoff with SIGNOFF_RECORD=1, clean clone; then from the ECO at 0e77bc0 and, katsura_bf alone, at e0cdd19)
+     - de4f3c0, then 0e77bc0 and e0cdd19 from the ECO
+     - derivative: sign-off FAIL only on two pending rows with nothing left to cover, then SIGNOFF PASS with them taken out; own clock-latency check failed; katsura_bf: ECO stopped on DRT-1231 in its first antenna step, three times
+     - n/a / +0.083
+     - n/a / 0
+     - n/a / +0.030
+     - 0
+     - n/a / 0
+     - n/a / 557,059
+     - signoff-n.rst
+   * - eco-f (late G_DS leaves at the derivative: two clock-step trials on signoff-n's routed database, scratch)
+     - de4f3c0 (scripts, changed) on the build of de4f3c0
+     - ECO clock step and extraction: latest sink 3.516 and 3.533 ns, 88 and 19 sinks above 3.5 ns; not in the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco-f.rst

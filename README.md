@@ -49,12 +49,25 @@ and the integration notes for the chip, both levels, are `doc/integration.rst`.
   and again after its setup repair, and `conb_1` keeps its padding in every ECO step.
 - The clock tree's branch nets are routed as combs (specification, section "Clock routing";
   `runs/clock-diodes.rst`).
+- Global placement puts each weight readback capture register (`u_regs.apod_capture_q`) onto the
+  read mux's last gate, so that the crossing to the reply falls in the cycle after the capture.
+- `and2_0` is out of use: abutting the right edge of 14 other cells its NPC breaks `npc.2`
+  (`scripts/npc_abutment.py`, `runs/npc-a.rst`). Each SRAM clock leaf gets a branch buffer of its
+  own, and the ECO's electrical step repairs with the scan controls free and buffers the routed runs
+  that `repair_design` reports but cannot see on its estimates (`runs/eco-e.rst`).
 
 The candidate runs have not yet ended `SIGNOFF PASS` at both levels. Run signoff-l (36a7f8b) failed
 at `katsura_bf` on setup, slew and the die-area goal (`runs/signoff-l.rst`); run signoff-m
-(8a9d807) stopped `katsura_bf` in the ECO and failed the derivative on one `npc.2` DRC marker, and
-its derivative's own clock-latency check failed (`runs/signoff-m.rst`). `katsura_bf` run again from the ECO after the padding fix (a2819e8, not a clean run) ended `SIGNOFF FAIL` on one slew pin, one SRAM-output capacitance and the record, with setup at +0.023 ns on one weight read-mux bit and every own check passing. The misses
-stand in `signoff/pending` and under "Open items".
+(8a9d807, and `katsura_bf` again from the ECO at a2819e8) failed the derivative on one `npc.2`
+marker and `katsura_bf` on one slew pin and one SRAM-output capacitance (`runs/signoff-m.rst`).
+Run signoff-n (de4f3c0, then from the ECO at 0e77bc0; `runs/signoff-n.rst`) carries the fixes of
+those misses. Its derivative passed every item of the signoff command except two `signoff/pending`
+rows that had nothing left to cover (the `npc.2` marker is gone, and a run that records does not
+compare the record), and `signoff run` on that build with the rows taken out ended `SIGNOFF PASS
+katsura_bf_h4: 29 passed`; every own check passed there except the clock-latency check. Its `katsura_bf` stopped in
+the ECO's first antenna step, where the detailed route ended on DRT-1231 (a pin without an access
+point), so `katsura_bf` has no sign-off run with the present flow. The misses are listed under
+"Open items"; `signoff/pending` is empty.
 
 ![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
 
@@ -108,28 +121,38 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j) and 752
 
 ## Open items
 
-`signoff/pending` holds the misses of the present candidate (run signoff-m). Open:
+Open after run signoff-n:
 
-- `katsura_bf`, the register port's class: +0.023 ns on the weight read mux into
-  `u_regs.apod_capture_q[1]`, against the +0.5 ns aimed at; the capture registers are not yet kept
-  beside the read mux. Also one slew pin (`wire7793/A`, 1.817 ns at ss) and one SRAM output over the
-  SDC's capacitance limit (`u_rep1` `dout1[5]`, 30.47 fF against 27.56), not yet read (run signoff-m,
-  rerun from the ECO).
-- Derivative, DRC: one `npc.2` marker where an `o21ai_0` abuts an `and2_0` on its right. The
-  `o21ai_0`'s NPC reaches its right edge up to 1.705 um, the `and2_0`'s upper NPC starts 0.16 um
-  inside its left edge, and the notch between them is 0.16 um against 0.27. The tree step's
-  legalization put them side by side; no padding covers this pair yet (`runs/signoff-m.rst`).
-- Derivative, clock latency (own check): 33 of 6,382 sinks above 3.5 ns (up to 3.640 ns, `u_hist0`'s
-  clock and the `hist_wdata` registers), skew 0.707 ns against 0.6, in run signoff-m. The G_DS
-  branch buffer `clkbuf_4_15_0_clk_ds_split23` drives 0.361 pF (0.667 ns at ss) ahead of their leaf;
-  why this branch net is so long is not yet read.
+- `katsura_bf` is not signed off with the present RTL and flow. In run signoff-n its ECO stopped in
+  the first antenna step: after 101 diodes the detailed route ended with `[ERROR DRT-1231] Pin
+  u_delay.fetch_q[3]$_DFF_PN0_/RESET_B does not have access point`, on a reset net of 8 pins that the
+  step had not touched, and it did so again from the same database. Routing again without that net's
+  wires (commit 0e77bc0, taken back in bdeaf84, and a scratch trial without its incremental global
+  route) ended both times with the same 119 violations (shorts and spacing on met1 over cells across
+  the die, none at a new diode), which the router already held when it stopped; running `pin_access`
+  for every instance first changed nothing (scratch trial); routing the 67 nets whose pins the diodes
+  had changed whole again, with their clock combs (commit e0cdd19, taken back in 3da537d), stopped
+  on the same DRT-1231 after two iterations. The cause is not found. Its last completed run is
+  signoff-m's rerun
+  from the ECO at a2819e8 (one slew pin and one SRAM-output capacitance, which the ECO now buffers:
+  `runs/eco-e.rst`).
+- The register port's class (`apod_index` paths): at the derivative +1.876 ns (run signoff-n, our
+  query; +0.133 ns in release 1.2). At `katsura_bf` +2.544 ns on signoff-n's database after the ECO's
+  clock step (our query with the ECO's own extraction, before its setup repair), against +0.023 ns in
+  signoff-m, since the capture registers now sit on the read mux; no sign-off figure yet
+  (`runs/register-port-paths.rst`).
+- Derivative, clock latency (own check): 47 of 6,382 sinks above 3.5 ns (up to 3.607 ns), skew
+  0.644 ns against 0.6, in run signoff-n. They sit on G_DS leaves spread up to 640 um from their
+  branch buffer (`clkbuf_4_0_0_clk_ds`, 0.281 pF). Giving each SRAM clock leaf its own branch buffer
+  (de4f3c0) took the late sinks off `u_hist0`'s branch but not off G_DS; two ECO trials with twins
+  of the late branches reached 3.516 ns (88 sinks above 3.5) and 3.533 ns (19), and are not in the
+  flow (`runs/eco-f.rst`).
 - Clock nets carry antenna diodes: 34 at `katsura_bf` and 18 at the derivative in release 1.2 (our
-  query of the signoff-i databases); with the comb routes 10 and 9 in run signoff-k, and 5 on 4 nets
-  at the derivative in run signoff-m. At `katsura_bf` the rerun of signoff-m's ECO leaves 22 diodes on
-  10 clock nets, more than before, after the ECO repaired more nets at its 20% margin. They sit on
-  branch nets whose loads lie on both sides of a macro row, on combs that the detailed router joined
-  below met4, and on leaves that the ECO's antenna rounds touch (`runs/clock-diodes.rst`). The clock
-  slew limit holds.
+  query of the signoff-i databases); with the comb routes 10 and 9 in run signoff-k, 22 on 10 nets
+  at `katsura_bf` in signoff-m's rerun and 5 on 4 at the derivative in signoff-m. In signoff-n's
+  derivative 41 on 13 nets (`scripts/clock_diodes.tcl`): 19 of them on the nets from a branch to an
+  SRAM clock leaf, which now run alone from the branch to the `clkbuf_8` at the macro's pin. The
+  clock slew limit holds (127.13 ps at tt).
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -137,15 +160,19 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j) and 752
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI time: 752 s (15 passed) on a clean clone of 2a1dfc3 with an empty `HOME` on an idle machine
-  (run ci-k), against 1,393 s in run ci-j; most of it is global placement.
-- The record (`runs/signoff.csv`) is still run signoff-i's; the register port's change and the
-  ECO's wider margin move its cell area and wire length by more than 2%, so `make signoff` fails the
-  record until a candidate that passes records it again.
-- Memory: the gate keeps the budgeted steps under 80%. In run signoff-m the machine peaked at 28.99
-  of 47.20 GB, but the stop-restart check took 9.15 GB against its 0.06 GB budget from signoff-i
-  (it now builds the gate-level simulation itself); budgets now take each step's largest peak over
-  both records. No run with both levels' sign-off steps under the gate has finished yet.
+- CI time: 873 s (15 passed) on a clean clone of de4f3c0 with an empty `HOME`, beside run signoff-n
+  at nice 15 (run ci-l); 752 s on an idle machine (run ci-k).
+- The record (`runs/signoff.csv`): the derivative's rows are run signoff-n's, written by the
+  signoff command with the derivative signed off (`SIGNOFF PASS`, 29 passed) on that build with
+  `signoff/pending` empty; the cell area (557,059 um2), wire length and excepted endpoints (2,328)
+  moved with the register port's registers, the ECO's margin and the reset exceptions' `-to`
+  (`runs/excepted-a.rst`). `katsura_bf`'s rows are still run signoff-i's and are written again by
+  the first candidate that passes there.
+- Memory: the gate keeps the budgeted steps under 80% of the machine's memory. Until c837cca each
+  level's make read only signoff-i's record, so in runs signoff-m and signoff-n the stop-restart
+  check (9.13 GB) ran on a 0.06 GB budget; the machine peaked at 28.99 and 29.37 of 47.20 GB
+  (`runs/signoff-m-memory.rst`, `runs/signoff-n-memory.rst`). No run has yet had both records'
+  budgets.
 
 ## Using it
 
