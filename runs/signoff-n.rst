@@ -61,8 +61,9 @@ the first pass (sign-off 07:03 to 07:30, the gate having held it 480 s for its 3
 * Own checks: scan shift (9 chains, 6,461 flops, 0 mismatches), four-state (0 of 844 edges),
   stop-restart (worst stop 2, restart 3 edges), idle power 9.9%, floorplan, power grid, path excerpts
   and channel drop passed. The clock-latency check failed: 47 of 6,382 sinks outside 2.9 to 3.5 ns
-  (the latest ``u_lane2.sample_q_q[6]`` at 3.607 ns), skew 0.644 ns against 0.6
-  (``runs/eco-f.rst``).
+  (the latest ``u_lane2.sample_q_q[6]`` at 3.607 ns, G_DS 3.140 to 3.608 ns), skew 0.644 ns against
+  0.6 (``runs/eco-f.rst``); the region means passed: AON 3.204, G_IN 3.093, G_DS 3.284 and G_MF
+  3.144 ns against the 3.2 ns plan, the gates 0.385 ns against 0.40.
 * The ECO's electrical step buffered one SRAM read data pin (``u_rep1.u_macro/dout1[0]``) that its
   repair had left; no slew pin was left.
 * Clock-net diodes in the final database: 41 on 13 nets (``scripts/clock_diodes.tcl``, our query, which stops with an error on a missing database or one without clock nets, tried on a missing file; 5 on 4 in
