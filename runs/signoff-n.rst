@@ -104,3 +104,15 @@ fallback of e0cdd19 took the wires off the 67 nets whose pins the diodes had cha
 branches among them their combs, and routed again: 652 violations, then 238, and in the next
 iteration the same DRT-1231 on ``u_delay.fetch_q[3]/RESET_B`` (08:06). Commit 3da537d takes the
 fallback back. ``katsura_bf`` has no sign-off run with this flow.
+
+Two more scratch trials of ``katsura_bf``'s first antenna step, from the same database (the ECO's
+shift-hold output) at 4 threads:
+
+* The antenna step built as the other ECO steps (cells locked, incremental global route, the 67 nets
+  whose pins the diodes changed routed whole, 4 clock combs): 533 violations, then 117, then the same
+  DRT-1231.
+* No diodes; only the wires of ``net4906`` (the named pin's net, 8 pins over 266 by 84 um) taken off
+  and routed again, 8 iterations at most: 10, 6, 6 and 0 violations, no DRT-1231. The pin has access
+  when its net is routed whole. The router stops when it rips up part of that untouched net while it
+  mends the 117 to 119 violations that the diodes' reroutes leave, which it also cannot mend with the
+  net taken off. Why those violations stay is the open question.
