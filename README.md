@@ -132,7 +132,9 @@ Open after run signoff-n:
   the die, none at a new diode), which the router already held when it stopped; running `pin_access`
   for every instance first changed nothing (scratch trial); routing the 67 nets whose pins the diodes
   had changed whole again, with their clock combs (commit e0cdd19, taken back in 3da537d), stopped
-  on the same DRT-1231 after two iterations. The cause is not found. Its last completed run is
+  on the same DRT-1231 after two iterations. Routed whole with no diodes, that net routes clean; the
+  router stops when it rips up part of it while mending the 117 to 119 violations that the diodes'
+  reroutes leave (`runs/signoff-n.rst`). Why those stay is not found. Its last completed run is
   signoff-m's rerun
   from the ECO at a2819e8 (one slew pin and one SRAM-output capacitance, which the ECO now buffers:
   `runs/eco-e.rst`).
