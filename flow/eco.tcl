@@ -397,6 +397,93 @@ if {$step eq "antenna"} {
   set ::clock_tree_built 1
   read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 
+  # Guides of the repaired nets
+  # repair_antennas routes every net that it touches again in the global router and writes new guides, which
+  # no longer follow the detailed wires. In run signoff-n this moved 63 nets, net5096 from a met3 run to 35 um
+  # of met1, and the detailed router then kept 119 shorts and spacing faults on them for 60 iterations, or
+  # stopped on DRT-1231 when it tore up a neighbour. Each net gets its old guides back, with li1 and met1
+  # added out to each diode that they miss.
+  proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+  }
+  proc saved_guides {} {
+    set saved [dict create]
+    foreach net [$::block getNets] {
+      if {![$net isSpecial]} {
+        dict set saved [$net getName] [guide_list $net]
+      }
+    }
+    return $saved
+  }
+  proc restore_guides {saved} {
+    set tech [ord::get_db_tech]
+    set li1 [$tech findLayer li1]
+    set met1 [$tech findLayer met1]
+    set met2 [$tech findLayer met2]
+    set grid [$::block getGCellGrid]
+    set xs [concat [$grid getGridX] [[$::block getDieArea] xMax]]
+    set ys [concat [$grid getGridY] [[$::block getDieArea] yMax]]
+    set restored 0
+    set joined 0
+    dict for {name old} $saved {
+      set net [$::block findNet $name]
+      if {[guide_list $net] eq $old} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach entry $old {
+        lassign $entry layer via x0 y0 x1 y1 congested jumper term
+        set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+      }
+      incr restored
+
+      # A diode outside the old li1 and met1 guides is joined to the nearest of them.
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+          continue
+        }
+        set cell [[$iterm getInst] getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        set nearest {}
+        set best inf
+        foreach entry $old {
+          lassign $entry layer via x0 y0 x1 y1
+          if {[$layer getName] ni {li1 met1}} {
+            continue
+          }
+          set distance [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest [list $x0 $y0 $x1 $y1]
+          }
+        }
+        if {$best == 0 || $nearest eq ""} {
+          continue
+        }
+        set i [lsearch -bisect -integer $xs $x]
+        set j [lsearch -bisect -integer $ys $y]
+        lassign $nearest x0 y0 x1 y1
+        set box [odb::new_Rect [expr {min($x0, [lindex $xs $i])}] [expr {min($y0, [lindex $ys $j])}] \
+          [expr {max($x1, [lindex $xs $i+1])}] [expr {max($y1, [lindex $ys $j+1])}]]
+        [odb::dbGuide_create $net $li1 $met1 $box 0] setIsConnectedToTerm 1
+        odb::dbGuide_create $net $met1 $met2 $box 0
+        incr joined
+      }
+    }
+    puts "Nets given their guides back: $restored, diodes joined by new guides: $joined"
+  }
+
   # Antennas
   # Some long nets still break the ratio after the router's last iteration. Each round puts diodes beside the
   # gates and routes the touched nets again. Nothing else may move, since every other wire is final.
@@ -406,8 +493,10 @@ if {$step eq "antenna"} {
     if {$violations == 0} {
       break
     }
+    set saved [saved_guides]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     check_placement
+    restore_guides $saved
     detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   }
   check_antennas -report_file $out/antenna.rpt
