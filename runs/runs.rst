@@ -500,7 +500,7 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - eco-f.rst
    * - eco-g (katsura_bf's antenna step with the guides given back, on signoff-n's database after the hold step, scratch)
-     - this commit (flow/eco.tcl) on the build of de4f3c0
+     - 5c62dce (flow/eco.tcl) on the build of de4f3c0
      - ECO antenna step: 0 route violations at iteration 5 and 0 antenna nets after one round, where signoff-n stopped on DRT-1231
      - n/a
      - n/a
