@@ -734,6 +734,13 @@ The guides do not bind the detailed router exactly. In run signoff-k it joined a
 rows away below met4, across the free row, so one comb at ``katsura_bf`` and two at the derivative
 still broke the met3 ratio after routing, and the ECO's antenna rounds repair them with diodes.
 
+Each antenna round keeps the guides that the detailed wires follow. ``repair_antennas`` routes every
+net that it gives a diode again in the global router and writes new guides, which at ``katsura_bf``
+put 63 nets (combs among them) on other layers than their wires, so the detailed router could not
+clear the result and stopped on DRT-1231 (run signoff-n). The round therefore saves every net's guides
+first and puts them back afterwards, with li1 and met1 guides added out to any diode outside them
+(run eco-g).
+
 The ``clk_cfg`` mux sits on its pin, because the port net has no diffusion of its own and a 100 um
 run into the mux input needs a diode.
 

@@ -30,7 +30,10 @@ ROUTE_THREADS      ?= 7
 
 # eco
 # The electrical step goes after the diodes, and a second antenna pass mends what its buffers reroute.
-ECO_STEPS          ?= clock shift_hold antenna electrical antenna
+# Its repairs upsize cells on the register port's input paths, which have no hold margin in scan shift:
+# in run signoff-o a nor2_1 behind cfg_addr[0] became a nor2_2 and req_addr[0] missed shift hold at ff
+# by 0.032 ns. Shift hold is therefore repaired again after it.
+ECO_STEPS          ?= clock shift_hold antenna electrical shift_hold antenna
 SHIFT_HOLD_MARGIN  ?= 0.03
 ELECTRICAL_MARGIN  ?= 20
 ECO_ANTENNA_ROUNDS ?= 3
