@@ -509,3 +509,14 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0
      - n/a
      - eco-g.rst
+   * - signoff-o (fourth release candidate, make signoff with SIGNOFF_RECORD=1, clean clone, build copied from signoff-n's so that the ECO onward ran again)
+     - dc6f973
+     - derivative SIGNOFF PASS, own clock-latency check failed; katsura_bf SIGNOFF FAIL on scan_shift hold at ff (-0.032 ns, 5 register-port inputs)
+     - +0.094 / +0.086
+     - 0 / 0
+     - -0.032 / +0.031
+     - 0
+     - 0 / 0
+     - 521,244 / 557,030
+     - signoff-o.rst
+
