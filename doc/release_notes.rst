@@ -28,13 +28,15 @@ Not a release; release 1.2 stays the signed-off design. Work toward 1.3:
   (``runs/npc-a.rst``).
 * **Clock tree and ECO.** Each SRAM clock leaf gets a branch buffer of its own; the ECO's electrical
   step repairs with the scan controls free and buffers the routed runs that the repair cannot see on
-  its estimates (``runs/eco-e.rst``).
+  its estimates (``runs/eco-e.rst``). Each antenna round gives the repaired nets back the guides
+  that their wires follow, which ends the DRT-1231 stop of run signoff-n (``runs/eco-g.rst``), and
+  shift hold is repaired again after the electrical step (``runs/signoff-o.rst``).
 
-The candidates have not yet passed at both levels: runs signoff-l (36a7f8b), signoff-m (8a9d807) and
-signoff-n (de4f3c0, then from the ECO at 0e77bc0) are recorded in ``runs/``. In signoff-n the
-derivative passed every item of the signoff command but two pending rows with nothing left to cover,
-and every own check but clock latency; ``katsura_bf`` stopped in the ECO on DRT-1231. What the chip
-would see is unchanged from the list above.
+Runs signoff-l (36a7f8b), signoff-m (8a9d807), signoff-n (de4f3c0) and signoff-o (dc6f973) each
+missed at one level and are recorded in ``runs/``. Run signoff-p (c2a788c, the ECO onward on the
+routed blocks of signoff-o) ended ``SIGNOFF PASS`` at both levels and recorded both; every own check
+passed but the derivative's clock latency (47 sinks above 3.5 ns, in ``signoff/pending``). The clean
+release run has not been made. What the chip would see is unchanged from the list above.
 
 Release 1.2
 ===========

@@ -519,4 +519,14 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 / 0
      - 521,244 / 557,030
      - signoff-o.rst
+   * - signoff-p (fifth release candidate, make signoff with SIGNOFF_RECORD=1, clean clone, build copied from signoff-o's so that the ECO onward ran again)
+     - c2a788c
+     - SIGNOFF PASS at both levels; every own check passed but the derivative's clock latency (47 sinks above 3.5 ns, listed in signoff/pending)
+     - +0.094 / +0.086
+     - 0 / 0
+     - +0.012 / +0.031
+     - 0
+     - 0 / 0
+     - 521,334 / 557,030
+     - signoff-p.rst
 

@@ -55,19 +55,18 @@ and the integration notes for the chip, both levels, are `doc/integration.rst`.
   (`scripts/npc_abutment.py`, `runs/npc-a.rst`). Each SRAM clock leaf gets a branch buffer of its
   own, and the ECO's electrical step repairs with the scan controls free and buffers the routed runs
   that `repair_design` reports but cannot see on its estimates (`runs/eco-e.rst`).
+- Each ECO antenna round gives the nets that `repair_antennas` touched back the guides that their
+  wires follow. The repair's new global routes had moved 63 nets at `katsura_bf` onto other layers,
+  and the detailed router then stopped on DRT-1231 in run signoff-n (`runs/eco-g.rst`).
+- Shift hold is repaired again after the ECO's electrical step, whose upsizing had left five
+  register-port inputs at `katsura_bf` 0.032 ns short in scan shift at ff (`runs/signoff-o.rst`).
 
-The candidate runs have not yet ended `SIGNOFF PASS` at both levels. Run signoff-l (36a7f8b) failed
-at `katsura_bf` on setup, slew and the die-area goal (`runs/signoff-l.rst`); run signoff-m
-(8a9d807, and `katsura_bf` again from the ECO at a2819e8) failed the derivative on one `npc.2`
-marker and `katsura_bf` on one slew pin and one SRAM-output capacitance (`runs/signoff-m.rst`).
-Run signoff-n (de4f3c0, then from the ECO at 0e77bc0; `runs/signoff-n.rst`) carries the fixes of
-those misses. Its derivative passed every item of the signoff command except two `signoff/pending`
-rows that had nothing left to cover (the `npc.2` marker is gone, and a run that records does not
-compare the record), and `signoff run` on that build with the rows taken out ended `SIGNOFF PASS
-katsura_bf_h4: 29 passed`; every own check passed there except the clock-latency check. Its `katsura_bf` stopped in
-the ECO's first antenna step, where the detailed route ended on DRT-1231 (a pin without an access
-point), so `katsura_bf` has no sign-off run with the present flow. The misses are listed under
-"Open items"; `signoff/pending` is empty.
+Run signoff-p (candidate, commit c2a788c; `runs/signoff-p.rst`) ended `SIGNOFF PASS` at both levels
+and recorded both levels' figures, which `runs/signoff.csv` now holds. It ran the ECO onward on the
+routed blocks of the previous candidate, so it is not the clean run that signs off a release. Every
+own check passed at `katsura_bf`. At the derivative every own check passed except clock latency,
+which stands in `signoff/pending` after three attempts, so **the derivative is not signed off**
+with the present flow. The clean release run of these inputs has not been made.
 
 ![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
 
@@ -121,40 +120,25 @@ took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j) and 752
 
 ## Open items
 
-Open after run signoff-n:
+Open after run signoff-p:
 
-- `katsura_bf` is not signed off with the present RTL and flow. In run signoff-n its ECO stopped in
-  the first antenna step: after 101 diodes the detailed route ended with `[ERROR DRT-1231] Pin
-  u_delay.fetch_q[3]$_DFF_PN0_/RESET_B does not have access point`, on a reset net of 8 pins that the
-  step had not touched, and it did so again from the same database. Routing again without that net's
-  wires (commit 0e77bc0, taken back in bdeaf84, and a scratch trial without its incremental global
-  route) ended both times with the same 119 violations (shorts and spacing on met1 over cells across
-  the die, none at a new diode), which the router already held when it stopped; running `pin_access`
-  for every instance first changed nothing (scratch trial); routing the 67 nets whose pins the diodes
-  had changed whole again, with their clock combs (commit e0cdd19, taken back in 3da537d), stopped
-  on the same DRT-1231 after two iterations. Routed whole with no diodes, that net routes clean; the
-  router stops when it rips up part of it while mending the 117 to 119 violations that the diodes'
-  reroutes leave (`runs/signoff-n.rst`). Why those stay is not found. Its last completed run is
-  signoff-m's rerun
-  from the ECO at a2819e8 (one slew pin and one SRAM-output capacitance, which the ECO now buffers:
-  `runs/eco-e.rst`).
-- The register port's class (`apod_index` paths): at the derivative +1.876 ns (run signoff-n, our
-  query; +0.133 ns in release 1.2). At `katsura_bf` +2.544 ns on signoff-n's database after the ECO's
-  clock step (our query with the ECO's own extraction, before its setup repair), against +0.023 ns in
-  signoff-m, since the capture registers now sit on the read mux; no sign-off figure yet
-  (`runs/register-port-paths.rst`).
-- Derivative, clock latency (own check): 47 of 6,382 sinks above 3.5 ns (up to 3.607 ns), skew
-  0.644 ns against 0.6, in run signoff-n. They sit on G_DS leaves spread up to 640 um from their
-  branch buffer (`clkbuf_4_0_0_clk_ds`, 0.281 pF). Giving each SRAM clock leaf its own branch buffer
-  (de4f3c0) took the late sinks off `u_hist0`'s branch but not off G_DS; two ECO trials with twins
-  of the late branches reached 3.516 ns (88 sinks above 3.5) and 3.533 ns (19), and are not in the
-  flow (`runs/eco-f.rst`).
+- The clean release run (`make signoff` of the release commit from an empty build, with the record
+  compared), then the hand-off views, pictures, path excerpts and trunk tables of release 1.3.
+- Derivative, clock latency (own check, in `signoff/pending`): 47 of 6,382 sinks above 3.5 ns (up to
+  3.626 ns), skew 0.660 ns against 0.6, all on G_DS (2,661 sinks from 3.141 to 3.626 ns, mean
+  3.291 ns), run signoff-p. The late leaves hang on `clkbuf_4_0_0_clk_ds`, which drives 0.282 pF to
+  leaves up to 640 um away in 0.649 ns at ss, six `clkbuf_16` stages past the gate. Giving each SRAM
+  clock leaf its own branch buffer (de4f3c0) took the late sinks off `u_hist0`'s branch but not off
+  G_DS; two ECO trials with twins of the late branches reached 3.516 ns (88 sinks above 3.5) and
+  3.533 ns (19), and are not in the flow (`runs/eco-f.rst`).
+- The register port's class (`apod_index` paths), run signoff-p, our query: +2.541 ns at
+  `katsura_bf` and +1.792 ns at the derivative (+0.056 and +0.133 ns in release 1.2;
+  `runs/signoff-p.rst`).
 - Clock nets carry antenna diodes: 34 at `katsura_bf` and 18 at the derivative in release 1.2 (our
-  query of the signoff-i databases); with the comb routes 10 and 9 in run signoff-k, 22 on 10 nets
-  at `katsura_bf` in signoff-m's rerun and 5 on 4 at the derivative in signoff-m. In signoff-n's
-  derivative 41 on 13 nets (`scripts/clock_diodes.tcl`): 19 of them on the nets from a branch to an
-  SRAM clock leaf, which now run alone from the branch to the `clkbuf_8` at the macro's pin. The
-  clock slew limit holds (127.13 ps at tt).
+  query of the signoff-i databases); with the comb routes 10 and 9 in run signoff-k; in run
+  signoff-p 27 on 8 nets at `katsura_bf` and 42 on 13 at the derivative (`scripts/clock_diodes.tcl`),
+  where 19 sit on the nets that run alone from a branch to an SRAM clock leaf. The clock slew limit
+  holds (134.97 and 126.84 ps at tt).
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -164,17 +148,14 @@ Open after run signoff-n:
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
 - CI time: 873 s (15 passed) on a clean clone of de4f3c0 with an empty `HOME`, beside run signoff-n
   at nice 15 (run ci-l); 752 s on an idle machine (run ci-k).
-- The record (`runs/signoff.csv`): the derivative's rows are run signoff-n's, written by the
-  signoff command with the derivative signed off (`SIGNOFF PASS`, 29 passed) on that build with
-  `signoff/pending` empty; the cell area (557,059 um2), wire length and excepted endpoints (2,328)
-  moved with the register port's registers, the ECO's margin and the reset exceptions' `-to`
-  (`runs/excepted-a.rst`). `katsura_bf`'s rows are still run signoff-i's and are written again by
-  the first candidate that passes there.
+- The record (`runs/signoff.csv`) is run signoff-p's at both levels. The excepted endpoints (2,328
+  at both) no longer take in antenna diodes (`runs/excepted-a.rst`).
 - Memory: the gate keeps the budgeted steps under 80% of the machine's memory. Until c837cca each
   level's make read only signoff-i's record, so in runs signoff-m and signoff-n the stop-restart
   check (9.13 GB) ran on a 0.06 GB budget; the machine peaked at 28.99 and 29.37 of 47.20 GB
-  (`runs/signoff-m-memory.rst`, `runs/signoff-n-memory.rst`). No run has yet had both records'
-  budgets.
+  (`runs/signoff-m-memory.rst`, `runs/signoff-n-memory.rst`). Runs signoff-o and signoff-p had
+  every record's budget but ran only the ECO onward; they peaked at 22.37 and 20.25 GB. No full run
+  has yet had them.
 
 ## Using it
 
