@@ -304,3 +304,18 @@ on the idle machine of ci-k::
    PASS katsura_bf_h4/floorplan-check (4 s)
    CI time: 873 s
    15 passed, 0 failed
+
+ci-p
+====
+
+``bash .ci/run`` on a clean clone of 26cc297 with ``HOME`` empty, on an otherwise idle machine, from
+13:44 on 2026-12-23. The command took 780 s, 13 minutes of wall time::
+
+   PASS katsura_bf/bench (104 s)
+   PASS katsura_bf/signoff-function (182 s)
+   PASS katsura_bf/flow-place (685 s)
+   PASS katsura_bf_h4/bench (101 s)
+   PASS katsura_bf_h4/signoff-function (194 s)
+   PASS katsura_bf_h4/flow-place (721 s)
+   CI time: 780 s
+   15 passed, 0 failed

@@ -146,8 +146,8 @@ Open after run signoff-p:
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI time: 873 s (15 passed) on a clean clone of de4f3c0 with an empty `HOME`, beside run signoff-n
-  at nice 15 (run ci-l); 752 s on an idle machine (run ci-k).
+- CI time: 780 s (15 passed) on a clean clone of 26cc297 with an empty `HOME` on an idle machine
+  (run ci-p, `runs/ci-time.rst`); 873 s beside run signoff-n (run ci-l).
 - The record (`runs/signoff.csv`) is run signoff-p's at both levels. The excepted endpoints (2,328
   at both) no longer take in antenna diodes (`runs/excepted-a.rst`).
 - Memory: the gate keeps the budgeted steps under 80% of the machine's memory. Until c837cca each
