@@ -36,7 +36,7 @@ specification).
    * - layers used inside
      - met1 to met4 for signals and clocks, met5 for the supply straps only
    * - logic cells
-     - 57,965 (run signoff-i)
+     - 58,177 (run signoff-q)
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -166,6 +166,27 @@ Every input goes to a register and every output except ``scan_out`` comes straig
 path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
 output registers and the ``det_ready`` register (``ready_q``) sit within 50 um of their pins.
 
+Changes from release 1.2
+========================
+
+The chip sees one change in behaviour. Each register port access now takes one ``clk_core`` cycle
+(12.5 ns) more inside the block, and a weight read three more (37.5 ns), because the address decode
+and the weight readback are registered (KATSURA-BF specification, RTL freeze). The access still ends
+with ``cfg_ack``, and the interface gives no cycle count, so a host that waits for ``cfg_ack``, as
+it must, needs no change. Since the extra time is under one ``clk_cfg`` period, ``cfg_ack`` comes at
+most one ``clk_cfg`` cycle later than before for the same access. That bound follows from the
+crossing's structure and was not measured.
+
+Nothing else changed at the pins. The outline, pins and their places, supplies and met5 straps, port
+budgets, register map, reset and scan behaviour are those of release 1.2 at both levels. The timing
+models are new views of a new build, and their figures moved a little: at ``katsura_bf`` at ss the ``clk_core`` insertion is 2.865 to 3.365 ns (2.896 to 3.350 ns in release
+1.2), the ``in_*`` setup -0.092 ns (0.179 ns), the ``det_ready`` hold 1.866 ns (1.954 ns), the latest
+``det_*`` clock-to-output 4.535 ns (4.514 ns), the ``cfg_*`` input setup 4.229 ns (3.069 ns) and the
+``cfg_*`` clock-to-output 2.201 to 2.820 ns (2.092 to 2.427 ns). At the derivative the ss
+``clk_core`` insertion now reaches 3.530 ns (3.306 ns in release 1.2), from the late G_DS sinks of
+`Open items`_. The chip's timing must read each level's new models, and the budgets that they meet
+are unchanged.
+
 Clocks
 ======
 
@@ -196,7 +217,7 @@ registers see each ``clk_core`` edge at the same moment as theirs. The block's t
 the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
 where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
 the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
-delay is 2.896 to 3.350 ns at ss, 1.617 to 1.865 ns at tt and 1.080 to 1.245 ns at ff (run signoff-i),
+delay is 2.865 to 3.365 ns at ss, 1.613 to 1.883 ns at tt and 1.074 to 1.242 ns at ff (run signoff-q),
 measured without a driving cell on the pin.
 
 We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
@@ -204,7 +225,7 @@ We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of
 within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
 ``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-.. list-table:: clk_core latency at ss, run signoff-i
+.. list-table:: clk_core latency at ss, run signoff-q
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -216,31 +237,31 @@ within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60
    * - AON
      - 3.20
      - 3.12
-     - 2.99
-     - 3.32
+     - 2.96
+     - 3.35
    * - G_IN
      - 3.20
-     - 3.22
-     - 3.04
-     - 3.39
+     - 3.19
+     - 3.05
+     - 3.45
    * - G_DS
      - 3.20
-     - 3.20
-     - 3.03
-     - 3.44
+     - 3.18
+     - 3.02
+     - 3.37
    * - G_MF
      - 3.20
-     - 3.14
-     - 3.04
-     - 3.27
-   * - all 5,953 sinks
+     - 3.28
+     - 3.11
+     - 3.38
+   * - all 5,996 sinks
      - 3.20
-     - 3.18
-     - 2.99
-     - 3.44
+     - 3.20
+     - 2.96
+     - 3.45
 
-The exact region means of run signoff-i are 3.118 to 3.221 ns, and the skew over all sinks is
-0.451 ns. The gate cluster sees the edge at 0.377 ns against its 0.40 ns plan.
+The exact region means of run signoff-q are 3.119 to 3.277 ns, and the skew over all sinks is
+0.497 ns. The gate cluster sees the edge at 0.381 ns against its 0.40 ns plan.
 
 The block was closed against fixed external delays, so any difference between the block's mean
 arrival and the neighbours' comes out of the chip's side. If the block's registers see the edge
@@ -250,10 +271,8 @@ the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops
 The east edge has the least room, so that is where a late block clock shows first.
 
 ``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
-``clk_cfg`` arrival, which is 1.120 to 1.144 ns at ss, 0.614 to 0.631 ns at tt and 0.413 to 0.424 ns
-at ff in the models (run signoff-i). That is 1.36 ns earlier at ss than in release 1.1, because the
-``clk_cfg`` root no longer carries the three delay cells that were sized in func (see the release
-notes). At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
+``clk_cfg`` arrival, which is 1.219 to 1.244 ns at ss, 0.660 to 0.676 ns at tt and 0.437 to 0.449 ns
+at ff in the models (run signoff-q), about 0.1 ns later at ss than in release 1.2. At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
 that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
 Port budgets
@@ -355,32 +374,32 @@ the tester's side and the block keeps 23.6 ns.
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - 0.179, 1.881
-     - 0.016, 1.117
-     - -0.032, 0.733
+     - -0.092, 1.825
+     - -0.137, 1.101
+     - -0.121, 0.713
    * - ``det_ready`` setup, hold
-     - -0.032, 1.954
-     - -0.186, 1.163
-     - -0.195, 0.789
+     - 0.059, 1.866
+     - -0.206, 1.107
+     - -0.228, 0.752
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 3.969 to 4.514
-     - 2.194 to 2.469
-     - 1.457 to 1.627
+     - 3.959 to 4.535
+     - 2.175 to 2.468
+     - 1.445 to 1.617
    * - ``cfg_*`` inputs setup, hold
-     - 3.069, 0.490
-     - 1.584, 0.296
-     - 0.944, 0.235
+     - 4.229, 0.453
+     - 2.010, 0.279
+     - 1.245, 0.202
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 2.092 to 2.427
-     - 1.107 to 1.267
-     - 0.725 to 0.821
+     - 2.201 to 2.820
+     - 1.158 to 1.461
+     - 0.754 to 0.933
 
 The figures are in ns and count from the clock pin, so they contain the block's insertion delay. A
 ``det_*`` clock-to-output of 7.2 ns at ss would use the whole 4.0 ns budget on top of a 3.2 ns tree,
-and the latest in the block is 4.514 ns. A negative setup time means that the data may arrive after
+and the latest in the block is 4.535 ns. A negative setup time means that the data may arrive after
 the edge reaches the pin. The figures come from the full static timing that ``make
 check-timing-model`` runs on the handed-off views at the planned loads (10 fF, 30 fF on ``det_*``),
-which the models match within 5 ps (run signoff-i). Each figure is the largest setup or hold of
+which the models match within 5 ps (run signoff-q). Each figure is the largest setup or hold of
 the group, or the range of its clock-to-output, over both edges of the data. No port arc passes through an SRAM macro, so
 these figures do not rest on the macros' typical-only model. The models are written without the
 SDC's driving cells and output loads, so the chip's own driver at ``clk_core`` and its own loads take
@@ -427,7 +446,7 @@ stage keeps writing.
      - gated, and every later edge
 
 A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
-of ``det_ready``. On the routed netlist of run signoff-i the stop took 2 cycles and the restart 3
+of ``det_ready``. On the routed netlist of run signoff-q the stop took 2 cycles and the restart 3
 (``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
 register can be added on this path inside the block. At a stop the block holds at most 2 records,
 one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
@@ -514,11 +533,11 @@ Scan
 ====
 
 Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
-domain so that no shift path crosses between the two trees. In run signoff-i the chains held 6,032
-flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,927
+domain so that no shift path crosses between the two trees. In run signoff-q the chains held 6,075
+flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,974
 bits (``checks/scan_shift.py``).
 
-.. list-table:: Chains, run signoff-i
+.. list-table:: Chains, run signoff-q
    :header-rows: 1
    :widths: 20 30 50
 
@@ -527,7 +546,7 @@ bits (``checks/scan_shift.py``).
      - flops
    * - 0 to 7
      - clk_core
-     - 742 or 743 each, 5,937 together
+     - 747 or 748 each, 5,980 together
    * - 8
      - clk_cfg
      - 95
@@ -536,7 +555,7 @@ With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` a
 straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
 clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
 functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
-of run signoff-i found no control output unknown after reset in 804 sampled edges
+of run signoff-q found no control output unknown after reset in 844 sampled edges
 (``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
 ``scan_mode`` must not change.
 
@@ -549,7 +568,7 @@ order:
    directly.
 #. Set ``scan_mode`` to 1, then ``scan_en`` to 1.
 #. Shift all nine chains together with ``clk_scan`` at 25 MHz, holding ``in_*``, ``det_ready`` and
-   ``cfg_*`` steady. The longest chain fills in 742 cycles, about 29.7 us.
+   ``cfg_*`` steady. The longest chain fills in 748 cycles, about 29.9 us.
 #. To leave, stop ``clk_scan`` low, set ``scan_en`` and then ``scan_mode`` to 0, start ``clk_core``
    and ``clk_cfg``, and reset both domains as after power-up.
 
@@ -588,17 +607,17 @@ every block strap at both its west and its east end, 80 feed points in all. The 
 analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
 middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
 
-On the bench's workload at tt the block draws 105.29 mW (run signoff-i), about 58 mA at 1.80 V. With
-5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 7.91 mV,
-0.44% of the supply, against its limit of 3% per rail (run signoff-i). The worst drop lies at the
+On the bench's workload at tt the block draws 106.76 mW (run signoff-q), about 59 mA at 1.80 V. With
+5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.01 mV,
+0.45% of the supply, against its limit of 3% per rail (run signoff-q). The worst drop lies at the
 SRAMs. In the channels between the core edge and the south and north macro rows, which are crossed
-by a strap of each net, no cell drops more than 6.41 mV (0.36%). Both figures are estimates, because
+by a strap of each net, no cell drops more than 6.47 mV (0.36%). Both figures are estimates, because
 the macros' views are typical-only.
 
 Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
-chip decides the split. The share it gives the block must cover the block's 0.44%, and what is left
+chip decides the split. The share it gives the block must cover the block's 0.45%, and what is left
 is the chip grid's up to the strap ends. With a chip limit of 3% per rail, for example, the chip
-grid may drop 2.56% up to the feed points. Keeping the block's full 3% in reserve would leave the
+grid may drop 2.55% up to the feed points. Keeping the block's full 3% in reserve would leave the
 chip grid nothing.
 
 Placement
@@ -625,9 +644,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database of one run into ``build/LEVEL/handoff``.
-The views of this hand-off come from run signoff-i, the build of commit e5a5b3f, and were written at
-commit 0a3ab5f, which adds the run's record and measured trunk latencies and changes no input of the
-build.
+The views of release 1.3 come from run signoff-q, the clean build of commit f4e5cf1, and were written
+from that build at commit c7c0b07, which adds the run's measured trunk tables and records and changes
+no input of the build.
 
 .. list-table::
    :header-rows: 1
@@ -678,17 +697,17 @@ own metal on the net, with the pin shape and the via pads, merged per layer:
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA`` for li1 to met4, and
 ``ANTENNAPARTIALCUTAREA`` for mcon to via3. The side area is the outline of the metal times the
 layer's thickness, because the technology states its metal rules as side-area ratios and its cut
-rules as area ratios. Every input carries a gate area, and four of them (``in_valid``, ``in_data[3]``,
-``in_data[11]`` and ``clk_cfg``) also the diffusion of a diode. Every output carries its driver's
+rules as area ratios. Every input carries a gate area, and three of them (``in_first``, ``in_data[18]`` and
+``in_data[21]``) also the diffusion of a diode. Every output carries its driver's
 diffusion and no gate area. The largest gate area is 1.485 um2, on ``scan_mode``, ``scan_en`` and
-``in_first`` (run signoff-i).
+``det_ready`` (run signoff-q).
 
 The chip's antenna check adds its own wiring on each layer to the block's partial area of that
 layer and divides the sum by the gate area. The diffusion area raises the allowed ratio along the
-technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 4.84 um2 of met3 side
-area in the block (run signoff-i). With no diffusion on the net the met3 limit is a side-area ratio
-of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 4.84 = 45.6 um2 of side area,
-about 28 um of wire at the layer's 0.8 um thickness, before it needs a diode.
+technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 2.63 um2 of met3 side
+area in the block (run signoff-q). With no diffusion on the net the met3 limit is a side-area ratio
+of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 2.63 = 47.8 um2 of side area,
+about 30 um of wire at the layer's 0.8 um thickness, before it needs a diode.
 
 The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
 with its layout, and a fault in an abstract shows there only in the chip's LVS. Two checks of the
@@ -699,19 +718,19 @@ parasitics and the same constraints, and compares every port group's setup, hold
 with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
 trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
 Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss,
-0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.896 to 3.350 ns) 0.090 to
-0.094 ns below the measured trunk (run signoff-i).
+0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.865 to 3.365 ns) 0.085 to
+0.095 ns below the measured trunk (run signoff-q).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
 the database's name, layer, edge and position, and antenna figures that equal those recomputed from
 the database and the cell and macro LEFs to the six decimals that the abstract gives. A pin without
 antenna figures fails. The supply pins must be met5 straps at the 90 um pitch, and the outline must
 equal the die. Its result on these views is a pass: 181 signal pins with their antenna figures and
-40 planned met5 straps, with no supply shape off the grid (run signoff-i). Each check also failed
+40 planned met5 straps, with no supply shape off the grid (run signoff-q). Each check also failed
 once, as it must, on views changed on purpose (``make check-timing-model-selftest
 check-abstract-selftest``).
 
-In run signoff-i the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+In run signoff-q the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
 was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
 with the RTL and the crossing check.
 
@@ -723,7 +742,7 @@ the requirements plan. Its ports, clocks, modes, port budgets, register map, res
 entry and exit, supply pins and placement rules are those of ``katsura_bf`` above. Records carry
 hypotheses 0 to 3 in ``det_record[21:19]``, so ``det_record[21]`` is still always 0, ID reads
 0x4B420004 and the REP2 range is refused as at three. Throughput is unchanged. Every figure in this
-section is from run signoff-i, and the views were written at commit 0a3ab5f
+section is from run signoff-q, and the views were written at commit c7c0b07
 (``runs/handoff_manifest_katsura_bf_h4.rst``). The abstract's cell, the GDS top cell and the Liberty
 cell are all named ``katsura_bf_h4``, so both blocks can sit in one chip library.
 
@@ -744,8 +763,8 @@ Outline and pins
      - 2,713.54 x 1,800.64 um, 11.00 um from the north edge
      - 2,732.86 x 1,811.52 um, 13.00 um from the north edge
    * - logic cells
-     - 57,965
-     - 61,565
+     - 58,177
+     - 61,624
 
 Both cores sit 10.12 um in from the west and east edges and 10.88 um from the south edge. The
 derivative is 19.32 um wider and 12.88 um taller, so a chip floorplan made for ``katsura_bf`` needs
@@ -756,7 +775,7 @@ grow with the die and every pin moves a few micrometres. The groups land near th
 spans. The table gives where they landed, pin centres from the die's west or south edge, and the
 abstract gives every pin's exact place.
 
-.. list-table:: Pin groups as placed, run signoff-i
+.. list-table:: Pin groups as placed, run signoff-q
    :header-rows: 1
    :widths: 34 10 28 28
 
@@ -798,23 +817,28 @@ Power
 
 The supply pins are the same 40 met5 straps at the same heights (``VDD`` every 90 um from the south
 edge up to 1,800 um, ``VSS`` halfway between), now 2,753.10 um long, so the chip grid joins them at
-the same 80 feed points. On the bench's workload at tt the derivative draws 108.40 mW, 3.1 mW more
-than ``katsura_bf``, about 60 mA at 1.80 V. The static drop inside it from the feed points is
-8.04 mV (0.45%), and no cell in the edge channels drops more than 6.47 mV (0.36%). Both figures are
+the same 80 feed points. On the bench's workload at tt the derivative draws 110.41 mW, 3.7 mW more
+than ``katsura_bf``, about 61 mA at 1.80 V. The static drop inside it from the feed points is
+8.23 mV (0.46%), and no cell in the edge channels drops more than 6.63 mV (0.37%). Both figures are
 estimates, as at three.
 
 Clock and timing models
 -----------------------
 
 The trunk follows the same plan. G_MF has 2,049 sinks, against 1,663 at three, and the block has
-6,339 ``clk_core`` sinks in all.
+6,382 ``clk_core`` sinks in all.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
-The region means lie within 0.02 ns of the plan, every sink within 3.04 to 3.40 ns, and the skew is
-0.365 ns. The ``clk_core`` insertion delay in the models is 2.939 to 3.306 ns at ss, 1.620 to
-1.862 ns at tt and 1.079 to 1.241 ns at ff. The ``clk_cfg`` arrival is 1.264 to 1.288 ns at ss,
-0.691 to 0.706 ns at tt and 0.463 to 0.474 ns at ff, about 0.15 ns later than at three at ss.
+The region means lie within 0.11 ns of the plan, but the sinks spread from 2.965 to 3.626 ns and the
+skew is 0.660 ns: 47 G_DS sinks arrive above 3.5 ns, against the window of 2.9 to 3.5 ns and the
+skew limit of 0.6 ns. This is why the derivative is not signed off in release 1.3 (see `Open
+items`_). For the chip it means that those registers see the edge up to 0.43 ns after the plan's
+3.2 ns. All of them sit inside the block on G_DS paths, and the block's own timing, which the
+signoff command passed, already counts their latency. No port register is among them: the signoff command's
+port skew check puts the latest at 3.409 ns at ss, and their skew at 0.206 ns. The ``clk_core`` insertion delay in the models is 2.868 to 3.530 ns at ss, 1.597 to
+1.976 ns at tt and 1.055 to 1.310 ns at ff. The ``clk_cfg`` arrival is 1.190 to 1.209 ns at ss,
+0.648 to 0.661 ns at tt and 0.428 to 0.438 ns at ff, about 0.03 ns earlier than at three at ss.
 
 .. list-table:: Pin timing in the derivative's models, ns
    :header-rows: 1
@@ -825,49 +849,51 @@ The region means lie within 0.02 ns of the plan, every sink within 3.04 to 3.40 
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.719, 1.825
-     - -0.472, 1.086
-     - -0.341, 0.715
+     - -0.866, 1.856
+     - -0.551, 1.113
+     - -0.392, 0.718
    * - ``det_ready`` setup, hold
-     - -0.028, 2.148
-     - -0.147, 1.252
-     - -0.164, 0.841
+     - 0.078, 1.755
+     - -0.185, 1.037
+     - -0.187, 0.708
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 3.961 to 4.664
-     - 2.185 to 2.544
-     - 1.446 to 1.674
+     - 4.041 to 4.707
+     - 2.237 to 2.557
+     - 1.478 to 1.668
    * - ``cfg_*`` inputs setup, hold
-     - 2.332, 0.637
-     - 1.065, 0.381
-     - 0.596, 0.280
+     - 4.333, 0.442
+     - 2.128, 0.272
+     - 1.327, 0.218
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 2.271 to 2.567
-     - 1.200 to 1.343
-     - 0.785 to 0.874
+     - 2.198 to 2.608
+     - 1.161 to 1.367
+     - 0.753 to 0.872
 
-The chip must not reuse ``katsura_bf``'s models for the derivative: ``det_ready`` needs 0.19 ns more
-hold at ss, the latest ``det_*`` output comes 0.15 ns later, and the register port's figures move by
-up to 0.74 ns. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at
-ss, 0.5 ps at tt, 0.4 ps at ff, ss insertion 0.094 to 0.101 ns below the measured trunk), and
+The chip must not reuse ``katsura_bf``'s models for the derivative: at ss the ``in_*`` setup differs
+by 0.77 ns, the latest ``det_*`` output comes 0.17 ns later, and the register port's figures move by
+up to 0.21 ns. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at
+ss, 0.5 ps at tt, 0.4 ps at ff, ss insertion 0.100 to 0.102 ns below the measured trunk), and
 ``make check-abstract`` passed with 181 signal pins and 40 straps.
 
 Scan and antennas
 -----------------
 
-The nine chains hold 6,418 flops: chains 0 to 7 hold 790 or 791 each, and chain 8 the same 95
-``clk_cfg`` flops. The longest chain fills in 791 cycles, about 31.6 us at 25 MHz. The shift
-simulation found no mismatch in 8,405 bits. Two inputs carry diode diffusion in the abstract
-(``in_data[4]`` and ``clk_cfg``), and the largest gate area is 1.485 um2, on ``scan_mode``,
-``scan_en`` and ``det_ready``. ``in_data[0]`` has 5.58 um2 of met3 side area, so the chip's met3 can
+The nine chains hold 6,461 flops: chains 0 to 7 hold 795 or 796 each, and chain 8 the same 95
+``clk_cfg`` flops. The longest chain fills in 796 cycles, about 31.8 us at 25 MHz. The shift
+simulation found no mismatch in 8,452 bits. Seven inputs carry diode diffusion in the abstract
+(``in_valid`` and ``in_data[4]``, ``[8]``, ``[11]``, ``[14]``, ``[17]`` and ``[23]``), and the
+largest gate area is 1.595 um2, on ``scan_en``. ``in_data[0]`` has 5.58 um2 of met3 side area, so the chip's met3 can
 add about 44.8 um2 of side area on it, about 28 um of wire, before it needs a diode.
 
 Open items
 ==========
 
-Both levels are signed off. Run signoff-i, the clean ``make signoff`` of commit e5a5b3f, ended
-``SIGNOFF PASS`` at ``katsura_bf`` and at ``katsura_bf_h4`` with the locked limits compared and
-``signoff/pending`` empty, and every own check passed at both. Release 1.2 carries both. The items
-below stay open without blocking the hand-off.
+Release 1.3 signs off ``katsura_bf`` only. Run signoff-q, the clean ``make signoff`` of commit
+f4e5cf1, ended ``SIGNOFF PASS`` at ``katsura_bf`` and at ``katsura_bf_h4`` with the locked limits and
+the record compared. Every own check passed at ``katsura_bf``. At the derivative the own clock
+latency check failed, so the derivative is not signed off, and release 1.2 holds the last
+signed-off derivative. Its views are handed off from the same run so that the chip can plan with
+them. The other items below stay open without blocking the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -875,6 +901,12 @@ below stay open without blocking the hand-off.
 
    * - item
      - effect on the chip
+   * - ``katsura_bf_h4``: 47 of 6,382 ``clk_core`` sinks arrive above 3.5 ns at ss (up to 3.626 ns),
+       all in G_DS under one branch buffer, and the skew is 0.660 ns against 0.6 ns. Three attempts
+       did not bring them inside.
+     - None at the pins: the port registers keep 0.206 ns of skew, and the block's own timing,
+       which counts these latencies, passed in every mode and corner. The derivative still carries
+       no sign-off.
    * - The SRAM macros have typical-only Liberty.
      - Every timing figure on an SRAM pin inside the block, the power and the IR drop are estimates.
        No port arc passes through a macro.
@@ -885,8 +917,6 @@ below stay open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - Clock nets carry antenna diodes (34 at ``katsura_bf``, 18 at the derivative), on the tree's
-       branch nets and the ``clk_cfg`` port net (runs clock-diodes-a to -c).
-     - None at the pins. The clock slew limit holds with them (133.1 and 142.7 ps at tt).
-   * - CI takes about 23 minutes on a clean clone, against the 20 aimed at (run ci-j).
-     - None.
+   * - Clock nets carry antenna diodes (27 at ``katsura_bf``, 42 at the derivative, run signoff-q),
+       most of them on the nets from a branch to an SRAM clock leaf.
+     - None at the pins. The clock slew limit holds with them (134.97 and 126.84 ps at tt).

@@ -2,41 +2,178 @@
 KATSURA-BF release notes
 ==========================
 
-After release 1.2
-=================
+Release 1.3
+===========
 
-Not a release; release 1.2 stays the signed-off design. Work toward 1.3:
+Release 1.3 signs off ``katsura_bf`` again and carries the derivative ``katsura_bf_h4`` built by the
+same flow, which the signoff command passes but the project's own clock latency check does not, so
+**the derivative is not signed off in release 1.3** (see Known limits of 1.3). The clean ``make
+signoff`` of commit f4e5cf1 (run signoff-q, ``runs/signoff-q.rst``) built both levels from an empty
+``build/`` side by side, with the locked limits and the record of run signoff-p compared. It ended
+``SIGNOFF PASS`` at both levels. Every own check passed at ``katsura_bf``; at the derivative every own
+check passed but clock latency, which stands in ``signoff/pending``. The hand-off views of both
+levels were written from that build at commit c7c0b07, which adds the run's trunk tables and
+records and changes no input of the build, and both view checks passed on them. The release is
+tagged ``v1.3`` (a label only; the README names the commit).
+
+What changed
+------------
 
 * **Register port.** The address decode is registered in a DECODE cycle, the weights' index is a
   register of its own, a weight read is captured before the reply, the configuration registers'
   write strobes are registered and STATUS reads the engine's busy level a cycle late (RTL frozen at
-  af852a3). In release 1.2 the five worst setup paths at both levels began at the command address.
-* **What the chip would see.** Each register port access takes one ``clk_core`` cycle more (12.5 ns),
-  a weight read three more, ahead of the crossing back to ``clk_cfg``; ``cfg_ack`` still ends every
-  access, and the interface gives no cycle count. Pins, outline and supplies are unchanged; the
-  floorplan now builds the fixed outline of each level.
-* **Constraints.** The reset exceptions end at the registers' data and asynchronous pins, so the
-  count of excepted endpoints no longer takes in antenna diodes.
-* **Flow.** The clock tree's branch nets are routed as combs and the ``clk_cfg`` mux sits on its pin;
-  the ECO's electrical repair runs at a 20% margin and again after its setup repair; ``conb_1``
-  keeps its padding in every ECO step.
-* **make signoff.** A memory gate starts each step only when its measured peak fits under 80% of the
-  machine's memory, from every record that ``MEMORY_RECORD`` lists (until c837cca each level read only
-  the first).
-* **Placement and cells.** Global placement puts the weight readback capture registers onto the read
-  mux's last gate; ``and2_0`` is out of use, since abutting 14 other cells it breaks ``npc.2``
-  (``runs/npc-a.rst``).
-* **Clock tree and ECO.** Each SRAM clock leaf gets a branch buffer of its own; the ECO's electrical
-  step repairs with the scan controls free and buffers the routed runs that the repair cannot see on
-  its estimates (``runs/eco-e.rst``). Each antenna round gives the repaired nets back the guides
-  that their wires follow, which ends the DRT-1231 stop of run signoff-n (``runs/eco-g.rst``), and
-  shift hold is repaired again after the electrical step (``runs/signoff-o.rst``).
+  af852a3 for both levels; specification, section "RTL freeze"). In release 1.2 the five worst setup
+  paths at both levels began at the command address bit ``apod_index[0]`` (+0.056 ns at
+  ``katsura_bf``, +0.133 ns at the derivative, run signoff-i). In run signoff-q the five worst of the
+  class are +2.541 to +3.415 ns at ``katsura_bf`` and +1.792 to +2.770 ns at the derivative, all into
+  the weight capture ``u_regs.apod_capture_q`` (``runs/register-port-paths.rst``).
+* **Placement.** Global placement puts each weight readback capture register onto the read mux's
+  last gate. ``and2_0`` is out of use, since abutting 14 other cells it breaks ``npc.2``
+  (``runs/npc-a.rst``). The floorplan builds the fixed outline of each level.
+* **Constraints.** The reset exceptions end at the registers' data and asynchronous pins. Without a
+  ``-to`` they had taken in the antenna diodes on the reset nets, so the count of excepted endpoints
+  moved with routing (2,364 and 2,326 in run signoff-k against 2,356 and 2,334 in the record of
+  signoff-i; ``runs/excepted-a.rst``). It is now 2,328 at both levels, equal in runs signoff-p and
+  signoff-q.
+* **Clock tree and routing.** The clock tree's branch nets are routed as combs and the ``clk_cfg`` mux
+  sits on its pin; each SRAM clock leaf gets a branch buffer of its own.
+* **ECO.** The electrical repair runs at a 20% margin with the scan controls free, again after the
+  setup repair, and buffers the routed runs that the repair cannot see on its estimates
+  (``runs/eco-e.rst``). Each antenna round gives the repaired nets back the guides that their wires
+  follow, which ends the DRT-1231 stop of run signoff-n (``runs/eco-g.rst``), and scan-shift hold is
+  repaired again after the electrical step (``runs/signoff-o.rst``). ``conb_1`` keeps its padding in
+  every ECO step.
+* **make signoff.** A memory gate (``scripts/memory_gate.py``) starts each level's flow, signoff
+  command and own check only when its measured peak fits beside the steps already running under
+  80% of the machine's memory, read from the machine when the run starts, with each step's budget
+  from the memory records of runs signoff-i, signoff-m and signoff-n. Thread counts stay pinned and
+  no check is dropped. Run signoff-q peaked at 21.72 of 47.20 GB (``runs/signoff-q-memory.rst``),
+  against 44.77 GB in run signoff-i and a killed routing tile in run signoff-k.
 
-Runs signoff-l (36a7f8b), signoff-m (8a9d807), signoff-n (de4f3c0) and signoff-o (dc6f973) each
-missed at one level and are recorded in ``runs/``. Run signoff-p (c2a788c, the ECO onward on the
-routed blocks of signoff-o) ended ``SIGNOFF PASS`` at both levels and recorded both; every own check
-passed but the derivative's clock latency (47 sinks above 3.5 ns, in ``signoff/pending``). The clean
-release run has not been made. What the chip would see is unchanged from the list above.
+What the chip sees differently
+------------------------------
+
+* Each register port access takes one ``clk_core`` cycle (12.5 ns) more inside the block, a weight
+  read three more, ahead of the crossing back to ``clk_cfg``. ``cfg_ack`` still ends every access,
+  and the interface specifies no cycle count, so a host that waits for ``cfg_ack`` sees only the
+  longer wait.
+* Pins, outline, supplies, port budgets and register map are unchanged at both levels.
+* The timing models of both levels are new views of a new build. At ``katsura_bf`` at ss the
+  ``clk_core`` insertion is 2.865 to 3.365 ns (2.896 to 3.350 ns in 1.2), the ``in_*`` setup
+  -0.092 ns (0.179 ns), the latest ``det_*`` clock-to-output 4.535 ns (4.514 ns) and the ``cfg_*``
+  clock-to-output 2.201 to 2.820 ns (2.092 to 2.427 ns). The derivative's ss insertion reaches
+  3.530 ns (3.306 ns), from the late G_DS sinks. The integration notes, section "Changes from
+  release 1.2", give the rest.
+
+Results
+-------
+
+Every figure is from run signoff-q, against release 1.2 (run signoff-i).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 17 17 17 18
+
+   * - figure
+     - target
+     - ``katsura_bf`` 1.2
+     - ``katsura_bf`` 1.3
+     - ``katsura_bf_h4`` 1.3
+   * - ``func`` setup slack, ss / tt / ff
+     - at least 0
+     - +0.056 / +2.094 / +2.811 ns
+     - +0.094 / +2.070 / +2.797 ns
+     - +0.086 / +2.190 / +2.875 ns
+   * - ``func`` hold slack, ss / tt / ff
+     - at least 0
+     - +0.419 / +0.150 / +0.053 ns
+     - +0.324 / +0.084 / +0.030 ns
+     - +0.434 / +0.163 / +0.074 ns
+   * - ``scan_shift`` setup slack, ss / tt / ff
+     - at least 0
+     - +16.543 / +17.807 / +18.366 ns
+     - +16.021 / +17.535 / +18.162 ns
+     - +16.562 / +17.847 / +18.361 ns
+   * - ``scan_shift`` hold slack, ss / tt / ff
+     - at least 0
+     - +0.386 / +0.093 / +0.030 ns
+     - +0.098 / +0.045 / +0.012 ns
+     - +0.240 / +0.117 / +0.031 ns
+   * - port skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
+     - 0.5 / 1.5, 1.2 ns
+     - 0.189 / 0.012, 0.264 ns
+     - 0.241 / 0.014, 0.312 ns
+     - 0.206 / 0.010, 0.203 ns
+   * - worst clock slew at tt
+     - at most 150 ps
+     - 133.10 ps
+     - 134.97 ps
+     - 126.84 ps
+   * - ``clk_core`` insertion at every sink, skew
+     - 2.9 to 3.5 ns, at most 0.6 ns
+     - 2.989 to 3.440 ns, 0.451 ns
+     - 2.957 to 3.455 ns, 0.497 ns
+     - 2.965 to 3.626 ns (47 of 6,382 sinks above), 0.660 ns: miss
+   * - region means against the 3.2 ns plan
+     - within 0.2 ns
+     - 3.118 to 3.221 ns
+     - 3.119 to 3.277 ns
+     - 3.097 to 3.291 ns
+   * - endpoints under the timing exceptions
+     - the record
+     - 2,356
+     - 2,328
+     - 2,328
+   * - DRC, LVS, antennas, slew and capacitance
+     - clean
+     - 0 markers, clean, 0 nets, 0 pins
+     - 0 markers, clean, 0 nets, 0 pins
+     - 0 markers, clean, 0 nets, 0 pins
+   * - static IR drop per rail, power at tt
+     - at most 3%
+     - 0.44%, 105.29 mW
+     - 0.45%, 106.76 mW
+     - 0.46%, 110.41 mW
+   * - idle power, G_MF stop / restart
+     - at most 15%, 3 / 3 cycles
+     - 9.0%, 2 / 3 cycles
+     - 10.2%, 2 / 3 cycles
+     - 9.9%, 2 / 3 cycles
+   * - die area against its goal
+     - 4,983,000 / 5,054,000 um2
+     - 4,982,369 um2
+     - 4,982,369 um2
+     - 5,053,040 um2
+   * - logic cells, cell area
+     - at most 111,000
+     - 57,965, 510,015 um2
+     - 58,177, 521,334 um2
+     - 61,624, 557,030 um2
+   * - antenna diodes on clock nets (our query)
+     - none
+     - 34
+     - 27 on 8 nets
+     - 42 on 13 nets
+
+The power and IR figures and the paths through SRAM pins rest on the macros' typical-only views and
+are estimates. The worst setup paths at ss of release 1.3 are ``det_ready`` into the output FIFO's
+count at ``katsura_bf`` (+0.094 ns) and the input stage's element index into the weight multiplier
+at the derivative (+0.086 ns).
+
+Known limits of 1.3
+-------------------
+
+* **The derivative is not signed off.** Its clock latency (own check, ``signoff/pending``) has 47 of
+  6,382 ``clk_core`` sinks above 3.5 ns (up to 3.626 ns) and a skew of 0.660 ns against 0.6 ns, all
+  on G_DS (mean 3.291 ns), run signoff-q. The late leaves hang on ``clkbuf_4_0_0_clk_ds``, which drives
+  0.282 pF to leaves up to 640 um away in 0.649 ns at ss, six ``clkbuf_16`` stages past the gate. An
+  own branch buffer for each SRAM leaf (de4f3c0) and two ECO trials with twins of the late branches
+  (``runs/eco-f.rst``) did not bring them inside. Release 1.2 stays the last signed-off derivative.
+* Clock nets carry antenna diodes, 27 on 8 nets at ``katsura_bf`` and 42 on 13 at the derivative
+  (34 and 18 in release 1.2), most of them on the nets that run alone from a branch to an SRAM clock
+  leaf (23 and 35). The clock slew limit holds with them.
+* ``DOPPLER_HYPS`` = 5 does not fit the 45% outline, one mutant of sum lane 0's range tag survives,
+  and the SRAM macros have typical-only Liberty.
 
 Release 1.2
 ===========

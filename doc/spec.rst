@@ -688,7 +688,8 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 .. include:: trunk_plan.rst
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
-signoff-i, are in the table below.
+signoff-q, are in the table below. G_DS misses there: its latest sinks arrive at 3.63 ns (see
+`Implementation results`_).
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
@@ -1303,24 +1304,27 @@ Implementation results
 
 Both levels are taken to GDS by one ``make signoff`` from a clean checkout, which builds them side by
 side and runs the whole signoff command and the project's own checks at each. Release 1.0 (commit
-8de45ea, run signoff-e) and release 1.1 (commit 7377aac, run signoff-f) carried ``katsura_bf`` alone.
-Release 1.2 is commit 63425ee. Its build is run signoff-i, a clean ``make signoff`` of commit e5a5b3f
-(``runs/signoff-i.rst``), which ended ``SIGNOFF PASS`` at both levels with every own check passing.
-The later commits up to the release change no input of the build, and ``signoff run`` at commit 0a3ab5f
-on the same build, with the record compared, passed again at both. The figures below are from run
-signoff-i.
+8de45ea, run signoff-e) and release 1.1 (commit 7377aac, run signoff-f) carried ``katsura_bf`` alone;
+release 1.2 (commit 63425ee, run signoff-i) signed off both levels. Release 1.3 is run signoff-q, a
+clean ``make signoff`` of commit f4e5cf1 (``runs/signoff-q.rst``) with the locked limits and the
+record compared. It ended ``SIGNOFF PASS`` at both levels. Every own check passed at
+``katsura_bf``; at the derivative every own check passed but clock latency (see below), so the
+derivative is not signed off in release 1.3. The figures below are from run signoff-q.
 
 The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
-repair, builds the trunk as planned, buffers the distant SRAM pins at global route, routes with no
-router violation and then runs the ECO steps: trunk delay to the plan, hold in scan shift, antenna
-diodes, electrical repair, setup repair on the extracted wires and a last antenna pass. Every flop is a
-mux-D scan flop, stitched into eight clk_core chains and one clk_cfg chain.
+repair, puts each weight readback capture register on its read mux's last gate, builds the trunk as
+planned with an own branch buffer for each SRAM clock leaf, routes the tree's branch nets as combs,
+buffers the distant SRAM pins at global route, routes with no router violation and then runs the ECO
+steps: trunk delay to the plan, hold in scan shift, antenna diodes (each round giving the repaired
+nets back their guides), electrical repair at a 20% margin with setup repair on the extracted wires,
+hold in scan shift again and a last antenna pass. Every flop is a mux-D scan flop, stitched into
+eight clk_core chains and one clk_cfg chain.
 
 Timing is taken by the signoff command at ss, tt and ff with parasitics extracted from the routed
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
 SRAM pins rest on the typical-only macro model, so they are estimates, and so are power and IR drop.
 
-.. list-table:: Results of the implementation (run signoff-i)
+.. list-table:: Results of the implementation (run signoff-q)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -1330,52 +1334,52 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - ``katsura_bf_h4``
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.056 / +2.094 / +2.811 ns
-     - +0.133 / +2.059 / +2.783 ns
+     - +0.094 / +2.070 / +2.797 ns
+     - +0.086 / +2.190 / +2.875 ns
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.419 / +0.150 / +0.053 ns
-     - +0.400 / +0.138 / +0.063 ns
+     - +0.324 / +0.084 / +0.030 ns
+     - +0.434 / +0.163 / +0.074 ns
    * - ``scan_shift`` worst setup slack, ss / tt / ff
      - at least 0
-     - +16.543 / +17.807 / +18.366 ns
-     - +16.714 / +17.914 / +18.418 ns
+     - +16.021 / +17.535 / +18.162 ns
+     - +16.562 / +17.847 / +18.361 ns
    * - ``scan_shift`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.386 / +0.093 / +0.030 ns
-     - +0.368 / +0.092 / +0.032 ns
+     - +0.098 / +0.045 / +0.012 ns
+     - +0.240 / +0.117 / +0.031 ns
    * - port register skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
      - at most 0.5 / 1.5, 1.2 ns
-     - 0.189 / 0.012, 0.264 ns
-     - 0.207 / 0.014, 0.263 ns
+     - 0.241 / 0.014, 0.312 ns
+     - 0.206 / 0.010, 0.203 ns
    * - clk_core sinks, range
      - 2.9 to 3.5 ns
-     - all 5,953, 2.989 to 3.440 ns
-     - all 6,339, 3.037 to 3.402 ns
+     - all 5,996, 2.957 to 3.455 ns
+     - 6,335 of 6,382, 2.965 to 3.626 ns (miss)
    * - skew over all clk_core sinks
      - at most 0.6 ns
-     - 0.451 ns
-     - 0.365 ns
+     - 0.497 ns
+     - 0.660 ns (miss)
    * - region means AON / G_IN / G_DS / G_MF
      - plan 3.20 ns within 0.2 ns
-     - 3.118 / 3.221 / 3.201 / 3.137 ns
-     - 3.205 / 3.211 / 3.196 / 3.184 ns
+     - 3.119 / 3.190 / 3.176 / 3.277 ns
+     - 3.210 / 3.097 / 3.291 / 3.146 ns
    * - worst clock-pin slew at tt
      - at most 150 ps
-     - 133.10 ps
-     - 142.72 ps
+     - 134.97 ps
+     - 126.84 ps
    * - static IR drop, worst rail
      - at most 3%
-     - 0.44% (7.91 mV)
-     - 0.45% (8.04 mV)
+     - 0.45% (8.01 mV)
+     - 0.46% (8.23 mV)
    * - power on the bench workload, tt
      - none
-     - 105.29 mW
-     - 108.40 mW
+     - 106.76 mW
+     - 110.41 mW
    * - idle standard-cell power over full load
      - at most 15%
-     - 9.0%
-     - 8.3%
+     - 10.2%
+     - 9.9%
    * - G_MF stop / restart after ``det_ready``
      - at most 3 / 3 cycles
      - 2 / 3
@@ -1386,8 +1390,8 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - 5,053,040 um2
    * - logic cells
      - none
-     - 57,965
-     - 61,565
+     - 58,177
+     - 61,624
    * - DRC markers, LVS, antenna nets
      - none, clean, none
      - 0, clean, 0
@@ -1402,14 +1406,26 @@ extracted routing, so the ECO's trunk step adds delay at each region's tap on th
 then at any leaf whose registers still see less than 2.95 ns. The slew misses of run signoff-b came
 from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
-In release 1.1 the worst setup path was an SRAM read of ``u_rep0`` into the register port's replica
-capture (+0.025 ns at ss, an estimate on the macro's typical view). With the capture fences of the
-present flow that path keeps +3.72 ns at ``katsura_bf`` and +3.91 ns at ``katsura_bf_h4`` (run
-signoff-i, our query, an estimate), and the register port's readbacks are the worst setup paths.
 
-The clock nets of run signoff-i still carry antenna diodes, 34 at ``katsura_bf`` and 18 at the
-derivative, on the tree's branch nets and the ``clk_cfg`` port net. The comb routes of `Clock
-routing`_ came after that run (``runs/clock-diodes.rst``).
+At the derivative 47 G_DS sinks arrive above 3.5 ns. The late leaves hang on
+``clkbuf_4_0_0_clk_ds``, which drives 0.282 pF to leaves up to 640 um away in 0.649 ns at ss, six
+``clkbuf_16`` stages past the gate. An own branch buffer for each SRAM leaf (de4f3c0) and two ECO
+trials with twins of the late branches (``runs/eco-f.rst``) did not bring them inside; the item
+stands in ``signoff/pending``.
+
+The register port's readbacks set the worst setup paths of release 1.2 (+0.056 and +0.133 ns, run
+signoff-i). With the change of `RTL freeze`_ and the capture registers placed on the read mux, the
+class's five worst paths at ss are +2.541 to +3.415 ns at ``katsura_bf`` and +1.792 to +2.770 ns at
+the derivative (run signoff-q, our query, ``runs/register-port-paths.rst``). The worst func setup
+paths at ss of run signoff-q lie outside the class: ``det_ready`` into the output FIFO's count
+``u_fifo.count_q[2]`` at +0.094 ns at ``katsura_bf``, and the input stage's element index
+``u_input.next_element_q[0]`` into the weight multiplier's operand at +0.086 ns at the derivative (``runs/signoff-q-paths-katsura_bf.rst``,
+``runs/signoff-q-paths-katsura_bf_h4.rst``).
+
+The clock nets of run signoff-q carry antenna diodes, 27 on 8 nets at ``katsura_bf`` and 42 on 13
+at the derivative (our query). Of them, 23 and 35 sit on the nets that run alone from a branch to an
+SRAM clock leaf, and the rest on the tree's branch and leaf nets (see `Clock routing`_ and
+``runs/clock-diodes.rst``). The clock slew limit holds with them.
 
 RTL freeze
 ----------
@@ -1444,17 +1460,20 @@ read index:
   99.735% of lines and 99.657% of branches covered (99.45% and 99.48% before) and 29 of 30 mutants
   and 20 of 20 in control logic caught; the survivor is the lane-0 range tag bit of before.
   Equivalence and the gate-level bench passed at both levels in run signoff-m (the derivative, and
-  ``katsura_bf`` run again from the ECO).
+  ``katsura_bf`` run again from the ECO) and again in the clean release run signoff-q, which ran
+  every check of the signoff command at both levels.
 * Outcome (our query, ``runs/register-port-paths.rst``). At the derivative the class's worst path
   went from +0.133 ns to +1.719 ns (run signoff-m) and +1.876 ns (run signoff-n). At ``katsura_bf``
   the paths into the reply and the configuration registers had 2.1 ns and more in signoff-m, but the
   read mux into ``u_regs.apod_capture_q[1]`` had +0.023 ns: placement had put that capture register
   by the reply mux, seven wire buffers from the read mux. Global placement now puts each capture
   register onto the read mux's last gate (no RTL change), and on run signoff-n's routed database
-  after the ECO's clock step the class's worst path at ``katsura_bf`` is +2.544 ns (the ECO's own
-  extraction; that run stopped later in the ECO, so there is no sign-off figure).
+  after the ECO's clock step the class's worst path at ``katsura_bf`` was +2.544 ns (the ECO's own
+  extraction). In the release run signoff-q the class's five worst paths at ss are +2.541 to
+  +3.415 ns at ``katsura_bf`` and +1.792 to +2.770 ns at the derivative, all from ``apod_index[0]``
+  into ``u_regs.apod_capture_q``, on the sign-off databases (our query).
 * Size. The flat netlists have 58,177 logic cells at ``katsura_bf`` and 61,624 at the derivative
-  (run signoff-m), against 57,965 and 61,565 before; the planned sizes of about 58,600 and 62,200
+  (runs signoff-m and signoff-q), against 57,965 and 61,565 before; the planned sizes of about 58,600 and 62,200
   stand.
 
 Verification

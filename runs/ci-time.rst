@@ -319,3 +319,30 @@ ci-p
    PASS katsura_bf_h4/flow-place (721 s)
    CI time: 780 s
    15 passed, 0 failed
+
+ci-q
+====
+
+``bash .ci/run`` on a clean clone of c7c0b07 with an empty ``HOME`` (``env -i`` with ``PATH``,
+``PDK_ROOT`` and ``PYTHON_EXE`` only), from 17:27 to 17:44 on 2026-12-23, after run signoff-q and its
+hand-off had ended and with no other run on the machine. The command took 977 s (980 s of wall time),
+against 780 s in ci-p on the same inputs of the flow; both placements took about 160 to 190 s longer.
+We did not find the cause of the difference::
+
+   PASS model-test (1 s)
+   PASS model-check (7 s)
+   PASS model-check-selftest (6 s)
+   PASS level-files (1 s)
+   PASS memory-gate-selftest (8 s)
+   PASS katsura_bf/bench (122 s)
+   PASS katsura_bf/signoff-function (243 s)
+   PASS katsura_bf/flow-place (848 s)
+   PASS katsura_bf/signoff-early (72 s)
+   PASS katsura_bf/floorplan-check (5 s)
+   PASS katsura_bf_h4/bench (139 s)
+   PASS katsura_bf_h4/signoff-function (225 s)
+   PASS katsura_bf_h4/flow-place (908 s)
+   PASS katsura_bf_h4/signoff-early (69 s)
+   PASS katsura_bf_h4/floorplan-check (5 s)
+   CI time: 977 s
+   15 passed, 0 failed

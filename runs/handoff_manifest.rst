@@ -4,27 +4,27 @@
 KATSURA-BF hand-off views
 =========================
 
-Written by ``make handoff`` from the routed database of run signoff-i
-(``build/katsura_bf/final/katsura_bf.odb``, sha256 8768cf80de36da7e2cefda6543e3b5fc3510514223de621b84d3667c287ed865).
+Written by ``make handoff`` from the routed database of run signoff-q
+(``build/katsura_bf/final/katsura_bf.odb``, sha256 9a99b5d52b8c51188d17720648390d6ca41a0716b7fa951c9042cfc7b3fd5e40).
 
 ============================  =========  ================================================================  ======  =========  ========================================
 File                          Bytes      SHA-256                                                           Corner  Run        Commit
 ============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf.gds                122244166  a0a37d71dbc30f75403a056d117a624cb4b2619f8a90b9e735561db59cd29893  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.lef                130410     cdca63239ec84aaeee6ed10c39ed4be51559d3477f8b351f97d3cb0055dcfa42  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.v                  25976838   5bb19631c26cf2fc5f73384e6add959562bfd2d34b2fde9e6c9c873468c9e1b2  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.func.sdc           59223      1a0988773ab56d35107855855c243573f1363b3bd7019ad61e30f1ae8f5caa9a  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.scan_shift.sdc     64581      d4e24ebbbd02fe7629e88819f0168696b87c176ed79b70a857328a128de3e24c  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.ss.spef            73622433   984399b0231279127d8efa435e8dd64cd5df044ce64ed5d82db74be1dbe94f07  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.tt.spef            73008693   a648c5f73c190c566e496c30f30c6deee7e403daf7c54dd6d3218cf18ed2656f  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.ff.spef            72441506   5b1943320dfd31e00339a66982ed9d4d2abd0da12d0324ba8ed1e217aa32d398  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.func.ss.lib        141244     a591410f7d4ab417037ba6846df9060643763683f27b6e54285608d6b135a93c  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.func.tt.lib        141238     cbefdaaa048dba3cc5c18e0344942249d47c912b0bfb1ff4a6b5507b15041bb9  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.func.ff.lib        141245     d1a20be9e1ae01cc24842be5359311064b66a9a274f59fc7ca7ccbc365c74f86  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.scan_shift.ss.lib  140954     c6fd756587b94029fb3577a2be02d0eeb35889e37d85cf60d73e49d8f41d9e0a  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.scan_shift.tt.lib  140952     b3cf341fa274bea00721c54002926938ca42400c2ddfada1d23fba992dff1cc1  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf.scan_shift.ff.lib  140953     b8bcea49841edd11832fe4092823b4e0dfe4cf8e1bb79519e35335c74fbeea08  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-trunk_plan.rst                6831       0cb56ae98c559a6e9fb95d7343cd8db8ca0e9661c367a9e1e1e29a00fad8ea95  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf.gds                123746410  3b73db57be023f60cd7efeb9af4a3bd144b0ef42e48bb0e60f21447907a8abf1  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.lef                129324     04dabed04440592a296ee43b07c9423d314bb42028522c053c6fa7644564b90b  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.v                  26040890   36569fd03ed7edf9bbfdfd1c996ecb1b6cd4526219761d84dd49e564f2b630ba  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.func.sdc           2492641    707a30824fedfb47845842aa884663aac1cc10a4691f3189d224278929f6bd78  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.scan_shift.sdc     2489015    ecfe6c98b9c94c4af236b8c6c3c42bc0ed56c2c7568410360491c6c3c0239eb7  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.ss.spef            75559529   d84dddc0f0b63f70dd3564859f4bea962c36b1b4a64d5306689f630ce46e8187  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.tt.spef            74901599   1ca852f51805105013bca2055ad74ebfa5372613a136316ffbecf766b2535d68  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.ff.spef            74295085   3c6d2400230c68cc1886e41ef7a77bdcc944a68c47ac53b24de974558a5d031a  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.func.ss.lib        141248     e1575de488973fc6b22ab8d6c1e9de3bf9de83034f533245ed0570c88804e10a  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.func.tt.lib        141247     b174836f00721d821c04afb12ca44c57170e33223f77965f404dae944b8f03c5  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.func.ff.lib        141245     5b1e64c260e7e0f2eef5f1fb716b76ef266c4a21661792b95a486eed1087892c  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.scan_shift.ss.lib  140956     32218bb2d5b6473e140fcba51c827626619e6a5e5f616ef4c830c17f8003946f  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.scan_shift.tt.lib  140952     e6eb6ccd5b478cfaefac2794c1fc2e6ea7d62771348351bbcccc1e467c1012a0  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.scan_shift.ff.lib  140953     20f0a1c884fd14d1f09b7415bb66e0e99a4e02d83c1f0589d90f7c6f44712858  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+trunk_plan.rst                6961       b815a4ce4f823f383550fcb9a038d885c3c3535703609d4a5566418ef441ccf9  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
 ============================  =========  ================================================================  ======  =========  ========================================
 
 Notes

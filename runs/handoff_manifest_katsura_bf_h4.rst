@@ -4,27 +4,27 @@
 KATSURA-BF-H4 hand-off views
 ============================
 
-Written by ``make handoff`` from the routed database of run signoff-i
-(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 3bc39948ae249beec7944a9ffde397cfc6d0510ef43b4e4d876a70e6013aa037).
+Written by ``make handoff`` from the routed database of run signoff-q
+(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 ed3b6978ab9b904fc84ebf1ec624bb9d73532e6e584cc464687490fcdb158881).
 
 ===============================  =========  ================================================================  ======  =========  ========================================
 File                             Bytes      SHA-256                                                           Corner  Run        Commit
 ===============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf_h4.gds                126330276  b7a6cba8f1aafcb43b0973c96e35ac6871d13fd481d0a0ef710117c0e0ddfa9d  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.lef                130128     d7444a4b5ed84540bbb4a23348f2230e70496736e8213b891df5b1f14e17644e  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.v                  26822785   8d2da04e090d9c9e1e5af49d1056bde9285b97a21e349eb8891595ce296c59f0  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.func.sdc           54810      68d5a3e0da5616a34e6b9a55f33f788c8c5e5c2ff64ad692bbf7a8577648dbf7  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.scan_shift.sdc     59364      e71035fce42e1cd359e782495c596830d9b06f7e102bab5f53e5970c2b06e6b1  all     signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.ss.spef            77548560   88e026c54bde806c25ba45ad3524b6e170dd06c7cbf0c6194d895b3f54e7f6a9  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.tt.spef            76914389   0dc5140fae6ade3db0772bdb684f07d173c6520f327e3881e5f23b33021dba3f  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.ff.spef            76337189   4780efac29a36b767a727af40a01b13aacfe251030743ea5458f1861d57d2dca  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.func.ss.lib        141251     eebd5493fa5e0960a39b24dc0c9dc8b41671d51c36c8f8310abd4f5c4f4acca1  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.func.tt.lib        141251     0e9bd4c31375e79fb5bca0bed1ab00ec77125e53b1257612a230c164bef91270  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.func.ff.lib        141250     08a736874201f6f29e9382d655ae8fd755238c2f3abd7835527b5cb1c648b3f7  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.scan_shift.ss.lib  140961     7403fe41c9d9fca3bb4851158c4a01a1ffdaaf0beab77d929938c7d60b80a0cf  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.scan_shift.tt.lib  140959     09d1925943d4f5f23996440a749dd2be06a8554299b872c30966fccce1fc51d5  tt      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-katsura_bf_h4.scan_shift.ff.lib  140961     1cf6f242bd2eb17ec72df6be8f009b0d89cfe33876963d7eaffdd935b4d4ccbe  ff      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
-trunk_plan.rst                   1082       12bbf2880dd43e1697ae5623078ba8cad1d55627e446546df0723247bc191dea  ss      signoff-i  0a3ab5f915591f71803bf5acc1e4551d7cbdad48
+katsura_bf_h4.gds                127847446  06bd1d63e52cc635d27bff9143bbad80a840fc8d422409efc540e896399fe0d6  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.lef                128603     820ec542259176df42d052e9c508e0640c7b3845329f2fd34bfe5e7932fce8a9  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.v                  26849507   5df38098cc051336a2ce5c8db76b390daed5ef149f35d69bf77327a5110cd8b6  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.func.sdc           2668716    929b2ecde31a9fae466f20abbb32bfb46ddc823b5edeabffc585824b157e5fdb  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.scan_shift.sdc     2665434    e4d57ca159a87d8a8f6d7017b91dfa4bc322a742bd407eacc9b1adc40f18c73d  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.ss.spef            79917084   5903dea64208e09c3caaa3820cf5e07c03e89ea779a0625e38f9eb2baaee3747  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.tt.spef            79218511   fc537dc4922e4a43f4b599de9b9538b2ebed32406144041d3b1cbc7e2e0385ae  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.ff.spef            78548083   421cfaf23a9c21bbf35c59b489def5a488465ef309c011c87ad0e1e4a6e8bf02  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.func.ss.lib        141249     fc4af2359da87c34a3136310af70e09529077a1f078aaf47aaa33bb1e46c2f93  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.func.tt.lib        141245     8ac1b657cd86b93a39292b9c82e514ac132277e95a4eec15cc1f89d48e8f183c  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.func.ff.lib        141240     0bb431c221bef74c876e2f540ef3ff87665c00d8a95b69b006e78f2306b8c13a  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.scan_shift.ss.lib  140961     df5a3a7dcdd8bff3ea85ec5445e86a32ec88e23abfcaaf691f243078581a420c  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.scan_shift.tt.lib  140958     b7dd3203057204b6092b8a88549e9a204d354850b4c648bb661cdd70c4304243  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.scan_shift.ff.lib  140959     d9b07dddbc385a6c5f3538f8a82c1e712ffddff094107b80f25cec5b18faa109  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+trunk_plan.rst                   1082       5726002f871b96caffde601f1e953d5e92ddb21a2c7d8238a6f62522c443c043  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
 ===============================  =========  ================================================================  ======  =========  ========================================
 
 Notes

@@ -143,3 +143,58 @@ The ``katsura_bf`` row is the same query (``scripts/register_port_paths.tcl`` wi
 SDC swapped in a scratch copy) on a database before the ECO's shift-hold, electrical and setup repairs,
 so it is not a sign-off figure. On both levels the class keeps more than the +0.5 ns aimed at; the
 sign-off figure at ``katsura_bf`` waits for a run that passes the ECO.
+
+Release 1.3: run signoff-q
+==========================
+
+The clean release run (commit f4e5cf1), the same query on its final databases, ss SPEF and effective
+func SDC at each level. These are the sign-off databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - ``katsura_bf``
+     - from the port's registers
+     - +2.541, +3.329, +3.358, +3.386, +3.415
+     - ``apod_index[0]``
+     - ``u_regs.apod_capture_q[0]``, ``[14]``, ``[8]``, ``[11]``, ``[7]``
+   * - 
+     - into ``reply_rdata`` and ``mag_shift``
+     - +3.579, +4.222, +4.236, +4.353, +4.451
+     - ``u_regs.rep_capture_q[17]``, ``u_regs.sel_rep[0]``, ``u_regs.rep_capture_q[14]``, ``[16]``, ``[30]``
+     - ``reply_rdata[17]``, ``[0]``, ``[14]``, ``[16]``, ``[30]``
+   * - ``katsura_bf_h4``
+     - from the port's registers
+     - +1.792, +2.128, +2.715, +2.749, +2.770
+     - ``apod_index[0]``
+     - ``u_regs.apod_capture_q[0]``, ``[3]``, ``[14]``, ``[9]``, ``[15]``
+   * - 
+     - into ``reply_rdata`` and ``mag_shift``
+     - +4.511, +4.755, +5.408, +5.414, +5.417
+     - ``u_regs.rep_capture_q[13]``, ``u_regs.cmd_write_q``
+     - ``reply_rdata[13]``, ``[7]``, ``[3]``, ``[6]``, ``[8]``
+
+Before and after, the five worst of the class at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.2, run signoff-i
+     - release 1.3, run signoff-q
+   * - ``katsura_bf``
+     - +0.056, +0.145, +0.285 ns into ``reply_rdata`` (ranks 1, 2 and 5 of the level; ranks 3 and 4
+       start at ``det_ready`` and ``u_input.capture_first_q``)
+     - +2.541, +3.329, +3.358, +3.386, +3.415 ns
+   * - ``katsura_bf_h4``
+     - +0.133, +0.189, +0.190, +0.228 ns into ``mag_shift`` and ``reply_rdata`` (ranks 1 to 4)
+     - +1.792, +2.128, +2.715, +2.749, +2.770 ns
+
+The class keeps more than the +0.5 ns aimed at on both levels. The worst func setup paths at ss of run
+signoff-q lie outside it: ``det_ready`` into ``u_fifo.count_q[2]`` at +0.094 ns at ``katsura_bf``,
+and ``u_input.next_element_q[0]`` into ``u_input.u_multiply_i.b[1]`` at +0.086 ns at the derivative (``runs/signoff-q-paths-*.rst``).

@@ -530,3 +530,13 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 521,334 / 557,030
      - signoff-p.rst
 
+   * - signoff-q (release 1.3: clean make signoff, clean clone, empty build, lock and record compared)
+     - f4e5cf1
+     - SIGNOFF PASS at both levels with the record compared; every own check passed at katsura_bf, the derivative's clock latency failed (47 sinks above 3.5 ns, in signoff/pending); every figure equals signoff-p's
+     - +0.094 / +0.086
+     - 0 / 0
+     - +0.012 / +0.031
+     - 0
+     - 0 / 0
+     - 521,334 / 557,030
+     - signoff-q.rst

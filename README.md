@@ -8,137 +8,105 @@ It is a flat sky130hd block with eight SRAM macros, running at 80 MHz (1,280 cyc
 period) with a 20 MHz register port. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![Routed KATSURA-BF, run signoff-i](doc/images/katsura_bf_routed.png)
+![Routed KATSURA-BF, run signoff-q](doc/images/katsura_bf_routed.png)
 
-The picture shows the routed `katsura_bf` of release 1.2 (run signoff-i), SRAMs pink and the clock
+The picture shows the routed `katsura_bf` of release 1.3 (run signoff-q), SRAMs pink and the clock
 pin mid north, drawn by OpenROAD's `save_image` in `flow/finish.tcl`. The block is built at two
 sign-off levels from one RTL: `katsura_bf` at three Doppler hypotheses and the derivative
 `katsura_bf_h4` at four, the count that the requirements plan, with an outline of its own
 (specification, section "The derivative katsura_bf_h4").
 
-**Release 1.2, both levels signed off: `SIGNOFF PASS` at `katsura_bf` and at `katsura_bf_h4` from one
-clean `make signoff` of commit e5a5b3f (run signoff-i), release commit 63425ee.** The run built both levels
-from an empty `build/` side by side with the locked limits compared and `signoff/pending` empty, and
-every own check passed at both (`runs/signoff-i.rst`). It recorded its figures, which commit 0a3ab5f
-adds with the measured trunk tables, and the hand-off views of both levels were written at 0a3ab5f
-from that build. Release 1.2's RTL is that frozen at commit e27da66. Releases 1.0 (commit 8de45ea)
-and 1.1 (commit 7377aac) built `katsura_bf` alone, and every release stays buildable from its commit
-(see "Building earlier releases" below; the tags are labels only). The release notes are `doc/release_notes.rst`,
-and the integration notes for the chip, both levels, are `doc/integration.rst`.
+**Release 1.3: `katsura_bf` is signed off; the derivative `katsura_bf_h4` is not.** One clean `make
+signoff` of commit f4e5cf1 (run signoff-q, `runs/signoff-q.rst`) built both levels from an empty
+`build/` side by side, with the locked limits and the record compared, and ended `SIGNOFF PASS` at
+both. Every own check passed at `katsura_bf`. At the derivative every own check passed but clock
+latency: 47 of 6,382 `clk_core` sinks arrive above 3.5 ns, which stands in `signoff/pending` after
+three attempts (see Open items), so **`katsura_bf_h4` is not signed off in release 1.3**; release 1.2
+holds the last signed-off derivative. The release commit is named in "Building earlier releases"
+below (tag `v1.3`, a label only). The hand-off views of both levels were written from that build at
+commit c7c0b07, which adds the run's records and changes no input, and both view checks passed on them (`runs/handoff_manifest.rst`,
+`runs/handoff_manifest_katsura_bf_h4.rst`). The RTL of both levels is frozen at commit af852a3.
 
-**Since release 1.2** (toward release 1.3; not signed off, release 1.2 stays the signed-off design):
+Release 1.3 fixes the register port's worst paths at their cause: in release 1.2 the five worst setup
+paths at both levels began at the command address bit `apod_index[0]` (+0.056 ns at `katsura_bf`,
++0.133 ns at the derivative). The address decode is now registered in a cycle of its own, the
+weights' index is a register of its own, weight reads are captured before the reply, and global
+placement puts each capture register on the read mux's last gate. The class's five worst paths are
+now +2.541 to +3.415 ns at `katsura_bf` and +1.792 to +2.770 ns at the derivative (run signoff-q, our
+query; `runs/register-port-paths.rst`). Each register port access takes one `clk_core` cycle more, a
+weight read three more; `cfg_ack` still ends every access. The count of endpoints under the timing
+exceptions no longer moves with routing (the reset exceptions end at the registers' pins;
+`runs/excepted-a.rst`), and `make signoff` schedules its steps under 80% of the machine's memory
+(`scripts/memory_gate.py`). The release notes are `doc/release_notes.rst`, and the integration notes
+for the chip, both levels, are `doc/integration.rst`. Releases 1.0 (commit 8de45ea) and 1.1 (commit
+7377aac) built `katsura_bf` alone, release 1.2 (commit 63425ee) both levels, and every release stays
+buildable from its commit (the tags are labels only).
 
-- The register port's worst paths are fixed at their cause. In release 1.2 the five worst setup
-  paths at both levels began at the command address bit `apod_index[0]`, which fed the address
-  decode, the weights' 48-way write decode and read mux and the reply mux in one cycle. The decode
-  is now registered in a cycle of its own, the weights' index is a register of its own, weight
-  reads are captured before the reply, and the configuration registers' write strobes are
-  registered (RTL frozen at af852a3; specification, section "RTL freeze"). Each access takes one
-  `clk_core` cycle more, a weight read three more; the interface gives no cycle count. The class's
-  worst path at the derivative went from +0.133 ns (run signoff-i) to +1.719 ns (run signoff-m,
-  our query; `runs/register-port-paths.rst`). At `katsura_bf` the paths into the reply and the
-  configuration registers have 2.1 ns and more, but one weight read-mux bit reaches its capture
-  register at +0.023 ns, across seven wire buffers: that register was placed by the reply mux.
-- The count of endpoints under the timing exceptions moved with routing because the reset
-  exceptions had no `-to` and took in the antenna diodes on the reset nets; they now end at the
-  registers' pins (`runs/excepted-a.rst`).
-- `make signoff` starts each level's flow, signoff command and own check through a memory gate
-  (`scripts/memory_gate.py`) that keeps the budgeted steps under 80% of the machine's memory, with
-  each step's budget its measured peak (`runs/signoff-i-memory.rst`, `runs/signoff-m-memory.rst`).
-- The floorplan builds each level's fixed outline; the ECO's electrical repair runs at a 20% margin
-  and again after its setup repair, and `conb_1` keeps its padding in every ECO step.
-- The clock tree's branch nets are routed as combs (specification, section "Clock routing";
-  `runs/clock-diodes.rst`).
-- Global placement puts each weight readback capture register (`u_regs.apod_capture_q`) onto the
-  read mux's last gate, so that the crossing to the reply falls in the cycle after the capture.
-- `and2_0` is out of use: abutting the right edge of 14 other cells its NPC breaks `npc.2`
-  (`scripts/npc_abutment.py`, `runs/npc-a.rst`). Each SRAM clock leaf gets a branch buffer of its
-  own, and the ECO's electrical step repairs with the scan controls free and buffers the routed runs
-  that `repair_design` reports but cannot see on its estimates (`runs/eco-e.rst`).
-- Each ECO antenna round gives the nets that `repair_antennas` touched back the guides that their
-  wires follow. The repair's new global routes had moved 63 nets at `katsura_bf` onto other layers,
-  and the detailed router then stopped on DRT-1231 in run signoff-n (`runs/eco-g.rst`).
-- Shift hold is repaired again after the ECO's electrical step, whose upsizing had left five
-  register-port inputs at `katsura_bf` 0.032 ns short in scan shift at ff (`runs/signoff-o.rst`).
+![Routed katsura_bf_h4, run signoff-q](doc/images/katsura_bf_h4_routed.png)
 
-Run signoff-p (candidate, commit c2a788c; `runs/signoff-p.rst`) ended `SIGNOFF PASS` at both levels
-and recorded both levels' figures, which `runs/signoff.csv` now holds. It ran the ECO onward on the
-routed blocks of the previous candidate, so it is not the clean run that signs off a release. Every
-own check passed at `katsura_bf`. At the derivative every own check passed except clock latency,
-which stands in `signoff/pending` after three attempts, so **the derivative is not signed off**
-with the present flow. The clean release run of these inputs has not been made.
-
-![Routed katsura_bf_h4, run signoff-i](doc/images/katsura_bf_h4_routed.png)
-
-The routed derivative of run signoff-i.
+The routed derivative of run signoff-q.
 
 ## Targets and results
 
-Both levels of release 1.2 are run signoff-i (commit e5a5b3f). Release 1.1 is run signoff-f (commit
-01046f8, signed at 7377aac).
+Release 1.3 is run signoff-q (commit f4e5cf1) at both levels; release 1.2 is run signoff-i (commit
+e5a5b3f). The `katsura_bf_h4` column of release 1.3 is not signed off (clock latency).
 
-| target | limit | `katsura_bf` 1.1, signoff-f | `katsura_bf` 1.2, signoff-i | `katsura_bf_h4` 1.2, signoff-i |
+| target | limit | `katsura_bf` 1.2, signoff-i | `katsura_bf` 1.3, signoff-q | `katsura_bf_h4` 1.3, signoff-q |
 |---|---|---|---|---|
-| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.025 / +2.196 / +2.897 ns | +0.056 / +2.094 / +2.811 ns | +0.133 / +2.059 / +2.783 ns |
-| hold, `func`, ss / tt / ff | 0 ns | +0.479 / +0.188 / +0.097 ns | +0.419 / +0.150 / +0.053 ns | +0.400 / +0.138 / +0.063 ns |
-| setup / hold, `scan_shift`, ss (hold at tt, ff) | 0 ns | +13.758 / +0.142 ns (+0.091, +0.032 ns) | +16.543 / +0.386 ns (+0.093, +0.030 ns) | +16.714 / +0.368 ns (+0.092, +0.032 ns) |
+| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.056 / +2.094 / +2.811 ns | +0.094 / +2.070 / +2.797 ns | +0.086 / +2.190 / +2.875 ns |
+| hold, `func`, ss / tt / ff | 0 ns | +0.419 / +0.150 / +0.053 ns | +0.324 / +0.084 / +0.030 ns | +0.434 / +0.163 / +0.074 ns |
+| setup, `scan_shift`, ss / tt / ff | 0 ns | +16.543 / +17.807 / +18.366 ns | +16.021 / +17.535 / +18.162 ns | +16.562 / +17.847 / +18.361 ns |
+| hold, `scan_shift`, ss / tt / ff | 0 ns | +0.386 / +0.093 / +0.030 ns | +0.098 / +0.045 / +0.012 ns | +0.240 / +0.117 / +0.031 ns |
 | busy cycles per range sample | at most 1,024 | 1,024 | 1,024 | 1,024 |
 | cycles per record | at most 20 | 19.9 | 19.9 | 19.9 |
-| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 8.4% | 9.0% | 8.3% |
+| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 9.0% | 10.2% | 9.9% |
 | G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | 2 / 3 | 2 / 3 |
-| scan shift through every chain | no mismatch | 9 chains, 6,028 flops, 0 | 9 chains, 6,032 flops, 0 | 9 chains, 6,418 flops, 0 |
-| control outputs unknown after reset (four-state, Icarus) | none | 0 of 804 edges | 0 of 804 edges | 0 of 804 edges |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.990 to 3.373 ns, 0 of 5,949 outside | 2.989 to 3.440 ns, 0 of 5,953 outside | 3.037 to 3.402 ns, 0 of 6,339 outside |
-| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.382 ns / 3.145 to 3.187 ns | 0.451 ns / 3.118 to 3.221 ns | 0.365 ns / 3.184 to 3.211 ns |
-| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.376 ns | 0.377 ns | 0.381 ns |
-| clock slew at tt | at most 150 ps | 145.39 ps | 133.10 ps | 142.72 ps |
-| port register skew, `func` at ss (clk_core / clk_cfg) | at most 0.5 / 1.5 ns | not given | 0.189 / 0.012 ns | 0.207 / 0.014 ns |
-| port register skew, `scan_shift` at ss | at most 1.2 ns | 1.177 ns | 0.264 ns | 0.263 ns |
+| scan shift through every chain | no mismatch | 9 chains, 6,032 flops, 0 | 9 chains, 6,075 flops, 0 | 9 chains, 6,461 flops, 0 |
+| control outputs unknown after reset (four-state, Icarus) | none | 0 of 804 edges | 0 of 844 edges | 0 of 844 edges |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.989 to 3.440 ns, 0 of 5,953 outside | 2.957 to 3.455 ns, 0 of 5,996 outside | 2.965 to 3.626 ns, **47 of 6,382 outside** |
+| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.451 ns / 3.118 to 3.221 ns | 0.497 ns / 3.119 to 3.277 ns | **0.660 ns** / 3.097 to 3.291 ns |
+| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.377 ns | 0.381 ns | 0.385 ns |
+| clock slew at tt | at most 150 ps | 133.10 ps | 134.97 ps | 126.84 ps |
+| port register skew, `func` at ss (clk_core / clk_cfg) | at most 0.5 / 1.5 ns | 0.189 / 0.012 ns | 0.241 / 0.014 ns | 0.206 / 0.010 ns |
+| port register skew, `scan_shift` at ss | at most 1.2 ns | 0.264 ns | 0.312 ns | 0.203 ns |
 | clock-domain crossings | pass | pass | pass | pass |
-| utilization after global placement (floorplan check) | 45% within 1 point | 44.87% | 44.88% | 44.87% |
-| outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um (4,982,369 um2) | the same | 2,753.10 x 1,835.40 um (5,053,040 um2) |
-| die area goal | at most 4,983,000 um2 (`katsura_bf`), 5,054,000 um2 (`katsura_bf_h4`) | pass | pass | pass |
+| utilization after global placement (floorplan check) | 45% within 1 point | 44.88% | 44.95% | 44.93% |
+| outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um | the same | 2,753.10 x 1,835.40 um |
+| die area against its goal | at most 4,983,000 um2 (`katsura_bf`), 5,054,000 um2 (`katsura_bf_h4`) | 4,982,369 um2, pass | 4,982,369 um2, pass | 5,053,040 um2, pass |
 | met5 supply straps on the chip grid | `VDD` every 90 um from the south edge, `VSS` halfway | 40 straps, none off the grid | the same | the same |
-| logic cells | at most 1.5 x 74,000 | 57,966 | 57,965 | 61,565 |
-| static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.45%, edge channels 0.37% | 0.44%, edge channels 0.36% | 0.45%, edge channels 0.36% |
-| power at tt, bench workload (estimate) | none | 105.96 mW | 105.29 mW | 108.40 mW |
+| logic cells | at most 1.5 x 74,000 | 57,965 | 58,177 | 61,624 |
+| static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.44%, edge channels 0.36% | 0.45%, edge channels 0.36% | 0.46%, edge channels 0.37% |
+| power at tt, bench workload (estimate) | none | 105.29 mW | 106.76 mW | 110.41 mW |
 | DRC, LVS, antennas | clean | 0, clean, pass | 0, clean, pass | 0, clean, pass |
 | slew, capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over |
-| routing check | pass | pass | pass | pass |
-| RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | 99.45%, 99.48% | 99.45%, 99.48% |
+| endpoints under the timing exceptions | the record | 2,356 | 2,328 | 2,328 |
+| RTL coverage (lines, branches) | 90% | 99.45%, 99.48% | 99.73%, 99.66% | 99.73%, 99.66% |
 | mutants caught | 26 of 30, 14 of 20 control | 29, 20 | 29, 20 | 29, 20 |
 | equivalence, RTL match, gate-level bench | pass | pass | pass | pass |
 | timing models and abstract against the routed block (own checks) | pass | pass | pass | pass |
 
 Figures on paths through the SRAM pins, and the power and IR figures, rest on the macros' typical-only
-views and are estimates. The replica readback into the register port's capture, which limited
-release 1.1 at +0.025 ns and run signoff-g at -0.022 and -0.048 ns, keeps +3.72 ns at `katsura_bf`
-and +3.91 ns at the derivative at ss, with its capture registers fenced beside the macro's data pins
-(our query of the signoff-i SPEF). Runs are recorded in `runs/` (`runs/runs.rst` is the table). CI
-took 1,393 s on a clean clone of e5a5b3f with an empty `HOME` (run ci-j) and 752 s on one of 2a1dfc3
-(run ci-k, `runs/ci-time.rst`).
+views and are estimates. The register port's class and the clock-net diodes are our queries on the
+run's final databases and ss SPEF (`scripts/register_port_paths.tcl`, `scripts/clock_diodes.tcl`).
+Runs are recorded in `runs/` (`runs/runs.rst` is the table).
 
 ## Open items
 
-Open after run signoff-p:
+Open after release 1.3 (run signoff-q):
 
-- The clean release run (`make signoff` of the release commit from an empty build, with the record
-  compared), then the hand-off views, pictures, path excerpts and trunk tables of release 1.3.
-- Derivative, clock latency (own check, in `signoff/pending`): 47 of 6,382 sinks above 3.5 ns (up to
-  3.626 ns), skew 0.660 ns against 0.6, all on G_DS (2,661 sinks from 3.141 to 3.626 ns, mean
-  3.291 ns), run signoff-p. The late leaves hang on `clkbuf_4_0_0_clk_ds`, which drives 0.282 pF to
-  leaves up to 640 um away in 0.649 ns at ss, six `clkbuf_16` stages past the gate. Giving each SRAM
-  clock leaf its own branch buffer (de4f3c0) took the late sinks off `u_hist0`'s branch but not off
-  G_DS; two ECO trials with twins of the late branches reached 3.516 ns (88 sinks above 3.5) and
-  3.533 ns (19), and are not in the flow (`runs/eco-f.rst`).
-- The register port's class (`apod_index` paths), run signoff-p, our query: +2.541 ns at
-  `katsura_bf` and +1.792 ns at the derivative (+0.056 and +0.133 ns in release 1.2;
-  `runs/signoff-p.rst`).
-- Clock nets carry antenna diodes: 34 at `katsura_bf` and 18 at the derivative in release 1.2 (our
-  query of the signoff-i databases); with the comb routes 10 and 9 in run signoff-k; in run
-  signoff-p 27 on 8 nets at `katsura_bf` and 42 on 13 at the derivative (`scripts/clock_diodes.tcl`),
-  where 19 sit on the nets that run alone from a branch to an SRAM clock leaf. The clock slew limit
-  holds (134.97 and 126.84 ps at tt).
+- **The derivative is not signed off.** Clock latency (own check, in `signoff/pending`): 47 of 6,382
+  sinks above 3.5 ns (up to 3.626 ns), skew 0.660 ns against 0.6, all on G_DS (2,661 sinks from
+  3.141 to 3.626 ns, mean 3.291 ns), run signoff-q. The late leaves hang on `clkbuf_4_0_0_clk_ds`,
+  which drives 0.282 pF to leaves up to 640 um away in 0.649 ns at ss, six `clkbuf_16` stages past
+  the gate. Giving each SRAM clock leaf its own branch buffer (de4f3c0) took the late sinks off
+  `u_hist0`'s branch but not off G_DS; two ECO trials with twins of the late branches reached
+  3.516 ns (88 sinks above 3.5) and 3.533 ns (19), and are not in the flow (`runs/eco-f.rst`). The
+  signoff command itself passes the derivative, and its hand-off views were written from run
+  signoff-q.
+- Clock nets carry antenna diodes: 27 on 8 nets at `katsura_bf` and 42 on 13 at the derivative
+  (`scripts/clock_diodes.tcl` on run signoff-q's final databases), against 34 and 18 in release 1.2 (run signoff-i) and 10 and 9 in run signoff-k. Of
+  them, 23 and 35 sit on the nets that run alone from a branch to an SRAM clock leaf. The clock slew
+  limit holds (134.97 and 126.84 ps at tt). No further attempt is planned for 1.3.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -146,16 +114,11 @@ Open after run signoff-p:
   specification that it can change no output (runs bench-tag and bench-levels). The sign-off proof
   has not settled it.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI time: 780 s (15 passed) on a clean clone of 26cc297 with an empty `HOME` on an idle machine
-  (run ci-p, `runs/ci-time.rst`); 873 s beside run signoff-n (run ci-l).
-- The record (`runs/signoff.csv`) is run signoff-p's at both levels. The excepted endpoints (2,328
-  at both) no longer take in antenna diodes (`runs/excepted-a.rst`).
-- Memory: the gate keeps the budgeted steps under 80% of the machine's memory. Until c837cca each
-  level's make read only signoff-i's record, so in runs signoff-m and signoff-n the stop-restart
-  check (9.13 GB) ran on a 0.06 GB budget; the machine peaked at 28.99 and 29.37 of 47.20 GB
-  (`runs/signoff-m-memory.rst`, `runs/signoff-n-memory.rst`). Runs signoff-o and signoff-p had
-  every record's budget but ran only the ECO onward; they peaked at 22.37 and 20.25 GB. No full run
-  has yet had them.
+- CI time: 977 s (15 passed) on a clean clone of c7c0b07 with an empty `HOME` (run ci-q,
+  `runs/ci-time.rst`), and 780 s on one of 26cc297 (run ci-p), against the 20 minutes aimed at.
+- Memory: run signoff-q, the first full run whose memory gate read every record, peaked at
+  21.72 of 47.20 GB (`runs/signoff-q-memory.rst`); run signoff-i peaked at 44.77 GB, and in run
+  signoff-k a routing tile was killed at 47.20 GB.
 
 ## Using it
 
@@ -173,8 +136,8 @@ sources, and at each level, side by side, `make bench` with the range tag probes
 `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement (`make global-place`), `signoff run --early` on the globally placed database, and
 `flow/check_floorplan.py` on its DEF, which also holds the placed design's met5 shapes to the chip
-grid. It took 1,393 s with 14 steps passing on a clean clone of e5a5b3f with an empty `HOME` (run
-ci-j), 193 s over the 20 minutes aimed at. Other targets, each at
+grid. It took 977 s with 15 steps passing on a clean clone of c7c0b07 with an empty `HOME`
+(run ci-q, `runs/ci-time.rst`). Other targets, each at
 `LEVEL=katsura_bf` unless given another:
 
 | target | does |
@@ -203,7 +166,7 @@ A stage reruns when the contents of its inputs change, not their dates.
 ### Building earlier releases
 
 Each release builds from its commit, in a checkout of its own. A clone holds no tags, so the
-commits are named here in full; the tag names `v1.0`, `v1.1` and `v1.2` are labels only.
+commits are named here in full; the tag names `v1.0` to `v1.3` are labels only.
 
 | release | commit | levels |
 |---|---|---|
@@ -220,7 +183,7 @@ and the same with the other commits. Releases 1.0 and 1.1 build `katsura_bf` alo
 in the layout of their release. The locked limits gained the derivative's file after release 1.1, so
 the lock check of either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that
 file in from the present checkout restores the lock check and changes nothing that is built.
-Release 1.2's `make signoff` builds both levels.
+Releases 1.2 and 1.3 build both levels.
 
 ## Required tools
 
