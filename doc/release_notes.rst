@@ -13,8 +13,8 @@ signoff`` of commit f4e5cf1 (run signoff-q, ``runs/signoff-q.rst``) built both l
 ``SIGNOFF PASS`` at both levels. Every own check passed at ``katsura_bf``; at the derivative every own
 check passed but clock latency, which stands in ``signoff/pending``. The hand-off views of both
 levels were written from that build at commit c7c0b07, which adds the run's trunk tables and
-records and changes no input of the build, and both view checks passed on them. The release is
-tagged ``v1.3`` (a label only; the README names the commit).
+records and changes no input of the build, and both view checks passed on them. The release commit
+is bda9b7b (tag ``v1.3``, a label only; the README names the commit in full).
 
 What changed
 ------------

@@ -22,8 +22,8 @@ signoff` of commit f4e5cf1 (run signoff-q, `runs/signoff-q.rst`) built both leve
 both. Every own check passed at `katsura_bf`. At the derivative every own check passed but clock
 latency: 47 of 6,382 `clk_core` sinks arrive above 3.5 ns, which stands in `signoff/pending` after
 three attempts (see Open items), so **`katsura_bf_h4` is not signed off in release 1.3**; release 1.2
-holds the last signed-off derivative. The release commit is named in "Building earlier releases"
-below (tag `v1.3`, a label only). The hand-off views of both levels were written from that build at
+holds the last signed-off derivative. The release commit is bda9b7b, named in full in "Building earlier
+releases" below (tag `v1.3`, a label only). The hand-off views of both levels were written from that build at
 commit c7c0b07, which adds the run's records and changes no input, and both view checks passed on them (`runs/handoff_manifest.rst`,
 `runs/handoff_manifest_katsura_bf_h4.rst`). The RTL of both levels is frozen at commit af852a3.
 
@@ -173,6 +173,7 @@ commits are named here in full; the tag names `v1.0` to `v1.3` are labels only.
 | 1.0 | 8de45eafcdddb1f41a75b5de0ac9f1af103c36fa | `katsura_bf` |
 | 1.1 | 7377aac3f30c63d3227f9240154dce352c962676 | `katsura_bf` |
 | 1.2 | 63425eecebecba82e79c5177ae1edb2c783264bb | `katsura_bf`, `katsura_bf_h4` |
+| 1.3 | bda9b7b90bd2e744b50918507ea047063690cfef | `katsura_bf` signed off; `katsura_bf_h4` built, not signed off (clock latency) |
 
     git worktree add --detach ../katsura-1.1 7377aac3f30c63d3227f9240154dce352c962676
     cd ../katsura-1.1
