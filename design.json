@@ -5,6 +5,7 @@
     "rtl/csa_tree.sv",
     "rtl/csa_multiplier.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_sync_3ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
@@ -70,6 +71,7 @@
       "+test=backpressure",
       "+test=stop_phases",
       "+test=overrun",
+      "+test=backlog",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=registers",

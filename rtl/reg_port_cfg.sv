@@ -1,7 +1,9 @@
 // Register port, clk_cfg side. The host request is held in registers and handed to the core with a
 // four-phase level handshake. The reply is captured when the acknowledge level arrives, and cfg_ack
 // is given three cycles later only if the core-in-reset flag stayed clear since the request went
-// out; otherwise the request is kept up and the core performs it again after its reset.
+// out; otherwise the request is kept up and the core performs it again after its reset. A core reset
+// too recent for that flag removes cfg_ack at the pin instead, and the host's request, still held,
+// is started again once the core is out of reset.
 module reg_port_cfg (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,6 +42,7 @@ module reg_port_cfg (
   logic        core_reset_flag_q;
   logic        core_up_sync;
   logic        core_in_reset;
+  logic        core_ack_enable;
   logic        ack_busy_sync;
   logic        ack_sync;
   logic        start_request;
@@ -66,6 +69,16 @@ module reg_port_cfg (
 
   assign core_in_reset = ~core_up_sync;
 
+  // Acknowledge mask
+  // A reset that asserts within two cycles of the decision is not yet in core_in_reset, so cfg_ack is
+  // removed from the assertion until the third edge after the release, one edge after the decision
+  // can have seen it. This chain drives nothing but the pin.
+  reset_sync_3ff u_ack_mask_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_ack_enable)
+  );
+
   // Acknowledge level
   // Synchronized as "busy" so that it reads 1 out of a cfg reset, and a request cannot start
   // before the core's real level has been sampled.
@@ -78,11 +91,15 @@ module reg_port_cfg (
 
   assign ack_sync = ~ack_busy_sync;
 
-  // Settle time after a cfg reset
+  // Settle time after a cfg or core reset
   // An abandoned request may still be caught by the core and acknowledged up to about eight core
-  // cycles after req_level fell, so new requests wait three more cycles after the reset ends.
+  // cycles after req_level fell, and a core leaving reset may perform once more a request whose
+  // level has fallen. New requests wait three more cycles after either reset, so that such a late
+  // acknowledge is never taken for them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle_q <= 2'd0;
+    end else if (core_in_reset) begin
       settle_q <= 2'd0;
     end else if (settle_q != 2'd3) begin
       settle_q <= settle_q + 2'd1;
@@ -90,7 +107,7 @@ module reg_port_cfg (
   end
 
   // Handshake control
-  assign start_request = (state_q == IDLE) && cfg_req && !ack_sync && !cfg_ack_q && (settle_q == 2'd3);
+  assign start_request = (state_q == IDLE) && cfg_req && !ack_sync && !cfg_ack_q && !core_in_reset && (settle_q == 2'd3);
   assign capture_reply = (state_q == REQUEST) && ack_sync;
   assign give_ack = (state_q == DECIDE) && !reset_seen_q && !core_in_reset;
 
@@ -164,7 +181,7 @@ module reg_port_cfg (
   end
 
   assign req_level = req_level_q;
-  assign cfg_ack = cfg_ack_q;
+  assign cfg_ack = cfg_ack_q && core_ack_enable;
   assign cfg_error = cfg_error_q;
   assign cfg_rdata = cfg_rdata_q;
 

@@ -165,7 +165,8 @@ module sequencer (
   end
 
   // Engine start
-  // start is held until a cycle in which the delay-and-sum clock runs.
+  // start is held until a cycle in which the delay-and-sum clock runs. A waiting sample is
+  // flagged in the cycle of done already, so its first step follows the last one without a gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending_q <= 1'b0;
@@ -183,7 +184,7 @@ module sequencer (
         issuing_q <= 1'b0;
         start_m_q <= start_m_q + 12'd1;
       end
-      if (running_q && !start_pending_q && !issuing_q && written_q != 3'd0) begin
+      if (running_q && !start_pending_q && (!issuing_q || done_taken) && written_q != 3'd0) begin
         start_pending_q <= 1'b1;
       end
     end

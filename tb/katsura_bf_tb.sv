@@ -60,6 +60,8 @@ module katsura_bf_tb;
   localparam int CONFIG_MAX = 2048;
   localparam int SAMPLES_MAX = 64 * ELEMENTS;
   localparam int RECORDS_MAX = 64 * BEAMS;
+  localparam int PING_SAMPLES_MAX = 128;
+  localparam int RECORDS_LOGGED = PING_SAMPLES_MAX * BEAMS;
   localparam int CFG_TIMEOUT = 400;
   localparam int FIFO_RECORDS = 4;
 
@@ -285,14 +287,20 @@ module katsura_bf_tb;
   int fe_case_done = 0;
   longint fe_last_start = -100000;
   realtime fe_last_start_time = 0.0;
-  realtime fe_start_time [64];
-  longint fe_end_cycle [64];
+  realtime fe_start_time [PING_SAMPLES_MAX];
+  longint fe_end_cycle [PING_SAMPLES_MAX];
+
+  // A ping may run past its case's samples, and those samples are random.
+  function automatic logic [31:0] fe_word(input int sample, input int element);
+    if (sample < case_sample_count) return case_samples[sample * ELEMENTS + element];
+    return random_word();
+  endfunction
 
   always @(negedge clk_core) begin
     if (fe_element < ELEMENTS) begin
       in_valid <= 1'b1;
       in_first <= 1'b0;
-      in_data <= fe_from_case ? case_samples[fe_sample * ELEMENTS + fe_element] : random_word();
+      in_data <= fe_from_case ? fe_word(fe_sample, fe_element) : random_word();
       fe_element++;
       if (fe_element == ELEMENTS && fe_from_case) begin
         fe_end_cycle[fe_sample] = cycle;
@@ -310,7 +318,7 @@ module katsura_bf_tb;
       fe_last_start_time = $realtime;
       in_valid <= 1'b1;
       in_first <= 1'b1;
-      in_data <= fe_from_case ? case_samples[fe_sample * ELEMENTS] : random_word();
+      in_data <= fe_from_case ? fe_word(fe_sample, 0) : random_word();
       fe_element = 1;
     end else begin
       in_valid <= 1'b0;
@@ -364,22 +372,34 @@ module katsura_bf_tb;
   int received = 0;
   int best_checked [8] = '{default: 0};
   int saturated_checked = 0;
-  longint record_cycle [RECORDS_MAX];
+  longint record_cycle [RECORDS_LOGGED];
+  longint record_ready [RECORDS_LOGGED];
+  longint ready_cycles = 0;
   bit score_prev_valid = 1'b0;
   logic [39:0] score_prev_record = '0;
   bit score_reset_seen = 1'b0;
 
   always @(negedge rst_core_n) score_reset_seen = 1'b1;
 
+  // A ping longer than its case has its later records checked for order alone.
   always @(negedge clk_core) begin
+    if (det_ready === 1'b1) ready_cycles++;
     if (checks_on && rst_core_n && !score_reset_seen && score_prev_valid && det_ready === 1'b1) begin
       if (received >= expect_total)
         fail($sformatf("unexpected record %s after %0d records of case %s", describe(score_prev_record),
                        received, case_name));
-      else if (score_prev_record !== case_expect[received])
+      else if (received < case_record_count && score_prev_record !== case_expect[received])
         fail($sformatf("case %s record %0d: expected %s, got %s", case_name, received,
                        describe(case_expect[received]), describe(score_prev_record)));
-      record_cycle[received] = cycle;
+      else if (received >= case_record_count
+               && (score_prev_record[39:22] !== {12'(received / BEAMS), 6'(received % BEAMS)}
+                   || int'(score_prev_record[21:19]) >= hyps))
+        fail($sformatf("record %0d past case %s: expected range %0d beam %0d, got %s", received, case_name,
+                       received / BEAMS, received % BEAMS, describe(score_prev_record)));
+      if (received < RECORDS_LOGGED) begin
+        record_cycle[received] = cycle;
+        record_ready[received] = ready_cycles;
+      end
       received++;
       records_checked++;
       best_checked[score_prev_record[21:19]]++;
@@ -518,8 +538,6 @@ module katsura_bf_tb;
   endtask
 
   // cfg_ack rules: one cycle, only for an outstanding request, never from a port in reset.
-  // The core-in-reset flag reaches the acknowledge through two clk_cfg flops and one decision,
-  // so an acknowledge may still leave in the first two cycles after rst_core_n falls.
   int core_reset_cfg_edges = 0;
   bit ack_prev = 1'b0;
   bit busy_at_edge = 1'b0;
@@ -538,6 +556,33 @@ module katsura_bf_tb;
       if (core_reset_cfg_edges >= 3) fail("cfg_ack while the core is in reset");
     end
     ack_prev = cfg_ack === 1'b1;
+  end
+
+  // The assertion of rst_core_n takes cfg_ack down at once, and no acknowledge may leave until
+  // the release has passed a clk_cfg synchronizer of at least two flops. A reset pulse between
+  // two edges counts, so the edges are counted from a flag and not from the level alone.
+  localparam real ACK_PROBE_NS = 0.5;
+  int edges_since_core_release = 1000;
+  bit core_reset_since_edge = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    core_reset_since_edge = 1'b1;
+    #(ACK_PROBE_NS);
+    if (checks_on && cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack is %b %0.1f ns after rst_core_n asserted", cfg_ack, ACK_PROBE_NS));
+  end
+
+  always @(posedge clk_cfg) begin
+    if (rst_core_n !== 1'b1) edges_since_core_release = 0;
+    else if (core_reset_since_edge) edges_since_core_release = 1;
+    else if (edges_since_core_release < 1000) edges_since_core_release++;
+    core_reset_since_edge = rst_core_n !== 1'b1;
+    #(ACK_PROBE_NS);
+    if (checks_on && cfg_ack === 1'b1 && edges_since_core_release == 0)
+      fail("cfg_ack raised at a clk_cfg edge while rst_core_n is asserted");
+    else if (checks_on && cfg_ack === 1'b1 && edges_since_core_release <= 2)
+      fail($sformatf("cfg_ack raised at clk_cfg edge %0d after the release of rst_core_n, before its synchronizer",
+                     edges_since_core_release));
   end
 
   // Register file helpers
@@ -817,6 +862,127 @@ module katsura_bf_tb;
     run_ping("short", 1'b1);
   endtask
 
+  // Backlog
+  // A sample that waits behind another starts as that one is issued, so records stay 16 cycles
+  // apart across the boundary. Range sample 0 meets an idle engine and gives the latency from
+  // element 47 to the first record, and we call a sample waiting when its element 47 went in at
+  // least 64 cycles before the one ahead had been issued. Only cycles with det_ready high count.
+  localparam int BACKLOG_STALL = 3000;
+  localparam int LONG_PING = 100;
+  localparam int LONG_STALL = 3990;
+  localparam int LONG_STALL_AFTER = 100;
+  localparam int LONG_STALL_SAMPLE = 6;
+
+  task automatic check_backlog_spacing(input longint stall_end);
+    int waiting;
+    int spacing;
+    longint latency;
+    latency = record_cycle[0] - fe_end_cycle[0];
+    waiting = 0;
+    for (int m = 1; m <= case_ping_len; m++) begin
+      int first;
+      first = m * BEAMS;
+      if (fe_end_cycle[m] + latency + 64 >= record_cycle[first - BEAMS] + 1024 || record_cycle[first - BEAMS] <= stall_end)
+        continue;
+      waiting++;
+      for (int r = first - BEAMS + 1; r < first + BEAMS; r++) begin
+        spacing = int'(record_ready[r] - record_ready[r - 1]);
+        if (spacing != 16)
+          fail($sformatf("record %0d of range sample %0d came %0d cycles after the one before, expected 16 (range sample %0d waiting)",
+                         r % BEAMS, r / BEAMS, spacing, m));
+      end
+      spacing = int'(record_ready[first] - record_ready[first - BEAMS]);
+      if (spacing != 1024)
+        fail($sformatf("range sample %0d started %0d cycles after range sample %0d while waiting for it, expected 1024",
+                       m, spacing, m - 1));
+    end
+    if (failed) return;
+    $display("backlog: %0d range samples waited for the one before, every boundary 16 cycles (latency %0d)", waiting,
+             latency);
+    if (waiting < 8) fail($sformatf("only %0d range samples waited behind another, expected at least 8", waiting));
+  endtask
+
+  task automatic test_backlog();
+    logic [31:0] value;
+    longint stall_end;
+    longint stall_at;
+    longint last_progress;
+    int seen;
+    int polls;
+    bit pattern_on;
+    bit pattern_done;
+    watchdog_cycles = 240000;
+
+    // A stall early in the ping, then det_ready high
+    start_ping("workload_b", 1'b0);
+    wait_records(BEAMS + 1, 3 * SAMPLE_CYCLES);
+    while (cycle < record_cycle[BEAMS] + 2) @(posedge clk_core);
+    ready_level = 1'b0;
+    repeat (BACKLOG_STALL) @(posedge clk_core);
+    ready_level = 1'b1;
+    stall_end = cycle + 4;
+    finish_ping();
+    check_backlog_spacing(stall_end);
+
+    // A long ping in steady state meets one long stall, and det_ready is high for exactly
+    // 1,024 of every 1,280 cycles after it. The lag the stall leaves is never made up, so the
+    // engine must lose no cycle between samples. Records past the case are checked for order.
+    load_case("workload_a");
+    load_config();
+    reg_write(ADDR_PING_LEN, 32'(LONG_PING - 1), 1'b0, "long ping length");
+    for (int zone = 0; zone <= (LONG_PING - 1) >> 5; zone++)
+      reg_write(ADDR_GEO + 12'd128 + 12'(zone), config_value(ADDR_GEO + 12'd128 + 12'(zone)), 1'b0, "long ping zones");
+    reg_write(ADDR_STATUS, STATUS_OVERRUN | STATUS_CLIP, 1'b0, "status clear");
+    check_status(32'h0, "status before the long ping");
+    expect_records(LONG_PING * BEAMS);
+    writer_check = 1'b0;
+    arm_ping(LONG_PING, SAMPLE_CYCLES);
+    while (fe_case_done <= LONG_STALL_SAMPLE) @(negedge clk_core);
+    stall_at = fe_end_cycle[LONG_STALL_SAMPLE] + LONG_STALL_AFTER;
+    pattern_on = 1'b1;
+    pattern_done = 1'b0;
+    fork
+      begin
+        while (cycle < stall_at) @(posedge clk_core);
+        ready_level = 1'b0;
+        repeat (LONG_STALL) @(posedge clk_core);
+        for (longint c = 0; pattern_on; c++) begin
+          ready_level = c % SAMPLE_CYCLES < 1024;
+          @(posedge clk_core);
+        end
+        ready_level = 1'b1;
+        pattern_done = 1'b1;
+      end
+    join_none
+    seen = received;
+    last_progress = cycle;
+    while (received < LONG_PING * BEAMS) begin
+      @(negedge clk_core);
+      if (received != seen) begin
+        seen = received;
+        last_progress = cycle;
+      end else if (cycle - last_progress > 4 * SAMPLE_CYCLES) begin
+        reg_read(ADDR_STATUS, value, 1'b0, "long ping");
+        fail($sformatf("records stopped after %0d of %0d (range sample %0d) in the long ping, STATUS %08h%s",
+                       received, LONG_PING * BEAMS, received / BEAMS, value, value[1] ? ", overrun set" : ""));
+      end
+    end
+    pattern_on = 1'b0;
+    wait (pattern_done);
+    polls = 0;
+    value = 32'h1;
+    while (value[0]) begin
+      reg_read(ADDR_CTRL, value, 1'b0, "end of the long ping");
+      if (++polls > 20) fail("CTRL still reads 1 after the last record of the long ping");
+    end
+    reg_read(ADDR_STATUS, value, 1'b0, "after the long ping");
+    if ((value & ~STATUS_CLIP) !== 32'h0) fail($sformatf("STATUS %08h after the long ping, expected 0 apart from clip", value));
+    reg_write(ADDR_STATUS, STATUS_CLIP, 1'b0, "clip clear");
+    pings_checked++;
+    $display("backlog: long ping of %0d range samples, %0d records exact and %0d in order", LONG_PING,
+             case_record_count, LONG_PING * BEAMS - case_record_count);
+  endtask
+
   // Core reset
   // An access overlapping a core reset must complete. When its acknowledge comes after the
   // release it was performed after the release, so a write holds and a read sees reset values.
@@ -970,6 +1136,234 @@ module katsura_bf_tb;
     run_ping("short", 1'b1);
     $display("reset_core: %0d overlapped accesses acknowledged after the release, %0d before it",
              acks_after_release, acks_before_release);
+  endtask
+
+  // Core reset against the register handshake
+  // This host samples cfg_ack just before each rising clk_cfg edge, as a host clocked by clk_cfg
+  // does, or at the falling edge like cfg_access. It raises a request at the current time and
+  // returns at the first point where the next request may be presented.
+  realtime edge_ack_launch = 0.0;
+  realtime edge_ack_seen = 0.0;
+
+  function automatic string pick(input bit choice, input string chosen, input string other);
+    return choice ? chosen : other;
+  endfunction
+
+  task automatic edge_request(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    cfg_req <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= addr;
+    cfg_wdata <= wdata;
+    host_busy = 1'b1;
+  endtask
+
+  task automatic edge_drop();
+    cfg_req <= 1'b0;
+    host_busy = 1'b0;
+    host_free_time = -1.0;
+  endtask
+
+  task automatic edge_access(input bit at_fall, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit error);
+    int waited;
+    edge_request(write, addr, wdata);
+    waited = 0;
+    forever begin
+      @(negedge clk_cfg);
+      if (!at_fall) #(CFG_HALF - ACK_PROBE_NS);
+      if (cfg_ack === 1'b1) break;
+      if (++waited > CFG_TIMEOUT)
+        fail($sformatf("no cfg_ack within %0d clk_cfg cycles for the %s of 0x%03h", CFG_TIMEOUT,
+                       pick(write, "write", "read"), addr));
+    end
+    rdata = cfg_rdata;
+    error = cfg_error;
+    edge_ack_seen = $realtime;
+    edge_ack_launch = $realtime - (at_fall ? CFG_HALF : 2.0 * CFG_HALF - ACK_PROBE_NS);
+    cfg_accesses++;
+    if (verbose)
+      $display("%0.1f ns: edge host %s 0x%03h %08h -> error %0d rdata %08h (launched %0.1f ns)", $realtime,
+               pick(write, "write", "read"), addr, wdata, error, rdata, edge_ack_launch);
+    if (!at_fall) @(negedge clk_cfg);
+  endtask
+
+  task automatic edge_expect(input bit at_fall, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    bit error;
+    edge_access(at_fall, write, addr, wdata, rdata, error);
+    if (error !== 1'b0 || rdata !== expected)
+      fail($sformatf("%s: %s of 0x%03h acknowledged with cfg_error %0d and cfg_rdata %08h, expected 0 and %08h", what,
+                     pick(write, "write", "read"), addr, error, rdata, expected));
+  endtask
+
+  // clk_cfg cycles after which clk_cfg and clk_core return to the same phase (125 at 12.5 ns),
+  // so that an access repeated that many cycles later is acknowledged at the same edge
+  int phase_cycles = 0;
+
+  function automatic int find_phase_cycles();
+    for (int n = 16; n <= 400; n++) begin
+      real cores;
+      cores = n * 2.0 * CFG_HALF / core_period;
+      if (cores - $floor(cores) < 1.0e-6 || $ceil(cores) - cores < 1.0e-6) return n;
+    end
+    return 125;
+  endfunction
+
+  int handshake_trials = 0;
+  int handshake_after_release = 0;
+  int handshake_aligned = 0;
+
+  // One access with a core reset pulse placed against the edge that would launch its
+  // acknowledge: a probe finds that edge, and the trial repeats the access at the same phase.
+  // kind 0 writes SCALE, 1 reads REP0[1] and 2 reads APOD[5]. Requests that follow the trial's
+  // acknowledge at once must each get their own reply.
+  task automatic handshake_trial(input int kind, input real offset, input real hold, input bit at_fall);
+    logic [11:0] addr;
+    logic [31:0] prior;
+    logic [31:0] settled;
+    logic [31:0] probe_data;
+    logic [31:0] trial_data;
+    logic [31:0] rdata;
+    logic [31:0] kappa;
+    logic [31:0] word;
+    bit error;
+    bit write;
+    bit seen_before;
+    realtime probe_start;
+    realtime assert_at;
+    string what;
+    write = kind == 0;
+    case (kind)
+      0: addr = ADDR_SCALE;
+      1: addr = ADDR_REP0 + 12'd1;
+      default: addr = ADDR_APOD + 12'd5;
+    endcase
+    what = $sformatf("core reset of %0.1f ns at %0.1f ns from the edge that launches the acknowledge of the %s of 0x%03h (%s host)",
+                     hold, offset, pick(write, "write", "read"), addr, pick(at_fall, "falling-edge", "rising-edge"));
+    probe_data = 32'h0000_0A05 + 32'(handshake_trials % 5) * 32'h0101;
+    trial_data = probe_data ^ 32'h0000_1302;
+    prior = 32'h0000_1234 + 32'(handshake_trials) * 32'h0010;
+    if (kind == 1) prior = random_word();
+    if (kind != 0) reg_write(addr, prior, 1'b0, what);
+
+    // probe, from a port that has long been idle, as the trial's is
+    repeat (16) @(negedge clk_cfg);
+    probe_start = $realtime;
+    edge_access(at_fall, write, addr, probe_data, rdata, error);
+    edge_drop();
+    if (error !== 1'b0 || rdata !== (write ? 32'h0 : prior))
+      fail($sformatf("%s: the probe got cfg_error %0d and cfg_rdata %08h", what, error, rdata));
+    assert_at = edge_ack_launch + phase_cycles * 2.0 * CFG_HALF + offset;
+    while ($realtime < probe_start + phase_cycles * 2.0 * CFG_HALF - 1.0) @(negedge clk_cfg);
+
+    // trial
+    // When the pulse comes after the predicted edge, cfg_ack is looked at just after that edge
+    // to confirm the prediction.
+    fork
+      begin
+        if (offset > 2.0 * ACK_PROBE_NS) begin
+          #(assert_at - offset + ACK_PROBE_NS - $realtime);
+          if (cfg_ack === 1'b1) handshake_aligned++;
+          else begin
+            $display("note: %s: no acknowledge at the edge that the probe predicts", what);
+            bench_notes++;
+          end
+        end
+        #(assert_at - $realtime);
+        core_reset_pulse(hold);
+      end
+    join_none
+    edge_access(at_fall, write, addr, trial_data, rdata, error);
+    seen_before = edge_ack_seen < assert_at;
+    if (!seen_before) handshake_after_release++;
+    if (error !== 1'b0) fail($sformatf("%s: acknowledged with cfg_error 1", what));
+    if (write) begin
+      if (rdata !== 32'h0) fail($sformatf("%s: the write was acknowledged with cfg_rdata %08h, expected 0", what, rdata));
+      settled = seen_before ? 32'h0 : trial_data & setting_mask(ADDR_SCALE);
+      edge_expect(at_fall, 1'b0, ADDR_SCALE, 32'h0, settled,
+                  $sformatf("%s, acknowledged %s the assertion", what, pick(seen_before, "before", "after")));
+    end else begin
+      if (kind == 2 && rdata !== (seen_before ? prior : 32'h8000))
+        fail($sformatf("%s: read %08h, acknowledged %s the assertion, expected %08h", what, rdata,
+                       pick(seen_before, "before", "after"), seen_before ? prior : 32'h8000));
+      if (kind == 1 && seen_before && rdata !== prior)
+        fail($sformatf("%s: read %08h, acknowledged before the assertion, expected %08h", what, rdata, prior));
+    end
+
+    // requests that follow at once
+    kappa = 32'h0000_3000 + 32'(handshake_trials) * 32'h0107;
+    word = random_word();
+    edge_expect(at_fall, 1'b1, ADDR_KAPPA, kappa, 32'h0, {what, ", next request"});
+    edge_expect(at_fall, 1'b0, ADDR_KAPPA, 32'h0, kappa & 32'hFFFF, {what, ", next request"});
+    edge_expect(at_fall, 1'b1, ADDR_REP0 + 12'd2, word, 32'h0, {what, ", next request"});
+    edge_expect(at_fall, 1'b0, ADDR_REP0 + 12'd2, 32'h0, word, {what, ", next request"});
+    edge_expect(at_fall, 1'b0, ADDR_ID, 32'h0, 32'h4B42_0000 + hyps, {what, ", next request"});
+    edge_expect(at_fall, 1'b0, ADDR_APOD + 12'd6, 32'h0, 32'h8000, {what, ", next request"});
+    edge_expect(at_fall, 1'b0, ADDR_PING_LEN, 32'h0, 32'h0, {what, ", next request"});
+    edge_drop();
+
+    // no stray acknowledge may follow
+    repeat (12) @(negedge clk_cfg);
+    if (rst_core_n !== 1'b1) fail($sformatf("%s: the reset pulse outlasted the trial", what));
+    handshake_trials++;
+  endtask
+
+  // Core reset on an idle port, then a write raised at the release or in the cycle after
+  task automatic release_then_write(input real hold, input bit wait_fall, input bit at_fall,
+                                    input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    string what;
+    what = $sformatf("write raised %s a core reset of %0.1f ns", pick(wait_fall, "in the cycle after", "at the release of"),
+                     hold);
+    repeat (4) @(negedge clk_cfg);
+    #(9.7 + hold / 7.0);
+    core_reset_pulse(hold);
+    if (wait_fall) @(negedge clk_cfg);
+    edge_access(at_fall, 1'b1, ADDR_SCALE, value, rdata, error);
+    if (error !== 1'b0 || rdata !== 32'h0)
+      fail($sformatf("%s: acknowledged with cfg_error %0d and cfg_rdata %08h", what, error, rdata));
+    edge_expect(at_fall, 1'b0, ADDR_SCALE, 32'h0, value & setting_mask(ADDR_SCALE), what);
+    edge_drop();
+    repeat (12) @(negedge clk_cfg);
+  endtask
+
+  task automatic test_reset_core_handshake();
+    real after_launch [5];
+    real before_launch [11];
+    real widths [4];
+    watchdog_cycles = cycle + 200000;
+    phase_cycles = find_phase_cycles();
+    after_launch = '{1.0, 5.0, 15.0, 25.0, 40.0};
+    before_launch = '{-1.0, -5.0, -15.0, -25.0, -40.0, -49.0, -51.0, -60.0, -75.0, -90.0, -100.0};
+    widths = '{7.0, 1.0, 25.0, 40.0};
+
+    // A write whose acknowledge the reset meets, held 4 to 12 core cycles
+    foreach (after_launch[i]) handshake_trial(0, after_launch[i], (4 + 2 * i) * core_period, 1'b0);
+    foreach (before_launch[i]) handshake_trial(0, before_launch[i], (4 + (i % 5) * 2) * core_period, 1'b0);
+
+    // Short pulses against a table read and a weight read, from two edges before the
+    // acknowledge to after it
+    for (int kind = 1; kind <= 2; kind++) begin
+      for (int edges = -2; edges <= 0; edges++) begin
+        foreach (after_launch[i]) begin
+          handshake_trial(kind, after_launch[i] + edges * 2.0 * CFG_HALF, 7.0, 1'b0);
+          handshake_trial(kind, after_launch[i] + edges * 2.0 * CFG_HALF, widths[(i + edges + 2) % 3 + 1], 1'b1);
+        end
+      end
+    end
+
+    // Writes raised at the release and in the cycle after
+    release_then_write(61.3, 1'b0, 1'b0, 32'h0000_0B07);
+    release_then_write(98.7, 1'b1, 1'b0, 32'h0000_0C03);
+    release_then_write(47.9, 1'b0, 1'b1, 32'h0000_1D0E);
+    release_then_write(150.0, 1'b1, 1'b1, 32'h0000_0601);
+
+    $display("reset_core_handshake: %0d trials, %0d acknowledged after the release, %0d met the predicted edge",
+             handshake_trials, handshake_after_release, handshake_aligned);
+    if (handshake_aligned == 0) fail("no trial found the acknowledge at the edge its probe predicts");
+    run_ping("short", 1'b1);
   endtask
 
   // cfg reset
@@ -1300,7 +1694,11 @@ module katsura_bf_tb;
       "backpressure": test_backpressure();
       "stop_phases": test_stop_phases();
       "overrun": test_overrun();
-      "reset_core": test_reset_core();
+      "backlog": test_backlog();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_core_handshake();
+      end
       "reset_cfg": test_reset_cfg();
       "registers": test_registers();
       "dr1": test_dr1();
