@@ -457,9 +457,12 @@ The writer must therefore:
 
 * raise ``det_ready`` without waiting for ``det_valid``, since no record can form while the engine's
   clock is stopped,
-* keep ``det_ready`` high for at least 1,024 of every 1,280 cycles on average over a ping, and
-* keep a single stall below about 4,000 cycles. From steady state the block absorbs one stall of up
-  to 5,120 - 48 - 1,024 = 4,048 cycles.
+* keep ``det_ready`` high for at least 1,024 of every 1,280 consecutive cycles, apart from one stall
+  within the budget below. Idle time is not banked, so a higher duty earlier in a ping does not make
+  up for a lower one later, and
+* keep a single stall within budget. From steady state the block absorbs one stall of up to 3,785
+  cycles whatever its phase, and one that begins while the engine works on a sample, up to about
+  4,040 cycles.
 
 A lower duty or a longer stall lets the engine fall behind the input until an ``in_first`` finds 3
 samples waiting. The ping is then aborted, STATUS.overrun is set, the records that the block already

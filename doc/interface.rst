@@ -229,12 +229,15 @@ is low the engine's clocks stop. The engine's clock stops at most 3 cycles after
 falls and runs again at most 3 cycles after it rises. A writer must therefore:
 
 * not wait for ``det_valid`` before raising ``det_ready``, and
-* keep ``det_ready`` high for at least 1,024 of every 1,280 cycles on average over a ping.
+* keep ``det_ready`` high for at least 1,024 of every 1,280 consecutive cycles, apart from one stall
+  within the budget below. Idle time is not banked, so a higher duty earlier in a ping does not make
+  up for a lower one later.
 
 A writer that waits for ``det_valid`` never sees one, since the engine cannot form a record while
 its clock is stopped. A lower duty lets the engine fall behind the input until the ping overruns.
-From steady state, one continuous stall of up to about 4,000 cycles is absorbed (the specification
-derives it). At a stop the block holds at most 2 records, one on ``det_record`` and one inside.
+From steady state, one continuous stall of up to 3,785 cycles is absorbed whatever its phase, and
+one that begins while the engine works on a sample, up to about 4,040 (the specification derives
+both). At a stop the block holds at most 2 records, one on ``det_record`` and one inside.
 
 Register port
 =============
@@ -302,8 +305,10 @@ drops ``cfg_req`` or changes a field before ``cfg_ack`` is outside this contract
      - any
 
 The time from ``cfg_req`` to ``cfg_ack`` is not fixed, because the request crosses into
-``clk_core`` and back through synchronizers. It is a few ``clk_cfg`` cycles, longer during and just
-after a core reset, and the host must wait for ``cfg_ack`` and not count cycles.
+``clk_core`` and back through synchronizers. It is at most 11 ``clk_cfg`` cycles outside a core
+reset and the settling after a cfg reset, from the edge at which a request is presented to the edge
+at which its ``cfg_ack`` is seen, and longer during and just after a core reset. The host must wait
+for ``cfg_ack`` and not count cycles.
 
 A request that is refused is acknowledged with ``cfg_error`` = 1 and ``cfg_rdata`` = 0 and changes
 nothing. ``cfg_rdata`` is 0 for an accepted write.
@@ -387,7 +392,8 @@ Register map
    * - 0x400 to 0x4FF
      - REP2[0..255]
      - RW
-     - hypothesis 4 in [15:0], present only at ``DOPPLER_HYPS`` = 5
+     - hypothesis 4 in [15:0], present only at ``DOPPLER_HYPS`` = 5. [31:16] is stored and read
+       back
      - undefined
 
 .. list-table:: STATUS bits
@@ -458,6 +464,12 @@ aborted in that cycle:
 * no further record of the ping is sent, except those the block already holds (at most 2), which
   are still transferred by valid/ready, and
 * the engine stops with its clocks gated, until the next arm clears it.
+
+A sample counts as complete from the cycle after its element 47 is taken. With ``det_ready`` high,
+an idle engine starts a complete sample 8 cycles after its element 47 is taken, so an ``in_first``
+up to 7 cycles later still finds it waiting. A sample that had to wait starts as the engine finishes
+issuing the one before, 1,024 cycles after that one's start. These times are counted in cycles in
+which the engine's clock runs.
 
 If the refused sample has index a (it would have been range sample a), the records sent are the
 first records of the full ping, in order, and at most 64 x (a - 3) of them. A clip in a range sample whose

@@ -133,6 +133,7 @@ and a write meet on one slot only if the sample being written and the sample bei
 apart.
 
 We call lag the number of samples that are completely written but not yet started by the engine.
+A sample counts as complete from the cycle after its element 47 is taken.
 While the engine works on sample m, the samples m+1 to m+lag are waiting, and a new sample may only
 be written while the lag is below 3. The newest sample written is therefore at most m+3, and the
 oldest one read is m-11 when the coarse delay is 11. The two are at most 3 + 11 = 14 apart.
@@ -204,11 +205,14 @@ ping is aborted. STATUS.overrun is set, that sample is not written, the input st
 further record enters the FIFO, and the engine goes idle with its state frozen (G_DS and G_MF
 enables low). Records already in the FIFO are still delivered.
 
-From steady state the lag limit absorbs one stall of about 4,000 cycles. With the elements of each
-sample arriving at the start of its period, sample m starts about 48 cycles after its ``in_first``,
+From steady state the lag limit absorbs one stall of 3,785 cycles whatever its phase, and of about
+4,040 cycles if it begins while the engine works on a sample. With the elements of each
+sample arriving at the start of its period, sample m starts about 55 cycles after its ``in_first``,
 and the ``in_first`` of m+4, which finds m+1 to m+3 waiting, comes 4 x 1,280 = 5,120 cycles after
-that of m. The engine needs 1,024 of those cycles for m, so the stall can last up to about
-5,120 - 48 - 1,024 = 4,048 cycles. A writer that keeps ``det_ready`` high less than 1,024 cycles in
+that of m. The engine needs 1,024 of those cycles for m, so a stall that begins after m has started
+can last up to about 5,120 - 55 - 1,024 = 4,041 cycles. A stall that begins between element 47 of m
+and its start holds m back as well, so the ``in_first`` of m+3 already finds m to m+2 waiting, which
+gives 3 x 1,280 - 47 - 8 = 3,785 cycles. A writer that keeps ``det_ready`` high less than 1,024 cycles in
 1,280 on average overruns in a long enough ping, whatever its pattern.
 
 Arming the next ping clears the engine's in-flight state (valid flags, counters, accumulator valid)
@@ -234,7 +238,7 @@ Element e = 0..47 of a sample counts the ``in_valid`` cycles from the one with `
    yI = sat16((xI * w + 2^14) >>> 15), same for Q
 
 The result ``{yI, yQ}`` goes to bank ``u_dline<e >> 4>`` at address ``{m[3:0], e[3:0]}``. The
-format allows weights up to 1.99997, so the result is saturated. Elements past 47 are ignored, and a sample is complete when element 47 is written.
+format allows weights up to 1.99997, so the result is saturated. Elements past 47 are ignored.
 
 Delay generator
 ---------------
@@ -580,7 +584,8 @@ weights' index is a register of its own that follows the command address a cycle
 read's 48-way mux output is captured at the end of TABLE_ISSUE, so that the decode, the index's
 fan-out into the input stage, the read mux and the configuration registers' enables across the die
 each have a cycle of their own (see `RTL freeze`_). STATUS reads the engine's busy level one cycle
-late. The interface gives no cycle count; the host waits for ``cfg_ack``.
+late. The interface gives an upper bound of 11 clk_cfg cycles outside resets, and the host waits
+for ``cfg_ack``.
 
 ``rst_core_n`` low sets a core-in-reset flag in clk_cfg asynchronously. The flag is released
 synchronously and then passes two more clk_cfg flops before any logic uses it, so that every flop
@@ -588,10 +593,20 @@ that reads it sees the same value. While it is set no ``cfg_ack`` is given, and 
 decision drives both ``cfg_ack`` and the port state. A request that overlaps a core reset is
 therefore performed after the release, possibly a second time, and is acknowledged once.
 
+The synchronized flag is two cycles late, so a reset that asserts in the two cycles before the
+decision, or while ``cfg_ack`` is high, is missed by it. For that case a three-flop reset
+synchronizer of its own removes ``cfg_ack`` at the pin from the assertion until the third clk_cfg
+edge after the release, which is one edge after the decision can have seen any such reset. The host
+then does not see the acknowledge and keeps its request up, and the port starts that request again
+as a new one. A core leaving reset can still perform once more such a request, whose level has
+already fallen, and its acknowledge reaches clk_cfg a few cycles later. New requests therefore wait until
+the synchronized flag has been clear for three cycles, so that such an acknowledge is never taken
+for them.
+
 Because a write can be performed twice, every accepted write must be idempotent. Writes other than
 to STATUS are refused while a ping is active (including ARM itself), STATUS writes only clear bits,
 and reads have no side effects, so this holds. The visible rules are in the interface
-specification (``doc/interface.rst``).
+specification.
 
 Clocks, resets and regions
 ==========================
@@ -978,7 +993,7 @@ our neighbours, with 375 ps setup uncertainty.
      - 50 - 20 - 0.375 = 29.6 ns
      - port logic and wire
    * - gate enable
-     - 12.5 + 1.0 - 3.2 - 0.375 = 9.9 ns
+     - 12.5 + 0.4 - 3.2 - 0.375 = 9.3 ns
      - clock-to-output, wire to the cluster, gate setup
    * - SRAM read data
      - 6.25 - 0.55 - 0.375 = 5.3 ns
