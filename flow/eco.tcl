@@ -85,6 +85,63 @@ proc net_pins {} {
   return $pins
 }
 
+# Detailed routing on the repaired block
+# New cells next to routed ones can leave the router with faults that it cannot clear in its worker
+# windows, or stop it on DRT-1231 when it tears up a net that no repair touched and finds one of that net's
+# pins without an access point. In run signoff-r the clock step stopped so at both levels, and routed past
+# that stop it kept 24 and 55 faults to its last iteration. Each net in a fault, or the net of that pin,
+# then loses its wires and is routed whole from its guides in another run of the router, at most three
+# runs in all (runs/eco-h.rst).
+proc route_repaired {report} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    set names {}
+    if {$failed} {
+      if {$message ne "DRT-1231" || $attempt == 3 ||
+          ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+        error $message
+      }
+      lappend names [[[[$::block findInst $inst_name] findITerm $pin_name] getNet] getName]
+      set outcome "stopped on DRT-1231"
+    } else {
+      set faults [lindex [regexp -all -inline {Number of violations = (\d+)} $output] end]
+      if {$faults eq "" || $faults == 0} {
+        return
+      }
+      if {$attempt == 3} {
+        puts "Detailed route, run $attempt: $faults faults left"
+        return
+      }
+      set file [open $report]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        lappend names $name
+      }
+      close $file
+      set outcome "$faults faults"
+    }
+
+    # The report escapes brackets in names as the database does, but not always.
+    set count 0
+    foreach name [lsort -unique $names] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "Detailed route, run $attempt: $outcome, $count nets routed again whole"
+    if {$count == 0} {
+      return
+    }
+  }
+}
+
 # Placed cells stay where they are while the new and resized ones are legalized, and every net whose pins
 # changed is routed again.
 proc start_repair {} {
@@ -133,7 +190,7 @@ proc finish_repair {} {
     }
   }
   puts "Comb routes on clock branch nets routed again: $combed"
-  detailed_route -output_drc $::out/route_drc.$::step.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  route_repaired $::out/route_drc.$::step.rpt
 }
 
 if {$step eq "clock"} {
@@ -497,7 +554,7 @@ if {$step eq "antenna"} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     check_placement
     restore_guides $saved
-    detailed_route -output_drc $out/route_drc.$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+    route_repaired $out/route_drc.$round.rpt
   }
   check_antennas -report_file $out/antenna.rpt
 }
