@@ -8,8 +8,8 @@ DR-9. The second came later, once design work was under way, and gave cases R2-1
 took the derivative ``katsura_bf_h4`` after release 1.1 and gave DR-10 to DR-12. Every finding below
 held for the plan as it then stood, and the fix is now part of the specification. Tests named here
 are ``+test=`` runs of the testbench, with their cases in ``tests/cases/h3`` and ``tests/cases/h4``.
-They are among the bench's eleven runs, which all pass in signoff's bench check at both levels
-(run bench-levels, commit e27da66).
+They are among the bench's twelve runs, which all pass in signoff's bench check at both levels
+(run signoff-s, commit fc8c2ac).
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,9 @@ They are among the bench's eleven runs, which all pass in signoff's bench check 
        request.
      - serious
      - The flag passes two clk_cfg flops before any logic uses it, and one registered decision
-       drives both ``cfg_ack`` and the port state.
+       drives both ``cfg_ack`` and the port state. A reset too recent for that decision is met by a
+       reset synchronizer of its own, which removes ``cfg_ack`` at the pin, and the host's request
+       is then started again.
      - ``reset_core`` (core resets at phases across the handshake). Zero-delay simulation gives
        every flop the same flag value, so the split decision itself is not reproduced and the fix
        rests on the structure (the flag's two extra flops and the single decision register)

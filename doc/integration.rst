@@ -36,7 +36,7 @@ specification).
    * - layers used inside
      - met1 to met4 for signals and clocks, met5 for the supply straps only
    * - logic cells
-     - 58,177 (run signoff-q)
+     - 58,265 (run signoff-s)
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -166,26 +166,33 @@ Every input goes to a register and every output except ``scan_out`` comes straig
 path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
 output registers and the ``det_ready`` register (``ready_q``) sit within 50 um of their pins.
 
-Changes from release 1.2
+Changes from release 1.3
 ========================
 
-The chip sees one change in behaviour. Each register port access now takes one ``clk_core`` cycle
-(12.5 ns) more inside the block, and a weight read three more (37.5 ns), because the address decode
-and the weight readback are registered (KATSURA-BF specification, RTL freeze). The access still ends
-with ``cfg_ack``, and the interface gives no cycle count, so a host that waits for ``cfg_ack``, as
-it must, needs no change. Since the extra time is under one ``clk_cfg`` period, ``cfg_ack`` comes at
-most one ``clk_cfg`` cycle later than before for the same access. That bound follows from the
-crossing's structure and was not measured.
+The chip sees two changes in behaviour, both mends of release 1.3's RTL (KATSURA-BF specification,
+RTL freeze):
+
+* A range sample that waits behind another now starts 1,024 cycles after the one before, not 1,025,
+  so records stay 16 cycles apart across the boundary. A writer that keeps the duty rule of the
+  interface no longer loses a ping after one long stall.
+* A core reset removes ``cfg_ack`` at the pin from its assertion until the third ``clk_cfg`` edge
+  after its release. A request whose acknowledge the reset removed is not seen as acknowledged, so
+  the host keeps it up, and the block performs it again once the core is out of reset and
+  acknowledges it once. New requests wait three ``clk_cfg`` cycles after the synchronized core reset
+  has cleared. In release 1.3 a reset in the last two cycles before the acknowledge, or while it was
+  high, could leave a write acknowledged but lost, or give the next request an earlier reply.
+
+Outside a core reset the register port's timing is unchanged, and the interface now bounds it: at
+most 11 ``clk_cfg`` cycles from a request to its ``cfg_ack``.
 
 Nothing else changed at the pins. The outline, pins and their places, supplies and met5 straps, port
-budgets, register map, reset and scan behaviour are those of release 1.2 at both levels. The timing
-models are new views of a new build, and their figures moved a little: at ``katsura_bf`` at ss the ``clk_core`` insertion is 2.865 to 3.365 ns (2.896 to 3.350 ns in release
-1.2), the ``in_*`` setup -0.092 ns (0.179 ns), the ``det_ready`` hold 1.866 ns (1.954 ns), the latest
-``det_*`` clock-to-output 4.535 ns (4.514 ns), the ``cfg_*`` input setup 4.229 ns (3.069 ns) and the
-``cfg_*`` clock-to-output 2.201 to 2.820 ns (2.092 to 2.427 ns). At the derivative the ss
-``clk_core`` insertion now reaches 3.530 ns (3.306 ns in release 1.2), from the late G_DS sinks of
-`Open items`_. The chip's timing must read each level's new models, and the budgets that they meet
-are unchanged.
+budgets, register map and scan behaviour are those of release 1.3 at both levels. The timing models
+are new views of a new build: at ``katsura_bf`` at ss the model's ``clk_core``
+insertion is 2.870 to 3.364 ns (rise), ``det_ready`` needs 0.321 ns of setup and 1.893 ns of hold,
+and ``cfg_ack`` now leaves through the acknowledge mask, with 3.42 to 3.51 ns of clock-to-output at
+10 fF (``cfg_rdata`` 2.27 to 3.03 ns), well inside the 29.6 ns budget. The chip's timing must read
+each level's new models, and the budgets that they meet are unchanged.
+
 
 Clocks
 ======
@@ -217,7 +224,7 @@ registers see each ``clk_core`` edge at the same moment as theirs. The block's t
 the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
 where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
 the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
-delay is 2.865 to 3.365 ns at ss, 1.613 to 1.883 ns at tt and 1.074 to 1.242 ns at ff (run signoff-q),
+delay is 2.870 to 3.364 ns at ss, 1.608 to 1.881 ns at tt and 1.079 to 1.238 ns at ff (run signoff-s),
 measured without a driving cell on the pin.
 
 We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
@@ -225,7 +232,7 @@ We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of
 within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
 ``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-.. list-table:: clk_core latency at ss, run signoff-q
+.. list-table:: clk_core latency at ss, run signoff-s
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -238,30 +245,30 @@ within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60
      - 3.20
      - 3.12
      - 2.96
-     - 3.35
+     - 3.36
    * - G_IN
      - 3.20
-     - 3.19
-     - 3.05
+     - 3.25
+     - 3.11
      - 3.45
    * - G_DS
      - 3.20
-     - 3.18
-     - 3.02
-     - 3.37
+     - 3.20
+     - 3.03
+     - 3.39
    * - G_MF
      - 3.20
-     - 3.28
-     - 3.11
-     - 3.38
+     - 3.23
+     - 3.08
+     - 3.30
    * - all 5,996 sinks
      - 3.20
-     - 3.20
+     - 3.21
      - 2.96
      - 3.45
 
-The exact region means of run signoff-q are 3.119 to 3.277 ns, and the skew over all sinks is
-0.497 ns. The gate cluster sees the edge at 0.381 ns against its 0.40 ns plan.
+The exact region means of run signoff-s are 3.124 to 3.247 ns, and the skew over all sinks is
+0.491 ns. The gate cluster sees the edge at 0.384 ns against its 0.40 ns plan.
 
 The block was closed against fixed external delays, so any difference between the block's mean
 arrival and the neighbours' comes out of the chip's side. If the block's registers see the edge
@@ -271,8 +278,8 @@ the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops
 The east edge has the least room, so that is where a late block clock shows first.
 
 ``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
-``clk_cfg`` arrival, which is 1.219 to 1.244 ns at ss, 0.660 to 0.676 ns at tt and 0.437 to 0.449 ns
-at ff in the models (run signoff-q), about 0.1 ns later at ss than in release 1.2. At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
+``clk_cfg`` arrival, which is 1.293 to 1.309 ns at ss, 0.704 to 0.714 ns at tt and 0.465 to 0.472 ns
+at ff in the models (run signoff-s). At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
 that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
 Port budgets
@@ -374,33 +381,34 @@ the tester's side and the block keeps 23.6 ns.
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.092, 1.825
-     - -0.137, 1.101
-     - -0.121, 0.713
+     - -0.919, 1.885
+     - -0.595, 1.135
+     - -0.429, 0.729
    * - ``det_ready`` setup, hold
-     - 0.059, 1.866
-     - -0.206, 1.107
-     - -0.228, 0.752
+     - 0.321, 1.893
+     - -0.048, 1.083
+     - -0.153, 0.743
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 3.959 to 4.535
-     - 2.175 to 2.468
-     - 1.445 to 1.617
+     - 3.920 to 4.442
+     - 2.157 to 2.421
+     - 1.433 to 1.597
    * - ``cfg_*`` inputs setup, hold
-     - 4.229, 0.453
-     - 2.010, 0.279
-     - 1.245, 0.202
+     - 3.968, -0.357
+     - 1.948, -0.142
+     - 1.214, -0.076
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 2.201 to 2.820
-     - 1.158 to 1.461
-     - 0.754 to 0.933
+     - 2.269 to 3.508
+     - 1.197 to 1.774
+     - 0.777 to 1.134
 
 The figures are in ns and count from the clock pin, so they contain the block's insertion delay. A
 ``det_*`` clock-to-output of 7.2 ns at ss would use the whole 4.0 ns budget on top of a 3.2 ns tree,
-and the latest in the block is 4.535 ns. A negative setup time means that the data may arrive after
-the edge reaches the pin. The figures come from the full static timing that ``make
-check-timing-model`` runs on the handed-off views at the planned loads (10 fF, 30 fF on ``det_*``),
-which the models match within 5 ps (run signoff-q). Each figure is the largest setup or hold of
-the group, or the range of its clock-to-output, over both edges of the data. No port arc passes through an SRAM macro, so
+and the latest in the block is 4.442 ns. A negative setup time means that the data may arrive after
+the edge reaches the pin. The figures are read from the handed-off models of run signoff-s, with each clock-to-output taken
+at the planned load (10 fF, 30 fF on ``det_*``), and ``make check-timing-model`` found the models
+within 5 ps of full static timing on the routed block. Each figure is the largest setup or hold of
+the group, or the range of its clock-to-output, over both edges of the data. ``cfg_ack`` gives the
+latest ``cfg_*`` output, because it leaves through the acknowledge mask. No port arc passes through an SRAM macro, so
 these figures do not rest on the macros' typical-only model. The models are written without the
 SDC's driving cells and output loads, so the chip's own driver at ``clk_core`` and its own loads take
 their place.
@@ -446,7 +454,7 @@ stage keeps writing.
      - gated, and every later edge
 
 A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
-of ``det_ready``. On the routed netlist of run signoff-q the stop took 2 cycles and the restart 3
+of ``det_ready``. On the routed netlist of run signoff-s the stop took 2 cycles and the restart 3
 (``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
 register can be added on this path inside the block. At a stop the block holds at most 2 records,
 one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
@@ -536,11 +544,11 @@ Scan
 ====
 
 Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
-domain so that no shift path crosses between the two trees. In run signoff-q the chains held 6,075
-flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,974
+domain so that no shift path crosses between the two trees. In run signoff-s the chains held 6,078
+flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,971
 bits (``checks/scan_shift.py``).
 
-.. list-table:: Chains, run signoff-q
+.. list-table:: Chains, run signoff-s
    :header-rows: 1
    :widths: 20 30 50
 
@@ -552,13 +560,13 @@ bits (``checks/scan_shift.py``).
      - 747 or 748 each, 5,980 together
    * - 8
      - clk_cfg
-     - 95
+     - 98
 
 With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` and both resets go
 straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
 clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
 functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
-of run signoff-q found no control output unknown after reset in 844 sampled edges
+of run signoff-s found no control output unknown after reset in 879 sampled edges
 (``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
 ``scan_mode`` must not change.
 
@@ -610,11 +618,11 @@ every block strap at both its west and its east end, 80 feed points in all. The 
 analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
 middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
 
-On the bench's workload at tt the block draws 106.76 mW (run signoff-q), about 59 mA at 1.80 V. With
-5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.01 mV,
-0.45% of the supply, against its limit of 3% per rail (run signoff-q). The worst drop lies at the
+On the bench's workload at tt the block draws 106.63 mW (run signoff-s), about 59 mA at 1.80 V. With
+5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.05 mV,
+0.45% of the supply, against its limit of 3% per rail (run signoff-s). The worst drop lies at the
 SRAMs. In the channels between the core edge and the south and north macro rows, which are crossed
-by a strap of each net, no cell drops more than 6.47 mV (0.36%). Both figures are estimates, because
+by a strap of each net, no cell drops more than 6.45 mV (0.36%, run signoff-s). Both figures are estimates, because
 the macros' views are typical-only.
 
 Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
@@ -647,9 +655,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database of one run into ``build/LEVEL/handoff``.
-The views of release 1.3 come from run signoff-q, the clean build of commit f4e5cf1, and were written
-from that build at commit c7c0b07, which adds the run's measured trunk tables and records and changes
-no input of the build.
+The views of release 1.4 come from run signoff-s, the build of commit fc8c2ac, and were written from
+that build at commit 0987baa, which adds the run's measured trunk tables and records and changes no
+input of the build.
 
 .. list-table::
    :header-rows: 1
@@ -700,17 +708,17 @@ own metal on the net, with the pin shape and the via pads, merged per layer:
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA`` for li1 to met4, and
 ``ANTENNAPARTIALCUTAREA`` for mcon to via3. The side area is the outline of the metal times the
 layer's thickness, because the technology states its metal rules as side-area ratios and its cut
-rules as area ratios. Every input carries a gate area, and three of them (``in_first``, ``in_data[18]`` and
-``in_data[21]``) also the diffusion of a diode. Every output carries its driver's
-diffusion and no gate area. The largest gate area is 1.485 um2, on ``scan_mode``, ``scan_en`` and
-``det_ready`` (run signoff-q).
+rules as area ratios. Every input carries a gate area, and one of them (``in_data[13]``) also the
+diffusion of a diode. Every output carries its driver's
+diffusion and no gate area. The largest gate area is 1.485 um2, on ``in_valid``, ``scan_en`` and
+``scan_mode`` (run signoff-s).
 
 The chip's antenna check adds its own wiring on each layer to the block's partial area of that
 layer and divides the sum by the gate area. The diffusion area raises the allowed ratio along the
-technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 2.63 um2 of met3 side
-area in the block (run signoff-q). With no diffusion on the net the met3 limit is a side-area ratio
-of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 2.63 = 47.8 um2 of side area,
-about 30 um of wire at the layer's 0.8 um thickness, before it needs a diode.
+technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 29.13 um2 of met3 side
+area in the block (run signoff-s). With no diffusion on the net the met3 limit is a side-area ratio
+of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 29.13 = 21.3 um2 of side area,
+about 13 um of wire at the layer's 0.8 um thickness, before it needs a diode.
 
 The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
 with its layout, and a fault in an abstract shows there only in the chip's LVS. Two checks of the
@@ -721,19 +729,19 @@ parasitics and the same constraints, and compares every port group's setup, hold
 with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
 trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
 Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss,
-0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.865 to 3.365 ns) 0.085 to
-0.095 ns below the measured trunk (run signoff-q).
+0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.870 to 3.364 ns) 0.086 to
+0.090 ns below the measured trunk (run signoff-s).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
 the database's name, layer, edge and position, and antenna figures that equal those recomputed from
 the database and the cell and macro LEFs to the six decimals that the abstract gives. A pin without
 antenna figures fails. The supply pins must be met5 straps at the 90 um pitch, and the outline must
 equal the die. Its result on these views is a pass: 181 signal pins with their antenna figures and
-40 planned met5 straps, with no supply shape off the grid (run signoff-q). Each check also failed
+40 planned met5 straps, with no supply shape off the grid (run signoff-s). Each check also failed
 once, as it must, on views changed on purpose (``make check-timing-model-selftest
 check-abstract-selftest``).
 
-In run signoff-q the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+In run signoff-s the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
 was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
 with the RTL and the crossing check.
 
@@ -745,8 +753,9 @@ the requirements plan. Its ports, clocks, modes, port budgets, register map, res
 entry and exit, supply pins and placement rules are those of ``katsura_bf`` above. Records carry
 hypotheses 0 to 3 in ``det_record[21:19]``, so ``det_record[21]`` is still always 0, ID reads
 0x4B420004 and the REP2 range is refused as at three. Throughput is unchanged. Every figure in this
-section is from run signoff-q, and the views were written at commit c7c0b07
-(``runs/handoff_manifest_katsura_bf_h4.rst``). The abstract's cell, the GDS top cell and the Liberty
+section is from run signoff-s, and the views were written at commit 0987baa
+(``runs/handoff_manifest_katsura_bf_h4.rst``), except the pin places below, which were read in run
+signoff-q and not again. The abstract's cell, the GDS top cell and the Liberty
 cell are all named ``katsura_bf_h4``, so both blocks can sit in one chip library.
 
 Outline and pins
@@ -766,8 +775,8 @@ Outline and pins
      - 2,713.54 x 1,800.64 um, 11.00 um from the north edge
      - 2,732.86 x 1,811.52 um, 13.00 um from the north edge
    * - logic cells
-     - 58,177
-     - 61,624
+     - 58,265
+     - 61,715
 
 Both cores sit 10.12 um in from the west and east edges and 10.88 um from the south edge. The
 derivative is 19.32 um wider and 12.88 um taller, so a chip floorplan made for ``katsura_bf`` needs
@@ -778,7 +787,7 @@ grow with the die and every pin moves a few micrometres. The groups land near th
 spans. The table gives where they landed, pin centres from the die's west or south edge, and the
 abstract gives every pin's exact place.
 
-.. list-table:: Pin groups as placed, run signoff-q
+.. list-table:: Pin groups as placed, run signoff-q (not read again in run signoff-s)
    :header-rows: 1
    :widths: 34 10 28 28
 
@@ -833,15 +842,12 @@ The trunk follows the same plan. G_MF has 2,049 sinks, against 1,663 at three, a
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
-The region means lie within 0.11 ns of the plan, but the sinks spread from 2.965 to 3.626 ns and the
-skew is 0.660 ns: 47 G_DS sinks arrive above 3.5 ns, against the window of 2.9 to 3.5 ns and the
-skew limit of 0.6 ns. This is why the derivative is not signed off in release 1.3 (see `Open
-items`_). For the chip it means that those registers see the edge up to 0.43 ns after the plan's
-3.2 ns. All of them sit inside the block on G_DS paths, and the block's own timing, which the
-signoff command passed, already counts their latency. No port register is among them: the signoff command's
-port skew check puts the latest at 3.409 ns at ss, and their skew at 0.206 ns. The ``clk_core`` insertion delay in the models is 2.868 to 3.530 ns at ss, 1.597 to
-1.976 ns at tt and 1.055 to 1.310 ns at ff. The ``clk_cfg`` arrival is 1.190 to 1.209 ns at ss,
-0.648 to 0.661 ns at tt and 0.428 to 0.438 ns at ff, about 0.03 ns earlier than at three at ss.
+The region means lie within 0.12 ns of the plan, and all 6,382 sinks lie within 2.947 to 3.477 ns, a
+skew of 0.530 ns. In release 1.3, 47 G_DS sinks arrived above 3.5 ns (up to 3.626 ns), which kept the
+derivative from sign-off. The port registers' skew is 0.225 ns at ss. The ``clk_core`` insertion
+delay in the models is 2.849 to 3.382 ns at ss, 1.585 to 1.924 ns at tt and 1.052 to 1.265 ns at ff.
+The ``clk_cfg`` arrival is 1.095 to 1.114 ns at ss, 0.596 to 0.608 ns at tt and 0.394 to 0.403 ns at
+ff, about 0.2 ns earlier than at three at ss.
 
 .. list-table:: Pin timing in the derivative's models, ns
    :header-rows: 1
@@ -852,51 +858,48 @@ port skew check puts the latest at 3.409 ns at ss, and their skew at 0.206 ns. T
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.866, 1.856
-     - -0.551, 1.113
-     - -0.392, 0.718
+     - -0.509, 1.742
+     - -0.362, 1.045
+     - -0.275, 0.680
    * - ``det_ready`` setup, hold
-     - 0.078, 1.755
-     - -0.185, 1.037
-     - -0.187, 0.708
+     - 0.040, 2.027
+     - -0.130, 1.178
+     - -0.149, 0.791
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 4.041 to 4.707
-     - 2.237 to 2.557
-     - 1.478 to 1.668
+     - 3.944 to 4.718
+     - 2.187 to 2.568
+     - 1.442 to 1.674
    * - ``cfg_*`` inputs setup, hold
-     - 4.333, 0.442
-     - 2.128, 0.272
-     - 1.327, 0.218
+     - 2.184, 0.555
+     - 1.039, 0.332
+     - 0.572, 0.230
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 2.198 to 2.608
-     - 1.161 to 1.367
-     - 0.753 to 0.872
+     - 2.048 to 2.719
+     - 1.079 to 1.432
+     - 0.701 to 0.911
 
 The chip must not reuse ``katsura_bf``'s models for the derivative: at ss the ``in_*`` setup differs
-by 0.77 ns, the latest ``det_*`` output comes 0.17 ns later, and the register port's figures move by
-up to 0.21 ns. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at
-ss, 0.5 ps at tt, 0.4 ps at ff, ss insertion 0.100 to 0.102 ns below the measured trunk), and
+by 0.41 ns, the latest ``det_*`` output comes 0.28 ns later, and the register port's input setup is
+1.78 ns smaller. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at
+ss, 0.5 ps at tt, 0.5 ps at ff, ss insertion 0.098 to 0.101 ns below the measured trunk), and
 ``make check-abstract`` passed with 181 signal pins and 40 straps.
 
 Scan and antennas
 -----------------
 
-The nine chains hold 6,461 flops: chains 0 to 7 hold 795 or 796 each, and chain 8 the same 95
+The nine chains hold 6,464 flops: chains 0 to 7 hold 795 or 796 each, and chain 8 the same 98
 ``clk_cfg`` flops. The longest chain fills in 796 cycles, about 31.8 us at 25 MHz. The shift
-simulation found no mismatch in 8,452 bits. Seven inputs carry diode diffusion in the abstract
-(``in_valid`` and ``in_data[4]``, ``[8]``, ``[11]``, ``[14]``, ``[17]`` and ``[23]``), and the
-largest gate area is 1.595 um2, on ``scan_en``. ``in_data[0]`` has 5.58 um2 of met3 side area, so the chip's met3 can
-add about 44.8 um2 of side area on it, about 28 um of wire, before it needs a diode.
+simulation found no mismatch in 8,449 bits. Five inputs carry diode diffusion in the abstract
+(``in_data[5]``, ``[10]``, ``[12]``, ``[18]`` and ``[24]``), and the largest gate area is 1.485 um2,
+on ``in_valid``, ``scan_en`` and ``scan_mode``. ``in_data[0]`` has 4.10 um2 of met3 side area, so the
+chip's met3 can add about 46.3 um2 of side area on it, about 29 um of wire, before it needs a diode.
 
 Open items
 ==========
 
-Release 1.3 signs off ``katsura_bf`` only. Run signoff-q, the clean ``make signoff`` of commit
-f4e5cf1, ended ``SIGNOFF PASS`` at ``katsura_bf`` and at ``katsura_bf_h4`` with the locked limits and
-the record compared. Every own check passed at ``katsura_bf``. At the derivative the own clock
-latency check failed, so the derivative is not signed off, and release 1.2 holds the last
-signed-off derivative. Its views are handed off from the same run so that the chip can plan with
-them. The other items below stay open without blocking the hand-off.
+Release 1.4 signs off both levels. Run signoff-s ended ``SIGNOFF PASS`` at ``katsura_bf`` and at
+``katsura_bf_h4`` with the locked limits, and every own check passed at both. The items below stay
+open without blocking the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -904,12 +907,6 @@ them. The other items below stay open without blocking the hand-off.
 
    * - item
      - effect on the chip
-   * - ``katsura_bf_h4``: 47 of 6,382 ``clk_core`` sinks arrive above 3.5 ns at ss (up to 3.626 ns),
-       all in G_DS under one branch buffer, and the skew is 0.660 ns against 0.6 ns. Three attempts
-       did not bring them inside.
-     - None at the pins: the port registers keep 0.206 ns of skew, and the block's own timing,
-       which counts these latencies, passed in every mode and corner. The derivative still carries
-       no sign-off.
    * - The SRAM macros have typical-only Liberty.
      - Every timing figure on an SRAM pin inside the block, the power and the IR drop are estimates.
        No port arc passes through a macro.
@@ -920,6 +917,6 @@ them. The other items below stay open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - Clock nets carry antenna diodes (27 at ``katsura_bf``, 42 at the derivative, run signoff-q),
-       most of them on the nets from a branch to an SRAM clock leaf.
-     - None at the pins. The clock slew limit holds with them (134.97 and 126.84 ps at tt).
+   * - Clock nets carry antenna diodes (34 on 13 nets at ``katsura_bf``, 32 on 10 at the derivative,
+       run signoff-s).
+     - None at the pins. The clock slew limit holds with them (130.55 and 128.75 ps at tt).

@@ -2,6 +2,164 @@
 KATSURA-BF release notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 signs off both levels, ``katsura_bf`` and the derivative ``katsura_bf_h4``. Run
+signoff-s, a ``make signoff`` of commit fc8c2ac with the locked limits (``runs/signoff-s.rst``),
+ended ``SIGNOFF PASS`` at both levels, and every own check passed at both, so ``signoff/pending`` is
+empty. The run reused the build of run signoff-r through detailed routing, since no input of those
+stages changed between the two commits; the ECO and everything after it ran anew, and the run wrote
+the record. The hand-off views of both levels were written from that build at commit 0987baa, which
+adds the run's records and changes no input of the build, and both view checks passed on them. The
+release commit is named in full in the README (tag ``v1.4``, a label only).
+
+What changed
+------------
+
+* **Engine start.** A range sample that waits behind another now starts in the cycle after the
+  last step of the one before, so waiting samples are issued 1,024 cycles apart and their records
+  stay 16 cycles apart across the boundary. In release 1.3 they were 1,025 cycles apart, and a
+  writer that kept the duty rule after one long stall overran a 100-sample ping near sample 67.
+* **Register port across a core reset.** A three-flop reset synchronizer of the core reset in
+  ``clk_cfg`` removes ``cfg_ack`` at the pin from the assertion until the third edge after the
+  release. The acknowledge decision still reads the core-in-reset flag through its two
+  synchronizer flops, and a request whose acknowledge the reset removed is started again, as the
+  host still holds it. New requests wait until the synchronized flag has been clear for three
+  cycles. In release 1.3 a reset that asserted in the two cycles before the decision or while
+  ``cfg_ack`` was high could leave a write acknowledged but lost, or a later request acknowledged
+  with an earlier request's reply (specification, section "Register port crossing").
+* **Testbench.** The new run ``backlog`` and the handshake trials inside ``reset_core`` fail on
+  release 1.3's RTL and pass on this one at both levels.
+* **Documents.** The interface gives the stall budget by phase (3,785 cycles whatever its phase,
+  about 4,040 when the stall begins after a start), the duty rule over consecutive cycles, when a
+  sample counts as complete and when the engine starts it, and an upper bound of 11 ``clk_cfg``
+  cycles for ``cfg_ack`` outside resets. The gate enable row of the budget table now uses the
+  trunk plan's 0.40 ns gate arrival (9.3 ns).
+* **ECO routing.** The ECO's detailed route on a repaired block goes on past a DRT-1231 stop and
+  routes again whole the nets that it names and the nets of faults left at its end (``runs/eco-h.rst``).
+  Run signoff-r, of commit 310505f, had stopped there at both levels.
+
+What the chip sees differently
+------------------------------
+
+* A waiting range sample starts 1,024 cycles after the one before, so a writer that keeps the duty
+  rule and the stall budget of the interface no longer loses a ping. The records' order and content
+  are unchanged.
+* A core reset takes ``cfg_ack`` low from its assertion until the third ``clk_cfg`` edge after its
+  release. A request whose acknowledge was removed stays with the host and is performed again after
+  the release and acknowledged once. A request raised just after a core reset waits three
+  ``clk_cfg`` cycles longer than in release 1.3.
+* Pins, outline, supplies, port budgets and register map are unchanged at both levels. The timing
+  models are new views of a new build. ``cfg_ack`` now leaves through the acknowledge mask, so its
+  clock-to-output at ss is 3.42 to 3.51 ns at 10 fF at ``katsura_bf`` (``cfg_rdata`` 2.27 to
+  3.03 ns), inside the 29.6 ns budget.
+
+Results
+-------
+
+Every figure is from run signoff-s, against release 1.3 (run signoff-q).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 17 17 17 18
+
+   * - figure
+     - target
+     - ``katsura_bf`` 1.3
+     - ``katsura_bf`` 1.4
+     - ``katsura_bf_h4`` 1.4
+   * - ``func`` setup slack, ss / tt / ff
+     - at least 0
+     - +0.094 / +2.070 / +2.797 ns
+     - +0.084 / +2.067 / +2.843 ns
+     - +0.272 / +2.160 / +2.852 ns
+   * - ``func`` hold slack, ss / tt / ff
+     - at least 0
+     - +0.324 / +0.084 / +0.030 ns
+     - +0.335 / +0.110 / +0.057 ns
+     - +0.400 / +0.114 / +0.048 ns
+   * - ``scan_shift`` setup slack, ss / tt / ff
+     - at least 0
+     - +16.021 / +17.535 / +18.162 ns
+     - +16.641 / +17.884 / +18.384 ns
+     - +16.646 / +17.901 / +18.402 ns
+   * - ``scan_shift`` hold slack, ss / tt / ff
+     - at least 0
+     - +0.098 / +0.045 / +0.012 ns
+     - +0.287 / +0.110 / +0.057 ns
+     - +0.318 / +0.114 / +0.040 ns
+   * - port skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
+     - 0.5 / 1.5, 1.2 ns
+     - 0.241 / 0.014, 0.312 ns
+     - 0.248 / 0.008, 0.445 ns
+     - 0.225 / 0.010, 0.223 ns
+   * - worst clock slew at tt
+     - at most 150 ps
+     - 134.97 ps
+     - 130.55 ps
+     - 128.75 ps
+   * - ``clk_core`` insertion at every sink, skew
+     - 2.9 to 3.5 ns, at most 0.6 ns
+     - 2.957 to 3.455 ns, 0.497 ns
+     - 2.963 to 3.454 ns, 0.491 ns
+     - 2.947 to 3.477 ns, 0.530 ns
+   * - region means against the 3.2 ns plan
+     - within 0.2 ns
+     - 3.119 to 3.277 ns
+     - 3.124 to 3.247 ns
+     - 3.087 to 3.204 ns
+   * - endpoints under the timing exceptions
+     - the record
+     - 2,328
+     - 2,340
+     - 2,340
+   * - DRC, LVS, antennas, slew and capacitance
+     - clean
+     - 0 markers, clean, 0 nets, 0 pins
+     - 0 markers, clean, 0 nets, 0 pins
+     - 0 markers, clean, 0 nets, 0 pins
+   * - static IR drop per rail, power at tt
+     - at most 3%
+     - 0.45%, 106.76 mW
+     - 0.45%, 106.63 mW
+     - 0.46%, 110.53 mW
+   * - idle power, G_MF stop / restart
+     - at most 15%, 3 / 3 cycles
+     - 10.2%, 2 / 3 cycles
+     - 10.3%, 2 / 3 cycles
+     - 9.8%, 2 / 3 cycles
+   * - die area against its goal
+     - 4,983,000 / 5,054,000 um2
+     - 4,982,369 um2
+     - 4,982,369 um2
+     - 5,053,040 um2
+   * - logic cells, cell area
+     - at most 111,000
+     - 58,177, 521,334 um2
+     - 58,265, 513,425 um2
+     - 61,715, 552,200 um2
+   * - antenna diodes on clock nets (our query)
+     - none
+     - 27 on 8 nets
+     - 34 on 13 nets
+     - 32 on 10 nets
+
+The power and IR figures and the paths through SRAM pins rest on the macros' typical-only views and
+are estimates. The derivative of release 1.3 missed clock latency (47 sinks above 3.5 ns); in release
+1.4 its sinks lie within the window with no change to the tree step, so the cause described in
+``runs/eco-f.rst`` is not removed and may return with another netlist.
+
+Known limits of 1.4
+-------------------
+
+* Clock nets carry antenna diodes, 34 on 13 nets at ``katsura_bf`` and 32 on 10 at the derivative.
+  The clock slew limit holds with them.
+* The ECO's clock step leaves faults that the next step's router clears (``runs/eco-h.rst``).
+* The bound of 11 ``clk_cfg`` cycles to ``cfg_ack`` is derived, not tested.
+* ``DOPPLER_HYPS`` = 5 does not fit the 45% outline, one mutant of sum lane 0's range tag survives,
+  and the SRAM macros have typical-only Liberty.
+
 Release 1.3
 ===========
 

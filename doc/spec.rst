@@ -703,8 +703,7 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 .. include:: trunk_plan.rst
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
-signoff-q, are in the table below. G_DS misses there: its latest sinks arrive at 3.63 ns (see
-`Implementation results`_).
+signoff-s, are in the table below.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
@@ -1320,11 +1319,11 @@ Implementation results
 Both levels are taken to GDS by one ``make signoff`` from a clean checkout, which builds them side by
 side and runs the whole signoff command and the project's own checks at each. Release 1.0 (commit
 8de45ea, run signoff-e) and release 1.1 (commit 7377aac, run signoff-f) carried ``katsura_bf`` alone;
-release 1.2 (commit 63425ee, run signoff-i) signed off both levels. Release 1.3 is run signoff-q, a
-clean ``make signoff`` of commit f4e5cf1 (``runs/signoff-q.rst``) with the locked limits and the
-record compared. It ended ``SIGNOFF PASS`` at both levels. Every own check passed at
-``katsura_bf``; at the derivative every own check passed but clock latency (see below), so the
-derivative is not signed off in release 1.3. The figures below are from run signoff-q.
+release 1.2 (commit 63425ee, run signoff-i) signed off both levels, and release 1.3 (commit bda9b7b,
+run signoff-q) ``katsura_bf`` alone. Release 1.4 is run signoff-s, a ``make signoff`` of commit
+fc8c2ac with the locked limits, which reused the build of run signoff-r through detailed routing
+(``runs/signoff-s.rst``). It ended ``SIGNOFF PASS`` at both levels, and every own check passed at both,
+so both levels are signed off. The figures below are from run signoff-s.
 
 The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
 repair, puts each weight readback capture register on its read mux's last gate, builds the trunk as
@@ -1339,7 +1338,7 @@ Timing is taken by the signoff command at ss, tt and ff with parasitics extracte
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
 SRAM pins rest on the typical-only macro model, so they are estimates, and so are power and IR drop.
 
-.. list-table:: Results of the implementation (run signoff-q)
+.. list-table:: Results of the implementation (run signoff-s)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -1349,52 +1348,52 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - ``katsura_bf_h4``
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.094 / +2.070 / +2.797 ns
-     - +0.086 / +2.190 / +2.875 ns
+     - +0.084 / +2.067 / +2.843 ns
+     - +0.272 / +2.160 / +2.852 ns
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.324 / +0.084 / +0.030 ns
-     - +0.434 / +0.163 / +0.074 ns
+     - +0.335 / +0.110 / +0.057 ns
+     - +0.400 / +0.114 / +0.048 ns
    * - ``scan_shift`` worst setup slack, ss / tt / ff
      - at least 0
-     - +16.021 / +17.535 / +18.162 ns
-     - +16.562 / +17.847 / +18.361 ns
+     - +16.641 / +17.884 / +18.384 ns
+     - +16.646 / +17.901 / +18.402 ns
    * - ``scan_shift`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.098 / +0.045 / +0.012 ns
-     - +0.240 / +0.117 / +0.031 ns
+     - +0.287 / +0.110 / +0.057 ns
+     - +0.318 / +0.114 / +0.040 ns
    * - port register skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
      - at most 0.5 / 1.5, 1.2 ns
-     - 0.241 / 0.014, 0.312 ns
-     - 0.206 / 0.010, 0.203 ns
+     - 0.248 / 0.008, 0.445 ns
+     - 0.225 / 0.010, 0.223 ns
    * - clk_core sinks, range
      - 2.9 to 3.5 ns
-     - all 5,996, 2.957 to 3.455 ns
-     - 6,335 of 6,382, 2.965 to 3.626 ns (miss)
+     - all 5,996, 2.963 to 3.454 ns
+     - all 6,382, 2.947 to 3.477 ns
    * - skew over all clk_core sinks
      - at most 0.6 ns
-     - 0.497 ns
-     - 0.660 ns (miss)
+     - 0.491 ns
+     - 0.530 ns
    * - region means AON / G_IN / G_DS / G_MF
      - plan 3.20 ns within 0.2 ns
-     - 3.119 / 3.190 / 3.176 / 3.277 ns
-     - 3.210 / 3.097 / 3.291 / 3.146 ns
+     - 3.124 / 3.247 / 3.203 / 3.232 ns
+     - 3.184 / 3.087 / 3.204 / 3.178 ns
    * - worst clock-pin slew at tt
      - at most 150 ps
-     - 134.97 ps
-     - 126.84 ps
+     - 130.55 ps
+     - 128.75 ps
    * - static IR drop, worst rail
      - at most 3%
-     - 0.45% (8.01 mV)
-     - 0.46% (8.23 mV)
+     - 0.45% (8.05 mV)
+     - 0.46% (8.35 mV)
    * - power on the bench workload, tt
      - none
-     - 106.76 mW
-     - 110.41 mW
+     - 106.63 mW
+     - 110.53 mW
    * - idle standard-cell power over full load
      - at most 15%
-     - 10.2%
-     - 9.9%
+     - 10.3%
+     - 9.8%
    * - G_MF stop / restart after ``det_ready``
      - at most 3 / 3 cycles
      - 2 / 3
@@ -1405,8 +1404,8 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - 5,053,040 um2
    * - logic cells
      - none
-     - 58,177
-     - 61,624
+     - 58,265
+     - 61,715
    * - DRC markers, LVS, antenna nets
      - none, clean, none
      - 0, clean, 0
@@ -1422,32 +1421,41 @@ then at any leaf whose registers still see less than 2.95 ns. The slew misses of
 from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf_8`` at the SRAM
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
 
-At the derivative 47 G_DS sinks arrive above 3.5 ns. The late leaves hang on
-``clkbuf_4_0_0_clk_ds``, which drives 0.282 pF to leaves up to 640 um away in 0.649 ns at ss, six
-``clkbuf_16`` stages past the gate. An own branch buffer for each SRAM leaf (de4f3c0) and two ECO
-trials with twins of the late branches (``runs/eco-f.rst``) did not bring them inside; the item
-stands in ``signoff/pending``.
+In release 1.3 (run signoff-q) 47 of the derivative's G_DS sinks arrived above 3.5 ns, under a
+branch buffer that drove leaves up to 640 um away. The tree of run signoff-s, built from the netlist
+of the mended RTL by the same flow, has all 6,382 sinks within 2.947 to 3.477 ns.
 
-The register port's readbacks set the worst setup paths of release 1.2 (+0.056 and +0.133 ns, run
-signoff-i). With the change of `RTL freeze`_ and the capture registers placed on the read mux, the
-class's five worst paths at ss are +2.541 to +3.415 ns at ``katsura_bf`` and +1.792 to +2.770 ns at
-the derivative (run signoff-q, our query, ``runs/register-port-paths.rst``). The worst func setup
-paths at ss of run signoff-q lie outside the class: ``det_ready`` into the output FIFO's count
-``u_fifo.count_q[2]`` at +0.094 ns at ``katsura_bf``, and the input stage's element index
-``u_input.next_element_q[0]`` into the weight multiplier's operand at +0.086 ns at the derivative (``runs/signoff-q-paths-katsura_bf.rst``,
-``runs/signoff-q-paths-katsura_bf_h4.rst``).
+The worst func setup paths at ss of run signoff-s are ``det_ready`` into the output FIFO's count
+``u_fifo.count_q[2]`` at +0.084 ns at ``katsura_bf``, and ``u_input.capture_first_q`` into the weight
+multiplier's operand at +0.272 ns at the derivative (``runs/signoff-s-paths-katsura_bf.rst``,
+``runs/signoff-s-paths-katsura_bf_h4.rst``). The register port's readbacks set the worst setup paths
+of release 1.2 (+0.056 and +0.133 ns, run signoff-i); with the change of `RTL freeze`_ their class
+had +2.541 ns and more at ``katsura_bf`` and +1.792 ns and more at the derivative in run signoff-q
+(our query, ``runs/register-port-paths.rst``), and it was not queried again in run signoff-s.
 
-The clock nets of run signoff-q carry antenna diodes, 27 on 8 nets at ``katsura_bf`` and 42 on 13
-at the derivative (our query). Of them, 23 and 35 sit on the nets that run alone from a branch to an
-SRAM clock leaf, and the rest on the tree's branch and leaf nets (see `Clock routing`_ and
-``runs/clock-diodes.rst``). The clock slew limit holds with them.
+The clock nets of run signoff-s carry antenna diodes, 34 on 13 nets at ``katsura_bf`` and 32 on 10
+at the derivative (our query, against 27 on 8 and 42 on 13 in run signoff-q; see `Clock routing`_
+and ``runs/clock-diodes.rst``). The clock slew limit holds with them.
 
 RTL freeze
 ----------
 
 Release 1.1 was built from the RTL frozen at commit ad14688, and release 1.2 from the RTL frozen at
 commit e27da66 (see `RTL freeze at four`_), which added only the generated top of the derivative.
-The RTL of both levels is now frozen at commit af852a3, which changes the register port's core side
+Release 1.3 was built from the RTL frozen at commit af852a3. The RTL of both levels is now frozen at
+commit c68303d, which mends two defects of af852a3 and changes nothing else:
+
+* A range sample that waited behind another was flagged for start one cycle after the delay
+  generator's done, so waiting samples were issued 1,025 cycles apart and a writer that kept the duty
+  rule after one long stall overran a 100-sample ping near sample 67. The sequencer now flags it in
+  the done cycle.
+* The register port's acknowledge decision missed a core reset that asserted in its last two cycles
+  or while ``cfg_ack`` was high, so a write could be acknowledged and then lost in the reset, and a
+  request that the core performed once more could leave an acknowledge that the next request took as
+  its reply. The acknowledge mask and the settle time of `Register port crossing`_ mend it.
+
+The bench runs ``backlog`` and ``reset_core`` fail on af852a3 and pass on c68303d at both levels.
+Commit af852a3 changed the register port's core side
 (``rtl/reg_port_core.sv``, commits af95639 and af852a3) and, in both tops, the input stage's weight
 read index:
 
@@ -1514,7 +1522,13 @@ every best code (``workload_a`` 917, 436, 409 and 798 records with codes 0 to 3)
 327 records where 1 and 2 tie for the largest magnitude, ``tie_upper`` 352 where 2 and 3 tie, and
 ``saturation`` 775 saturated records. The stall, abort, reset and register runs are those of three
 (80 stops, 48 aborted pings, 8 core resets during accesses, 557 register accesses in
-``registers``).
+``registers``). The run ``backlog`` checks that waiting samples keep their records 16 cycles apart
+and start 1,024 cycles apart after a 3,000-cycle stall, and plays a 100-sample ping with a
+3,990-cycle stall after a start followed by ``det_ready`` high for exactly 1,024 of every 1,280
+cycles, which must end with no overrun. The run ``reset_core`` also pulses ``rst_core_n`` for 1 to
+150 ns from 100 ns before the register port's acknowledge decision to 40 ns after it, against a
+SCALE write, a REP0 read and an APOD read, with the next requests raised at once, and bench-wide
+monitors check that ``cfg_ack`` is low 0.5 ns after the assertion and never rises during the reset.
 
 The function checks of the sign-off give the same figures at both levels (run bench-levels, commit
 e27da66). The first whole sign-off ran on the routed block of release 1.0 (run signoff-a):

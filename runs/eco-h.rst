@@ -51,7 +51,7 @@ faults::
 
 The next step (scan shift hold), whose router starts in a session of its own from the written database,
 ended with 0 faults at both levels, and so did every later step. The trial above had also routed in a
-fresh session. So the router does not pick up, within one session, the wires that we remove after its
-run; what clears the faults is a later session. The last ECO step routes only when antennas remain, and
+fresh session. We take from this that the router, within one session, does not see the wires removed
+after its run, and that what clears the faults is a later session; we did not check this further. The last ECO step routes only when antennas remain, and
 its router is then the first of its session. The stop on DRT-1231 is what the proc mends in the flow as
 it stands; the faults it leaves in the clock step are cleared by the step after it.

@@ -4,27 +4,27 @@
 KATSURA-BF hand-off views
 =========================
 
-Written by ``make handoff`` from the routed database of run signoff-q
-(``build/katsura_bf/final/katsura_bf.odb``, sha256 9a99b5d52b8c51188d17720648390d6ca41a0716b7fa951c9042cfc7b3fd5e40).
+Written by ``make handoff`` from the routed database of run signoff-s
+(``build/katsura_bf/final/katsura_bf.odb``, sha256 f72ff8f49ff27ed76be69042aaa15203e786c060ae70890a19bc906aa9090ece).
 
 ============================  =========  ================================================================  ======  =========  ========================================
 File                          Bytes      SHA-256                                                           Corner  Run        Commit
 ============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf.gds                123746410  3b73db57be023f60cd7efeb9af4a3bd144b0ef42e48bb0e60f21447907a8abf1  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.lef                129324     04dabed04440592a296ee43b07c9423d314bb42028522c053c6fa7644564b90b  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.v                  26040890   36569fd03ed7edf9bbfdfd1c996ecb1b6cd4526219761d84dd49e564f2b630ba  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.func.sdc           2492641    707a30824fedfb47845842aa884663aac1cc10a4691f3189d224278929f6bd78  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.scan_shift.sdc     2489015    ecfe6c98b9c94c4af236b8c6c3c42bc0ed56c2c7568410360491c6c3c0239eb7  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.ss.spef            75559529   d84dddc0f0b63f70dd3564859f4bea962c36b1b4a64d5306689f630ce46e8187  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.tt.spef            74901599   1ca852f51805105013bca2055ad74ebfa5372613a136316ffbecf766b2535d68  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.ff.spef            74295085   3c6d2400230c68cc1886e41ef7a77bdcc944a68c47ac53b24de974558a5d031a  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.func.ss.lib        141248     e1575de488973fc6b22ab8d6c1e9de3bf9de83034f533245ed0570c88804e10a  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.func.tt.lib        141247     b174836f00721d821c04afb12ca44c57170e33223f77965f404dae944b8f03c5  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.func.ff.lib        141245     5b1e64c260e7e0f2eef5f1fb716b76ef266c4a21661792b95a486eed1087892c  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.scan_shift.ss.lib  140956     32218bb2d5b6473e140fcba51c827626619e6a5e5f616ef4c830c17f8003946f  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.scan_shift.tt.lib  140952     e6eb6ccd5b478cfaefac2794c1fc2e6ea7d62771348351bbcccc1e467c1012a0  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf.scan_shift.ff.lib  140953     20f0a1c884fd14d1f09b7415bb66e0e99a4e02d83c1f0589d90f7c6f44712858  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-trunk_plan.rst                6961       b815a4ce4f823f383550fcb9a038d885c3c3535703609d4a5566418ef441ccf9  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf.gds                122838508  4d4da997e227e279f2d1d71286108b82b55ab3a6f373eba4d27488877f3e8fd0  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.lef                129560     f95aa50844afda4ea73e7837de833b1dcd080f7f88d084df8e74e05b5d0e99f2  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.v                  26015022   1b3f95ef9578a3682b3d34ca2e7a63d1d1a063d4abff00594a9f0f555d35a716  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.func.sdc           2489889    0952327c19dba325547a39831747498815548c46f118937eed7cabff95b026ae  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.scan_shift.sdc     2491743    cde4924d306701404f30d4f7634b1d6ff676a8fe23a3be0a64f01aa1e40e4f8d  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.ss.spef            74234222   28409e576b0ec348fe941e7b23d61cce15fc7cac06d1e10079494bafc99d0408  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.tt.spef            73618870   4db8342601f99e7569ee34235e5c9da6818eacc61c382e9154231aa8959e2d45  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.ff.spef            73048955   4fc504bbd332b186786202295ee6fa6ef5c48ca6f0461a5118391c39abd168b9  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.func.ss.lib        141247     ad135ca3b195c3ecc0d5e5c9da3bdf3010598b32f15d6859dc4e69ce58059f92  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.func.tt.lib        141248     b739e6007794e618a2b3f490da5de7534cb419023095ee94d8afc72e96875ee8  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.func.ff.lib        141249     6b2b164c4134618aae23457cd2f8439dc907567fc5664bfe24690c8a9bef3d13  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.scan_shift.ss.lib  140953     fb8cb852186cdfd67c36ece7d3ee7168a466cf942ed79c58e64c0c7e60cc84b1  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.scan_shift.tt.lib  140952     d01e86a7d2d0a2a4fde558dff4b2cd298c26b51398f55ea68dd0d28576d8c55d  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf.scan_shift.ff.lib  140953     4ab7ba6c673a6ba05dd7a3055746d690734fba0a2142e3229411c598157af404  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+trunk_plan.rst                6906       4b5372cde2ff245751bd0d72cb7b9cd4debe2b53d9bfb96a41aac5448295a41e  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
 ============================  =========  ================================================================  ======  =========  ========================================
 
 Notes

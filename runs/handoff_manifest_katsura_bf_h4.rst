@@ -4,27 +4,27 @@
 KATSURA-BF-H4 hand-off views
 ============================
 
-Written by ``make handoff`` from the routed database of run signoff-q
-(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 ed3b6978ab9b904fc84ebf1ec624bb9d73532e6e584cc464687490fcdb158881).
+Written by ``make handoff`` from the routed database of run signoff-s
+(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 af21007f595307af5542ef9b3d0fbc495d9ef40f03fb58433f27029cf51d9ddb).
 
 ===============================  =========  ================================================================  ======  =========  ========================================
 File                             Bytes      SHA-256                                                           Corner  Run        Commit
 ===============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf_h4.gds                127847446  06bd1d63e52cc635d27bff9143bbad80a840fc8d422409efc540e896399fe0d6  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.lef                128603     820ec542259176df42d052e9c508e0640c7b3845329f2fd34bfe5e7932fce8a9  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.v                  26849507   5df38098cc051336a2ce5c8db76b390daed5ef149f35d69bf77327a5110cd8b6  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.func.sdc           2668716    929b2ecde31a9fae466f20abbb32bfb46ddc823b5edeabffc585824b157e5fdb  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.scan_shift.sdc     2665434    e4d57ca159a87d8a8f6d7017b91dfa4bc322a742bd407eacc9b1adc40f18c73d  all     signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.ss.spef            79917084   5903dea64208e09c3caaa3820cf5e07c03e89ea779a0625e38f9eb2baaee3747  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.tt.spef            79218511   fc537dc4922e4a43f4b599de9b9538b2ebed32406144041d3b1cbc7e2e0385ae  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.ff.spef            78548083   421cfaf23a9c21bbf35c59b489def5a488465ef309c011c87ad0e1e4a6e8bf02  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.func.ss.lib        141249     fc4af2359da87c34a3136310af70e09529077a1f078aaf47aaa33bb1e46c2f93  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.func.tt.lib        141245     8ac1b657cd86b93a39292b9c82e514ac132277e95a4eec15cc1f89d48e8f183c  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.func.ff.lib        141240     0bb431c221bef74c876e2f540ef3ff87665c00d8a95b69b006e78f2306b8c13a  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.scan_shift.ss.lib  140961     df5a3a7dcdd8bff3ea85ec5445e86a32ec88e23abfcaaf691f243078581a420c  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.scan_shift.tt.lib  140958     b7dd3203057204b6092b8a88549e9a204d354850b4c648bb661cdd70c4304243  tt      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-katsura_bf_h4.scan_shift.ff.lib  140959     d9b07dddbc385a6c5f3538f8a82c1e712ffddff094107b80f25cec5b18faa109  ff      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
-trunk_plan.rst                   1082       5726002f871b96caffde601f1e953d5e92ddb21a2c7d8238a6f62522c443c043  ss      signoff-q  c7c0b071ec59eb3cf5089049d95aa9e7039b546b
+katsura_bf_h4.gds                127906816  c26c862ab206f30e2002014918ede3f0ea4f28caafcd5143c967a708e608f332  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.lef                131448     350375a93ab0cab6d51b76c88aeb2218047930b11204cea7f559f8098f98d6dc  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.v                  26910995   06acd4f603174ae20b82786c86e6ee4f40129bd35e75e4deed4e140f0490c8d5  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.func.sdc           2670560    ed5c6ad8c1e867718078f1d0e2577b6f8ad0706da0a922870f8db231c344ac1b  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.scan_shift.sdc     2667466    9c7c1e39890b5f3d6149fe2fa04ab4e8c75fc57ea602a367519ca90e1ce187c9  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.ss.spef            79640514   64c4680ade544fd5f7dc6b219250c261c11f5a2322e48b6ed1f0ccd2ae2273f3  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.tt.spef            78956191   fa04db0ddadef03a27efb52896cae41514d3cdeb0be80c872a96dbe3a4365fac  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.ff.spef            78335133   1801f968d0b36691736e70fc7d28ba4832c22a8a23b67252c049f63afe31ec42  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.func.ss.lib        141249     ff8efa15b32a1bf47aee8e5071928b25beaa5b12fe7eef860d4ffd719a803727  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.func.tt.lib        141237     cc1686afab0cb724e8197e308f53732c52176de40bf56ebe1ffb5fa078bc284b  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.func.ff.lib        141255     6065071420c984b8a7332a606d4bdf14b722b065c4aa5f87d43006918fa4dc6f  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.scan_shift.ss.lib  140963     d91f0a5e507b429aba239f1a199e7b4c26c8bfa4ff3a22379b9417cf2c43f576  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.scan_shift.tt.lib  140960     b416a3c938116fb3140a6816b24010062029d8623e67d7d4b4ef495a99757ee0  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+katsura_bf_h4.scan_shift.ff.lib  140961     fc8282bf871b13ceb5f9509779c551c006d5849b7623f0e3d637afe01cf966d6  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
+trunk_plan.rst                   1082       74c15b160412a8ae24c52fabcde7779eade8fab88e6161ba5ce0f8b81a700e83  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
 ===============================  =========  ================================================================  ======  =========  ========================================
 
 Notes

@@ -540,3 +540,33 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 / 0
      - 521,334 / 557,030
      - signoff-q.rst
+   * - signoff-r (make signoff with SIGNOFF_RECORD=1, clean clone, empty build)
+     - 310505f
+     - ECO clock step at both levels: stopped on DRT-1231
+     - +0.096 / +0.050 (after repair at global route)
+     - 0 / 0
+     - +0.099 / +0.105
+     - 0
+     - 0 / 0 after detailed route
+     - n/a
+     - signoff-r.rst
+   * - eco-h (scratch, the ECO's clock step on signoff-r's routed databases)
+     - 310505f with trial copies of flow/eco.tcl
+     - ECO clock step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 / 55 faults left; 0 / 0 with the faulted nets routed again whole in a fresh session
+     - n/a
+     - eco-h.rst
+   * - signoff-s (release 1.4: make signoff with SIGNOFF_RECORD=1 in signoff-r's clone, stages through detailed route reused)
+     - fc8c2ac
+     - SIGNOFF PASS at both levels; every own check passed at both, clock latency included
+     - +0.084 / +0.272
+     - 0 / 0
+     - +0.057 / +0.040
+     - 0
+     - 0 / 0
+     - 513,425 / 552,200
+     - signoff-s.rst
