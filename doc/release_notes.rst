@@ -12,7 +12,7 @@ empty. The run reused the build of run signoff-r through detailed routing, since
 stages changed between the two commits; the ECO and everything after it ran anew, and the run wrote
 the record. The hand-off views of both levels were written from that build at commit 0987baa, which
 adds the run's records and changes no input of the build, and both view checks passed on them. The
-release commit is named in full in the README (tag ``v1.4``, a label only).
+release commit is f86463c, named in full in the README (tag ``v1.4``, a label only).
 
 What changed
 ------------

@@ -20,8 +20,8 @@ sign-off levels from one RTL: `katsura_bf` at three Doppler hypotheses and the d
 the locked limits and `SIGNOFF_RECORD=1`, ended `SIGNOFF PASS` at both levels, and every own check
 passed at both, so `signoff/pending` is empty. It ran in the clone of run signoff-r, whose build of
 commit 310505f it reused through detailed routing, since no input of those stages changed; the ECO and
-everything after it ran anew (`runs/signoff-s.rst`). The release commit is named in full in "Building
-earlier releases" below. The hand-off views of both levels were written from that build at commit
+everything after it ran anew (`runs/signoff-s.rst`). The release commit is f86463c, named in full in "Building
+earlier releases" below (tag `v1.4`, a label only). The hand-off views of both levels were written from that build at commit
 0987baa, which adds the run's records and changes no input, and both view checks passed on them
 (`runs/handoff_manifest.rst`, `runs/handoff_manifest_katsura_bf_h4.rst`). The RTL of both levels is
 frozen at commit c68303d.
@@ -160,7 +160,7 @@ A stage reruns when the contents of its inputs change, not their dates.
 ### Building earlier releases
 
 Each release builds from its commit, in a checkout of its own. A clone holds no tags, so the
-commits are named here in full; the tag names `v1.0` to `v1.3` are labels only.
+commits are named here in full; the tag names `v1.0` to `v1.4` are labels only.
 
 | release | commit | levels |
 |---|---|---|
@@ -168,6 +168,7 @@ commits are named here in full; the tag names `v1.0` to `v1.3` are labels only.
 | 1.1 | 7377aac3f30c63d3227f9240154dce352c962676 | `katsura_bf` |
 | 1.2 | 63425eecebecba82e79c5177ae1edb2c783264bb | `katsura_bf`, `katsura_bf_h4` |
 | 1.3 | bda9b7b90bd2e744b50918507ea047063690cfef | `katsura_bf` signed off; `katsura_bf_h4` built, not signed off (clock latency) |
+| 1.4 | f86463c29ac1f6a0ac92e20b609b137bba7ea1e0 | `katsura_bf`, `katsura_bf_h4`, both signed off |
 
     git worktree add --detach ../katsura-1.1 7377aac3f30c63d3227f9240154dce352c962676
     cd ../katsura-1.1
@@ -178,7 +179,7 @@ and the same with the other commits. Releases 1.0 and 1.1 build `katsura_bf` alo
 in the layout of their release. The locked limits gained the derivative's file after release 1.1, so
 the lock check of either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that
 file in from the present checkout restores the lock check and changes nothing that is built.
-Releases 1.2 and 1.3 build both levels.
+Releases 1.2, 1.3 and 1.4 build both levels.
 
 ## Required tools
 
