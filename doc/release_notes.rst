@@ -37,8 +37,9 @@ What changed
   cycles for ``cfg_ack`` outside resets. The gate enable row of the budget table now uses the
   trunk plan's 0.40 ns gate arrival (9.3 ns).
 * **ECO routing.** The ECO's detailed route on a repaired block goes on past a DRT-1231 stop and
-  routes again whole the nets that it names and the nets of faults left at its end (``runs/eco-h.rst``).
-  Run signoff-r, of commit 310505f, had stopped there at both levels.
+  routes again whole the nets that it names and the nets of faults left at its end. Run signoff-r, of
+  commit 310505f, had stopped there at both levels. In run signoff-s the faults of the clock step
+  were cleared by the next step's router, not by the repeated runs (``runs/eco-h.rst``).
 
 What the chip sees differently
 ------------------------------

@@ -346,3 +346,31 @@ We did not find the cause of the difference::
    PASS katsura_bf_h4/floorplan-check (5 s)
    CI time: 977 s
    15 passed, 0 failed
+
+ci-r
+====
+
+``bash .ci/run`` on a clean clone of 7a7c8e2 (release 1.4) with an empty ``HOME`` (``env -i`` with
+``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE`` only), from 06:11 to 06:25 on
+2026-12-24, with nothing else running on the machine. The command took 817 s (821 s of wall time).
+The function checks took about twice as long as in ci-q (482 and 487 s against 243 and 225 s),
+since the bench gained the run ``backlog`` and the handshake trials in ``reset_core``, which the
+mutants repeat; the placements took about 160 s less than in ci-q::
+
+   PASS model-test (1 s)
+   PASS model-check (7 s)
+   PASS model-check-selftest (8 s)
+   PASS level-files (1 s)
+   PASS memory-gate-selftest (8 s)
+   PASS katsura_bf/bench (167 s)
+   PASS katsura_bf/signoff-function (482 s)
+   PASS katsura_bf/flow-place (689 s)
+   PASS katsura_bf/signoff-early (66 s)
+   PASS katsura_bf/floorplan-check (3 s)
+   PASS katsura_bf_h4/bench (190 s)
+   PASS katsura_bf_h4/signoff-function (487 s)
+   PASS katsura_bf_h4/flow-place (754 s)
+   PASS katsura_bf_h4/signoff-early (63 s)
+   PASS katsura_bf_h4/floorplan-check (3 s)
+   CI time: 817 s
+   15 passed, 0 failed

@@ -33,7 +33,8 @@ could acknowledge a request across a core reset, so that a write was lost or a l
 earlier reply; a core reset now removes `cfg_ack` at the pin from its assertion, and the request is
 performed again after the release and acknowledged once. The new bench run `backlog` and the
 handshake trials in `reset_core` fail on release 1.3's RTL and pass on this one. The ECO's detailed
-route now routes again the nets of faults that it cannot clear (`runs/eco-h.rst`). The derivative's
+route now goes on past a DRT-1231 stop, which had ended the first run of this release, signoff-r
+(`runs/eco-h.rst`). The derivative's
 clock latency, which kept it from sign-off in release 1.3, now lies within 2.947 to 3.477 ns. The
 release notes are `doc/release_notes.rst`, and the integration notes for the chip, both levels, are
 `doc/integration.rst`. Releases 1.0 (commit 8de45ea) and 1.1 (commit 7377aac) built `katsura_bf`
@@ -109,8 +110,8 @@ Open after release 1.4 (run signoff-s):
   derived from the port's cycle count; no test checks it (the bench saw at most 10, counted at its
   falling-edge host).
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI time: 977 s (15 passed) on a clean clone of c7c0b07 with an empty `HOME` (run ci-q,
-  `runs/ci-time.rst`), against the 20 minutes aimed at. The bench gained the run `backlog` since.
+- CI time: 817 s (15 passed) on a clean clone of 7a7c8e2 with an empty `HOME` (run ci-r,
+  `runs/ci-time.rst`), within the 20 minutes aimed at; 977 s in run ci-q on c7c0b07.
 - Memory: run signoff-s peaked at 21.19 of 47.20 GB (`runs/signoff-s-memory.rst`); the ECO onward
   ran there, since the earlier stages were reused.
 
@@ -130,8 +131,8 @@ sources, and at each level, side by side, `make bench` with the range tag probes
 `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement (`make global-place`), `signoff run --early` on the globally placed database, and
 `flow/check_floorplan.py` on its DEF, which also holds the placed design's met5 shapes to the chip
-grid. It took 977 s with 15 steps passing on a clean clone of c7c0b07 with an empty `HOME`
-(run ci-q, `runs/ci-time.rst`). Other targets, each at
+grid. It took 817 s with 15 steps passing on a clean clone of 7a7c8e2 with an empty `HOME`
+(run ci-r, `runs/ci-time.rst`). Other targets, each at
 `LEVEL=katsura_bf` unless given another:
 
 | target | does |
