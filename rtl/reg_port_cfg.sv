@@ -1,9 +1,9 @@
 // Register port, clk_cfg side. The host request is held in registers and handed to the core with a
 // four-phase level handshake. The reply is captured when the acknowledge level arrives, and cfg_ack
-// is given three cycles later only if the core-in-reset flag stayed clear since the request went
-// out; otherwise the request is kept up and the core performs it again after its reset. A core reset
-// too recent for that flag removes cfg_ack at the pin instead, and the host's request, still held,
-// is started again once the core is out of reset.
+// is given three cycles later if the core is not in reset. A core reset seen at any point of the
+// handshake drops the request level instead, and the host's request, still held, is started again as
+// a new handshake once the core is out of reset and has settled. A core reset too recent for the
+// synchronized flag removes cfg_ack at the pin, and the request is started again in the same way.
 module reg_port_cfg (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,7 +37,6 @@ module reg_port_cfg (
   logic        cfg_ack_q;
   logic        cfg_error_q;
   logic [31:0] cfg_rdata_q;
-  logic        reset_seen_q;
   logic [1:0]  settle_q;
   logic        core_reset_flag_q;
   logic        core_up_sync;
@@ -92,10 +91,10 @@ module reg_port_cfg (
   assign ack_sync = ~ack_busy_sync;
 
   // Settle time after a cfg or core reset
-  // An abandoned request may still be caught by the core and acknowledged up to about eight core
-  // cycles after req_level fell, and a core leaving reset may perform once more a request whose
-  // level has fallen. New requests wait three more cycles after either reset, so that such a late
-  // acknowledge is never taken for them.
+  // A request abandoned by a cfg reset may still be caught by the core and acknowledged up to about
+  // eight core cycles after req_level fell. New requests wait three more cycles after either reset,
+  // so that such a late acknowledge is never taken for them, and the request level stays low long
+  // enough for a core leaving reset to see it fall.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_q <= 2'd0;
@@ -109,52 +108,49 @@ module reg_port_cfg (
   // Handshake control
   assign start_request = (state_q == IDLE) && cfg_req && !ack_sync && !cfg_ack_q && !core_in_reset && (settle_q == 2'd3);
   assign capture_reply = (state_q == REQUEST) && ack_sync;
-  assign give_ack = (state_q == DECIDE) && !reset_seen_q && !core_in_reset;
+  assign give_ack = (state_q == DECIDE) && !core_in_reset;
 
+  // A core reset seen while a request is out abandons it. The core leaving reset waits for the
+  // level to fall before it takes a request, so the restarted handshake is the one it performs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       req_level_q <= 1'b0;
       cfg_ack_q <= 1'b0;
-      reset_seen_q <= 1'b0;
     end else begin
       cfg_ack_q <= give_ack;
-      case (state_q)
-        IDLE: begin
-          if (start_request) begin
-            state_q <= REQUEST;
-            req_level_q <= 1'b1;
-            reset_seen_q <= core_in_reset;
+      if (state_q != IDLE && core_in_reset) begin
+        state_q <= IDLE;
+        req_level_q <= 1'b0;
+      end else begin
+        case (state_q)
+          IDLE: begin
+            if (start_request) begin
+              state_q <= REQUEST;
+              req_level_q <= 1'b1;
+            end
           end
-        end
-        REQUEST: begin
-          reset_seen_q <= reset_seen_q | core_in_reset;
-          if (capture_reply) begin
-            state_q <= WAIT1;
+          REQUEST: begin
+            if (capture_reply) begin
+              state_q <= WAIT1;
+            end
           end
-        end
-        WAIT1: begin
-          reset_seen_q <= reset_seen_q | core_in_reset;
-          state_q <= WAIT2;
-        end
-        WAIT2: begin
-          reset_seen_q <= reset_seen_q | core_in_reset;
-          state_q <= DECIDE;
-        end
-        DECIDE: begin
-          if (give_ack) begin
+          WAIT1: begin
+            state_q <= WAIT2;
+          end
+          WAIT2: begin
+            state_q <= DECIDE;
+          end
+          DECIDE: begin
             state_q <= IDLE;
             req_level_q <= 1'b0;
-          end else begin
-            state_q <= REQUEST;
-            reset_seen_q <= core_in_reset;
           end
-        end
-        default: begin
-          state_q <= IDLE;
-          req_level_q <= 1'b0;
-        end
-      endcase
+          default: begin
+            state_q <= IDLE;
+            req_level_q <= 1'b0;
+          end
+        endcase
+      end
     end
   end
 

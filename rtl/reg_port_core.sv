@@ -1,6 +1,8 @@
 // Register port, core side, with the register file. A request is taken once its level has passed
 // the synchronizer, decoded and performed on the registers, the apodization weights or port 0 of a
 // table macro, and the reply is held with the acknowledge level until the request level falls.
+// Out of reset the port waits, as after a reply, until it has seen the level low, so a request that
+// was out across a core reset is performed only by the handshake that the clk_cfg side starts again.
 // The address decode is registered in a cycle of its own (DECODE), the weights' index is a register of
 // its own, a weight read takes the table's read sequence with the read mux's output captured before
 // the reply, and the configuration registers' write strobes are registered, so that no single cycle
@@ -140,12 +142,17 @@ module reg_port_core #(
   logic [31:0]                  table_rdata;
 
   // Request level
+  // Synchronized as "idle" so that it reads 1 out of a core reset until the real level is sampled.
+  logic req_idle_sync;
+
   sync_2ff u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (req_level),
-    .q     (req_sync)
+    .d     (~req_level),
+    .q     (req_idle_sync)
   );
+
+  assign req_sync = ~req_idle_sync;
 
   // Command registers
   // The held fields are sampled once, on the first cycle the synchronized level is seen.
@@ -247,7 +254,7 @@ module reg_port_core #(
   // Access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= IDLE;
+      state_q <= DONE;
       ack_level_q <= 1'b0;
       geo_cs_q <= 1'b0;
       rep_cs_q <= '0;
