@@ -1329,6 +1329,161 @@ module katsura_bf_tb;
     repeat (12) @(negedge clk_cfg);
   endtask
 
+  // Core reset swept across an access
+  // kind 0 arms a ping (write 1 to CTRL), 1 writes APOD[9] and 2 reads PING_LEN. A probe of the same
+  // kind measures the undisturbed acknowledge, and the trial repeats the access phase_cycles later,
+  // at the same phase of the two clocks, with a reset pulse starting offset ns from that
+  // acknowledge. The arm probe writes 0 to CTRL, which takes the same path and arms nothing.
+  int sweep_trials [3] = '{default: 0};
+  int sweep_after_assert [3] = '{default: 0};
+  real sweep_ack_min = 1.0e9;
+  real sweep_ack_max = 0.0;
+
+  task automatic reset_sweep_trial(input int kind, input real offset, input real hold);
+    logic [11:0] addr;
+    logic [31:0] prior;
+    logic [31:0] probe_data;
+    logic [31:0] trial_data;
+    logic [31:0] rdata;
+    logic [31:0] after;
+    logic [31:0] expected;
+    bit error;
+    bit after_error;
+    bit write;
+    bit seen_before;
+    real ack_delay;
+    realtime probe_start;
+    realtime trial_start;
+    realtime assert_at;
+    string name;
+    string what;
+
+    write = kind != 2;
+    prior = 32'h0;
+    case (kind)
+      0: begin
+        addr = ADDR_CTRL;
+        name = "ARM";
+        probe_data = 32'h0;
+        trial_data = 32'h1;
+      end
+      1: begin
+        addr = ADDR_APOD + 12'd9;
+        name = "write of APOD[9]";
+        probe_data = 32'h0000_2A00 + 32'(sweep_trials[kind] % 7);
+        trial_data = 32'h0000_5C31 + 32'(sweep_trials[kind]) * 32'h0013;
+      end
+      default: begin
+        addr = ADDR_PING_LEN;
+        name = "read of PING_LEN";
+        probe_data = 32'h0;
+        trial_data = 32'h0;
+        prior = 32'h0000_0100 + 32'(sweep_trials[kind] % 200) * 32'h000B;
+      end
+    endcase
+    if (kind == 2) reg_write(ADDR_PING_LEN, prior, 1'b0, {"setup of the ", name});
+
+    // probe
+    repeat (16) @(negedge clk_cfg);
+    probe_start = $realtime;
+    edge_access(1'b1, write, addr, probe_data, rdata, error);
+    edge_drop();
+    ack_delay = edge_ack_seen - probe_start;
+    what = $sformatf("%s with a core reset of %0.1f ns from %0.1f ns before its acknowledge (%0.1f ns after the request)",
+                     name, hold, -offset, ack_delay + offset);
+    if (error !== 1'b0 || rdata !== prior)
+      fail($sformatf("%s: the probe got cfg_error %0d and cfg_rdata %08h", what, error, rdata));
+    if (ack_delay < sweep_ack_min) sweep_ack_min = ack_delay;
+    if (ack_delay > sweep_ack_max) sweep_ack_max = ack_delay;
+
+    // trial
+    while ($realtime < probe_start + phase_cycles * 2.0 * CFG_HALF - 1.0) @(negedge clk_cfg);
+    trial_start = $realtime;
+    assert_at = trial_start + ack_delay + offset;
+    fork
+      begin
+        #(assert_at - $realtime);
+        core_reset_pulse(hold);
+      end
+    join_none
+    edge_access(1'b1, write, addr, trial_data, rdata, error);
+    seen_before = edge_ack_seen < assert_at;
+    if (!seen_before) sweep_after_assert[kind]++;
+    what = {what, pick(seen_before, ", acknowledged before the assertion", ", acknowledged after the assertion")};
+
+    // read back, as the next request
+    if (kind == 0) edge_access(1'b1, 1'b0, ADDR_CTRL, 32'h0, after, after_error);
+    if (kind == 1) edge_access(1'b1, 1'b0, addr, 32'h0, after, after_error);
+    edge_drop();
+    if (kind != 2 && after_error !== 1'b0) fail($sformatf("%s: the read back got cfg_error 1", what));
+
+    // A ping armed before the reset ends with it, so CTRL reads 1 only after an arm performed
+    // after the release, and such an arm must not be reported as refused.
+    case (kind)
+      0: begin
+        expected = seen_before ? 32'h0 : 32'h1;
+        if (error !== 1'b0)
+          fail($sformatf("%s: refused with cfg_error 1 and cfg_rdata %08h, and CTRL then reads %08h", what, rdata,
+                         after));
+        if (rdata !== 32'h0) fail($sformatf("%s: acknowledged with cfg_rdata %08h, expected 0", what, rdata));
+        if (after !== expected) fail($sformatf("%s: CTRL then reads %08h, expected %08h", what, after, expected));
+      end
+      1: begin
+        expected = seen_before ? 32'h8000 : trial_data & 32'hFFFF;
+        if (error !== 1'b0 || rdata !== 32'h0)
+          fail($sformatf("%s: acknowledged with cfg_error %0d and cfg_rdata %08h, expected 0 and 0", what, error,
+                         rdata));
+        if (after !== expected)
+          fail($sformatf("%s of %04h: the weight then reads %08h, expected %08h", what, trial_data[15:0], after,
+                         expected));
+      end
+      default: begin
+        expected = seen_before ? prior : 32'h0;
+        if (error !== 1'b0 || rdata !== expected)
+          fail($sformatf("%s holding %08h: acknowledged with cfg_error %0d and cfg_rdata %08h, expected 0 and %08h",
+                         what, prior, error, rdata, expected));
+      end
+    endcase
+
+    // A ping left armed is ended by another core reset, because no element sample comes.
+    if (kind == 0 && after[0]) begin
+      @(negedge clk_cfg);
+      #(9.4);
+      core_reset_pulse(31.0);
+    end
+    repeat (4) @(negedge clk_cfg);
+    if (rst_core_n !== 1'b1) fail($sformatf("%s: the reset pulse outlasted the trial", what));
+    sweep_trials[kind]++;
+  endtask
+
+  // The sweep runs with no element stream, so an armed ping never starts and sends no record.
+  // Offsets step by 10.3 ns to drift against both clocks' edges.
+  task automatic reset_sweep();
+    localparam int STEPS = 24;
+    localparam real FIRST_OFFSET = -246.3;
+    localparam real STEP = 10.3;
+    real widths [5];
+    bit filler;
+    widths = '{2.3, 9.0, 21.7, 38.1, 61.6};
+    filler = fe_filler;
+    fe_filler = 1'b0;
+    while (fe_element < ELEMENTS) @(negedge clk_core);
+    watchdog_cycles += longint'(3 * STEPS * $size(widths)) * (phase_cycles * 8 + 400);
+
+    // writes, reads, then arms
+    for (int kind = 1; kind <= 3; kind++) begin
+      for (int step = 0; step < STEPS; step++) begin
+        foreach (widths[i]) reset_sweep_trial(kind % 3, FIRST_OFFSET + STEP * step, widths[i]);
+      end
+    end
+
+    fe_filler = filler;
+    $display("reset_core: %0d arms, %0d writes and %0d reads with a core reset of %0.1f to %0.1f ns from %0.1f to %0.1f ns before the acknowledge (undisturbed %0.1f to %0.1f ns), %0d acknowledged after the assertion",
+             sweep_trials[0], sweep_trials[1], sweep_trials[2], widths[0], widths[$size(widths) - 1], -FIRST_OFFSET,
+             -(FIRST_OFFSET + STEP * (STEPS - 1)), sweep_ack_min, sweep_ack_max,
+             sweep_after_assert[0] + sweep_after_assert[1] + sweep_after_assert[2]);
+  endtask
+
   task automatic test_reset_core_handshake();
     real after_launch [5];
     real before_launch [11];
@@ -1363,6 +1518,9 @@ module katsura_bf_tb;
     $display("reset_core_handshake: %0d trials, %0d acknowledged after the release, %0d met the predicted edge",
              handshake_trials, handshake_after_release, handshake_aligned);
     if (handshake_aligned == 0) fail("no trial found the acknowledge at the edge its probe predicts");
+
+    // Short pulses from 250 ns before the acknowledge of a write, a read and an arm
+    reset_sweep();
     run_ping("short", 1'b1);
   endtask
 
