@@ -162,8 +162,9 @@ place.
      - clk_scan
      - chains 0 to 7 in the clk_core domain, chain 8 in the clk_cfg domain
 
-Every input goes to a register and every output except ``scan_out`` comes straight from one, so no
-path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
+Every input goes to a register. Every output except ``scan_out`` and ``cfg_ack`` comes straight from a
+register. ``cfg_ack`` passes one gate with the acknowledge mask, which ``rst_core_n`` clears without a
+clock edge. No path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
 output registers and the ``det_ready`` register (``ready_q``) sit within 50 um of their pins.
 
 Changes from release 1.3

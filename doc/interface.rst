@@ -154,8 +154,9 @@ Ports
      - north
      - chain outputs, stitched by the flow (tied to 0 in the RTL)
 
-Every output except ``scan_out`` comes straight from a register, and no path runs combinationally
-from an input to an output. The budgets at the pins are in the integration notes
+Every output except ``scan_out`` and ``cfg_ack`` comes straight from a register. ``cfg_ack`` passes
+one gate with the acknowledge mask, which ``rst_core_n`` clears without a clock edge. No path runs
+combinationally from an input to an output. The budgets at the pins are in the integration notes
 (``doc/integration.rst``). The design has one parameter, ``DOPPLER_HYPS`` (3 to 5), which sets the
 number of matched-filter lanes and of replica macros. The block is built with ``DOPPLER_HYPS`` = 3.
 
@@ -465,11 +466,11 @@ aborted in that cycle:
   are still transferred by valid/ready, and
 * the engine stops with its clocks gated, until the next arm clears it.
 
-A sample counts as complete from the cycle after its element 47 is taken. With ``det_ready`` high,
-an idle engine starts a complete sample 8 cycles after its element 47 is taken, so an ``in_first``
-up to 7 cycles later still finds it waiting. A sample that had to wait starts as the engine finishes
-issuing the one before, 1,024 cycles after that one's start. These times are counted in cycles in
-which the engine's clock runs.
+A sample counts as complete from the cycle after its element 47 is taken. An idle engine starts a
+complete sample in the first cycle in which its clock runs, from 8 cycles after its element 47 is
+taken. With ``det_ready`` high that is 8 cycles after, so an ``in_first`` up to 7 cycles later still
+finds it waiting. A sample that had to wait starts as the engine finishes issuing the one before,
+1,024 cycles in which the engine's clock runs after that one's start.
 
 If the refused sample has index a (it would have been range sample a), the records sent are the
 first records of the full ping, in order, and at most 64 x (a - 3) of them. A clip in a range sample whose

@@ -1084,7 +1084,8 @@ The period is 12.5 ns at ss (1.60 V, 100 C). A full adder alone takes about 1.2 
 tree down to two rows, and the second a prefix final adder (Kogge-Stone or Sklansky). Adders wider than about 12 bits use the
 prefix adder module. An SRAM read is captured in a register right at the macro pins at the next
 rising edge. No path runs combinationally from an input port to an output port. Every output except
-``scan_out`` is driven by a register.
+``scan_out`` and ``cfg_ack`` comes straight from a register. ``cfg_ack`` passes one gate with the
+acknowledge mask, which ``rst_core_n`` clears without a clock edge.
 
 Size and the number of hypotheses
 =================================
