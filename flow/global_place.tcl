@@ -116,6 +116,61 @@ if {$fenced == 0} {
   error "no SRAM capture registers found behind any port-0 read data pin"
 }
 
+# Register port channel
+# The register port's pins face the channel between two macros of the south row, and its bus runs north
+# through that channel. In run signoff-t, of commit ae7f6c2, the placer also filled the channel with the input
+# stage's weight registers (331 u_input cells, twice the standard-cell area of run signoff-r), and global
+# routing overflowed there at both levels (154 and 153 gcells, every one between the two macros below
+# y = 500 um). Each gap of the south row that lies in front of the register port's pins gets a soft
+# placement blockage from the core's south edge to the top of the lower macro: global placement keeps logic
+# out of it, and the legalizer may still put repair and tree buffers there.
+set cfg_xs {}
+foreach bterm [$block getBTerms] {
+  if {![string match cfg_* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend cfg_xs [$box xMin] [$box xMax]
+    }
+  }
+}
+if {[llength $cfg_xs] == 0} {
+  error "no placed cfg_* pin found for the register port channel"
+}
+set cfg_x0 [tcl::mathfunc::min {*}$cfg_xs]
+set cfg_x1 [tcl::mathfunc::max {*}$cfg_xs]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+  }
+}
+set south_y [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+set south_row [lsort -integer -index 0 [lmap box $macro_boxes {
+  if {[lindex $box 1] != $south_y} continue
+  set box
+}]]
+set channels 0
+foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+  set x0 [lindex $left 2]
+  set x1 [lindex $right 0]
+  if {$x1 <= $x0 || $x1 < $cfg_x0 || $x0 > $cfg_x1} {
+    continue
+  }
+  set y1 [expr {min([lindex $left 3], [lindex $right 3])}]
+  set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 $y1]
+  $blockage setSoft
+  incr channels
+  puts [format "Register port channel between %s and %s: soft blockage %.1f x %.1f um at (%.1f, %.1f)" \
+    [lindex $left 4] [lindex $right 4] [expr {double($x1 - $x0) / $dbu}] \
+    [expr {double($y1 - [$core yMin]) / $dbu}] [expr {double($x0) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
+}
+if {$channels == 0} {
+  error "no gap of the south macro row lies in front of the register port's pins"
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
