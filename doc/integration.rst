@@ -519,8 +519,8 @@ apodization weight reads 0x8000. The delay lines, the beam history and the whole
 tables are undefined, not only a word that was being written. The host must load the tables again
 before it arms. Input samples are ignored until a ping is armed and its first ``in_first``
 arrives, and ``det_valid`` stays 0 until the new ping sends a record. A request that was in flight
-or made during the reset is performed after the release, possibly a second time, and acknowledged
-once with the reply of its last performance. A request raised in the first ``clk_cfg`` cycle after
+or made during the reset is performed once more after the release and acknowledged once with the
+reply of that performance. It may also have been performed before the reset. A request raised in the first ``clk_cfg`` cycle after
 the release waits until the release has passed the port's synchronizers and is then performed once.
 An ARM that is in flight across a core reset is performed after the release and starts a ping on
 undefined tables. The host must let that ping end, or reset the core again, before it can load the

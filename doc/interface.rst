@@ -518,8 +518,9 @@ Where requests meet
      - the old records are transferred first, in order, then the new ping's records from m = 0,
        b = 0
    * - request in flight or made while ``rst_core_n`` is low
-     - no ``cfg_ack`` until the core is out of reset. The request is then performed, possibly a
-       second time, and acknowledged once with the reply of its last performance
+     - no ``cfg_ack`` until the core is out of reset. The request is then performed once more and
+       acknowledged once with the reply of that performance. It may also have been performed before
+       the reset
    * - request in flight when ``rst_cfg_n`` asserts
      - abandoned, no ``cfg_ack``. The core may still perform it once, exactly as requested
    * - ARM repeated after a cfg reset removed its acknowledge

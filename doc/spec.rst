@@ -589,19 +589,28 @@ for ``cfg_ack``.
 
 ``rst_core_n`` low sets a core-in-reset flag in clk_cfg asynchronously. The flag is released
 synchronously and then passes two more clk_cfg flops before any logic uses it, so that every flop
-that reads it sees the same value. While it is set no ``cfg_ack`` is given, and one registered
-decision drives both ``cfg_ack`` and the port state. A request that overlaps a core reset is
-therefore performed after the release, possibly a second time, and is acknowledged once.
+that reads it sees the same value. While it is set no ``cfg_ack`` is given and no request starts.
+If the clk_cfg side sees it while a request is out, in REQUEST, WAIT1, WAIT2 or DECIDE, it drops
+``req_level`` and returns to idle without an acknowledge. The core comes out of its own reset as if
+it had just replied: it waits until its synchronized request level has been low before it takes a
+request, and the synchronizer reads the level as high until it has sampled the real one. So a
+request that was out across the reset is never performed by the core on its own after the release.
 
 The synchronized flag is two cycles late, so a reset that asserts in the two cycles before the
 decision, or while ``cfg_ack`` is high, is missed by it. For that case a three-flop reset
 synchronizer of its own removes ``cfg_ack`` at the pin from the assertion until the third clk_cfg
 edge after the release, which is one edge after the decision can have seen any such reset. The host
-then does not see the acknowledge and keeps its request up, and the port starts that request again
-as a new one. A core leaving reset can still perform once more such a request, whose level has
-already fallen, and its acknowledge reaches clk_cfg a few cycles later. New requests therefore wait until
-the synchronized flag has been clear for three cycles, so that such an acknowledge is never taken
-for them.
+then does not see the acknowledge and keeps its request up. In both cases the port starts the held
+request again as a new handshake once the flag has been clear for three cycles, and that handshake is
+the one whose reply the host receives. The three cycles keep ``req_level`` low long enough for the
+core to see it fall, and they keep a late acknowledge of a request abandoned by a cfg reset from
+being taken for the next one.
+
+For example, take an ARM whose reply the clk_cfg side has captured, and a 14 ns core reset that
+asserts just after the port enters WAIT2. The decision misses the reset and the mask hides its
+``cfg_ack``. The core leaves reset with ``req_level`` still high and waits until it falls. The port
+then starts the ARM again, the core performs it once, and since the reset has cleared the ping it
+arms a new one and the host sees ``cfg_error`` = 0.
 
 Because a write can be performed twice, every accepted write must be idempotent. Writes other than
 to STATUS are refused while a ping is active (including ARM itself), STATUS writes only clear bits,
@@ -1443,8 +1452,18 @@ RTL freeze
 
 Release 1.1 was built from the RTL frozen at commit ad14688, and release 1.2 from the RTL frozen at
 commit e27da66 (see `RTL freeze at four`_), which added only the generated top of the derivative.
-Release 1.3 was built from the RTL frozen at commit af852a3. The RTL of both levels is now frozen at
-commit c68303d, which mends two defects of af852a3 and changes nothing else:
+Release 1.3 was built from the RTL frozen at commit af852a3, and release 1.4 from the RTL frozen at
+commit c68303d. The RTL of both levels is now frozen at commit ae7f6c2, which mends one defect of
+c68303d in the register port and changes nothing else:
+
+* After a short core reset the core's request synchronizer still saw ``req_level`` high and the core
+  performed the request on its own, and the port, whose decision had missed the reset, started the
+  host's held request again, so the core performed it once more. An ARM that had armed a ping was
+  then acknowledged as refused. The clk_cfg side now abandons a request when it sees the core in
+  reset, and the core leaves reset waiting for the request level to fall (`Register port crossing`_).
+
+The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. Commit c68303d
+mended two defects of af852a3:
 
 * A range sample that waited behind another was flagged for start one cycle after the delay
   generator's done, so waiting samples were issued 1,025 cycles apart and a writer that kept the duty
@@ -1455,7 +1474,8 @@ commit c68303d, which mends two defects of af852a3 and changes nothing else:
   request that the core performed once more could leave an acknowledge that the next request took as
   its reply. The acknowledge mask and the settle time of `Register port crossing`_ mend it.
 
-The bench runs ``backlog`` and ``reset_core`` fail on af852a3 and pass on c68303d at both levels.
+The bench runs ``backlog`` and ``reset_core`` of release 1.4 fail on af852a3 and pass on c68303d at
+both levels.
 Commit af852a3 changed the register port's core side
 (``rtl/reg_port_core.sv``, commits af95639 and af852a3) and, in both tops, the input stage's weight
 read index:
@@ -1530,6 +1550,15 @@ cycles, which must end with no overrun. The run ``reset_core`` also pulses ``rst
 150 ns from 100 ns before the register port's acknowledge decision to 40 ns after it, against a
 SCALE write, a REP0 read and an APOD read, with the next requests raised at once, and bench-wide
 monitors check that ``cfg_ack`` is low 0.5 ns after the assertion and never rises during the reset.
+It then sweeps a ``rst_core_n`` pulse of 2.3 to 61.6 ns across an ARM with no ping active, a write
+of APOD[9] and a read of PING_LEN, 120 trials each: 24 starts 10.3 ns apart, from 246.3 to 9.4 ns
+before the acknowledge that a probe of the same access measures undisturbed, and 5 widths. An ARM
+acknowledged after the assertion must be accepted and leave CTRL at 1, a write must hold its value,
+and a read must return the reset value (for each, the value before the reset only if it was
+acknowledged before the assertion). Its limits: no trial was acknowledged before the assertion, so
+those branches of the checks never ran; the 10.3 ns step can pass over a window shorter than that;
+the clock phase of the host against ``clk_core`` barely varies between trials; the tables are not
+reloaded between ARM trials; and the run stops at its first failure.
 
 The function checks of the sign-off give the same figures at both levels (run bench-levels, commit
 e27da66). The first whole sign-off ran on the routed block of release 1.0 (run signoff-a):
