@@ -122,8 +122,11 @@ if {$fenced == 0} {
 # stage's weight registers (331 u_input cells, twice the standard-cell area of run signoff-r), and global
 # routing overflowed there at both levels (154 and 153 gcells, every one between the two macros below
 # y = 500 um). Each gap of the south row that lies in front of the register port's pins gets a soft
-# placement blockage from the core's south edge to the top of the lower macro: global placement keeps logic
-# out of it, and the legalizer may still put repair and tree buffers there.
+# placement blockage between the two macros, from their south edge to the top of the lower one: global
+# placement keeps logic out of it, and the legalizer may still put repair and tree buffers there. The strip
+# along the core's south edge stays open, for the register port and the SRAM capture fences, whose free
+# area the blockage would otherwise take (the placer diverged, GPL-0304, with the blockage reaching the core
+# edge).
 set cfg_xs {}
 foreach bterm [$block getBTerms] {
   if {![string match cfg_* [$bterm getName]]} {
@@ -160,12 +163,19 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
     continue
   }
   set y1 [expr {min([lindex $left 3], [lindex $right 3])}]
-  set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 $y1]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $south_y} {
+        error "the register port channel overlaps the fence [$region getName]"
+      }
+    }
+  }
+  set blockage [odb::dbBlockage_create $block $x0 $south_y $x1 $y1]
   $blockage setSoft
   incr channels
   puts [format "Register port channel between %s and %s: soft blockage %.1f x %.1f um at (%.1f, %.1f)" \
     [lindex $left 4] [lindex $right 4] [expr {double($x1 - $x0) / $dbu}] \
-    [expr {double($y1 - [$core yMin]) / $dbu}] [expr {double($x0) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
+    [expr {double($y1 - $south_y) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($south_y) / $dbu}]]
 }
 if {$channels == 0} {
   error "no gap of the south macro row lies in front of the register port's pins"
