@@ -116,60 +116,6 @@ if {$fenced == 0} {
   error "no SRAM capture registers found behind any port-0 read data pin"
 }
 
-# Register port channel
-# The register port's pins face the channel between two macros of the south row, and its bus runs north
-# through that channel. In run signoff-t, of commit ae7f6c2, the placer also filled the channel with the input
-# stage's weight registers (331 u_input cells, twice the standard-cell area of run signoff-r), and global
-# routing overflowed there at both levels (154 and 153 gcells, every one between the two macros below
-# y = 500 um). A placement blockage cannot keep them out: with any blockage in the block, soft or with a
-# maximum density, the placer took the blockage's area from the free area of each SRAM capture fence as well
-# and diverged (GPL-0304, GPL-0305, at both levels). So each gap of the south row that lies in front of the
-# register port's pins is found here, and after global placement every cell in it that is not the register
-# port's (u_cfg, u_regs), fenced or fixed is moved out to the north, keeping its order, into a band above the
-# macros three times as wide as the gap. The legalizer places them from there.
-set cfg_xs {}
-foreach bterm [$block getBTerms] {
-  if {![string match cfg_* [$bterm getName]]} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend cfg_xs [$box xMin] [$box xMax]
-    }
-  }
-}
-if {[llength $cfg_xs] == 0} {
-  error "no placed cfg_* pin found for the register port channel"
-}
-set cfg_x0 [tcl::mathfunc::min {*}$cfg_xs]
-set cfg_x1 [tcl::mathfunc::max {*}$cfg_xs]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
-  }
-}
-set south_y [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
-set south_row [lsort -integer -index 0 [lmap box $macro_boxes {
-  if {[lindex $box 1] != $south_y} continue
-  set box
-}]]
-set channels {}
-foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
-  set x0 [lindex $left 2]
-  set x1 [lindex $right 0]
-  if {$x1 <= $x0 || $x1 < $cfg_x0 || $x0 > $cfg_x1} {
-    continue
-  }
-  set y1 [expr {min([lindex $left 3], [lindex $right 3])}]
-  set top [expr {max([lindex $left 3], [lindex $right 3]) + $halo}]
-  lappend channels [list $x0 $south_y $x1 $y1 $top [lindex $left 4] [lindex $right 4]]
-}
-if {[llength $channels] == 0} {
-  error "no gap of the south macro row lies in front of the register port's pins"
-}
-
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -202,55 +148,6 @@ if {$moved == 0} {
   error "no weight readback capture register u_regs.apod_capture_q* found"
 }
 puts "Weight readback capture registers placed on their D input's driver: $moved"
-
-# Register port channel, cleared (see above)
-foreach channel $channels {
-  lassign $channel x0 y0 x1 y1 top left right
-  set width [expr {$x1 - $x0}]
-  set band_x0 [expr {max([$core xMin], $x0 - $width)}]
-  set band_x1 [expr {min([$core xMax], $x1 + $width)}]
-  set outside {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [$inst getGroup] ne "NULL"
-        || [string match u_cfg.* [$inst getName]] || [string match u_regs.* [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$cx < $x0 || $cx >= $x1 || $cy < $y0 || $cy >= $y1} {
-      continue
-    }
-    lappend outside [list $inst $cx $cy]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  # The band holds the moved cells at the placement density on top of what is there already.
-  set depth [expr {max(2 * $row_height, round($area / ($::env(PLACE_DENSITY) * ($band_x1 - $band_x0))))}]
-  set band_y0 $top
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {[$box xMin] < $band_x1 && [$box xMax] > $band_x0 && [$box yMin] < $band_y0 + $depth
-          && [$box yMax] > $band_y0} {
-        set band_y0 [expr {[$box yMax] + $halo}]
-      }
-    }
-  }
-  foreach cell $outside {
-    lassign $cell inst cx cy
-    set master [$inst getMaster]
-    set nx [expr {$band_x0 + round(double($cx - $x0) / $width * ($band_x1 - $band_x0))}]
-    set ny [expr {$band_y0 + round(double($cy - $y0) / ($y1 - $y0) * $depth)}]
-    $inst setLocation [expr {$nx - [$master getWidth] / 2}] [expr {$ny - [$master getHeight] / 2}]
-  }
-  puts [format "Register port channel between %s and %s (%.1f x %.1f um at (%.1f, %.1f)):\
-    %d cells of %.0f um2 moved to a band of %.1f x %.1f um at (%.1f, %.1f)" $left $right \
-    [expr {double($width) / $dbu}] [expr {double($y1 - $y0) / $dbu}] [expr {double($x0) / $dbu}] \
-    [expr {double($y0) / $dbu}] [llength $outside] [expr {$area / $dbu / $dbu}] \
-    [expr {double($band_x1 - $band_x0) / $dbu}] [expr {double($depth) / $dbu}] \
-    [expr {double($band_x0) / $dbu}] [expr {double($band_y0) / $dbu}]]
-}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
