@@ -173,11 +173,13 @@ if {$::env(DOPPLER_HYPS) == 5} {
   put_macro [find_macro u_rep2] $south_x $south_y N
 }
 
-# Geometry table under the delay generator, midway between the bank column and the south row, read port up and
-# load port east toward the register port
+# Geometry table under the delay generator, a macro channel east of the bank column, read port up and load port
+# east toward the register port. The channel east of it, in front of the register port's pins, carries the
+# register port's bus, the weights and the table load port, and overflowed in global routing when the table stood
+# midway (170 um on each side, run signoff-t); the west gap needs no more than any other pair of macros.
 set geo [find_macro u_geo]
 lassign [macro_size $geo] geo_width
-put_macro $geo [snap_x [expr {($column_x + $dline_width + $south_x - $geo_width) / 2}] down] $south_y FN
+put_macro $geo [snap_x [expr {$column_x + $dline_width + $macro_channel}] up] $south_y FN
 
 # Macro legality: inside the core, on the grid, upright or flipped, and a channel apart
 set apart [expr {round($macro_channel * $dbu)}]
