@@ -167,32 +167,33 @@ register. ``cfg_ack`` passes one gate with the acknowledge mask, which ``rst_cor
 clock edge. No path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
 output registers and the ``det_ready`` register (``ready_q``) sit within 50 um of their pins.
 
-Changes from release 1.3
+Changes from release 1.4
 ========================
 
-The chip sees two changes in behaviour, both mends of release 1.3's RTL (KATSURA-BF specification,
-RTL freeze):
+The RTL since release 1.4 has one change in behaviour, a mend of release 1.4's RTL (KATSURA-BF
+specification, RTL freeze). No signed-off layout has it yet, so the views and figures in these notes
+are release 1.4's:
 
-* A range sample that waits behind another now starts 1,024 cycles after the one before, not 1,025,
-  so records stay 16 cycles apart across the boundary. A writer that keeps the duty rule of the
-  interface no longer loses a ping after one long stall.
-* A core reset removes ``cfg_ack`` at the pin from its assertion until the third ``clk_cfg`` edge
-  after its release. A request whose acknowledge the reset removed is not seen as acknowledged, so
-  the host keeps it up, and the block performs it again once the core is out of reset and
-  acknowledges it once. New requests wait three ``clk_cfg`` cycles after the synchronized core reset
-  has cleared. In release 1.3 a reset in the last two cycles before the acknowledge, or while it was
-  high, could leave a write acknowledged but lost, or give the next request an earlier reply.
+* A request that is out when the port sees the core in reset is abandoned, and the port starts it
+  again as a new handshake once the core is out of reset and has settled. The core leaves reset
+  waiting for the request level to fall, so only that handshake is performed after the release,
+  and the host receives its reply. In release 1.4 the core could perform the request on its own
+  after a short reset and once more for the restarted handshake, so an ARM that had armed a ping
+  was acknowledged as refused.
 
-Outside a core reset the register port's timing is unchanged, and the interface now bounds it: at
-most 11 ``clk_cfg`` cycles from a request to its ``cfg_ack``.
+A core reset still removes ``cfg_ack`` at the pin from its assertion until the third ``clk_cfg``
+edge after its release, and new requests still wait three ``clk_cfg`` cycles after the synchronized
+core reset has cleared.
+
+Outside a core reset the register port's timing is that of release 1.4: at most 11 ``clk_cfg``
+cycles from a request to its ``cfg_ack``.
 
 Nothing else changed at the pins. The outline, pins and their places, supplies and met5 straps, port
-budgets, register map and scan behaviour are those of release 1.3 at both levels. The timing models
-are new views of a new build: at ``katsura_bf`` at ss the model's ``clk_core``
-insertion is 2.870 to 3.364 ns (rise), ``det_ready`` needs 0.321 ns of setup and 1.893 ns of hold,
-and ``cfg_ack`` now leaves through the acknowledge mask, with 3.42 to 3.51 ns of clock-to-output at
-10 fF (``cfg_rdata`` 2.27 to 3.03 ns), well inside the 29.6 ns budget. The chip's timing must read
-each level's new models, and the budgets that they meet are unchanged.
+budgets, register map and scan behaviour are those of release 1.4 at both levels. In release 1.4's
+models at ``katsura_bf`` at ss the ``clk_core`` insertion is 2.870 to 3.364 ns (rise), ``det_ready``
+needs 0.321 ns of setup and 1.893 ns of hold, and ``cfg_ack`` leaves through the acknowledge mask,
+with 3.42 to 3.51 ns of clock-to-output at 10 fF (``cfg_rdata`` 2.27 to 3.03 ns), well inside the
+29.6 ns budget (run signoff-s).
 
 
 Clocks

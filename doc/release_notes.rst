@@ -2,6 +2,19 @@
 KATSURA-BF release notes
 ==========================
 
+After release 1.4
+=================
+
+Not a release. The register port's RTL is mended at commit ae7f6c2: a request that is out when the
+port sees the core in reset is abandoned and started again once the core is out of reset and has
+settled, and the core leaves reset waiting for the request level to fall, so the host receives the
+reply of the one performance after the release. In release 1.4 an ARM across a short core reset
+could arm a ping and be acknowledged as refused. The bench run ``reset_core`` now sweeps a short
+core reset across an ARM, a write and a read, and fails on release 1.4's RTL. The floorplan stands
+the geometry table a macro channel east of the delay banks (commit dfae475), since the mended RTL's
+first layout run overflowed global routing in the channel in front of the register port
+(``runs/signoff-t.rst``). No layout of this RTL is signed off yet.
+
 Release 1.4
 ===========
 

@@ -866,9 +866,12 @@ the two read faces share the channel between D0 and D1 and the two write faces t
 D1 and D2. The column is 3 x 397.5 + 2 x 100 = 1,392.5 um tall and is centred, so about 204 um is
 left at each end for the edge channels, which carry D0's write face and D2's read face.
 
-GEO sits on the south edge just east of the delay-bank column, under the delay generator. It is
-mirrored east-west (FN), so its read port faces up and its load port faces south and east, toward
-the register port. The history and replica macros line the north and south edges of the east half,
+GEO sits on the south edge one macro channel (60 um) east of the delay-bank column, under the delay
+generator. It is mirrored east-west (FN), so its read port faces up and its load port faces south and
+east, toward the register port. The channel east of it, 280 um wide at ``katsura_bf``, lies in front
+of the register port's pins and carries its bus, the weights and the load port. With GEO midway
+between the column and the south row, as in the layouts of release 1.4 and before, it was 170 um,
+and global routing of the mended register port overflowed there (run signoff-t). The history and replica macros line the north and south edges of the east half,
 history at the east edge and replica west of it. The north row is flipped (FS) and the south row is
 in N, so that every read port faces the matched-filter band between them. A row needs
 683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,357 um east half.
@@ -1462,8 +1465,9 @@ c68303d in the register port and changes nothing else:
   then acknowledged as refused. The clk_cfg side now abandons a request when it sees the core in
   reset, and the core leaves reset waiting for the request level to fall (`Register port crossing`_).
 
-The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. Commit c68303d
-mended two defects of af852a3:
+The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. The RTL of
+ae7f6c2 has no signed-off layout yet (runs signoff-t and signoff-u stopped at global route), so the
+implementation results above are those of c68303d. Commit c68303d mended two defects of af852a3:
 
 * A range sample that waited behind another was flagged for start one cycle after the delay
   generator's done, so waiting samples were issued 1,025 cycles apart and a writer that kept the duty

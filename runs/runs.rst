@@ -570,3 +570,33 @@ flops and taps, without the macros. Records of each run are in this folder.
      - 0 / 0
      - 513,425 / 552,200
      - signoff-s.rst
+   * - signoff-t (make signoff with SIGNOFF_RECORD=1, clean clone, empty build)
+     - ae7f6c2
+     - global route at both levels: GRT-0116
+     - n/a
+     - n/a
+     - n/a
+     - 154 / 153, all in the channel in front of the cfg pins
+     - n/a
+     - n/a
+     - signoff-t.rst
+   * - signoff-u (make signoff, the channel's other cells moved out after global placement)
+     - d84b5d2
+     - global route at katsura_bf: GRT-0116; the derivative stopped in its extra iterations
+     - n/a
+     - n/a
+     - n/a
+     - 11,724 at katsura_bf, over the whole south row
+     - n/a
+     - n/a
+     - signoff-t.rst
+   * - trial-r, trial-a, trial-w (scratch, to global route)
+     - 4fa9d52 with trial changes; trial-w is dfae475
+     - global route
+     - trial-w: -0.006 (after repair at global route)
+     - trial-w: -0.006
+     - trial-w: +0.109
+     - trial-r 3,860 / 3,438; trial-a not read; trial-w 0
+     - n/a
+     - n/a
+     - signoff-t.rst

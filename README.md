@@ -41,6 +41,23 @@ release notes are `doc/release_notes.rst`, and the integration notes for the chi
 alone, releases 1.2 (commit 63425ee) and 1.3 (commit bda9b7b) both levels, and every release stays
 buildable from its commit (the tags are labels only).
 
+**Since release 1.4: the register port's RTL is mended, and its layout is not yet signed off.**
+After a short core reset the core performed a request that was out across the reset on its own, and
+the port then started the host's held request again, so an ARM that had armed a ping was
+acknowledged as refused. At commit ae7f6c2 the port abandons a request when it sees the core in
+reset and starts it again, and the core leaves reset waiting for the request level to fall, so only
+the restarted handshake is performed after the release (specification, sections "Register port
+crossing" and "RTL freeze"). The sweep added to the bench run `reset_core` fails 21 of its 120 ARM
+trials on release 1.4's RTL at both levels and passes on ae7f6c2. The first layout run of the mended
+RTL, signoff-t, overflowed global routing at both levels in the channel in front of the register
+port's pins, and a second, signoff-u, which moved logic out of that channel, overflowed far worse
+(`runs/signoff-t.rst`). The floorplan now stands the geometry table a macro channel east of the
+delay banks, which widens that channel from 170 to 280 um; a trial of `katsura_bf` then routed
+globally with no overflow (trial-w). Until a whole run of that floorplan is signed off, release 1.4
+is the latest signed-off layout, and its figures below are of the RTL of commit c68303d. Flow
+commits since release 1.4 leave every ECO script in the build: no ECO script or metal patch stands
+outside it.
+
 ![Routed katsura_bf_h4, run signoff-s](doc/images/katsura_bf_h4_routed.png)
 
 The routed derivative of run signoff-s.
@@ -92,6 +109,15 @@ Runs are recorded in `runs/` (`runs/runs.rst` is the table).
 ## Open items
 
 Open after release 1.4 (run signoff-s):
+
+- The mended RTL of commit ae7f6c2 has no signed-off layout yet: runs signoff-t and signoff-u
+  stopped at global route (`runs/signoff-t.rst`), and a run of the widened floorplan had not ended
+  when this was written.
+- The `reset_core` sweep of a short core reset across an ARM, a write and a read has limits of its
+  own: no trial was acknowledged before the reset asserted, so those branches of its checks never
+  ran; its 10.3 ns step can pass over a window shorter than that; the host's clock phase against
+  `clk_core` barely varies between trials; the tables are not reloaded between ARM trials; and the
+  run stops at its first failure.
 
 - Clock nets carry antenna diodes: 34 on 13 nets at `katsura_bf` and 32 on 10 at the derivative
   (`scripts/clock_diodes.tcl` on run signoff-s's final databases), against 27 on 8 and 42 on 13 in
