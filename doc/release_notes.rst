@@ -2,18 +2,57 @@
 KATSURA-BF release notes
 ==========================
 
-After release 1.4
-=================
+Release 1.5
+===========
 
-Not a release. The register port's RTL is mended at commit ae7f6c2: a request that is out when the
-port sees the core in reset is abandoned and started again once the core is out of reset and has
-settled, and the core leaves reset waiting for the request level to fall, so the host receives the
-reply of the one performance after the release. In release 1.4 an ARM across a short core reset
-could arm a ping and be acknowledged as refused. The bench run ``reset_core`` now sweeps a short
-core reset across an ARM, a write and a read, and fails on release 1.4's RTL. The floorplan stands
-the geometry table a macro channel east of the delay banks (commit dfae475), since the mended RTL's
-first layout run overflowed global routing in the channel in front of the register port
-(``runs/signoff-t.rst``). No layout of this RTL is signed off yet.
+Release 1.5 signs off both levels, ``katsura_bf`` and the derivative ``katsura_bf_h4``. Run
+signoff-v, a ``make signoff`` of commit dfae475 with the locked limits (``runs/signoff-v.rst``),
+ended ``SIGNOFF PASS`` at both levels, and every own check passed at both, so ``signoff/pending`` is
+empty. At ``katsura_bf`` the run reused the stages through global route of trial-w, which ran from
+the same files; the derivative ran from the floorplan on. The hand-off views of both levels were
+written from that build at commit dfae475, and both view checks passed on them. The release commit is
+named in full in the README (tag ``v1.5``, a label only).
+
+What changed
+------------
+
+* **Register port across a short core reset.** A request that is out when the port sees the core
+  in reset is abandoned, and the port starts the host's held request again as a new handshake once
+  the core is out of reset and has settled. The core leaves reset waiting for the request level to
+  fall, so only that handshake is performed after the release. In release 1.4 the core performed
+  the request on its own after a short reset and once more for the restarted handshake, so an ARM
+  that had armed a ping was acknowledged as refused (specification, section "Register port
+  crossing"). The RTL is frozen at commit ae7f6c2.
+* **Testbench.** The run ``reset_core`` sweeps a ``rst_core_n`` pulse of 2.3 to 61.6 ns across an
+  ARM, a write and a read, 120 trials each; it fails 21 ARM trials on release 1.4's RTL at both
+  levels and passes on this one. Its limits are listed in the README's open items.
+* **Floorplan.** The geometry table stands a macro channel east of the delay banks, which widens
+  the channel in front of the register port's pins from 170 to 280 um at ``katsura_bf``. The first
+  layout runs of the mended RTL overflowed global routing there (runs signoff-t and signoff-u,
+  ``runs/signoff-t.rst``).
+* **Documents.** The interface gives an idle engine's start after a stall in the first cycle in
+  which its clock runs, and says that ``cfg_ack`` passes one gate with the acknowledge mask.
+
+This release is a new layout run, not an ECO of release 1.4. The flow's ECO stage runs in it as in
+every build, and no ECO script or metal patch stands outside the build.
+
+What the chip sees differently
+------------------------------
+
+* An ARM, a write or a read that is out across a short core reset is acknowledged once with the
+  reply of its one performance after the release.
+* Pins, outline, supplies, port budgets and register map are unchanged at both levels. The timing
+  models are new views of a new build, so the chip must read them; at ``katsura_bf`` at ss the
+  ``clk_core`` insertion is 2.866 to 3.374 ns and the latest ``det_*`` clock-to-output 4.581 ns at
+  30 fF (integration notes, Port budgets).
+
+Results
+-------
+
+Run signoff-v, at ss unless stated: ``func`` setup +0.244 ns at ``katsura_bf`` and +0.336 ns at the
+derivative, hold +0.034 and +0.037 ns at ff, ``clk_core`` sinks within 2.958 to 3.463 ns and 2.959
+to 3.323 ns, IR drop 0.45% and 0.46%, 106.65 and 110.04 mW at tt on the bench workload (estimates),
+no DRC marker, LVS clean, no antenna violation, at both levels.
 
 Release 1.4
 ===========

@@ -712,7 +712,7 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 .. include:: trunk_plan.rst
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
-signoff-s, are in the table below.
+signoff-v, are in the table below.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
@@ -871,7 +871,7 @@ generator. It is mirrored east-west (FN), so its read port faces up and its load
 east, toward the register port. The channel east of it, 280 um wide at ``katsura_bf``, lies in front
 of the register port's pins and carries its bus, the weights and the load port. With GEO midway
 between the column and the south row, as in the layouts of release 1.4 and before, it was 170 um,
-and global routing of the mended register port overflowed there (run signoff-t). The history and replica macros line the north and south edges of the east half,
+and global routing of release 1.5's RTL overflowed there (run signoff-t). The history and replica macros line the north and south edges of the east half,
 history at the east edge and replica west of it. The north row is flipped (FS) and the south row is
 in N, so that every read port faces the matched-filter band between them. A row needs
 683.10 + 100 + 479.78 + 40 = 1,303 um of the 1,357 um east half.
@@ -1333,10 +1333,11 @@ Both levels are taken to GDS by one ``make signoff`` from a clean checkout, whic
 side and runs the whole signoff command and the project's own checks at each. Release 1.0 (commit
 8de45ea, run signoff-e) and release 1.1 (commit 7377aac, run signoff-f) carried ``katsura_bf`` alone;
 release 1.2 (commit 63425ee, run signoff-i) signed off both levels, and release 1.3 (commit bda9b7b,
-run signoff-q) ``katsura_bf`` alone. Release 1.4 is run signoff-s, a ``make signoff`` of commit
-fc8c2ac with the locked limits, which reused the build of run signoff-r through detailed routing
-(``runs/signoff-s.rst``). It ended ``SIGNOFF PASS`` at both levels, and every own check passed at both,
-so both levels are signed off. The figures below are from run signoff-s.
+run signoff-q) ``katsura_bf`` alone; release 1.4 (commit f86463c, run signoff-s) signed off both
+levels. Release 1.5 is run signoff-v, a ``make signoff`` of commit dfae475 with the locked limits,
+which at ``katsura_bf`` reused the stages through global route of trial-w, run from the same files
+(``runs/signoff-v.rst``). It ended ``SIGNOFF PASS`` at both levels, and every own check passed at
+both, so both levels are signed off. The figures below are from run signoff-v.
 
 The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
 repair, puts each weight readback capture register on its read mux's last gate, builds the trunk as
@@ -1351,7 +1352,7 @@ Timing is taken by the signoff command at ss, tt and ff with parasitics extracte
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
 SRAM pins rest on the typical-only macro model, so they are estimates, and so are power and IR drop.
 
-.. list-table:: Results of the implementation (run signoff-s)
+.. list-table:: Results of the implementation (run signoff-v)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -1361,52 +1362,52 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - ``katsura_bf_h4``
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.084 / +2.067 / +2.843 ns
-     - +0.272 / +2.160 / +2.852 ns
+     - +0.244 / +2.113 / +2.815 ns
+     - +0.336 / +2.146 / +2.839 ns
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.335 / +0.110 / +0.057 ns
-     - +0.400 / +0.114 / +0.048 ns
+     - +0.291 / +0.097 / +0.034 ns
+     - +0.368 / +0.116 / +0.041 ns
    * - ``scan_shift`` worst setup slack, ss / tt / ff
      - at least 0
-     - +16.641 / +17.884 / +18.384 ns
-     - +16.646 / +17.901 / +18.402 ns
+     - +15.915 / +17.464 / +18.131 ns
+     - +16.128 / +17.624 / +18.235 ns
    * - ``scan_shift`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.287 / +0.110 / +0.057 ns
-     - +0.318 / +0.114 / +0.040 ns
+     - +0.217 / +0.097 / +0.034 ns
+     - +0.159 / +0.080 / +0.037 ns
    * - port register skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
      - at most 0.5 / 1.5, 1.2 ns
-     - 0.248 / 0.008, 0.445 ns
-     - 0.225 / 0.010, 0.223 ns
+     - 0.252 / 0.007, 0.280 ns
+     - 0.152 / 0.009, 0.200 ns
    * - clk_core sinks, range
      - 2.9 to 3.5 ns
-     - all 5,996, 2.963 to 3.454 ns
-     - all 6,382, 2.947 to 3.477 ns
+     - all 5,996, 2.958 to 3.463 ns
+     - all 6,382, 2.959 to 3.323 ns
    * - skew over all clk_core sinks
      - at most 0.6 ns
-     - 0.491 ns
-     - 0.530 ns
+     - 0.505 ns
+     - 0.364 ns
    * - region means AON / G_IN / G_DS / G_MF
      - plan 3.20 ns within 0.2 ns
-     - 3.124 / 3.247 / 3.203 / 3.232 ns
-     - 3.184 / 3.087 / 3.204 / 3.178 ns
+     - 3.122 / 3.203 / 3.205 / 3.328 ns
+     - 3.192 / 3.107 / 3.117 / 3.197 ns
    * - worst clock-pin slew at tt
      - at most 150 ps
-     - 130.55 ps
-     - 128.75 ps
+     - 127.30 ps
+     - 131.98 ps
    * - static IR drop, worst rail
      - at most 3%
-     - 0.45% (8.05 mV)
-     - 0.46% (8.35 mV)
+     - 0.45% (8.07 mV)
+     - 0.46% (8.27 mV)
    * - power on the bench workload, tt
      - none
-     - 106.63 mW
-     - 110.53 mW
+     - 106.65 mW
+     - 110.04 mW
    * - idle standard-cell power over full load
      - at most 15%
-     - 10.3%
-     - 9.8%
+     - 10.5%
+     - 9.5%
    * - G_MF stop / restart after ``det_ready``
      - at most 3 / 3 cycles
      - 2 / 3
@@ -1417,8 +1418,8 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - 5,053,040 um2
    * - logic cells
      - none
-     - 58,265
-     - 61,715
+     - 58,198
+     - 61,647
    * - DRC markers, LVS, antenna nets
      - none, clean, none
      - 0, clean, 0
@@ -1435,19 +1436,19 @@ from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
 
 In release 1.3 (run signoff-q) 47 of the derivative's G_DS sinks arrived above 3.5 ns, under a
-branch buffer that drove leaves up to 640 um away. The tree of run signoff-s, built from the netlist
-of the mended RTL by the same flow, has all 6,382 sinks within 2.947 to 3.477 ns.
+branch buffer that drove leaves up to 640 um away. The tree of run signoff-v, built by the same flow,
+has all 6,382 sinks within 2.959 to 3.323 ns.
 
-The worst func setup paths at ss of run signoff-s are ``det_ready`` into the output FIFO's count
-``u_fifo.count_q[2]`` at +0.084 ns at ``katsura_bf``, and ``u_input.capture_first_q`` into the weight
-multiplier's operand at +0.272 ns at the derivative (``runs/signoff-s-paths-katsura_bf.rst``,
-``runs/signoff-s-paths-katsura_bf_h4.rst``). The register port's readbacks set the worst setup paths
+The worst func setup paths at ss of run signoff-v are ``det_ready`` into the output FIFO's count
+``u_fifo.count_q[2]`` at +0.244 ns at ``katsura_bf``, and sum lane 0's carry row into its product
+register ``u_lane0.product_qc[26]`` at +0.336 ns at the derivative
+(``runs/signoff-v-paths-katsura_bf.rst``, ``runs/signoff-v-paths-katsura_bf_h4.rst``). The register port's readbacks set the worst setup paths
 of release 1.2 (+0.056 and +0.133 ns, run signoff-i); with the change of `RTL freeze`_ their class
 had +2.541 ns and more at ``katsura_bf`` and +1.792 ns and more at the derivative in run signoff-q
-(our query, ``runs/register-port-paths.rst``), and it was not queried again in run signoff-s.
+(our query, ``runs/register-port-paths.rst``), and it was not queried again in runs signoff-s and signoff-v.
 
-The clock nets of run signoff-s carry antenna diodes, 34 on 13 nets at ``katsura_bf`` and 32 on 10
-at the derivative (our query, against 27 on 8 and 42 on 13 in run signoff-q; see `Clock routing`_
+The clock nets of run signoff-v carry antenna diodes, 20 on 9 nets at ``katsura_bf`` and 35 on 16
+at the derivative (our query, against 34 on 13 and 32 on 10 in run signoff-s; see `Clock routing`_
 and ``runs/clock-diodes.rst``). The clock slew limit holds with them.
 
 RTL freeze
@@ -1465,9 +1466,8 @@ c68303d in the register port and changes nothing else:
   then acknowledged as refused. The clk_cfg side now abandons a request when it sees the core in
   reset, and the core leaves reset waiting for the request level to fall (`Register port crossing`_).
 
-The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. The RTL of
-ae7f6c2 has no signed-off layout yet (runs signoff-t and signoff-u stopped at global route), so the
-implementation results above are those of c68303d. Commit c68303d mended two defects of af852a3:
+The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. Release 1.5 is
+built from ae7f6c2. Commit c68303d mended two defects of af852a3:
 
 * A range sample that waited behind another was flagged for start one cycle after the delay
   generator's done, so waiting samples were issued 1,025 cycles apart and a writer that kept the duty

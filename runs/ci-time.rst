@@ -374,3 +374,30 @@ mutants repeat; the placements took about 160 s less than in ci-q::
    PASS katsura_bf_h4/floorplan-check (3 s)
    CI time: 817 s
    15 passed, 0 failed
+
+ci-s
+====
+
+``bash .ci/run`` on a clean clone of ec2442c with an empty ``HOME`` (``env -i`` with ``PATH``,
+``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE`` only), ending at 12:27 on 2026-12-24,
+while run signoff-v placed and routed both levels on the same machine. The command took 1,054 s
+(1,060 s of wall time); the bench, function and placement steps took 13 to 34% longer than in
+ci-r, which ran on an idle machine::
+
+   PASS model-test (1 s)
+   PASS model-check (8 s)
+   PASS model-check-selftest (9 s)
+   PASS level-files (1 s)
+   PASS memory-gate-selftest (8 s)
+   PASS katsura_bf/bench (215 s)
+   PASS katsura_bf/signoff-function (619 s)
+   PASS katsura_bf/flow-place (897 s)
+   PASS katsura_bf/signoff-early (74 s)
+   PASS katsura_bf/floorplan-check (4 s)
+   PASS katsura_bf_h4/bench (214 s)
+   PASS katsura_bf_h4/signoff-function (652 s)
+   PASS katsura_bf_h4/flow-place (980 s)
+   PASS katsura_bf_h4/signoff-early (74 s)
+   PASS katsura_bf_h4/floorplan-check (3 s)
+   CI time: 1054 s
+   15 passed, 0 failed

@@ -4,28 +4,28 @@
 KATSURA-BF hand-off views
 =========================
 
-Written by ``make handoff`` from the routed database of run signoff-s
-(``build/katsura_bf/final/katsura_bf.odb``, sha256 f72ff8f49ff27ed76be69042aaa15203e786c060ae70890a19bc906aa9090ece).
+Written by ``make handoff`` from the routed database of run signoff-v
+(``build/katsura_bf/final/katsura_bf.odb``, sha256 6c4e3fe849cd149b7f8576ad8716fe6656abc84969b83fab6a6ee8c8687e787d).
 
-============================  =========  ================================================================  ======  =========  ========================================
+============================  =========  ================================================================  ======  =========  ==============================================
 File                          Bytes      SHA-256                                                           Corner  Run        Commit
-============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf.gds                122838508  4d4da997e227e279f2d1d71286108b82b55ab3a6f373eba4d27488877f3e8fd0  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.lef                129560     f95aa50844afda4ea73e7837de833b1dcd080f7f88d084df8e74e05b5d0e99f2  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.v                  26015022   1b3f95ef9578a3682b3d34ca2e7a63d1d1a063d4abff00594a9f0f555d35a716  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.func.sdc           2489889    0952327c19dba325547a39831747498815548c46f118937eed7cabff95b026ae  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.scan_shift.sdc     2491743    cde4924d306701404f30d4f7634b1d6ff676a8fe23a3be0a64f01aa1e40e4f8d  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.ss.spef            74234222   28409e576b0ec348fe941e7b23d61cce15fc7cac06d1e10079494bafc99d0408  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.tt.spef            73618870   4db8342601f99e7569ee34235e5c9da6818eacc61c382e9154231aa8959e2d45  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.ff.spef            73048955   4fc504bbd332b186786202295ee6fa6ef5c48ca6f0461a5118391c39abd168b9  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.func.ss.lib        141247     ad135ca3b195c3ecc0d5e5c9da3bdf3010598b32f15d6859dc4e69ce58059f92  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.func.tt.lib        141248     b739e6007794e618a2b3f490da5de7534cb419023095ee94d8afc72e96875ee8  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.func.ff.lib        141249     6b2b164c4134618aae23457cd2f8439dc907567fc5664bfe24690c8a9bef3d13  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.scan_shift.ss.lib  140953     fb8cb852186cdfd67c36ece7d3ee7168a466cf942ed79c58e64c0c7e60cc84b1  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.scan_shift.tt.lib  140952     d01e86a7d2d0a2a4fde558dff4b2cd298c26b51398f55ea68dd0d28576d8c55d  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf.scan_shift.ff.lib  140953     4ab7ba6c673a6ba05dd7a3055746d690734fba0a2142e3229411c598157af404  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-trunk_plan.rst                6906       4b5372cde2ff245751bd0d72cb7b9cd4debe2b53d9bfb96a41aac5448295a41e  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-============================  =========  ================================================================  ======  =========  ========================================
+============================  =========  ================================================================  ======  =========  ==============================================
+katsura_bf.gds                122928166  0b0e51fa6cf5c4c7c7aea2f93ff591c21750c8301ac1b12ac3fe43680e09896b  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.lef                131684     bb0a5568894c34f3bdc8e8c4d053dd70045ec549a1c76d328b7ed850a0c3d9dd  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.v                  25996810   851e54de66c7c4f0403568436912300aed59f52a4266dd8160735a603fabd2a6  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.func.sdc           2491805    3ea5bc388ce8dadbc3eeacd771df7a57b11afe40a64db19c1369c6ee118748de  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.scan_shift.sdc     2494275    59c61e5478ad1c111b3ff9e5277c97f16bad18fbd080986b9418e650bbd5bdcd  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.ss.spef            74515605   d306a0ba9044ca0cad1f536359af559885a5f32016930c6cce917a0136dd1e94  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.tt.spef            73880352   e3c1e5ade7ea615ae09fcc548a61ffed0ba750095e0e5a3974c1600649f32e1c  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.ff.spef            73294245   4ac34670aff5adc0ba91d2561134c855dea83f5ff950e685af66a8a7ef2abab7  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.func.ss.lib        141246     d226bee8b624ee89892f48b416f2a50730b232b520cb38c8e4fb7751d5e6bcbe  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.func.tt.lib        141248     289bf386586e60a8b8cf53faa87c6551b821bebb7c79f1bb6021982d96261937  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.func.ff.lib        141249     0d5323f174ba13171ed9386defde3747e9c9bee8f59ec3b97f8a84a7355c69a5  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.scan_shift.ss.lib  140955     e64eb1c5c9cea87cfbe15f8e13959d0dae69c310bd465237c41c3a8a896800a9  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.scan_shift.tt.lib  140952     9af439f659453ee3d98fd9191f2c7e39d8a93337f010a062153cfa28d5be3554  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.scan_shift.ff.lib  140953     bb4abb0187179dea2fe83bb85512f872c32eaa25c97bdbfee6854ac7dab6db13  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+trunk_plan.rst                6906       84d88161f4b498c82615dd88f65299cbe158c3190830719f2d38de73bcb110ea  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+============================  =========  ================================================================  ======  =========  ==============================================
 
 Notes
 =====

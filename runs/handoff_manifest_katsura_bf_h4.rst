@@ -4,28 +4,28 @@
 KATSURA-BF-H4 hand-off views
 ============================
 
-Written by ``make handoff`` from the routed database of run signoff-s
-(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 af21007f595307af5542ef9b3d0fbc495d9ef40f03fb58433f27029cf51d9ddb).
+Written by ``make handoff`` from the routed database of run signoff-v
+(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 328571d2963a127c6d951a52e9cfc808505d1578596b194700033bc1cf253e26).
 
-===============================  =========  ================================================================  ======  =========  ========================================
+===============================  =========  ================================================================  ======  =========  ==============================================
 File                             Bytes      SHA-256                                                           Corner  Run        Commit
-===============================  =========  ================================================================  ======  =========  ========================================
-katsura_bf_h4.gds                127906816  c26c862ab206f30e2002014918ede3f0ea4f28caafcd5143c967a708e608f332  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.lef                131448     350375a93ab0cab6d51b76c88aeb2218047930b11204cea7f559f8098f98d6dc  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.v                  26910995   06acd4f603174ae20b82786c86e6ee4f40129bd35e75e4deed4e140f0490c8d5  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.func.sdc           2670560    ed5c6ad8c1e867718078f1d0e2577b6f8ad0706da0a922870f8db231c344ac1b  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.scan_shift.sdc     2667466    9c7c1e39890b5f3d6149fe2fa04ab4e8c75fc57ea602a367519ca90e1ce187c9  all     signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.ss.spef            79640514   64c4680ade544fd5f7dc6b219250c261c11f5a2322e48b6ed1f0ccd2ae2273f3  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.tt.spef            78956191   fa04db0ddadef03a27efb52896cae41514d3cdeb0be80c872a96dbe3a4365fac  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.ff.spef            78335133   1801f968d0b36691736e70fc7d28ba4832c22a8a23b67252c049f63afe31ec42  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.func.ss.lib        141249     ff8efa15b32a1bf47aee8e5071928b25beaa5b12fe7eef860d4ffd719a803727  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.func.tt.lib        141237     cc1686afab0cb724e8197e308f53732c52176de40bf56ebe1ffb5fa078bc284b  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.func.ff.lib        141255     6065071420c984b8a7332a606d4bdf14b722b065c4aa5f87d43006918fa4dc6f  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.scan_shift.ss.lib  140963     d91f0a5e507b429aba239f1a199e7b4c26c8bfa4ff3a22379b9417cf2c43f576  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.scan_shift.tt.lib  140960     b416a3c938116fb3140a6816b24010062029d8623e67d7d4b4ef495a99757ee0  tt      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-katsura_bf_h4.scan_shift.ff.lib  140961     fc8282bf871b13ceb5f9509779c551c006d5849b7623f0e3d637afe01cf966d6  ff      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-trunk_plan.rst                   1082       74c15b160412a8ae24c52fabcde7779eade8fab88e6161ba5ce0f8b81a700e83  ss      signoff-s  0987baa7cf429d479cb17e91fc84327eae88785e
-===============================  =========  ================================================================  ======  =========  ========================================
+===============================  =========  ================================================================  ======  =========  ==============================================
+katsura_bf_h4.gds                126901008  54efe24fb0da3ef8a257816ff4c5efb538c74f8590fbd8af4e75e9ceed88940f  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.lef                128044     42a3f768cf7db902791610402f598155118d98aab43e00730d5be766155edeb9  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.v                  26863491   c238ebda0e236c47d36c6b5f14bcccaedc049cac2536eafce1482b12eea343e4  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.func.sdc           2666872    eaca8b36a5b07437117daf448231a37508765321a53f4bd34f6ccb9941aa7c10  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.scan_shift.sdc     2668606    0002345a527ec321c6921397ceb66c2227931c7d4027298ba926d4518274ba9e  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.ss.spef            78205651   804da5496c78e448080dc5b5039c06ae627519df39cabf4bcd1d6020cd300b60  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.tt.spef            77552562   9fe7a28af87eb0969a7d0440e67c78453b98e358334b4562c3be94e5e2719bb5  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.ff.spef            76950130   557cdd206a7734d5ebd77e0825799b1163c5f3ecdc68625ab949093828ad3556  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.func.ss.lib        141253     afaee77ad94215efac2083f7ed983c86a5432ccfde58921a14fdd5f475368084  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.func.tt.lib        141251     5bfff1b8244decc06022c7be2351d93c2c93dc4701d7539fb953371b4dff90dc  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.func.ff.lib        141255     8d64d3b0c918240225939706397ff804eb2744894975ed415011faac3f9d6844  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.scan_shift.ss.lib  140961     610f14011f333f320be036a4c0540913e5fadd8fdab8775b0e2058844af5d56f  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.scan_shift.tt.lib  140959     98a5778e17db151a46b7d45f242434c8ad70768644c05fae37fad289a0e84b49  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.scan_shift.ff.lib  140960     81de627e0ae2cbb570534e7c6aec77b2da1b06ff723e7cfdfd438bb89217fefb  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+trunk_plan.rst                   1082       0e19cdb13ddf0550f7128226a6edbfb27f8d8696971b83629af9fc58232e8f11  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+===============================  =========  ================================================================  ======  =========  ==============================================
 
 Notes
 =====

@@ -600,3 +600,23 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - signoff-t.rst
+   * - signoff-v (release 1.5: make signoff with SIGNOFF_RECORD=1 in signoff-u's clone; katsura_bf's stages through global route from trial-w)
+     - dfae475
+     - SIGNOFF PASS at both levels; every own check passed at both
+     - +0.244 / +0.336
+     - 0 / 0
+     - +0.034 / +0.037
+     - 0
+     - 0 / 0
+     - 516,538 / 544,661
+     - signoff-v.rst
+   * - ci-s (bash .ci/run, clean clone, empty HOME, beside run signoff-v)
+     - ec2442c
+     - 15 passed, 1,054 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-time.rst

@@ -1,6 +1,6 @@
-=======================================================================
+=========================================================================
 signoff-t: the mended register port, global route overflow in its channel
-=======================================================================
+=========================================================================
 
 ``SIGNOFF_RECORD=1 make signoff`` of commit ae7f6c2 (the register port mend) in a clean clone with an
 empty build, on 2026-12-24. Both levels stopped at global route with GRT-0116, so the run wrote no
