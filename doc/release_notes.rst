@@ -11,7 +11,7 @@ ended ``SIGNOFF PASS`` at both levels, and every own check passed at both, so ``
 empty. At ``katsura_bf`` the run reused the stages through global route of trial-w, which ran from
 the same files; the derivative ran from the floorplan on. The hand-off views of both levels were
 written from that build at commit dfae475, and both view checks passed on them. The release commit is
-named in full in the README (tag ``v1.5``, a label only).
+88b63fc, named in full in the README (tag ``v1.5``, a label only).
 
 What changed
 ------------

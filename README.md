@@ -20,8 +20,8 @@ sign-off levels from one RTL: `katsura_bf` at three Doppler hypotheses and the d
 the locked limits and `SIGNOFF_RECORD=1`, ended `SIGNOFF PASS` at both levels, and every own check
 passed at both, so `signoff/pending` is empty (`runs/signoff-v.rst`). At `katsura_bf` it reused the
 stages through global route of trial-w, which ran from the same files; the derivative ran from the
-floorplan on. The release commit is named in full in "Building earlier releases" below (tag `v1.5`,
-a label only). The hand-off views of both levels were written from that build, and both view checks
+floorplan on. The release commit is 88b63fc, named in full in "Building earlier releases" below (tag
+`v1.5`, a label only). The hand-off views of both levels were written from that build, and both view checks
 passed on them (`runs/handoff_manifest.rst`, `runs/handoff_manifest_katsura_bf_h4.rst`). The RTL of
 both levels is frozen at commit ae7f6c2.
 
@@ -168,7 +168,7 @@ A stage reruns when the contents of its inputs change, not their dates.
 ### Building earlier releases
 
 Each release builds from its commit, in a checkout of its own. A clone holds no tags, so the
-commits are named here in full; the tag names `v1.0` to `v1.4` are labels only.
+commits are named here in full; the tag names `v1.0` to `v1.5` are labels only.
 
 | release | commit | levels |
 |---|---|---|
@@ -177,6 +177,7 @@ commits are named here in full; the tag names `v1.0` to `v1.4` are labels only.
 | 1.2 | 63425eecebecba82e79c5177ae1edb2c783264bb | `katsura_bf`, `katsura_bf_h4` |
 | 1.3 | bda9b7b90bd2e744b50918507ea047063690cfef | `katsura_bf` signed off; `katsura_bf_h4` built, not signed off (clock latency) |
 | 1.4 | f86463c29ac1f6a0ac92e20b609b137bba7ea1e0 | `katsura_bf`, `katsura_bf_h4`, both signed off |
+| 1.5 | 88b63fc60af53f25ad0d6b701e7a3f42442eaa3d | `katsura_bf`, `katsura_bf_h4`, both signed off |
 
     git worktree add --detach ../katsura-1.1 7377aac3f30c63d3227f9240154dce352c962676
     cd ../katsura-1.1
@@ -187,7 +188,7 @@ and the same with the other commits. Releases 1.0 and 1.1 build `katsura_bf` alo
 in the layout of their release. The locked limits gained the derivative's file after release 1.1, so
 the lock check of either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that
 file in from the present checkout restores the lock check and changes nothing that is built.
-Releases 1.2, 1.3 and 1.4 build both levels.
+Releases 1.2, 1.3, 1.4 and 1.5 build both levels.
 
 ## Required tools
 
