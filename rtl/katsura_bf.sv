@@ -43,6 +43,7 @@ module katsura_bf #(
 
   // Register port crossing
   logic        req_level;
+  logic        reset_level;
   logic        req_write;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
@@ -225,6 +226,7 @@ module katsura_bf #(
     .cfg_error   (cfg_error),
     .cfg_rdata   (cfg_rdata),
     .req_level   (req_level),
+    .reset_level (reset_level),
     .req_write   (req_write),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
@@ -239,6 +241,7 @@ module katsura_bf #(
     .clk           (clk_core_root),
     .rst_n         (core_rst_n),
     .req_level     (req_level),
+    .reset_level   (reset_level),
     .req_write     (req_write),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),

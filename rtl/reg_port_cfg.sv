@@ -4,6 +4,8 @@
 // handshake drops the request level instead, and the host's request, still held, is started again as
 // a new handshake once the core is out of reset and has settled. A core reset too recent for the
 // synchronized flag removes cfg_ack at the pin, and the request is started again in the same way.
+// The synchronized flag also goes back to the core as reset_level, and the core takes no request until
+// it has seen that level rise and fall, so a request that this side will abandon is never performed.
 module reg_port_cfg (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +18,7 @@ module reg_port_cfg (
   output logic        cfg_error,
   output logic [31:0] cfg_rdata,
   output logic        req_level,
+  output logic        reset_level,
   output logic        req_write,
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
@@ -110,8 +113,9 @@ module reg_port_cfg (
   assign capture_reply = (state_q == REQUEST) && ack_sync;
   assign give_ack = (state_q == DECIDE) && !core_in_reset;
 
-  // A core reset seen while a request is out abandons it. The core leaving reset waits for the
-  // level to fall before it takes a request, so the restarted handshake is the one it performs.
+  // A core reset seen while a request is out abandons it. The core leaving reset waits until this
+  // side has seen the reset and then for the level to fall, so the restarted handshake is the one it
+  // performs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -177,6 +181,7 @@ module reg_port_cfg (
   end
 
   assign req_level = req_level_q;
+  assign reset_level = core_in_reset;
   assign cfg_ack = cfg_ack_q && core_ack_enable;
   assign cfg_error = cfg_error_q;
   assign cfg_rdata = cfg_rdata_q;

@@ -1,8 +1,10 @@
 // Register port, core side, with the register file. A request is taken once its level has passed
 // the synchronizer, decoded and performed on the registers, the apodization weights or port 0 of a
 // table macro, and the reply is held with the acknowledge level until the request level falls.
-// Out of reset the port waits, as after a reply, until it has seen the level low, so a request that
-// was out across a core reset is performed only by the handshake that the clk_cfg side starts again.
+// Out of reset the port waits until the clk_cfg side's reset level has risen and fallen, which is when
+// that side has abandoned any request that met the reset, and then, as after a reply, until it has seen
+// the request level low. A request that met a core reset, or was raised just after a short one, is so
+// performed only by the handshake that the clk_cfg side starts again.
 // The address decode is registered in a cycle of its own (DECODE), the weights' index is a register of
 // its own, a weight read takes the table's read sequence with the read mux's output captured before
 // the reply, and the configuration registers' write strobes are registered, so that no single cycle
@@ -17,6 +19,7 @@ module reg_port_core #(
   input  logic                       rst_n,
 
   input  logic                       req_level,
+  input  logic                       reset_level,
   input  logic                       req_write,
   input  logic [11:0]                req_addr,
   input  logic [31:0]                req_wdata,
@@ -64,7 +67,7 @@ module reg_port_core #(
   localparam logic [11:0] ADDR_KAPPA    = 12'h006;
   localparam logic [11:0] ADDR_PULSE    = 12'h007;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     DECODE,
     EXECUTE,
@@ -72,7 +75,9 @@ module reg_port_core #(
     TABLE_READ,
     TABLE_REPLY,
     APOD_WAIT,
-    DONE
+    DONE,
+    RESET_WAIT,
+    RESET_CLEAR
   } state_t;
 
   state_t                       state_q;
@@ -153,6 +158,17 @@ module reg_port_core #(
   );
 
   assign req_sync = ~req_idle_sync;
+
+  // Reset level of the clk_cfg side
+  // It reads 0 out of a core reset, so the wait below ends only on the real level's rise and fall.
+  logic reset_sync;
+
+  sync_2ff u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_level),
+    .q     (reset_sync)
+  );
 
   // Command registers
   // The held fields are sampled once, on the first cycle the synchronized level is seen.
@@ -254,7 +270,7 @@ module reg_port_core #(
   // Access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= DONE;
+      state_q <= RESET_WAIT;
       ack_level_q <= 1'b0;
       geo_cs_q <= 1'b0;
       rep_cs_q <= '0;
@@ -322,6 +338,16 @@ module reg_port_core #(
           if (!req_sync) begin
             state_q <= IDLE;
             ack_level_q <= 1'b0;
+          end
+        end
+        RESET_WAIT: begin
+          if (reset_sync) begin
+            state_q <= RESET_CLEAR;
+          end
+        end
+        RESET_CLEAR: begin
+          if (!reset_sync) begin
+            state_q <= DONE;
           end
         end
         default: begin

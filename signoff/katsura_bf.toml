@@ -67,7 +67,7 @@ sdc = ["constraints/scan_shift.sdc"]
 # register port request and acknowledge levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_level", "ack_level"]
+from = ["req_level", "ack_level", "reset_level"]
 reason = "four-phase handshake levels, each through a two-flop synchronizer"
 
 # register port fields and reply, held while the handshake level is up
