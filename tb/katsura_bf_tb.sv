@@ -1524,6 +1524,131 @@ module katsura_bf_tb;
     run_ping("short", 1'b1);
   endtask
 
+  // ARM raised at a short core reset
+  // The host raises the ARM at its first drive after the release, or at a drive while the pulse
+  // is still low. PING_LEN is back at 0, so each ping takes one sample from the front end and
+  // ends by itself. The tables are undefined after the reset and cannot be loaded before such an
+  // ARM, so the records of these pings are checked for order alone.
+  realtime cfg_rise_time = 0.0;
+
+  always @(posedge clk_cfg) cfg_rise_time = $realtime;
+
+  int arm_trials = 150;
+  int arm_raised [2] = '{default: 0};
+  int arm_refused [2] = '{default: 0};
+  real arm_hold_min [2] = '{default: 1.0e9};
+  real arm_hold_max [2] = '{default: 0.0};
+  real arm_phase_min [2] = '{default: 1.0e9};
+  real arm_phase_max [2] = '{default: 0.0};
+  real arm_gap_min [2] = '{default: 1.0e9};
+  real arm_gap_max [2] = '{default: 0.0};
+
+  function automatic real random_ns(input real low, input real high);
+    return low + (high - low) * real'(random_word() % 10001) / 10000.0;
+  endfunction
+
+  task automatic arm_reset_trial(input bit during_pulse);
+    int set;
+    real hold;
+    real lead;
+    real phase;
+    real gap;
+    realtime release_at;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int polls;
+    string what;
+
+    // pulse
+    set = int'(during_pulse);
+    hold = random_ns(2.0, 62.0);
+    @(negedge clk_cfg);
+    if (during_pulse) begin
+      lead = random_ns(0.5, (hold < 2.0 * CFG_HALF ? hold : 2.0 * CFG_HALF) - 0.5);
+      #(2.0 * CFG_HALF - lead);
+    end else begin
+      #(random_ns(0.0, 2.0 * CFG_HALF - 0.01));
+    end
+    phase = $realtime - cfg_rise_time;
+    release_at = $realtime + hold;
+    if (during_pulse) begin
+      fork
+        core_reset_pulse(hold);
+      join_none
+    end else begin
+      core_reset_pulse(hold);
+    end
+
+    // ARM
+    @(negedge clk_cfg);
+    if (during_pulse && rst_core_n !== 1'b0) fail("the ARM meant for the reset pulse came after its release");
+    gap = during_pulse ? release_at - $realtime : $realtime - release_at;
+    what = $sformatf("ARM raised %0.2f ns %s a core reset of %0.2f ns, asserted %0.2f ns after a clk_cfg rising edge",
+                     gap, pick(during_pulse, "before the release of", "after the release of"), hold, phase);
+    host_start_now = 1'b1;
+    cfg_access(1'b1, ADDR_CTRL, 32'h1, rdata, error, done);
+    if (!done) fail({what, ": abandoned"});
+    if (error !== 1'b0) begin
+      arm_refused[set]++;
+      $display("%s: refused with cfg_error %0d and cfg_rdata %08h", what, error, rdata);
+    end else if (rdata !== 32'h0) begin
+      fail($sformatf("%s: acknowledged with cfg_rdata %08h, expected 0", what, rdata));
+    end
+    reg_expect(ADDR_CTRL, 32'h1, what);
+
+    // one-sample ping, run to its end
+    expect_records(BEAMS);
+    fe_queue(0, 1, ELEMENTS);
+    wait_records(BEAMS, 4 * SAMPLE_CYCLES);
+    polls = 0;
+    value = 32'h1;
+    while (value[0]) begin
+      reg_read(ADDR_CTRL, value, 1'b0, {what, ", ping end"});
+      if (++polls > 20) fail({what, ": CTRL still reads 1 after the last record"});
+    end
+    pings_checked++;
+
+    // ranges covered
+    arm_raised[set]++;
+    if (hold < arm_hold_min[set]) arm_hold_min[set] = hold;
+    if (hold > arm_hold_max[set]) arm_hold_max[set] = hold;
+    if (phase < arm_phase_min[set]) arm_phase_min[set] = phase;
+    if (phase > arm_phase_max[set]) arm_phase_max[set] = phase;
+    if (gap < arm_gap_min[set]) arm_gap_min[set] = gap;
+    if (gap > arm_gap_max[set]) arm_gap_max[set] = gap;
+  endtask
+
+  // Every third trial raises its ARM during the pulse.
+  task automatic test_reset_core_arm();
+    bit filler;
+    void'($value$plusargs("arm_trials=%d", arm_trials));
+    watchdog_cycles = cycle + longint'(arm_trials) * 3000 + 10000;
+    case_name = "reset_core_arm";
+    case_record_count = 0;
+    case_sample_count = 0;
+    case_ping_len = 0;
+    filler = fe_filler;
+    fe_filler = 1'b0;
+    while (fe_element < ELEMENTS) @(negedge clk_core);
+
+    for (int trial = 0; trial < arm_trials; trial++) arm_reset_trial(trial % 3 == 2);
+
+    fe_filler = filler;
+
+    $display("reset_core_arm: %0d trials, core reset pulses of %0.2f to %0.2f ns", arm_trials,
+             arm_hold_min[0] < arm_hold_min[1] ? arm_hold_min[0] : arm_hold_min[1],
+             arm_hold_max[0] > arm_hold_max[1] ? arm_hold_max[0] : arm_hold_max[1]);
+    $display("reset_core_arm: %0d ARMs at the first drive after the release (%0.2f to %0.2f ns after it), pulses asserted %0.2f to %0.2f ns after a clk_cfg rising edge, %0d refused",
+             arm_raised[0], arm_gap_min[0], arm_gap_max[0], arm_phase_min[0], arm_phase_max[0], arm_refused[0]);
+    $display("reset_core_arm: %0d ARMs during the pulse (%0.2f to %0.2f ns before the release), pulses asserted %0.2f to %0.2f ns after a clk_cfg rising edge, %0d refused",
+             arm_raised[1], arm_gap_min[1], arm_gap_max[1], arm_phase_min[1], arm_phase_max[1], arm_refused[1]);
+    if (arm_refused[0] + arm_refused[1] > 0)
+      fail($sformatf("%0d of %0d ARMs raised at the first drive after a core reset and %0d of %0d raised during it were refused",
+                     arm_refused[0], arm_raised[0], arm_refused[1], arm_raised[1]));
+  endtask
+
   // cfg reset
   // An access abandoned by a cfg reset may still be performed once; the access presented at
   // the release must complete with its own result.
@@ -1853,10 +1978,14 @@ module katsura_bf_tb;
       "stop_phases": test_stop_phases();
       "overrun": test_overrun();
       "backlog": test_backlog();
+      // The ARM trials also run on their own, but the sign-off takes at most 12 runs, so the
+      // reset_core run carries them.
       "reset_core": begin
         test_reset_core();
         test_reset_core_handshake();
+        test_reset_core_arm();
       end
+      "reset_core_arm": test_reset_core_arm();
       "reset_cfg": test_reset_cfg();
       "registers": test_registers();
       "dr1": test_dr1();
