@@ -591,10 +591,19 @@ for ``cfg_ack``.
 synchronously and then passes two more clk_cfg flops before any logic uses it, so that every flop
 that reads it sees the same value. While it is set no ``cfg_ack`` is given and no request starts.
 If the clk_cfg side sees it while a request is out, in REQUEST, WAIT1, WAIT2 or DECIDE, it drops
-``req_level`` and returns to idle without an acknowledge. The core comes out of its own reset as if
-it had just replied: it waits until its synchronized request level has been low before it takes a
-request, and the synchronizer reads the level as high until it has sampled the real one. So a
-request that was out across the reset is never performed by the core on its own after the release.
+``req_level`` and returns to idle without an acknowledge.
+
+The synchronized flag also goes back to the core as ``reset_level``, through a ``sync_2ff`` of
+its own that reads 0 out of the core's reset. The core leaves reset in RESET_WAIT, moves to
+RESET_CLEAR when it sees ``reset_level`` rise and to DONE when it sees it fall, and DONE waits, as
+after a reply, until the synchronized request level has been low. The flag is set and cleared by
+the core's own synchronized reset, and clears on the first clk_cfg edge after the core leaves
+reset, so ``reset_level`` is high for at least one clk_cfg cycle (four ``clk_core`` cycles) that
+ends two clk_cfg edges or more after the core is out of reset, and the core always sees it. By the
+time ``reset_level`` falls, the clk_cfg side has abandoned every request that met the reset or
+started before its flag showed the reset. So the core never takes a request that the clk_cfg side
+will abandon, and no request is performed after the release except by the handshake whose reply the
+host receives.
 
 The synchronized flag is two cycles late, so a reset that asserts in the two cycles before the
 decision, or while ``cfg_ack`` is high, is missed by it. For that case a three-flop reset
@@ -608,9 +617,15 @@ being taken for the next one.
 
 For example, take an ARM whose reply the clk_cfg side has captured, and a 14 ns core reset that
 asserts just after the port enters WAIT2. The decision misses the reset and the mask hides its
-``cfg_ack``. The core leaves reset with ``req_level`` still high and waits until it falls. The port
-then starts the ARM again, the core performs it once, and since the reset has cleared the ping it
-arms a new one and the host sees ``cfg_error`` = 0.
+``cfg_ack``. The port sees the flag, drops ``req_level`` and waits for the flag to clear and for the
+three settle cycles. The core, out of reset, waits for ``reset_level`` to rise and fall and for the
+request level to be low. The port then starts the ARM again, the core performs it once, and since
+the reset has cleared the ping it arms a new one and the host sees ``cfg_error`` = 0. Now take a
+29 ns reset that ends 3 ns before a clk_cfg edge, and an ARM that the host raises 25 ns after that
+edge. At the next edge the flag is not yet through its synchronizer, and the port starts the ARM. The
+core does not take it, because ``reset_level`` has not yet risen. One edge later the port sees the
+flag and abandons the request, and it starts it again once the flag has cleared and settled. The
+core performs only that handshake.
 
 Because a write can be performed twice, every accepted write must be idempotent. Writes other than
 to STATUS are refused while a ping is active (including ARM itself), STATUS writes only clear bits,
@@ -1456,9 +1471,20 @@ RTL freeze
 
 Release 1.1 was built from the RTL frozen at commit ad14688, and release 1.2 from the RTL frozen at
 commit e27da66 (see `RTL freeze at four`_), which added only the generated top of the derivative.
-Release 1.3 was built from the RTL frozen at commit af852a3, and release 1.4 from the RTL frozen at
-commit c68303d. The RTL of both levels is now frozen at commit ae7f6c2, which mends one defect of
-c68303d in the register port and changes nothing else:
+Release 1.3 was built from the RTL frozen at commit af852a3, release 1.4 from the RTL frozen at
+commit c68303d, and release 1.5 from the RTL frozen at commit ae7f6c2. The RTL of both levels is now
+frozen at commit 5e010f9, which mends one defect of ae7f6c2 in the register port and changes nothing
+else:
+
+* A request that the host raised just after a short core reset could start before the clk_cfg
+  side's synchronized flag showed the reset. The core, already out of reset, performed it, and the
+  port then abandoned it on seeing the flag and started it again, so it was performed twice and an
+  ARM was acknowledged as refused. The core now waits after its reset for ``reset_level`` to rise
+  and fall (`Register port crossing`_).
+
+The ARM trials at the end of the bench run ``reset_core`` (also ``+test=reset_core_arm`` alone)
+refuse 62 of 100 ARMs raised at the host's first drive after the release on ae7f6c2 and none on
+5e010f9, at both levels. Commit ae7f6c2 mended one defect of c68303d:
 
 * After a short core reset the core's request synchronizer still saw ``req_level`` high and the core
   performed the request on its own, and the port, whose decision had missed the reset, started the
@@ -1466,8 +1492,8 @@ c68303d in the register port and changes nothing else:
   then acknowledged as refused. The clk_cfg side now abandons a request when it sees the core in
   reset, and the core leaves reset waiting for the request level to fall (`Register port crossing`_).
 
-The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. Release 1.5 is
-built from ae7f6c2. Commit c68303d mended two defects of af852a3:
+The bench run ``reset_core`` fails on c68303d and passes on ae7f6c2 at both levels. Commit c68303d
+mended two defects of af852a3:
 
 * A range sample that waited behind another was flagged for start one cycle after the delay
   generator's done, so waiting samples were issued 1,025 cycles apart and a writer that kept the duty
@@ -1563,6 +1589,16 @@ acknowledged before the assertion). Its limits: no trial was acknowledged before
 those branches of the checks never ran; the 10.3 ns step can pass over a window shorter than that;
 the clock phase of the host against ``clk_core`` barely varies between trials; the tables are not
 reloaded between ARM trials; and the run stops at its first failure.
+
+The run ``reset_core`` ends with 150 ARM trials, each with no ping active and the port idle: a
+``rst_core_n`` pulse of 2 to 62 ns at a random phase against ``clk_cfg``, and an ARM that the host
+raises at its first ``clk_cfg`` drive after the release (100 trials, 0.9 to 50.2 ns after it) or at
+a drive during the pulse (50 trials). Each ARM must be acknowledged with ``cfg_error`` = 0 and
+``cfg_rdata`` = 0 and leave CTRL at 1, and its one-sample ping runs to its end before the next
+trial. The tables are undefined after the reset, so these pings' records are checked for count and
+order only. ``+test=reset_core_arm`` runs the trials alone. Their limits: the pulse's phase against
+``clk_core`` is neither set nor reported, only the first drive after the release is tried (not the
+second), and the second set's pulses all span a falling ``clk_cfg`` edge.
 
 The function checks of the sign-off give the same figures at both levels (run bench-levels, commit
 e27da66). The first whole sign-off ran on the routed block of release 1.0 (run signoff-a):
