@@ -67,8 +67,14 @@ sdc = ["constraints/scan_shift.sdc"]
 # register port request and acknowledge levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_level", "ack_level", "reset_level"]
+from = ["req_level", "ack_level"]
 reason = "four-phase handshake levels, each through a two-flop synchronizer"
+
+# register port's synchronized core-in-reset flag back to the core (reset_level), named by its net
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_up_sync"]
+reason = "the clk_cfg side's synchronized core-in-reset flag is a level that the core reads through a two-flop synchronizer"
 
 # register port fields and reply, held while the handshake level is up
 [[crossing]]
