@@ -47,10 +47,10 @@ ahead of it, under the same bound. The ``clk_cfg`` tree is left as it is.
 
 The measured columns below are written by ``checks/clock_latency.tcl`` from the routed database and
 its extracted parasitics (max calibre rules) at ss. Antenna diodes on the clock nets are not counted
-as sinks. The figures now in the table are from run signoff-v (commit dfae475, release 1.5). Every
-region lands within 0.13 ns of its plan, all 5,996 sinks lie within 2.958 to 3.463 ns, and the skew is
-0.505 ns. At the derivative every region lands within 0.10 ns, and its 6,382 sinks lie within 2.959
-to 3.323 ns, a skew of 0.364 ns. In release 1.3 (run signoff-q) 47 of the derivative's G_DS sinks
+as sinks. The figures now in the table are from run signoff-w (commit ee3c557, release 1.6). Every
+region lands within 0.08 ns of its plan, all 6,000 sinks lie within 2.984 to 3.393 ns, and the skew is
+0.409 ns. At the derivative every region lands within 0.09 ns, and its 6,386 sinks lie within 2.930
+to 3.392 ns, a skew of 0.462 ns. In release 1.3 (run signoff-q) 47 of the derivative's G_DS sinks
 under one branch buffer arrived above 3.5 ns (up to 3.626 ns), which failed the All row.
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured columns go into a table of
@@ -65,11 +65,11 @@ are signed off side by side. Each level's hand-off carries its own table as ``tr
    Region  Tap net        Gate or tap       Plan (ns)  Mean (ns)  Min (ns)  Max (ns)  Result
    ======  =============  ================  =========  =========  ========  ========  ======
    Gates   clk_core_root  cluster           0.40       0.38       0.38      0.38      pass
-   AON     clk_core_aon   clk_core_aon_tap  3.20       3.12       2.96      3.33      pass
-   G_IN    clk_in         u_gate_in         3.20       3.20       3.06      3.32      pass
-   G_DS    clk_ds         u_gate_ds         3.20       3.20       3.05      3.38      pass
-   G_MF    clk_mf         u_gate_mf         3.20       3.33       3.19      3.46      pass
-   All     clk_core       sinks             3.20       3.23       2.96      3.46      pass
+   AON     clk_core_aon   clk_core_aon_tap  3.20       3.14       3.01      3.28      pass
+   G_IN    clk_in         u_gate_in         3.20       3.16       2.99      3.39      pass
+   G_DS    clk_ds         u_gate_ds         3.20       3.12       2.98      3.23      pass
+   G_MF    clk_mf         u_gate_mf         3.20       3.24       3.07      3.31      pass
+   All     clk_core       sinks             3.20       3.16       2.98      3.39      pass
    ======  =============  ================  =========  =========  ========  ========  ======
 
 The Gates row gives the arrival at the clock inputs of the cluster. The plan first put it at

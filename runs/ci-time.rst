@@ -401,3 +401,29 @@ ci-r, which ran on an idle machine::
    PASS katsura_bf_h4/floorplan-check (3 s)
    CI time: 1054 s
    15 passed, 0 failed
+
+ci-t
+====
+
+``bash .ci/run`` on a clean clone of e760e06 with an empty ``HOME`` (``env -i`` with ``PATH``,
+``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE`` only), from 19:53 on 2026-12-24, while the
+second pass of run signoff-w ran the derivative's sign-off and both levels' own checks on the same
+machine. The command took 973 s (976 s of wall time)::
+
+   PASS model-test (2 s)
+   PASS model-check (6 s)
+   PASS model-check-selftest (9 s)
+   PASS level-files (1 s)
+   PASS memory-gate-selftest (8 s)
+   PASS katsura_bf/bench (218 s)
+   PASS katsura_bf/signoff-function (610 s)
+   PASS katsura_bf/flow-place (826 s)
+   PASS katsura_bf/signoff-early (76 s)
+   PASS katsura_bf/floorplan-check (4 s)
+   PASS katsura_bf_h4/bench (228 s)
+   PASS katsura_bf_h4/signoff-function (619 s)
+   PASS katsura_bf_h4/flow-place (888 s)
+   PASS katsura_bf_h4/signoff-early (85 s)
+   PASS katsura_bf_h4/floorplan-check (5 s)
+   CI time: 973 s
+   15 passed, 0 failed

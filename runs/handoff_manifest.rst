@@ -4,27 +4,27 @@
 KATSURA-BF hand-off views
 =========================
 
-Written by ``make handoff`` from the routed database of run signoff-v
-(``build/katsura_bf/final/katsura_bf.odb``, sha256 6c4e3fe849cd149b7f8576ad8716fe6656abc84969b83fab6a6ee8c8687e787d).
+Written by ``make handoff`` from the routed database of run signoff-w
+(``build/katsura_bf/final/katsura_bf.odb``, sha256 d60ed4d10d324eebd3cbb144a6c325cf6594752711f14547d5738ac0a7aca290).
 
 ============================  =========  ================================================================  ======  =========  ==============================================
 File                          Bytes      SHA-256                                                           Corner  Run        Commit
 ============================  =========  ================================================================  ======  =========  ==============================================
-katsura_bf.gds                122928166  0b0e51fa6cf5c4c7c7aea2f93ff591c21750c8301ac1b12ac3fe43680e09896b  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.lef                131684     bb0a5568894c34f3bdc8e8c4d053dd70045ec549a1c76d328b7ed850a0c3d9dd  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.v                  25996810   851e54de66c7c4f0403568436912300aed59f52a4266dd8160735a603fabd2a6  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.func.sdc           2491805    3ea5bc388ce8dadbc3eeacd771df7a57b11afe40a64db19c1369c6ee118748de  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.scan_shift.sdc     2494275    59c61e5478ad1c111b3ff9e5277c97f16bad18fbd080986b9418e650bbd5bdcd  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.ss.spef            74515605   d306a0ba9044ca0cad1f536359af559885a5f32016930c6cce917a0136dd1e94  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.tt.spef            73880352   e3c1e5ade7ea615ae09fcc548a61ffed0ba750095e0e5a3974c1600649f32e1c  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.ff.spef            73294245   4ac34670aff5adc0ba91d2561134c855dea83f5ff950e685af66a8a7ef2abab7  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.func.ss.lib        141246     d226bee8b624ee89892f48b416f2a50730b232b520cb38c8e4fb7751d5e6bcbe  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.func.tt.lib        141248     289bf386586e60a8b8cf53faa87c6551b821bebb7c79f1bb6021982d96261937  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.func.ff.lib        141249     0d5323f174ba13171ed9386defde3747e9c9bee8f59ec3b97f8a84a7355c69a5  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.scan_shift.ss.lib  140955     e64eb1c5c9cea87cfbe15f8e13959d0dae69c310bd465237c41c3a8a896800a9  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.scan_shift.tt.lib  140952     9af439f659453ee3d98fd9191f2c7e39d8a93337f010a062153cfa28d5be3554  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf.scan_shift.ff.lib  140953     bb4abb0187179dea2fe83bb85512f872c32eaa25c97bdbfee6854ac7dab6db13  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-trunk_plan.rst                6906       84d88161f4b498c82615dd88f65299cbe158c3190830719f2d38de73bcb110ea  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf.gds                123317412  e07a64707ac2ab7c0cbbd7e179749fcbbbe516e520f5b0a9dabe97971a11434b  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.lef                131497     e67e50dbe889a67a2d264c52d97551f2f72be31552370a876a38aaba463885cb  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.v                  26009961   b1c379ca0ccac445a00f6bb887785e4a7aab750b4bad8042d6efb4d9916bfd92  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.func.sdc           2490541    c40f0a6d6752ae6666cf0d55842f37d4e653cfb77ba6b59051126fc42afc6db4  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.scan_shift.sdc     2495855    681f29cde3c7c3bac8ada77427030bd445d70cdb6e94bba6406fb384108e6afd  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.ss.spef            74900617   656a3babd040606e988c050d782cbd9ca1fa14d617f6359f1f9c60548051ce78  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.tt.spef            74268126   7666e9900bfae003fbd18024217e87d942fa5aa4197d251427e66d4c4410ebd4  tt      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.ff.spef            73675329   18b70817eca133b0de5d7fca78ffe9b7fddef48a3de3b788eccd9420721ec386  ff      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.func.ss.lib        141244     b0d797e3e76b042c078bd02278fb69c3e868000a1c0d5c265511444cbc6effd5  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.func.tt.lib        141237     9a7f364d0624fa7b8147715aba88e28dc420874208819cccb41f278ea4073658  tt      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.func.ff.lib        141249     cbf7dc259d31cbcee393c934a67c242bde92dd6582e8c319a712788c32a5601e  ff      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.scan_shift.ss.lib  140955     a767e5062ab54cf9a2aaed8ad276d2d532b30a7123ebaaf9d2d55c5f79809aec  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.scan_shift.tt.lib  140953     2e15e5679d1e0d350891e0185475827619b600faebac18685fa4fa23826f957d  tt      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf.scan_shift.ff.lib  140955     014c752b64309d1f8afb1ae6b45a5560480e20196e435bcbd5b5ccf172415c02  ff      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+trunk_plan.rst                6906       da805b8685b063c0b391bd25aa03a16e547af82cef4742a7996f20597145d1f2  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
 ============================  =========  ================================================================  ======  =========  ==============================================
 
 Notes

@@ -4,27 +4,27 @@
 KATSURA-BF-H4 hand-off views
 ============================
 
-Written by ``make handoff`` from the routed database of run signoff-v
-(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 328571d2963a127c6d951a52e9cfc808505d1578596b194700033bc1cf253e26).
+Written by ``make handoff`` from the routed database of run signoff-w
+(``build/katsura_bf_h4/final/katsura_bf_h4.odb``, sha256 781aebec5a1d7733789817f032f533b048cd2e8303ccf02deb47b6c1aeab52e0).
 
 ===============================  =========  ================================================================  ======  =========  ==============================================
 File                             Bytes      SHA-256                                                           Corner  Run        Commit
 ===============================  =========  ================================================================  ======  =========  ==============================================
-katsura_bf_h4.gds                126901008  54efe24fb0da3ef8a257816ff4c5efb538c74f8590fbd8af4e75e9ceed88940f  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.lef                128044     42a3f768cf7db902791610402f598155118d98aab43e00730d5be766155edeb9  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.v                  26863491   c238ebda0e236c47d36c6b5f14bcccaedc049cac2536eafce1482b12eea343e4  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.func.sdc           2666872    eaca8b36a5b07437117daf448231a37508765321a53f4bd34f6ccb9941aa7c10  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.scan_shift.sdc     2668606    0002345a527ec321c6921397ceb66c2227931c7d4027298ba926d4518274ba9e  all     signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.ss.spef            78205651   804da5496c78e448080dc5b5039c06ae627519df39cabf4bcd1d6020cd300b60  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.tt.spef            77552562   9fe7a28af87eb0969a7d0440e67c78453b98e358334b4562c3be94e5e2719bb5  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.ff.spef            76950130   557cdd206a7734d5ebd77e0825799b1163c5f3ecdc68625ab949093828ad3556  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.func.ss.lib        141253     afaee77ad94215efac2083f7ed983c86a5432ccfde58921a14fdd5f475368084  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.func.tt.lib        141251     5bfff1b8244decc06022c7be2351d93c2c93dc4701d7539fb953371b4dff90dc  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.func.ff.lib        141255     8d64d3b0c918240225939706397ff804eb2744894975ed415011faac3f9d6844  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.scan_shift.ss.lib  140961     610f14011f333f320be036a4c0540913e5fadd8fdab8775b0e2058844af5d56f  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.scan_shift.tt.lib  140959     98a5778e17db151a46b7d45f242434c8ad70768644c05fae37fad289a0e84b49  tt      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-katsura_bf_h4.scan_shift.ff.lib  140960     81de627e0ae2cbb570534e7c6aec77b2da1b06ff723e7cfdfd438bb89217fefb  ff      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
-trunk_plan.rst                   1082       0e19cdb13ddf0550f7128226a6edbfb27f8d8696971b83629af9fc58232e8f11  ss      signoff-v  dfae4755a3f527685dc5220573ef73ac15d3c20b-dirty
+katsura_bf_h4.gds                127009560  f90885af033b277c0f3cdd5c4dca5b6983d555ea40f7be52d8e73393e59ddda1  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.lef                131189     5cc33546b1749585bc2dfab18e0cd0fe75427379603e11650912198c9afc3b46  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.v                  26885799   7eebbfc27b9bb9589dff6b22bf359004afac9eadf35587468bfe7ea4c4d0a39d  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.func.sdc           2666080    6c5b41fef20e1db52bd88f7b91cc6ccc9437c5e5eb7abab9b3a91d45957358e9  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.scan_shift.sdc     2667750    9ded2e601402264910287026a969ad205804aae0fbf4c8bc0eb97a6906b7b7eb  all     signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.ss.spef            78326517   9d258f5ea4d18928f1d99dab701b66f00e2e596c49e44759afb8cb84c0a6b1f7  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.tt.spef            77687676   122e55cfcbfb90b21b80582667021a70f09fad71904c3dbc9e85edf465ce6286  tt      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.ff.spef            77092310   2ed579edbf00705a8d86695d2e6ea44158074f0b102958dfbf49fa25c15fa10a  ff      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.func.ss.lib        141251     76528e115b64d53844a5b2339dbd2dfb668e5be0f240a9fce970a8fee0dde664  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.func.tt.lib        141250     961596869c58053691cc9f0d7f02ff1bb62cddcd51d79f3ed6e48fac73418c91  tt      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.func.ff.lib        141253     5e7ce3eef8dca2481588cb99689a37eb0b27433f4ef3caf55e7bd08a312618e1  ff      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.scan_shift.ss.lib  140960     b0eb804a84b074ca1e0d457e813c71dbc4efe503b965a098148cef8d3b9556b7  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.scan_shift.tt.lib  140959     addad5252110a6312c0550e9d574acac536fe5d9aba0ba90815da816a17e71c8  tt      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+katsura_bf_h4.scan_shift.ff.lib  140961     3e964136718c2d8c95b5dc1fbf75d4a138c0646ffe9872fecfd022cf4f424cb3  ff      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
+trunk_plan.rst                   1082       2cd7087819846867401dad2a2d53d5d2867326a88291e51b5226325959a6b35b  ss      signoff-w  ee3c5578cf114ad36a2407fd5af148820692102c-dirty
 ===============================  =========  ================================================================  ======  =========  ==============================================
 
 Notes

@@ -620,3 +620,23 @@ flops and taps, without the macros. Records of each run are in this folder.
      - n/a
      - n/a
      - ci-time.rst
+   * - signoff-w (release 1.6: make signoff with SIGNOFF_RECORD=1, clean clone, empty build, two passes on one build)
+     - first pass 5e010f9 moved to ee3c557; second pass e760e06
+     - first pass: GDS at both levels, SIGNOFF FAIL at katsura_bf on crossings alone, stopped; second pass: SIGNOFF PASS at both levels, every own check passed at both
+     - +0.331 / +0.440
+     - 0 / 0
+     - +0.031 / +0.045
+     - 0
+     - 0 / 0
+     - 519,183 / 545,003
+     - signoff-w.rst
+   * - ci-t (bash .ci/run, clean clone, empty HOME, beside run signoff-w's second pass)
+     - e760e06
+     - 15 passed, 973 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-time.rst
