@@ -36,7 +36,7 @@ specification).
    * - layers used inside
      - met1 to met4 for signals and clocks, met5 for the supply straps only
    * - logic cells
-     - 58,198 (run signoff-v)
+     - 58,278 (run signoff-w)
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -167,33 +167,30 @@ register. ``cfg_ack`` passes one gate with the acknowledge mask, which ``rst_cor
 clock edge. No path runs from an input to an output inside the block. The ``in_*`` capture registers, the ``det_*``
 output registers and the ``det_ready`` register (``ready_q``) sit within 50 um of their pins.
 
-Changes from release 1.4
+Changes from release 1.5
 ========================
 
-The chip sees one change in behaviour, a mend of release 1.4's RTL (KATSURA-BF specification, RTL
+The chip sees one change in behaviour, a mend of release 1.5's RTL (KATSURA-BF specification, RTL
 freeze):
 
-* A request that is out when the port sees the core in reset is abandoned, and the port starts it
-  again as a new handshake once the core is out of reset and has settled. The core leaves reset
-  waiting for the request level to fall, so only that handshake is performed after the release,
-  and the host receives its reply. In release 1.4 the core could perform the request on its own
-  after a short reset and once more for the restarted handshake, so an ARM that had armed a ping
-  was acknowledged as refused.
+* A request that the host raises just after a short core reset is performed once, and the host
+  receives the reply of that performance. In release 1.5 the port could start such a request before
+  it had seen the reset, and the core performed it, then the port abandoned it and started it again,
+  so it was performed twice and an ARM that had armed a ping was acknowledged as refused. The core
+  now waits after its reset until the port has seen the reset and cleared it.
 
 A core reset still removes ``cfg_ack`` at the pin from its assertion until the third ``clk_cfg``
 edge after its release, and new requests still wait three ``clk_cfg`` cycles after the synchronized
-core reset has cleared. Outside a core reset the register port's timing is that of release 1.4: at
-most 11 ``clk_cfg`` cycles from a request to its ``cfg_ack``.
+core reset has cleared. Outside a core reset the register port's timing is unchanged: at most 11
+``clk_cfg`` cycles from a request to its ``cfg_ack``.
 
 Nothing else changed at the pins. The outline, pins and their places, supplies and met5 straps, port
-budgets, register map and scan behaviour are those of release 1.4 at both levels. Inside, the
-geometry table moved 110 um west (120 um at the derivative), so the channel in front of the register
-port's pins is wider. The
+budgets, register map, floorplan and scan behaviour are those of release 1.5 at both levels. The
 timing models are new views of a new build: at ``katsura_bf`` at ss the model's ``clk_core``
-insertion is 2.866 to 3.374 ns (rise), ``det_ready`` needs 0.142 ns of setup and 1.954 ns of hold,
-and ``cfg_ack`` leaves with 2.666 to 2.684 ns of clock-to-output at 10 fF (``cfg_rdata`` 2.039 to
-2.580 ns), well inside the 29.6 ns budget. The chip's timing must read each level's new models, and
-the budgets that they meet are unchanged.
+insertion is 2.891 to 3.303 ns (rise), ``det_ready`` needs -0.094 ns of setup and 1.931 ns of hold,
+and ``cfg_ack`` leaves with 2.885 to 2.956 ns of clock-to-output at 10 fF (``cfg_rdata`` 2.069 to
+2.548 ns), well inside the 29.6 ns budget. The chip's timing must read each level's new
+models, and the budgets that they meet are unchanged.
 
 
 Clocks
@@ -226,7 +223,7 @@ registers see each ``clk_core`` edge at the same moment as theirs. The block's t
 the whole 3.2 ns from its ``clk_core`` pin. The chip must bring the edge to that pin from the point
 where it starts counting the 3.2 ns, which is the root of its tree, and its tree builder should treat
 the pin as a sink whose insertion delay is the one in the block's timing model. In the models that
-delay is 2.866 to 3.374 ns at ss, 1.604 to 1.876 ns at tt and 1.070 to 1.246 ns at ff (run signoff-v),
+delay is 2.891 to 3.303 ns at ss, 1.596 to 1.845 ns at tt and 1.066 to 1.228 ns at ff (run signoff-w),
 measured without a driving cell on the pin.
 
 We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of that, and every
@@ -234,7 +231,7 @@ We planned every region at 3.2 ns. Each region's mean must land within 0.2 ns of
 within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60 V, 100 C), with a
 ``sky130_fd_sc_hd__buf_2`` driving the pin and without derates.
 
-.. list-table:: clk_core latency at ss, run signoff-v
+.. list-table:: clk_core latency at ss, run signoff-w
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -245,32 +242,32 @@ within 0.6 ns. The latencies are the propagated arrival from the pin at ss (1.60
      - latest (ns)
    * - AON
      - 3.20
-     - 3.12
-     - 2.96
-     - 3.33
+     - 3.14
+     - 3.01
+     - 3.28
    * - G_IN
      - 3.20
-     - 3.20
-     - 3.06
-     - 3.32
+     - 3.16
+     - 2.99
+     - 3.39
    * - G_DS
      - 3.20
-     - 3.20
-     - 3.05
-     - 3.38
+     - 3.12
+     - 2.98
+     - 3.23
    * - G_MF
      - 3.20
-     - 3.33
-     - 3.19
-     - 3.46
-   * - all 5,996 sinks
+     - 3.24
+     - 3.07
+     - 3.31
+   * - all 6,000 sinks
      - 3.20
-     - 3.23
-     - 2.96
-     - 3.46
+     - 3.16
+     - 2.98
+     - 3.39
 
-The exact region means of run signoff-v are 3.122 to 3.328 ns, and the skew over all sinks is
-0.505 ns. The gate cluster sees the edge at 0.383 ns against its 0.40 ns plan.
+The exact region means of run signoff-w are 3.120 to 3.244 ns, and the skew over all sinks is
+0.409 ns. The gate cluster sees the edge at 0.382 ns against its 0.40 ns plan.
 
 The block was closed against fixed external delays, so any difference between the block's mean
 arrival and the neighbours' comes out of the chip's side. If the block's registers see the edge
@@ -280,8 +277,8 @@ the ``in_*`` and ``det_ready`` input paths lose 0.1 ns and the neighbours' flops
 The east edge has the least room, so that is where a late block clock shows first.
 
 ``clk_cfg`` has no latency target. The register port's budgets count from the block's mean
-``clk_cfg`` arrival, which is 1.111 to 1.125 ns at ss, 0.605 to 0.613 ns at tt and 0.401 to 0.406 ns
-at ff in the models (run signoff-v). At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
+``clk_cfg`` arrival, which is 1.107 to 1.125 ns at ss, 0.600 to 0.611 ns at tt and 0.398 to 0.405 ns
+at ff in the models (run signoff-w). At a 50 ns period a host whose clock differs from that by a few nanoseconds uses
 that much of its 20 ns share. ``clk_scan`` is not used in functional operation and can be held low.
 
 Port budgets
@@ -383,30 +380,30 @@ the tester's side and the block keeps 23.6 ns.
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.684, 1.884
-     - -0.450, 1.128
-     - -0.330, 0.736
+     - -0.441, 1.959
+     - -0.316, 1.168
+     - -0.253, 0.764
    * - ``det_ready`` setup, hold
-     - 0.142, 1.954
-     - -0.114, 1.133
-     - -0.136, 0.766
+     - -0.094, 1.931
+     - -0.271, 1.122
+     - -0.243, 0.762
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 3.969 to 4.581
-     - 2.188 to 2.489
-     - 1.450 to 1.629
+     - 4.034 to 4.635
+     - 2.219 to 2.512
+     - 1.474 to 1.658
    * - ``cfg_*`` inputs setup, hold
-     - 4.061, 0.300
-     - 1.821, 0.189
-     - 1.126, 0.170
+     - 2.754, 0.576
+     - 1.335, 0.342
+     - 0.773, 0.236
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 2.039 to 2.684
-     - 1.076 to 1.399
-     - 0.701 to 0.897
+     - 2.069 to 2.956
+     - 1.088 to 1.538
+     - 0.708 to 0.977
 
 The figures are in ns and count from the clock pin, so they contain the block's insertion delay. A
 ``det_*`` clock-to-output of 7.2 ns at ss would use the whole 4.0 ns budget on top of a 3.2 ns tree,
-and the latest in the block is 4.581 ns. A negative setup time means that the data may arrive after
-the edge reaches the pin. The figures are read from the handed-off models of run signoff-v by ``scripts/model_figures.py``, with each clock-to-output taken
+and the latest in the block is 4.635 ns. A negative setup time means that the data may arrive after
+the edge reaches the pin. The figures are read from the handed-off models of run signoff-w by ``scripts/model_figures.py``, with each clock-to-output taken
 at the planned load (10 fF, 30 fF on ``det_*``), and ``make check-timing-model`` found the models
 within 5 ps of full static timing on the routed block. Each figure is the largest setup or hold of
 the group, or the range of its clock-to-output, over both edges of the data. ``cfg_ack`` gives the
@@ -456,7 +453,7 @@ stage keeps writing.
      - gated, and every later edge
 
 A restart runs the same way with the levels swapped, so the engine stops and restarts within 3 cycles
-of ``det_ready``. On the routed netlist of run signoff-v the stop took 2 cycles and the restart 3
+of ``det_ready``. On the routed netlist of run signoff-w the stop took 2 cycles and the restart 3
 (``checks/stop_restart.py``). The three cycles are what the 4-entry output FIFO is sized for, so no
 register can be added on this path inside the block. At a stop the block holds at most 2 records,
 one on ``det_record`` and one inside. The chip must carry ``det_ready``, ``det_valid`` and
@@ -546,11 +543,11 @@ Scan
 ====
 
 Every flop is a mux-D scan flop, stitched after placement into nine chains, each within one clock
-domain so that no shift path crosses between the two trees. In run signoff-v the chains held 6,075
-flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,992
+domain so that no shift path crosses between the two trees. In run signoff-w the chains held 6,079
+flops and the shift simulation through all of them on the routed netlist found no mismatch in 7,970
 bits (``checks/scan_shift.py``).
 
-.. list-table:: Chains, run signoff-v
+.. list-table:: Chains, run signoff-w
    :header-rows: 1
    :widths: 20 30 50
 
@@ -559,7 +556,7 @@ bits (``checks/scan_shift.py``).
      - flops
    * - 0 to 7
      - clk_core
-     - 747 to 749 each, 5,980 together
+     - 748 each, 5,984 together
    * - 8
      - clk_cfg
      - 95
@@ -568,7 +565,7 @@ With ``scan_mode`` = 1 the root multiplexers of both domains take ``clk_scan`` a
 straight from their pins to the flops. ``scan_en`` = 1 shifts every chain and holds every regional
 clock gate open. Each chain ends on a flop with reset, so ``scan_out`` is known from reset on in
 functional operation, and none ends on the first stage of a synchronizer. The four-state simulation
-of run signoff-v found no control output unknown after reset in 879 sampled edges
+of run signoff-w found no control output unknown after reset in 879 sampled edges
 (``checks/four_state.py``). In functional operation ``scan_mode`` and ``scan_en`` must be 0 and
 ``scan_mode`` must not change.
 
@@ -620,15 +617,15 @@ every block strap at both its west and its east end, 80 feed points in all. The 
 analysed with exactly these feeds. A strap fed from one end only drops four times as much in the
 middle, since a uniformly loaded strap drops I R / 2 from one end against I R / 8 from both.
 
-On the bench's workload at tt the block draws 106.65 mW (run signoff-v), about 59 mA at 1.80 V. With
-5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.07 mV,
-0.45% of the supply, against its limit of 3% per rail (run signoff-v). The worst drop lies at the
+On the bench's workload at tt the block draws 106.66 mW (run signoff-w), about 59 mA at 1.80 V. With
+5 mW taken for each SRAM macro, the static drop inside the block from those feed points is 8.01 mV,
+0.44% of the supply, against its limit of 3% per rail (run signoff-w). The worst drop lies at the
 SRAMs. In the channels between the core edge and the south and north macro rows, which are crossed
-by a strap of each net, no cell drops more than 6.77 mV (0.38%, run signoff-v). Both figures are estimates, because
+by a strap of each net, no cell drops more than 6.64 mV (0.37%, run signoff-w). Both figures are estimates, because
 the macros' views are typical-only.
 
 Drops in the chip grid and in the block add, so the limit is split between the two levels, and the
-chip decides the split. The share it gives the block must cover the block's 0.45%, and what is left
+chip decides the split. The share it gives the block must cover the block's 0.44%, and what is left
 is the chip grid's up to the strap ends. With a chip limit of 3% per rail, for example, the chip
 grid may drop 2.55% up to the feed points. Keeping the block's full 3% in reserve would leave the
 chip grid nothing.
@@ -657,8 +654,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database of one run into ``build/LEVEL/handoff``.
-The views of release 1.5 come from run signoff-v, the build of commit dfae475, and were written from
-that build at the same commit.
+The views of release 1.6 come from run signoff-w (``runs/signoff-w.rst``) and were written from its
+build at commit ee3c557.
 
 .. list-table::
    :header-rows: 1
@@ -709,16 +706,16 @@ own metal on the net, with the pin shape and the via pads, merged per layer:
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA`` for li1 to met4, and
 ``ANTENNAPARTIALCUTAREA`` for mcon to via3. The side area is the outline of the metal times the
 layer's thickness, because the technology states its metal rules as side-area ratios and its cut
-rules as area ratios. Every input carries a gate area, and one of them (``in_first``) also the
-diffusion of a diode. Every output carries its driver's
-diffusion and no gate area. The largest gate area is 1.485 um2, on ``in_valid``, ``scan_en`` and
-``scan_mode`` (run signoff-v).
+rules as area ratios. Every input carries a gate area, and four of them (``in_first``,
+``in_data[4]``, ``[5]`` and ``[8]``) also the diffusion of a diode. Every output carries its driver's
+diffusion and no gate area. The largest gate area is 1.485 um2, on ``in_valid``, ``det_ready``,
+``scan_en`` and ``scan_mode`` (run signoff-w).
 
 The chip's antenna check adds its own wiring on each layer to the block's partial area of that
 layer and divides the sum by the gate area. The diffusion area raises the allowed ratio along the
-technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 3.368 um2 of met3 side
-area in the block (run signoff-v). With no diffusion on the net the met3 limit is a side-area ratio
-of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 3.368 = 47.0 um2 of side area,
+technology's PWL table. For example, ``in_data[0]`` has 0.126 um2 of gate and 4.104 um2 of met3 side
+area in the block (run signoff-w). With no diffusion on the net the met3 limit is a side-area ratio
+of 400, so the chip's met3 on that net can add up to 400 x 0.126 - 4.104 = 46.3 um2 of side area,
 about 29 um of wire at the layer's 0.8 um thickness, before it needs a diode.
 
 The sign-off command checks the block's layout and netlist. It does not compare a block's Liberty
@@ -729,20 +726,20 @@ project compare both views with the routed block.
 parasitics and the same constraints, and compares every port group's setup, hold and clock-to-output
 with the model at each corner. It also compares the model's ``clk_core`` insertion delay with the
 trunk as measured. A figure passes within 2 ps for setup, hold and insertion delay, since both sides are the same timer on the same parasitics and the model rounds to five decimals, and 5 ps for clock-to-output, since the model interpolates its table and lumps the load. The ss model's ``clk_core`` insertion must lie 0.04 to 0.14 ns below the trunk plan's measured earliest and latest sink, because the plan counts the ``buf_2`` that drives the pin in the measurement (about 0.09 ns at ss) and the model does not.
-Its result on these views is a pass on all six models, with a largest difference of 0.7 ps at ss,
-0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.866 to 3.374 ns) 0.086 to
-0.094 ns below the measured trunk (run signoff-v).
+Its result on these views is a pass on all six models, with a largest difference of 0.6 ps at ss,
+0.5 ps at tt and 0.4 ps at ff, and the ss model's ``clk_core`` insertion (2.891 to 3.303 ns) 0.087 to
+0.089 ns below the measured trunk (run signoff-w).
 
 ``make check-abstract`` compares the abstract with the routed database. Every signal pin must have
 the database's name, layer, edge and position, and antenna figures that equal those recomputed from
 the database and the cell and macro LEFs to the six decimals that the abstract gives. A pin without
 antenna figures fails. The supply pins must be met5 straps at the 90 um pitch, and the outline must
 equal the die. Its result on these views is a pass: 181 signal pins with their antenna figures and
-40 planned met5 straps, with no supply shape off the grid (run signoff-v). Each check also failed
+40 planned met5 straps, with no supply shape off the grid (run signoff-w). Each check also failed
 once, as it must, on views changed on purpose (``make check-timing-model-selftest
 check-abstract-selftest``).
 
-In run signoff-v the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
+In run signoff-w the layout had no DRC marker and was LVS clean, no net broke an antenna rule, no pin
 was over a slew or capacitance limit, and the netlist passed the testbench at gate level, equivalence
 with the RTL and the crossing check.
 
@@ -754,7 +751,7 @@ the requirements plan. Its ports, clocks, modes, port budgets, register map, res
 entry and exit, supply pins and placement rules are those of ``katsura_bf`` above. Records carry
 hypotheses 0 to 3 in ``det_record[21:19]``, so ``det_record[21]`` is still always 0, ID reads
 0x4B420004 and the REP2 range is refused as at three. Throughput is unchanged. Every figure in this
-section is from run signoff-v, and the views were written at commit dfae475
+section is from run signoff-w, and the views were written at commit ee3c557
 (``runs/handoff_manifest_katsura_bf_h4.rst``), except the pin places below, which were read in run
 signoff-q and not again, since the pins and their places are unchanged. The abstract's cell, the GDS top cell and the Liberty
 cell are all named ``katsura_bf_h4``, so both blocks can sit in one chip library.
@@ -788,7 +785,7 @@ grow with the die and every pin moves a few micrometres. The groups land near th
 spans. The table gives where they landed, pin centres from the die's west or south edge, and the
 abstract gives every pin's exact place.
 
-.. list-table:: Pin groups as placed, run signoff-q (not read again in runs signoff-s and signoff-v)
+.. list-table:: Pin groups as placed, run signoff-q (not read again in runs signoff-s, signoff-v and signoff-w)
    :header-rows: 1
    :widths: 34 10 28 28
 
@@ -830,25 +827,25 @@ Power
 
 The supply pins are the same 40 met5 straps at the same heights (``VDD`` every 90 um from the south
 edge up to 1,800 um, ``VSS`` halfway between), now 2,753.10 um long, so the chip grid joins them at
-the same 80 feed points. On the bench's workload at tt the derivative draws 110.04 mW, 3.4 mW more
+the same 80 feed points. On the bench's workload at tt the derivative draws 109.97 mW, 3.3 mW more
 than ``katsura_bf``, about 61 mA at 1.80 V. The static drop inside it from the feed points is
-8.27 mV (0.46%), and no cell in the edge channels drops more than 6.92 mV (0.38%). Both figures are
+8.23 mV (0.46%), and no cell in the edge channels drops more than 6.92 mV (0.38%). Both figures are
 estimates, as at three.
 
 Clock and timing models
 -----------------------
 
 The trunk follows the same plan. G_MF has 2,049 sinks, against 1,663 at three, and the block has
-6,382 ``clk_core`` sinks in all.
+6,386 ``clk_core`` sinks in all.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
-The region means lie within 0.10 ns of the plan, and all 6,382 sinks lie within 2.959 to 3.323 ns, a
-skew of 0.364 ns. In release 1.3, 47 G_DS sinks arrived above 3.5 ns (up to 3.626 ns), which kept the
+The region means lie within 0.09 ns of the plan, and all 6,386 sinks lie within 2.930 to 3.392 ns, a
+skew of 0.462 ns. In release 1.3, 47 G_DS sinks arrived above 3.5 ns (up to 3.626 ns), which kept the
 derivative from sign-off. The port registers' skew is 0.152 ns at ss. The ``clk_core`` insertion
-delay in the models is 2.861 to 3.227 ns at ss, 1.581 to 1.821 ns at tt and 1.056 to 1.209 ns at ff.
-The ``clk_cfg`` arrival is 1.147 to 1.164 ns at ss, 0.624 to 0.635 ns at tt and 0.413 to 0.420 ns at
-ff, about 0.04 ns later than at three at ss.
+delay in the models is 2.832 to 3.297 ns at ss, 1.536 to 1.864 ns at tt and 1.015 to 1.235 ns at ff.
+The ``clk_cfg`` arrival is 1.098 to 1.122 ns at ss, 0.599 to 0.614 ns at tt and 0.397 to 0.408 ns at
+ff, within 0.01 ns of that at three at ss.
 
 .. list-table:: Pin timing in the derivative's models, ns
    :header-rows: 1
@@ -859,46 +856,46 @@ ff, about 0.04 ns later than at three at ss.
      - tt
      - ff
    * - ``in_*`` setup, hold
-     - -0.599, 1.849
-     - -0.403, 1.108
-     - -0.305, 0.716
+     - -0.422, 1.884
+     - -0.320, 1.130
+     - -0.253, 0.738
    * - ``det_ready`` setup, hold
-     - 0.091, 1.932
-     - -0.109, 1.125
-     - -0.135, 0.759
+     - -0.007, 2.046
+     - -0.238, 1.185
+     - -0.241, 0.803
    * - ``det_valid``, ``det_record`` clock-to-output, earliest and latest
-     - 3.914 to 4.841
-     - 2.168 to 2.619
-     - 1.432 to 1.716
+     - 4.083 to 4.612
+     - 2.262 to 2.509
+     - 1.497 to 1.640
    * - ``cfg_*`` inputs setup, hold
-     - 3.038, 0.462
-     - 1.461, 0.283
-     - 0.923, 0.201
+     - 3.006, 0.052
+     - 1.430, 0.130
+     - 0.868, 0.122
    * - ``cfg_*`` outputs clock-to-output, earliest and latest
-     - 2.096 to 2.639
-     - 1.106 to 1.381
-     - 0.719 to 0.891
+     - 2.071 to 2.670
+     - 1.093 to 1.405
+     - 0.711 to 0.899
 
-The chip must not reuse ``katsura_bf``'s models for the derivative: at ss the ``in_*`` setup differs
-by 0.09 ns, the latest ``det_*`` output comes 0.26 ns later, and the register port's input setup is
-1.02 ns smaller. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at
-ss, 0.5 ps at tt, 0.4 ps at ff, ss insertion 0.093 to 0.099 ns below the measured trunk), and
+The chip must not reuse ``katsura_bf``'s models for the derivative: at ss the register port's input
+setup is 0.25 ns larger, its latest output 0.29 ns earlier, and the ``det_ready`` setup 0.09 ns
+larger. ``make check-timing-model`` passed on all six models (largest difference 0.7 ps at ss,
+0.5 ps at tt, 0.4 ps at ff, ss insertion 0.093 to 0.098 ns below the measured trunk), and
 ``make check-abstract`` passed with 181 signal pins and 40 straps.
 
 Scan and antennas
 -----------------
 
-The nine chains hold 6,461 flops: chains 0 to 7 hold 795 or 796 each, and chain 8 the same 95
-``clk_cfg`` flops. The longest chain fills in 796 cycles, about 31.8 us at 25 MHz. The shift
-simulation found no mismatch in 8,452 bits. Four inputs carry diode diffusion in the abstract
-(``in_data[5]``, ``[7]``, ``[14]`` and ``[18]``), and the largest gate area is 1.485 um2, on
-``in_valid`` and ``scan_mode``. ``in_data[0]`` has 23.976 um2 of met3 side area, so the chip's met3
-can add about 26.4 um2 of side area on it, about 16 um of wire, before it needs a diode.
+The nine chains hold 6,465 flops: chains 0 to 7 hold 796 or 797 each, and chain 8 the same 95
+``clk_cfg`` flops. The longest chain fills in 797 cycles, about 31.9 us at 25 MHz. The shift
+simulation found no mismatch in 8,466 bits. Two inputs carry diode diffusion in the abstract
+(``in_data[8]`` and ``[10]``), and the largest gate area is 1.485 um2, on ``in_valid``,
+``rst_core_n``, ``scan_en`` and ``scan_mode``. ``in_data[0]`` has 7.048 um2 of met3 side area, so the
+chip's met3 can add about 43.4 um2 of side area on it, about 27 um of wire, before it needs a diode.
 
 Open items
 ==========
 
-Release 1.5 signs off both levels. Run signoff-v ended ``SIGNOFF PASS`` at ``katsura_bf`` and at
+Release 1.6 signs off both levels. Run signoff-w ended ``SIGNOFF PASS`` at ``katsura_bf`` and at
 ``katsura_bf_h4`` with the locked limits, and every own check passed at both. The items below stay
 open without blocking the hand-off.
 
@@ -918,6 +915,6 @@ open without blocking the hand-off.
        (``u_lane0.sum_m_q[5]``). The bench's range tag probes found the premise of the
        specification's argument true in every run: each tag is held exactly five G_DS edges.
      - None expected at the pins.
-   * - Clock nets carry antenna diodes (20 on 9 nets at ``katsura_bf``, 35 on 16 at the derivative,
-       run signoff-v).
-     - None at the pins. The clock slew limit holds with them (127.30 and 131.98 ps at tt).
+   * - Clock nets carry antenna diodes (21 on 12 nets at ``katsura_bf``, 44 on 11 at the derivative,
+       run signoff-w, our query).
+     - None at the pins. The clock slew limit holds with them (141.45 and 133.40 ps at tt).

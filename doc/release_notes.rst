@@ -2,6 +2,54 @@
 KATSURA-BF release notes
 ==========================
 
+Release 1.6
+===========
+
+Release 1.6 signs off both levels, ``katsura_bf`` and the derivative ``katsura_bf_h4``. Run
+signoff-w, a ``make signoff`` of the RTL frozen at 5e010f9 with the locked limits
+(``runs/signoff-w.rst``), ended ``SIGNOFF PASS`` at both levels at commit e760e06, and every own
+check passed at both, so ``signoff/pending`` is empty. It built both levels from an empty build in
+a first pass, whose crossing check missed the new level under its RTL name, and signed both off in a
+second pass on the same build once e760e06 had listed it by its netlist name. The hand-off views of
+both levels were written from that build, and both view checks passed on them.
+The release commit is named in full in the README (tag ``v1.6``, a label only).
+
+What changed
+------------
+
+* **Register port after a short core reset.** A request that the host raised just after a short
+  core reset could start before the port's synchronized core-in-reset flag showed the reset. The
+  core, already out of reset, performed it, and the port then abandoned it and started it again, so
+  it was performed twice and an ARM that had armed a ping was acknowledged as refused. The port's
+  synchronized flag now goes back to the core as ``reset_level``, and the core takes no request
+  after its reset until it has seen that level rise and fall (specification, section "Register port
+  crossing"). The RTL is frozen at commit 5e010f9.
+* **Testbench.** The run ``reset_core`` ends with 150 ARM trials at a 2 to 62 ns core reset, the
+  ARM raised at the host's first drive after the release or during the pulse. On release 1.5's RTL
+  62 of the 100 ARMs raised after the release are refused at both levels; on this RTL none.
+
+This release is a new layout run, not an ECO of release 1.5. The flow's ECO stage runs in it as in
+every build, and no ECO script or metal patch stands outside the build. The floorplan, constraints
+and flow scripts are those of release 1.5.
+
+What the chip sees differently
+------------------------------
+
+* A request raised just after a short core reset is performed once and acknowledged with the reply
+  of that performance.
+* Pins, outline, supplies, port budgets and register map are unchanged at both levels. The timing
+  models are new views of a new build, so the chip must read them; at ``katsura_bf`` at ss the
+  ``clk_core`` insertion is 2.891 to 3.303 ns and the latest ``det_*`` clock-to-output 4.635 ns at
+  30 fF (integration notes, Port budgets).
+
+Results
+-------
+
+Run signoff-w, at ss unless stated: ``func`` setup +0.331 ns at ``katsura_bf`` and +0.440 ns at the
+derivative, hold +0.031 and +0.045 ns at ff, ``clk_core`` sinks within 2.984 to 3.393 ns and 2.930
+to 3.392 ns, IR drop 0.44% and 0.46%, 106.66 and 109.97 mW at tt on the bench workload (estimates),
+no DRC marker, LVS clean, no antenna violation, at both levels.
+
 Release 1.5
 ===========
 

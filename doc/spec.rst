@@ -727,7 +727,7 @@ in the trunk plan table below, which ``checks/clock_latency.tcl`` fills in from 
 .. include:: trunk_plan.rst
 
 The derivative ``katsura_bf_h4`` is built to the same plan. Its measured latencies, from run
-signoff-v, are in the table below.
+signoff-w, are in the table below.
 
 .. include:: trunk_latency_katsura_bf_h4.rst
 
@@ -1349,10 +1349,11 @@ side and runs the whole signoff command and the project's own checks at each. Re
 8de45ea, run signoff-e) and release 1.1 (commit 7377aac, run signoff-f) carried ``katsura_bf`` alone;
 release 1.2 (commit 63425ee, run signoff-i) signed off both levels, and release 1.3 (commit bda9b7b,
 run signoff-q) ``katsura_bf`` alone; release 1.4 (commit f86463c, run signoff-s) signed off both
-levels. Release 1.5 is run signoff-v, a ``make signoff`` of commit dfae475 with the locked limits,
-which at ``katsura_bf`` reused the stages through global route of trial-w, run from the same files
-(``runs/signoff-v.rst``). It ended ``SIGNOFF PASS`` at both levels, and every own check passed at
-both, so both levels are signed off. The figures below are from run signoff-v.
+levels, and so did release 1.5 (commit 88b63fc, run signoff-v). Release 1.6 is run signoff-w, a
+``make signoff`` of the RTL frozen at commit 5e010f9 with the locked limits, from an empty build in
+two passes (``runs/signoff-w.rst``). Its second pass, at commit e760e06, ended ``SIGNOFF PASS`` at
+both levels, and every own check passed at both, so both levels are signed off. The figures below
+are from run signoff-w.
 
 The flow places at a density of 0.35 (run place-h3-d35), splits every net longer than 400 um in each
 repair, puts each weight readback capture register on its read mux's last gate, builds the trunk as
@@ -1367,7 +1368,7 @@ Timing is taken by the signoff command at ss, tt and ff with parasitics extracte
 layout, 5% OCV (10% on the SRAMs), 375 ps setup uncertainty and every port budget. Paths through the
 SRAM pins rest on the typical-only macro model, so they are estimates, and so are power and IR drop.
 
-.. list-table:: Results of the implementation (run signoff-v)
+.. list-table:: Results of the implementation (run signoff-w)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -1377,52 +1378,52 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - ``katsura_bf_h4``
    * - ``func`` worst setup slack, ss / tt / ff
      - at least 0
-     - +0.244 / +2.113 / +2.815 ns
-     - +0.336 / +2.146 / +2.839 ns
+     - +0.331 / +2.188 / +2.858 ns
+     - +0.440 / +2.271 / +2.937 ns
    * - ``func`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.291 / +0.097 / +0.034 ns
-     - +0.368 / +0.116 / +0.041 ns
+     - +0.302 / +0.081 / +0.031 ns
+     - +0.359 / +0.114 / +0.049 ns
    * - ``scan_shift`` worst setup slack, ss / tt / ff
      - at least 0
-     - +15.915 / +17.464 / +18.131 ns
-     - +16.128 / +17.624 / +18.235 ns
+     - +16.462 / +17.834 / +18.375 ns
+     - +16.048 / +17.644 / +18.306 ns
    * - ``scan_shift`` worst hold slack, ss / tt / ff
      - at least 0
-     - +0.217 / +0.097 / +0.034 ns
-     - +0.159 / +0.080 / +0.037 ns
+     - +0.280 / +0.081 / +0.031 ns
+     - +0.339 / +0.102 / +0.045 ns
    * - port register skew at ss, ``func`` clk_core / clk_cfg, ``scan_shift``
      - at most 0.5 / 1.5, 1.2 ns
-     - 0.252 / 0.007, 0.280 ns
-     - 0.152 / 0.009, 0.200 ns
+     - 0.229 / 0.010, 0.230 ns
+     - 0.176 / 0.013, 0.293 ns
    * - clk_core sinks, range
      - 2.9 to 3.5 ns
-     - all 5,996, 2.958 to 3.463 ns
-     - all 6,382, 2.959 to 3.323 ns
+     - all 6,000, 2.984 to 3.393 ns
+     - all 6,386, 2.930 to 3.392 ns
    * - skew over all clk_core sinks
      - at most 0.6 ns
-     - 0.505 ns
-     - 0.364 ns
+     - 0.409 ns
+     - 0.462 ns
    * - region means AON / G_IN / G_DS / G_MF
      - plan 3.20 ns within 0.2 ns
-     - 3.122 / 3.203 / 3.205 / 3.328 ns
-     - 3.192 / 3.107 / 3.117 / 3.197 ns
+     - 3.137 / 3.161 / 3.120 / 3.244 ns
+     - 3.165 / 3.111 / 3.238 / 3.181 ns
    * - worst clock-pin slew at tt
      - at most 150 ps
-     - 127.30 ps
-     - 131.98 ps
+     - 141.45 ps
+     - 133.40 ps
    * - static IR drop, worst rail
      - at most 3%
-     - 0.45% (8.07 mV)
-     - 0.46% (8.27 mV)
+     - 0.44% (8.01 mV)
+     - 0.46% (8.23 mV)
    * - power on the bench workload, tt
      - none
-     - 106.65 mW
-     - 110.04 mW
+     - 106.66 mW
+     - 109.97 mW
    * - idle standard-cell power over full load
      - at most 15%
      - 10.5%
-     - 9.5%
+     - 9.9%
    * - G_MF stop / restart after ``det_ready``
      - at most 3 / 3 cycles
      - 2 / 3
@@ -1433,8 +1434,8 @@ SRAM pins rest on the typical-only macro model, so they are estimates, and so ar
      - 5,053,040 um2
    * - logic cells
      - none
-     - 58,198
-     - 61,647
+     - 58,278
+     - 61,629
    * - DRC markers, LVS, antenna nets
      - none, clean, none
      - 0, clean, 0
@@ -1451,20 +1452,23 @@ from long nets carrying antenna diodes; with the 400 um wire limit and the ``buf
 inputs the most diodes on one net fell from 69 to 16 (see Macros above and ``runs/signoff-c.rst``).
 
 In release 1.3 (run signoff-q) 47 of the derivative's G_DS sinks arrived above 3.5 ns, under a
-branch buffer that drove leaves up to 640 um away. The tree of run signoff-v, built by the same flow,
-has all 6,382 sinks within 2.959 to 3.323 ns.
+branch buffer that drove leaves up to 640 um away. The tree of run signoff-w, built by the same flow,
+has all 6,386 sinks within 2.930 to 3.392 ns.
 
-The worst func setup paths at ss of run signoff-v are ``det_ready`` into the output FIFO's count
-``u_fifo.count_q[2]`` at +0.244 ns at ``katsura_bf``, and sum lane 0's carry row into its product
-register ``u_lane0.product_qc[26]`` at +0.336 ns at the derivative
-(``runs/signoff-v-paths-katsura_bf.rst``, ``runs/signoff-v-paths-katsura_bf_h4.rst``). The register port's readbacks set the worst setup paths
+The worst func setup paths at ss of run signoff-w are the register port's command direction
+``u_regs.cmd_write_q`` into the sticky STATUS bit ``u_regs.clip_q`` at +0.331 ns at ``katsura_bf`` (33
+cells, through the port's write enable), and ``det_ready`` into the output FIFO's
+count ``u_fifo.count_q[2]`` at +0.440 ns at the derivative (``runs/signoff-w-paths-katsura_bf.rst``,
+``runs/signoff-w-paths-katsura_bf_h4.rst``). The register port's readbacks set the worst setup paths
 of release 1.2 (+0.056 and +0.133 ns, run signoff-i); with the change of `RTL freeze`_ their class
 had +2.541 ns and more at ``katsura_bf`` and +1.792 ns and more at the derivative in run signoff-q
-(our query, ``runs/register-port-paths.rst``), and it was not queried again in runs signoff-s and signoff-v.
+(our query, ``runs/register-port-paths.rst``), and it was not queried again in runs signoff-s, signoff-v
+and signoff-w.
 
-The clock nets of run signoff-v carry antenna diodes, 20 on 9 nets at ``katsura_bf`` and 35 on 16
-at the derivative (our query, against 34 on 13 and 32 on 10 in run signoff-s; see `Clock routing`_
-and ``runs/clock-diodes.rst``). The clock slew limit holds with them.
+The clock nets of run signoff-w carry antenna diodes, 21 on 12 nets at ``katsura_bf`` and 44 on 11
+at the derivative, one branch net of G_DS alone carrying 18 (our query, against 20 on 9 and 35 on 16
+in run signoff-v; see `Clock routing`_ and ``runs/clock-diodes.rst``). The clock slew limit holds
+with them (141.45 and 133.40 ps at tt against 150 ps).
 
 RTL freeze
 ----------

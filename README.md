@@ -8,79 +8,80 @@ It is a flat sky130hd block with eight SRAM macros, running at 80 MHz (1,280 cyc
 period) with a 20 MHz register port. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![Routed KATSURA-BF, run signoff-v](doc/images/katsura_bf_routed.png)
+![Routed KATSURA-BF, run signoff-w](doc/images/katsura_bf_routed.png)
 
-The picture shows the routed `katsura_bf` of release 1.5 (run signoff-v), SRAMs pink and the clock
+The picture shows the routed `katsura_bf` of release 1.6 (run signoff-w), SRAMs pink and the clock
 pin mid north, drawn by OpenROAD's `save_image` in `flow/finish.tcl`. The block is built at two
 sign-off levels from one RTL: `katsura_bf` at three Doppler hypotheses and the derivative
 `katsura_bf_h4` at four, the count that the requirements plan, with an outline of its own
 (specification, section "The derivative katsura_bf_h4").
 
-**Release 1.5: both levels are signed off.** Run signoff-v, a `make signoff` of commit dfae475 with
-the locked limits and `SIGNOFF_RECORD=1`, ended `SIGNOFF PASS` at both levels, and every own check
-passed at both, so `signoff/pending` is empty (`runs/signoff-v.rst`). At `katsura_bf` it reused the
-stages through global route of trial-w, which ran from the same files; the derivative ran from the
-floorplan on. The release commit is 88b63fc, named in full in "Building earlier releases" below (tag
-`v1.5`, a label only). The hand-off views of both levels were written from that build, and both view checks
+**Release 1.6: both levels are signed off.** Run signoff-w, a `make signoff` with the locked limits
+and `SIGNOFF_RECORD=1`, ended `SIGNOFF PASS` at both levels at commit e760e06, and every own check
+passed at both, so `signoff/pending` is empty (`runs/signoff-w.rst`). It built both levels from an
+empty build in a clean clone. Its first pass failed only the crossing check, whose entry named the
+new synchronized level by its RTL name; e760e06 lists it by its netlist name, and a second
+`make signoff` on the same build, which found every flow stage's inputs unchanged, signed off both
+levels. The release commit is named in full in "Building earlier releases" below (tag `v1.6`, a
+label only). The hand-off views of both levels were written from that build, and both view checks
 passed on them (`runs/handoff_manifest.rst`, `runs/handoff_manifest_katsura_bf_h4.rst`). The RTL of
-both levels is frozen at commit ae7f6c2.
+both levels is frozen at commit 5e010f9.
 
-Release 1.5 mends a defect of release 1.4's RTL. After a short core reset the core performed a
-request that was out across the reset on its own, and the port then started the host's held request
-again, so an ARM that had armed a ping was acknowledged as refused. The port now abandons a request
-when it sees the core in reset and starts it again, and the core leaves reset waiting for the request
-level to fall, so only the restarted handshake is performed after the release (specification,
-sections "Register port crossing" and "RTL freeze"). The sweep added to the bench run `reset_core`
-fails 21 of its 120 ARM trials on release 1.4's RTL at both levels and passes on this one. The first
-layout runs of the mended RTL overflowed global routing in the channel in front of the register
-port's pins (runs signoff-t and signoff-u, `runs/signoff-t.rst`), so the floorplan now stands the
-geometry table a macro channel east of the delay banks, which widens that channel from 170 to 280
-um. This release is a new layout run, not an ECO of release 1.4: the flow's ECO stage
-(`flow/eco.tcl`) runs in it as in every build, and no ECO script or metal patch stands outside the
-build. The release notes are `doc/release_notes.rst`, and the integration notes for the chip, both
-levels, are `doc/integration.rst`. Releases 1.0 (commit 8de45ea) and 1.1 (commit 7377aac) built
-`katsura_bf` alone, releases 1.2 (commit 63425ee), 1.3 (commit bda9b7b) and 1.4 (commit f86463c)
-both levels, and every release stays buildable from its commit (the tags are labels only).
+Release 1.6 mends a defect of release 1.5's RTL. A request that the host raised just after a short
+core reset could start before the register port had seen the reset; the core performed it, and the
+port then abandoned it and started it again, so it was performed twice and an ARM that had armed a
+ping was acknowledged as refused. The port's synchronized core-in-reset flag now goes back to the
+core, which takes no request after its reset until it has seen that level rise and fall
+(specification, sections "Register port crossing" and "RTL freeze"). The ARM trials added to the
+bench run `reset_core` refuse 62 of the 100 ARMs raised at the host's first drive after the release
+on release 1.5's RTL, at both levels, and none on this one. This release is a new layout run, not an
+ECO of release 1.5: the floorplan, constraints and flow scripts are those of release 1.5, the flow's
+ECO stage (`flow/eco.tcl`) runs in it as in every build, and no ECO script or metal patch stands
+outside the build. The release notes are `doc/release_notes.rst`, and the integration notes for the
+chip, both levels, are `doc/integration.rst`. Releases 1.0 (commit 8de45ea) and 1.1 (commit 7377aac)
+built `katsura_bf` alone, releases 1.2 (commit 63425ee), 1.3 (commit bda9b7b), 1.4 (commit f86463c)
+and 1.5 (commit 88b63fc) both levels, and every release stays buildable from its commit (the tags are
+labels only).
 
-![Routed katsura_bf_h4, run signoff-v](doc/images/katsura_bf_h4_routed.png)
+![Routed katsura_bf_h4, run signoff-w](doc/images/katsura_bf_h4_routed.png)
 
-The routed derivative of run signoff-v.
+The routed derivative of run signoff-w.
 
 ## Targets and results
 
-Release 1.5 is run signoff-v (commit dfae475) at both levels, signed off at both; release 1.4 is run
-signoff-s (commit fc8c2ac), also signed off at both levels.
+Release 1.6 is run signoff-w (commit e760e06) at both levels, signed off at both; release 1.5 is run
+signoff-v (commit dfae475), also signed off at both levels.
 
-| target | limit | `katsura_bf` 1.4, signoff-s | `katsura_bf` 1.5, signoff-v | `katsura_bf_h4` 1.5, signoff-v |
+| target | limit | `katsura_bf` 1.5, signoff-v | `katsura_bf` 1.6, signoff-w | `katsura_bf_h4` 1.6, signoff-w |
 |---|---|---|---|---|
-| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.084 / +2.067 / +2.843 ns | +0.244 / +2.113 / +2.815 ns | +0.336 / +2.146 / +2.839 ns |
-| hold, `func`, ss / tt / ff | 0 ns | +0.335 / +0.110 / +0.057 ns | +0.291 / +0.097 / +0.034 ns | +0.368 / +0.116 / +0.041 ns |
-| setup, `scan_shift`, ss / tt / ff | 0 ns | +16.641 / +17.884 / +18.384 ns | +15.915 / +17.464 / +18.131 ns | +16.128 / +17.624 / +18.235 ns |
-| hold, `scan_shift`, ss / tt / ff | 0 ns | +0.287 / +0.110 / +0.057 ns | +0.217 / +0.097 / +0.034 ns | +0.159 / +0.080 / +0.037 ns |
+| setup, `func`, ss / tt / ff, extracted | 0 ns | +0.244 / +2.113 / +2.815 ns | +0.331 / +2.188 / +2.858 ns | +0.440 / +2.271 / +2.937 ns |
+| hold, `func`, ss / tt / ff | 0 ns | +0.291 / +0.097 / +0.034 ns | +0.302 / +0.081 / +0.031 ns | +0.359 / +0.114 / +0.049 ns |
+| setup, `scan_shift`, ss / tt / ff | 0 ns | +15.915 / +17.464 / +18.131 ns | +16.462 / +17.834 / +18.375 ns | +16.048 / +17.644 / +18.306 ns |
+| hold, `scan_shift`, ss / tt / ff | 0 ns | +0.217 / +0.097 / +0.034 ns | +0.280 / +0.081 / +0.031 ns | +0.339 / +0.102 / +0.045 ns |
 | busy cycles per range sample | at most 1,024 | 1,024 | 1,024 | 1,024 |
 | cycles per record | at most 20 | 19.9 | 19.9 | 19.9 |
-| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 10.3% | 10.5% | 9.5% |
+| idle standard-cell power over the inter-ping window (tt, extracted) | at most 15% of full load | 10.5% | 10.5% | 9.9% |
 | G_MF clock stop / restart after `det_ready` falls / rises | at most 3 cycles | 2 / 3 | 2 / 3 | 2 / 3 |
-| scan shift through every chain | no mismatch | 9 chains, 6,078 flops, 0 | 9 chains, 6,075 flops, 0 | 9 chains, 6,461 flops, 0 |
+| scan shift through every chain | no mismatch | 9 chains, 6,075 flops, 0 | 9 chains, 6,079 flops, 0 | 9 chains, 6,465 flops, 0 |
 | control outputs unknown after reset (four-state, Icarus) | none | 0 of 879 edges | 0 of 879 edges | 0 of 879 edges |
-| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.963 to 3.454 ns, 0 of 5,996 outside | 2.958 to 3.463 ns, 0 of 5,996 outside | 2.959 to 3.323 ns, 0 of 6,382 outside |
-| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.491 ns / 3.124 to 3.247 ns | 0.505 ns / 3.122 to 3.328 ns | 0.364 ns / 3.107 to 3.197 ns |
-| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.384 ns | 0.383 ns | 0.385 ns |
-| clock slew at tt | at most 150 ps | 130.55 ps | 127.30 ps | 131.98 ps |
-| port register skew, `func` at ss (clk_core / clk_cfg) | at most 0.5 / 1.5 ns | 0.248 / 0.008 ns | 0.252 / 0.007 ns | 0.152 / 0.009 ns |
-| port register skew, `scan_shift` at ss | at most 1.2 ns | 0.445 ns | 0.280 ns | 0.200 ns |
+| clk_core insertion delay at every sink | 2.9 to 3.5 ns | 2.958 to 3.463 ns, 0 of 5,996 outside | 2.984 to 3.393 ns, 0 of 6,000 outside | 2.930 to 3.392 ns, 0 of 6,386 outside |
+| skew / region means against the 3.2 ns plan | 0.6 ns / 0.2 ns | 0.505 ns / 3.122 to 3.328 ns | 0.409 ns / 3.120 to 3.244 ns | 0.462 ns / 3.111 to 3.238 ns |
+| gate cluster arrival against its 0.40 ns plan | 0.2 ns | 0.383 ns | 0.382 ns | 0.385 ns |
+| clock slew at tt | at most 150 ps | 127.30 ps | 141.45 ps | 133.40 ps |
+| port register skew, `func` at ss (clk_core / clk_cfg) | at most 0.5 / 1.5 ns | 0.252 / 0.007 ns | 0.229 / 0.010 ns | 0.176 / 0.013 ns |
+| port register skew, `scan_shift` at ss | at most 1.2 ns | 0.280 ns | 0.230 ns | 0.293 ns |
 | clock-domain crossings | pass | pass | pass | pass |
 | utilization after global placement (floorplan check) | 45% within 1 point | 44.95% | 44.95% | 44.93% |
-| outline | 3:2, clk_core mid north | the same | 2,733.78 x 1,822.52 um | 2,753.10 x 1,835.40 um |
+| outline | 3:2, clk_core mid north | 2,733.78 x 1,822.52 um | 2,733.78 x 1,822.52 um | 2,753.10 x 1,835.40 um |
 | die area against its goal | at most 4,983,000 um2 (`katsura_bf`), 5,054,000 um2 (`katsura_bf_h4`) | 4,982,369 um2, pass | 4,982,369 um2, pass | 5,053,040 um2, pass |
-| met5 supply straps on the chip grid | `VDD` every 90 um from the south edge, `VSS` halfway | the same | 40 straps, none off the grid | the same |
-| logic cells | at most 1.5 x 74,000 | 58,265 | 58,198 | 61,647 |
-| static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.45%, edge channels 0.358% | 0.45%, edge channels 0.376% | 0.46%, edge channels 0.384% |
-| power at tt, bench workload (estimate) | none | 106.63 mW | 106.65 mW | 110.04 mW |
+| met5 supply straps on the chip grid | `VDD` every 90 um from the south edge, `VSS` halfway | 40 straps, none off the grid | 40 straps, none off the grid | the same |
+| logic cells | at most 1.5 x 74,000 | 58,198 | 58,278 | 61,629 |
+| static IR drop per rail, feeds at the met5 strap ends (estimate) | at most 3% | 0.45%, edge channels 0.376% | 0.44%, edge channels 0.369% | 0.46%, edge channels 0.384% |
+| power at tt, bench workload (estimate) | none | 106.65 mW | 106.66 mW | 109.97 mW |
 | DRC, LVS, antennas | clean | 0, clean, pass | 0, clean, pass | 0, clean, pass |
 | slew, capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over |
-| endpoints under the timing exceptions | the record | 2,340 | 2,334 | 2,334 |
-| RTL coverage (lines, branches) | 90% | 99.74%, 99.66% | 99.74%, 99.66% | 99.74%, 99.66% |
+| endpoints under the timing exceptions | the record | 2,334 | 2,344 | 2,344 |
+| RTL coverage (lines, branches) | 90% | 99.74%, 99.66% | 99.48%, 99.49% | 99.48%, 99.49% |
 | mutants caught | 26 of 30, 14 of 20 control | 29, 20 | 29, 20 | 29, 20 |
 | equivalence, RTL match, gate-level bench | pass | pass | pass | pass |
 | timing models and abstract against the routed block (own checks) | pass | pass | pass | pass |
@@ -92,20 +93,25 @@ Runs are recorded in `runs/` (`runs/runs.rst` is the table).
 
 ## Open items
 
-Open after release 1.5 (run signoff-v):
+Open after release 1.6 (run signoff-w):
 
 - The `reset_core` sweep of a short core reset across an ARM, a write and a read has limits of its
   own: no trial was acknowledged before the reset asserted, so those branches of its checks never
   ran; its 10.3 ns step can pass over a window shorter than that; the host's clock phase against
   `clk_core` barely varies between trials; the tables are not reloaded between ARM trials; and the
   run stops at its first failure.
-- Clock nets carry antenna diodes: 20 on 9 nets at `katsura_bf` and 35 on 16 at the derivative
-  (`scripts/clock_diodes.tcl` on run signoff-v's final databases), against 34 on 13 and 32 on 10 in
-  release 1.4 (run signoff-s). The clock slew limit holds (127.30 and 131.98 ps at tt).
+- The ARM trials at the end of `reset_core` neither set nor report the reset's phase against
+  `clk_core`, try only the host's first drive after the release (not the second), and place every
+  pulse of their second set over a falling `clk_cfg` edge. Their pings run on undefined tables, so
+  those records are checked for count and order only.
+- Clock nets carry antenna diodes: 21 on 12 nets at `katsura_bf` and 44 on 11 at the derivative, 18
+  of them on one G_DS branch net (`scripts/clock_diodes.tcl` on run signoff-w's final databases),
+  against 20 on 9 and 35 on 16 in release 1.5 (run signoff-v). The clock slew limit holds (141.45 and
+  133.40 ps at tt against 150 ps).
 - The ECO's clock step ended with faults at both levels in run signoff-s, which the next step's
-  router cleared (`runs/eco-h.rst`). In run signoff-v every ECO step ended with none, at both levels;
-  the cause was not traced, so a later build may meet it again. The final databases have no routing
-  fault.
+  router cleared (`runs/eco-h.rst`). In run signoff-v every ECO step ended with none; in run
+  signoff-w the clock step ended with 60 at the derivative and none at `katsura_bf`, and the next
+  step's router cleared them. The cause was not traced. The final databases have no routing fault.
 - One mutant survives the bench at both levels: an inverted range tag bit of sum lane 0. The
   testbench's range tag probes (`make bench` only, since the signoff command accepts no bench that
   reaches inside the design) found every lane tag held exactly five G_DS edges before the beam
@@ -115,12 +121,15 @@ Open after release 1.5 (run signoff-v):
 - The interface's bound of 11 `clk_cfg` cycles from a request to its `cfg_ack` outside resets is
   derived from the port's cycle count; no test checks it (the bench saw at most 10, counted at its
   falling-edge host).
+- The worst `func` setup path of `katsura_bf` is now inside the register port, from the command
+  direction register through the port's write enable into a sticky STATUS bit (+0.331 ns, 33 cells,
+  run signoff-w). The port's readback class was last queried in run signoff-q.
 - `DOPPLER_HYPS` = 5 does not fit the 45% outline (run synth-trial).
-- CI time: 1,054 s (15 passed) on a clean clone of ec2442c with an empty `HOME`, while run
-  signoff-v ran beside it (run ci-s, `runs/ci-time.rst`), within the 20 minutes aimed at; 817 s in
-  run ci-r on 7a7c8e2 on an idle machine.
-- Memory: run signoff-v peaked at 20.38 of 47.19 GB at 13:53:22 (`runs/signoff-v-memory.rst`); at `katsura_bf` the stages
-  through global route were reused from trial-w and are not in that record.
+- CI time: 973 s (15 passed) on a clean clone of e760e06 with an empty `HOME`, while run signoff-w's
+  second pass ran beside it (run ci-t, `runs/ci-time.rst`), within the 20 minutes aimed at.
+- Memory: the first pass of run signoff-w peaked at 21.61 of 47.19 GB at 18:33:29, with the hand-off
+  views being written beside it, and the second pass at 20.82 GB at 19:47:46
+  (`runs/signoff-w-memory.rst`).
 
 ## Using it
 
@@ -138,8 +147,8 @@ sources, and at each level, side by side, `make bench` with the range tag probes
 `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement (`make global-place`), `signoff run --early` on the globally placed database, and
 `flow/check_floorplan.py` on its DEF, which also holds the placed design's met5 shapes to the chip
-grid. It took 817 s with 15 steps passing on a clean clone of 7a7c8e2 with an empty `HOME`
-(run ci-r, `runs/ci-time.rst`). Other targets, each at
+grid. It took 973 s with 15 steps passing on a clean clone of e760e06 with an empty `HOME`, beside
+a sign-off run (run ci-t, `runs/ci-time.rst`). Other targets, each at
 `LEVEL=katsura_bf` unless given another:
 
 | target | does |
