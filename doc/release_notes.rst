@@ -12,7 +12,7 @@ check passed at both, so ``signoff/pending`` is empty. It built both levels from
 a first pass, whose crossing check missed the new level under its RTL name, and signed both off in a
 second pass on the same build once e760e06 had listed it by its netlist name. The hand-off views of
 both levels were written from that build, and both view checks passed on them.
-The release commit is named in full in the README (tag ``v1.6``, a label only).
+The release commit is 5c47159, named in full in the README (tag ``v1.6``, a label only).
 
 What changed
 ------------

@@ -22,8 +22,8 @@ passed at both, so `signoff/pending` is empty (`runs/signoff-w.rst`). It built b
 empty build in a clean clone. Its first pass failed only the crossing check, whose entry named the
 new synchronized level by its RTL name; e760e06 lists it by its netlist name, and a second
 `make signoff` on the same build, which found every flow stage's inputs unchanged, signed off both
-levels. The release commit is named in full in "Building earlier releases" below (tag `v1.6`, a
-label only). The hand-off views of both levels were written from that build, and both view checks
+levels. The release commit is 5c47159, named in full in "Building earlier releases" below (tag `v1.6`,
+a label only). The hand-off views of both levels were written from that build, and both view checks
 passed on them (`runs/handoff_manifest.rst`, `runs/handoff_manifest_katsura_bf_h4.rst`). The RTL of
 both levels is frozen at commit 5e010f9.
 
@@ -177,7 +177,7 @@ A stage reruns when the contents of its inputs change, not their dates.
 ### Building earlier releases
 
 Each release builds from its commit, in a checkout of its own. A clone holds no tags, so the
-commits are named here in full; the tag names `v1.0` to `v1.5` are labels only.
+commits are named here in full; the tag names `v1.0` to `v1.6` are labels only.
 
 | release | commit | levels |
 |---|---|---|
@@ -187,6 +187,7 @@ commits are named here in full; the tag names `v1.0` to `v1.5` are labels only.
 | 1.3 | bda9b7b90bd2e744b50918507ea047063690cfef | `katsura_bf` signed off; `katsura_bf_h4` built, not signed off (clock latency) |
 | 1.4 | f86463c29ac1f6a0ac92e20b609b137bba7ea1e0 | `katsura_bf`, `katsura_bf_h4`, both signed off |
 | 1.5 | 88b63fc60af53f25ad0d6b701e7a3f42442eaa3d | `katsura_bf`, `katsura_bf_h4`, both signed off |
+| 1.6 | 5c4715942310640ca824e684349fc02e949e4519 | `katsura_bf`, `katsura_bf_h4`, both signed off |
 
     git worktree add --detach ../katsura-1.1 7377aac3f30c63d3227f9240154dce352c962676
     cd ../katsura-1.1
@@ -197,7 +198,7 @@ and the same with the other commits. Releases 1.0 and 1.1 build `katsura_bf` alo
 in the layout of their release. The locked limits gained the derivative's file after release 1.1, so
 the lock check of either release reports `signoff/katsura_bf_h4.limits.toml` as missing. Copying that
 file in from the present checkout restores the lock check and changes nothing that is built.
-Releases 1.2, 1.3, 1.4 and 1.5 build both levels.
+Releases 1.2 to 1.6 build both levels.
 
 ## Required tools
 
